@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+# Technology set-up from the installed ASAP7 kit
+
+import argparse
+import fnmatch
+import gzip
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parents[2]
+FLAVOURS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
+FAMILIES = ["AO", "OA", "SIMPLE", "INVBUF", "SEQ", "DFFHQNV2X", "DFFHQNH2V2X", "DFFHQNV4X"]
+CORNERS = {"ss": ("SS", "slow"), "tt": ("TT", "typical"), "ff": ("FF", "fast")}
+MACROS = ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
+STAGES = {"all", "synthesis"}
+
+# M1 carries the cell pins and rails, and the clock stays off the short low layers
+MIN_ROUTING_LAYER = "M2"
+MIN_CLOCK_ROUTING_LAYER = "M4"
+
+
+def fail(message):
+    print(f"make_tech: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_text(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def liberty_file(folder, family, flavour, corner):
+    found = sorted(folder.glob(f"asap7sc7p5t_{family}_{flavour}_{corner}_nldm_*.lib*"))
+    unique = {path.resolve(): path for path in reversed(found)}
+    if len(unique) != 1:
+        fail(f"expected one {family} {flavour} {corner} library in {folder}, found {[str(p) for p in found]}")
+    return next(iter(unique.values()))
+
+
+def liberty_cells(text):
+    return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text, re.MULTILINE)
+
+
+def liberty_value(text, key, path):
+    match = re.search(rf"^\s*{key}\s*:\s*([-0-9.]+)\s*;", text, re.MULTILINE)
+    if not match:
+        fail(f"{path} has no {key}")
+    return float(match.group(1))
+
+
+def drive_strength(cell):
+    match = re.search(r"x(\d*)(?:p(\d+))?[A-Za-z]*_ASAP7_75t_", cell)
+    if not match:
+        return None
+    whole = int(match.group(1) or 0)
+    fraction = float("0." + match.group(2)) if match.group(2) else 0.0
+    return whole + fraction
+
+
+def read_dont_use(path):
+    entries = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 2)
+        if len(words) < 3 or words[1] not in STAGES:
+            fail(f"{path}:{number}: expected a pattern, a stage ({' or '.join(sorted(STAGES))}) and a reason")
+        entries.append({"pattern": words[0], "stage": words[1], "reason": words[2].strip(), "line": number})
+    return entries
+
+
+def barred(cell, entries, stages):
+    return any(entry["stage"] in stages and fnmatch.fnmatchcase(cell, entry["pattern"]) for entry in entries)
+
+
+def scan_twin(cell):
+    match = re.match(r"DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$", cell)
+    if match:
+        return f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}"
+    return None
+
+
+def tcl_list(name, items):
+    if not items:
+        return f"set {name} {{}}\n"
+    body = "".join(f"    {item}\n" for item in items)
+    return f"set {name} {{\n{body}}}\n"
+
+
+def make_list(name, items):
+    if not items:
+        return f"{name} :=\n"
+    body = " \\\n".join(f"    {item}" for item in items)
+    return f"{name} := \\\n{body}\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the technology set-up from the installed ASAP7 kit.")
+    parser.add_argument("--out", required=True, help="output folder, such as build/tech")
+    parser.add_argument("--dont-use", default=str(PROJECT / "flow/tech/dont_use.txt"))
+    parser.add_argument("--limits", default=str(PROJECT / "signoff/wgd.limits.toml"))
+    arguments = parser.parse_args()
+
+    # Find the kit
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if not os.environ.get(variable):
+            fail(f"{variable} is not set")
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    kit = Path(os.environ["PDK_ROOT"]) / "asap7"
+    lib_folder = platform / "lib" / "NLDM"
+    for folder in (platform, lib_folder, kit / "netlist"):
+        if not folder.is_dir():
+            fail(f"{folder} is missing")
+    print(f"make_tech: platform {platform}, kit {kit}")
+
+    # Read the exclusions and the routing limits
+    entries = read_dont_use(Path(arguments.dont_use))
+    with open(arguments.limits, "rb") as handle:
+        routing = tomllib.load(handle).get("routing", {})
+    if "top_layer" not in routing or "top_supply_layer" not in routing:
+        fail(f"{arguments.limits} has no [routing] top_layer and top_supply_layer")
+    top_layer = routing["top_layer"]
+    supply_layer = routing["top_supply_layer"]
+
+    # Check the layers against the technology LEF
+    tech_lef = platform / "lef" / "asap7_tech_1x_201209.lef"
+    routing_layers = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", read_text(tech_lef), re.MULTILINE)
+    for layer in (MIN_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER, top_layer, supply_layer):
+        if layer not in routing_layers:
+            fail(f"{layer} is no routing layer of {tech_lef}")
+    signal_layers = routing_layers[routing_layers.index(MIN_ROUTING_LAYER):routing_layers.index(top_layer) + 1]
+    print(f"make_tech: signal routing {signal_layers[0]} to {signal_layers[-1]}, supply up to {supply_layer}")
+
+    # Collect the libraries and their cells
+    libraries = {}
+    all_cells = set()
+    corner_figures = {}
+    for corner, (tag, role) in CORNERS.items():
+        for flavour in FLAVOURS:
+            for family in FAMILIES:
+                path = liberty_file(lib_folder, family, flavour, tag)
+                text = read_text(path)
+                cells = liberty_cells(text)
+                if not cells:
+                    fail(f"{path} holds no cells")
+                libraries[(corner, flavour, family)] = (path, cells)
+                all_cells.update(cells)
+                if family == "SEQ" and flavour == "RVT":
+                    corner_figures[corner] = (liberty_value(text, "nom_voltage", path),
+                                              liberty_value(text, "nom_temperature", path))
+    print(f"make_tech: {len(libraries)} libraries, {len(all_cells)} cells over three corners and three flavours")
+
+    # Check that every exclusion matches a cell
+    for entry in entries:
+        if not any(fnmatch.fnmatchcase(cell, entry["pattern"]) for cell in all_cells):
+            fail(f"{arguments.dont_use}:{entry['line']}: {entry['pattern']} matches no cell of the kit")
+
+    # Check the cell list against the drive rules and scan twins
+    allowed = sorted(cell for cell in all_cells if not barred(cell, entries, {"all"}))
+    for cell in allowed:
+        drive = drive_strength(cell)
+        if drive is None:
+            fail(f"{cell} has no drive strength in its name")
+        if drive < 1 or drive >= 16:
+            fail(f"{cell} has drive {drive:g} and no exclusion in {arguments.dont_use}")
+        if cell.startswith("DFF") and not cell.startswith("DFFASRHQN"):
+            twin = scan_twin(cell)
+            if twin is None or twin not in all_cells:
+                fail(f"{cell} has no scan twin and no exclusion in {arguments.dont_use}")
+    synthesis_allowed = [cell for cell in allowed if not barred(cell, entries, {"all", "synthesis"})]
+    print(f"make_tech: {len(allowed)} cells in the list, {len(synthesis_allowed)} of them for synthesis")
+
+    # Keep only libraries that hold a usable cell
+    corner_libraries = {}
+    for corner in CORNERS:
+        files = []
+        for flavour in FLAVOURS:
+            for family in FAMILIES:
+                path, cells = libraries[(corner, flavour, family)]
+                if any(cell in allowed for cell in cells):
+                    files.append(str(path))
+        corner_libraries[corner] = files
+
+    # Find the macro views
+    macro_lefs = []
+    macro_libs = []
+    for macro in MACROS:
+        lef = platform / "lef" / f"{macro}.lef"
+        lib = lib_folder / f"{macro}.lib"
+        for path in (lef, lib):
+            if not path.is_file():
+                fail(f"{path} is missing")
+        macro_lefs.append(str(lef))
+        macro_libs.append(str(lib))
+
+    # Find the cell views of each flavour
+    cell_lefs = [str(platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in FLAVOURS.values()]
+    cell_gds = [str(platform / "gds" / f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in FLAVOURS.values()]
+    cell_cdl = [str(kit / "netlist" / f"asap7sc7p5t_28_{tag}.cdl") for tag in FLAVOURS.values()]
+    for path in [str(tech_lef)] + cell_lefs + cell_gds + cell_cdl:
+        if not Path(path).is_file():
+            fail(f"{path} is missing")
+
+    # Read the wire and via RC of the platform
+    rc_lines = []
+    rc_layers = set()
+    for line in (platform / "setRC.tcl").read_text().splitlines():
+        line = line.strip()
+        layer = re.match(r"set_layer_rc\s+-(?:layer|via)\s+(\S+)", line)
+        if layer:
+            name = layer.group(1)
+            if name in signal_layers or name == "M1" or (name.startswith("V") and int(name[1:]) < int(top_layer[1:])):
+                rc_lines.append(line)
+                rc_layers.add(name)
+        elif line.startswith("set_wire_rc"):
+            rc_lines.append(line)
+    for layer in ["M1"] + signal_layers:
+        if layer not in rc_layers:
+            fail(f"setRC.tcl gives no RC for {layer}")
+
+    # Write the files
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    header = "# Generated by flow/tech/make_tech.py from the installed kit; do not edit\n"
+    synthesis_barred = [entry["pattern"] for entry in entries if entry["stage"] in ("all", "synthesis")]
+    layout_barred = [entry["pattern"] for entry in entries if entry["stage"] == "all"]
+
+    (out / "cells.txt").write_text(header + "".join(f"{cell}\n" for cell in allowed))
+
+    (out / "rc.tcl").write_text(header + "".join(f"{line}\n" for line in rc_lines))
+
+    (out / "layers.tcl").write_text(
+        header
+        + f"set min_routing_layer {MIN_ROUTING_LAYER}\n"
+        + f"set max_routing_layer {top_layer}\n"
+        + f"set min_clock_routing_layer {MIN_CLOCK_ROUTING_LAYER}\n"
+        + f"set top_supply_layer {supply_layer}\n"
+        + f"set_routing_layers -signal {MIN_ROUTING_LAYER}-{top_layer} -clock {MIN_CLOCK_ROUTING_LAYER}-{top_layer}\n")
+
+    for corner, (tag, role) in CORNERS.items():
+        voltage, temperature = corner_figures[corner]
+        (out / f"corner_{corner}.tcl").write_text(
+            header
+            + f"set corner {corner}\n"
+            + f"set corner_role {role}\n"
+            + f"set corner_voltage {voltage:g}\n"
+            + f"set corner_temperature {temperature:g}\n"
+            + tcl_list("corner_lib_files", corner_libraries[corner])
+            + "# The macros have one typical view, which serves every corner\n"
+            + tcl_list("corner_macro_lib_files", macro_libs)
+            + f"set corner_rc_file {out.resolve() / 'rc.tcl'}\n")
+
+    (out / "tech.tcl").write_text(
+        header
+        + f"set tech_dir {out.resolve()}\n"
+        + "set tech_corners {ss tt ff}\n"
+        + f"set tech_lef {tech_lef}\n"
+        + tcl_list("cell_lefs", cell_lefs)
+        + tcl_list("macro_lefs", macro_lefs)
+        + tcl_list("cell_gds_files", cell_gds)
+        + tcl_list("cell_cdl_files", cell_cdl)
+        + f"set cell_verilog_dir {platform / 'verilog' / 'stdcell'}\n"
+        + tcl_list("dont_use_cells", layout_barred)
+        + tcl_list("synthesis_dont_use_cells", synthesis_barred)
+        + f"set place_site asap7sc7p5t\n")
+
+    (out / "tech.mk").write_text(
+        header
+        + f"TECH_DIR := {out.resolve()}\n"
+        + f"PLATFORM_DIR := {platform}\n"
+        + f"TECH_LEF := {tech_lef}\n"
+        + make_list("CELL_LEFS", cell_lefs)
+        + make_list("MACRO_LEFS", macro_lefs)
+        + make_list("CELL_GDS_FILES", cell_gds)
+        + make_list("CELL_CDL_FILES", cell_cdl)
+        + "".join(make_list(f"LIB_FILES_{corner.upper()}", corner_libraries[corner]) for corner in CORNERS)
+        + make_list("MACRO_LIB_FILES", macro_libs)
+        + make_list("DONT_USE_CELLS", layout_barred)
+        + make_list("SYNTH_DONT_USE_CELLS", synthesis_barred)
+        + f"MIN_ROUTING_LAYER := {MIN_ROUTING_LAYER}\n"
+        + f"MAX_ROUTING_LAYER := {top_layer}\n"
+        + f"MIN_CLK_ROUTING_LAYER := {MIN_CLOCK_ROUTING_LAYER}\n"
+        + f"TOP_SUPPLY_LAYER := {supply_layer}\n")
+
+    print(f"make_tech: wrote {out}")
+
+
+if __name__ == "__main__":
+    main()
