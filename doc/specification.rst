@@ -1,0 +1,326 @@
+Sensillum-WGD specification
+===========================
+
+Sensillum-WGD is the compute workgroup dispatcher of one shader engine, built in
+ASAP7 at 900 MHz as one flat hardened block named ``wgd`` and placed eight times
+on the chip. What the ports and registers show is in the Sensillum-WGD
+interface. This page describes how the block is built: its units, their
+pipeline, memories, clocks, resets, test structures, floorplan and the budgets
+behind them.
+
+Units
+-----
+
+=====================  ===============  ===========================================================
+Unit                   Module           Job
+=====================  ===============  ===========================================================
+front end              ``wgd_frontend``  packet input, framing, ring pointers, packet buffer, credits
+walker                 ``wgd_walker``    active dispatches, arbitration, grid walk, parking
+fit engine             ``wgd_fit``       transport stage, fit test, balance policy, debits, bounds
+allocator (16)         ``wgd_alloc``     segment maps, first fit, record slots, record SRAM, reports
+retirement             ``wgd_retire``    completion input, record reads, in-flight counts, credits
+launch pipeline        ``wgd_launch``    merge, output buffer, launch port
+register block         ``wgd_regs``      register port, handshake crossing, configuration, status
+top                    ``wgd``           resets, scan ports, unit wiring
+=====================  ===============  ===========================================================
+
+Memories, clock gates and synchronizers sit behind wrappers: ``wgd_sram_256x64``
+(``fakeram_256x64``), ``wgd_sram_64x64`` (``fakeregfile_64x64``),
+``wgd_sram_128x64`` (``fakeregfile_128x64``), ``wgd_clock_gate`` (the kit's
+integrated clock gate), ``wgd_sync`` (two-stage synchronizer) and
+``wgd_reset_sync``. Shared sizes and field positions are in the package
+``wgd_pkg``.
+
+Clocks, modes and resets
+------------------------
+
+=============  ============  ===========  =============  ============================
+Clock          Port          ``func``     ``shift``      Uncertainty, setup and hold
+=============  ============  ===========  =============  ============================
+``core_clk``   ``core_clk``  1.111 ns     10 ns          30 ps and 8 ps
+``reg_clk``    ``reg_clk``   4.0 ns       10 ns          120 ps and 8 ps
+=============  ============  ===========  =============  ============================
+
+In mode ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In mode ``shift``
+both are held at 1 and every port has 4.0 ns of the 10 ns period. The two clocks
+are asynchronous. Every crossing and asynchronous input is bounded by one core
+clock period, 1.111 ns.
+
+Each domain's reset is asserted asynchronously by its pin and released through
+a two-stage ``wgd_reset_sync`` in its own domain. In ``scan_mode`` the
+synchronizer is bypassed and the pin drives the reset. Past the synchronizer,
+each unit takes its own registered copy of the reset and uses it synchronously,
+so no reset net is timing critical. Only control state is reset, and datapath
+registers are not. ``pkt_ready``, ``pkt_credit``, ``launch_valid`` and
+``cmp_credit`` are gated in the top by the synchronizer's output, which falls as
+soon as ``core_rst_n`` does, because the synchronous resets act a few cycles
+later.
+
+The register handshake lives in the ``reg_clk`` domain. It sends a request
+toggle to the core domain through ``wgd_sync``. The core domain takes
+``reg_addr``, ``reg_write`` and ``reg_wdata`` straight from the pins, which the
+requester holds, performs the access and answers with an echo toggle and a held
+read word. The ``reg_clk`` domain captures the read word once the synchronized
+echo equals its request toggle, and then raises ``reg_ack``. It also receives
+the core domain's reset state through a ``wgd_sync``. While the core domain is
+in reset, the ``reg_clk`` domain forces its request toggle to 0, the echo's reset
+value, and holds ``reg_ack`` low. When the core domain leaves reset with an access
+pending, it toggles the request again, so the access is served anew rather than
+acknowledged with a stale echo.
+
+Pipeline
+--------
+
+One workgroup moves through the pipeline each cycle. The edges below count from
+the edge that samples a packet's last beat at an empty queue.
+
+====  ==============================  ==========================================
+Edge  Stage                           Unit
+====  ==============================  ==========================================
+0     last beat in the input register  front end, beside the west pins
+1     beat written, staged packet     front end
+      decoded
+2     descriptor in the walker's      walker
+      queue slot
+3     first workgroup registered      walker output register
+4     transport register              fit engine input, with a skid buffer
+5     pick and debit                  fit engine
+6     broadcast register              each allocator
+7     first-fit stage 1               allocator
+8     first-fit stage 2, record write allocator
+9     result merged                   launch pipeline
+10    launch output register loaded   launch pipeline
+11    launch sampled by the cores      outside
+====  ==============================  ==========================================
+
+This leaves one spare cycle against the bound of 12. The pick at edge 5 reaches
+the cores' sampling edge six cycles later, which is the pick-to-port depth.
+
+A completion frees its resources in three edges.
+
+====  ==========================================================================
+Edge  Stage
+====  ==========================================================================
+0     completion in the east input register, slot checked
+1     record SRAM of the core latches the read address, slot marked free
+2     record registered in retirement and in the allocator
+3     waves and barrier credited, fit bound raised, segment maps cleared
+4     first pick that can use the freed resources
+====  ==========================================================================
+
+The record is registered beside its SRAM before it crosses to the fit engine,
+because the SRAM's clock to output leaves too little of the cycle for that wire
+and the credit arithmetic. This leaves one spare cycle against the bound of 5.
+
+Front end
+---------
+
+The front end registers every packet input beside its pin. It assembles the two
+beats of a packet in a staging register, checks framing, and writes every beat
+into the packet buffer at address ``{queue, ring slot, beat}``. The buffer is two
+``fakeram_256x64`` macros, ``u_packet_low`` for bits 63:0 and ``u_packet_high``
+for bits 127:64, sharing one address. A read for the walker takes priority over
+a write. The front end holds a write queue of two beats and lowers ``pkt_ready``
+one cycle ahead whenever that queue could overflow, so a read costs at most one
+cycle of ``pkt_ready``.
+
+For each queue it keeps the ring's write slot, its oldest slot and the number of
+packets held. A packet is placed in the ring only when it is well formed. A
+malformed packet takes no slot, and its credit is counted in a per-queue
+pending count that is returned on ``pkt_credit`` in a cycle when that queue
+returns no ring credit. A packet that arrives while its queue holds ``RING``
+packets and pending credits together is dropped and flags OVERFLOW.
+
+When a well-formed packet's second beat is written, the front end presents it
+for one cycle as the staged packet, with its queue and ring slot. The walker
+loads it without a buffer read if it is the next packet that the queue needs.
+
+Retirement reports each dispatch that has completed. The front end keeps a done
+bit per ring entry and, for each queue, returns one credit per cycle from the
+oldest slot while that slot is done.
+
+Walker
+------
+
+The walker keeps, for each queue, a current dispatch with its descriptor, needs,
+sizes, origin, walk indices and dispatch index ``{queue, ring slot}``, a load
+pointer to the next ring slot to load, and flags for parked, starving, just
+started and just released. It loads a queue's next packet from the staged
+packet when that packet is the one the load pointer names, and otherwise reads
+it from the packet buffer (two beats, both halves at once) once the queue's
+current dispatch has emitted its last workgroup. A prefetch slot per queue
+holds the next dispatch so that a queue moves from one dispatch to the next
+without a gap.
+
+When a dispatch is loaded at its start, the walker checks its grid and needs
+against the totals of every enabled core. A bad one is not walked. It is sent
+down the stream as an abort token, which closes it with an error, and the
+walker flags GRID or NEEDS. A good one is opened in both lanes' in-flight
+memories.
+
+Every cycle the walker arbitrates among queues that have a workgroup to emit, are
+not parked, are not held by a starving queue, and fit the stream's flow control.
+It emits one workgroup with its dispatch index, queue, parking epoch,
+descriptor, coordinates, needs, and a last flag on the final workgroup of the
+grid.
+
+A rewind from the fit engine names the queue, the dispatch and the coordinates of
+the parked workgroup. The walker toggles the queue's epoch, sets the queue
+parked, counts a retry, and restores the named dispatch as current at those
+coordinates. Dispatches after it in the ring are loaded again from the buffer
+from their start, and reopened, which is harmless because none of their
+workgroups can have been picked. A release pulse from the fit engine clears
+every parked flag and marks those queues just released. A picked pulse for a
+queue clears its retry count and its starving flag.
+
+After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
+queue's current dispatch again, one queue per cycle. One that no enabled core
+can hold is ended with an abort token, and the walker flags ABORTED.
+
+Fit engine
+----------
+
+The fit engine holds the transport register, a two-entry skid buffer and a
+registered ready towards the walker. For each core it holds free wave slots
+(0 to 64), free barriers (0 to 16), a register fit bound, a shared-memory fit
+bound, and running sums of the register and shared-memory segments picked for
+the core. It drops any workgroup whose epoch differs from its queue's current
+epoch.
+
+In one cycle it tests the head workgroup against all 16 cores, picks one by the
+policy, debits waves, barrier and bounds, and sends the pick to the allocator
+row and to the launch pipeline. The least-loaded ranking is a registered 16 by
+16 comparison matrix of free wave slots, loaded every cycle from the counts as
+they stand after the previous cycle's pick. A pick made at edge t therefore
+ranks the cores on the counts of edge t-2, with the debits of the pick at edge
+t-1 and the credits of that edge left out. A pick needs room in the launch
+output buffer. The fit engine counts launches picked but not yet sent, and picks
+only while that count is below 10.
+
+A head workgroup that fits no core, while the launch buffer has room, parks its
+queue. The fit engine toggles the queue's epoch, drops the workgroup and sends a
+rewind. Any completion credit or configuration write sends a release pulse.
+Each pick sends a picked pulse with its queue.
+
+For each queue the fit engine counts the launches of its current dispatch on
+each lane (modulo 2^16). When it picks a workgroup with the last flag, or takes
+an abort token, it sends a close with both counts and clears them.
+
+Fit bound
+~~~~~~~~~
+
+The bounds make the first-fit search unable to miss. Let ``B`` be a core's
+register bound, ``C`` the running sum of register segments picked for the core,
+``A`` the sum that the allocator has applied to its map, and ``P = C - A_seen``
+the segments picked but not yet applied, where ``A_seen`` is the latest ``A``
+received. Each cycle
+
+``B_next = max(B, R - (C - A_report), F) - need_if_picked``
+
+where ``R`` is the longest free run that the allocator reported, ``A_report`` the
+applied sum at the moment of its snapshot, and ``F`` the size of a run freed in
+this cycle less ``P``, or 0 with no free. The shared-memory bound works alike.
+
+Each term is a lower bound of the longest free run that will remain once every
+pending pick is placed, because a first fit of ``n`` segments at the start of a
+run shortens the longest run by at most ``n``. The snapshot that the report is
+computed from leaves out a free applied in the same cycle, since a search
+already in stage 1 could not see it. A write of ``CORE_TOTALS`` sets the bounds
+and counts to the new totals and ignores reports for the next 32 cycles, while
+the allocator reloads its maps.
+
+Allocators
+----------
+
+Allocator ``c`` holds a register segment map of ``REG_SEGMENTS`` bits, a
+shared-memory map of 64 bits, a record slot map of 64 bits, and its record SRAM
+``u_records`` (``fakeregfile_64x64``). Bits above the core's totals are held used.
+
+Stage 1 computes, for every start position, whether the workgroup's need fits
+there in each map as the map stood at the previous edge. Stage 2 removes the
+positions that overlap the range that the previous stage 2 took, takes the
+lowest remaining position in each map and the lowest free record slot, sets the
+map bits, and writes the record. The result (slot and both bases) goes to the
+launch pipeline. If no position remains, the allocator flags ALLOC_MISS and uses
+base 0.
+
+A record holds the register base [7:0], register size [15:8], shared-memory
+base [23:16], shared-memory size [31:24], waves [36:32], barrier [40] and
+dispatch index [54:48]. Retirement reads it by slot. The allocator registers
+the record read for a freed slot at edge 2 and clears its segment ranges from
+the maps at edge 3, the edge at which the fit engine raises the bounds.
+
+Each allocator reports the longest free run of each map by a serial scan. It
+copies the map and its applied sum, leaving out a free applied in the same
+cycle, and scans the copy eight bits per cycle. The report and the applied sum
+of its snapshot then stand until the next scan ends, ten cycles later.
+
+Retirement
+----------
+
+Each completion lane checks the slot, reads the record SRAM of its core, and
+registers the record at edge 2 and hands waves, barrier and both segment sizes
+to the fit engine, which credits them at edge 3. The record's dispatch index goes into the lane's in-flight queue, whose
+depth equals the lane's credits.
+
+Each lane keeps an in-flight memory, ``u_inflight_0`` or ``u_inflight_1``
+(``fakeregfile_128x64``), with one word per dispatch index: retired count
+[15:0], launched count [31:16] and closed [32]. A read-modify-write pipeline does
+one operation per cycle, with forwarding between back-to-back operations on one
+dispatch. Opens from the walker go first, then closes from the fit engine, then
+completions from the in-flight queue. An open clears the word. A close sets the
+launched count and closed. A completion adds one to the retired count. When a
+word is closed and its counts are equal, the lane is done with that dispatch.
+Counts modulo 2^16 suffice because a lane never has more than 512 workgroups
+outstanding. Retirement keeps a done bit per dispatch and lane, and reports a
+dispatch to the front end once both lanes are done. A completion's credit
+returns when it leaves the in-flight queue, or at once for a stray.
+
+Launch pipeline
+---------------
+
+The launch pipeline delays the pick's fields to meet the allocator's result, merges
+them at edge 9 into a first-in first-out buffer, and loads the launch output
+register from it. ``launch_ready`` is registered at its pin and also drives the
+output register's load enable and the buffer's read pointer directly, because a
+registered ready would either send a launch twice or halve the rate. That path
+has about 0.64 ns after the 440 ps budget and the uncertainty. The buffer and
+output register hold 10 launches, the fit engine's limit.
+
+Register block
+--------------
+
+The register block holds the configuration and status of the Sensillum-WGD
+interface. A write of ``CORE_ENABLE`` or ``CORE_TOTALS`` sends a configuration
+pulse to the walker and fit engine. A ``CORE_TOTALS`` write is refused unless the
+core is disabled and the fit engine reports it idle.
+
+Test
+----
+
+The block has full scan with 16 chains in the ``core_clk`` domain and one in the
+``reg_clk`` domain (chain 16). Chains are stitched by location after the first
+global placement, and none ends on a synchronizer's first stage. ASAP7's scan
+flip-flops have no asynchronous reset, which is one reason for synchronous reset.
+Clock gates are ``wgd_clock_gate`` instances with the test enable on ``scan_en``,
+and synthesis infers more on the same cell. The RTL ties ``scan_out`` low, and the
+flow rewires it.
+
+Memories
+--------
+
+============================  ======================  =====  =================
+Use                           Macro                   Count  Size (um)
+============================  ======================  =====  =================
+packet buffer, low and high   ``fakeram_256x64``       2      16.72 x 42.00
+allocation records            ``fakeregfile_64x64``    16     8.36 x 28.00
+in-flight counts              ``fakeregfile_128x64``   2      8.36 x 33.60
+============================  ======================  =====  =================
+
+The macros take 5,711 um2. Their Liberty is one typical view with 218 ps clock to
+output and 50 ps setup and hold, derated by 10% in timing, so every figure on
+their paths is an estimate. The kit's models of the two register files have the
+wrong ports, and its model of ``fakeram_256x64`` merges a write with the old
+word, so the project has its own models in ``rtl/macros``. A read of a register
+file in the cycle of a write to the same word returns the old word. The write
+masks are tied on.
