@@ -1,0 +1,26 @@
+# Tool commands and their fixed options
+
+# Thread counts, pinned so that runs repeat
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+SIM_THREADS ?= 1
+EQUIV_THREADS ?= 4
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_EFFORT ?= high
+SYNTH_CMD = $(SYNTH) --run-record $(BUILD)/syn/synth.run.json tools/synth.tcl \
+    $(BUILD)/tech $(BUILD)/syn $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
+
+# Place and route, which takes OpenROAD's command line and Tcl
+PNR ?= laypnr
+PNR_EXE ?= $(shell command -v $(PNR))
+PNR_CMD = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# Simulation
+SIM ?= poppy
+BENCH_CMD = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
+
+# Equivalence
+EQUIV ?= eqcheck
+EQUIV_CMD = $(EQUIV) --config
