@@ -314,8 +314,11 @@ module wgd_frontend
   );
 
   // Return the read packet
+  // Take the read's queue and slot before a back-to-back read replaces them
   always_ff @(posedge clk) begin
     if (read_phase1) begin
+      read_queue_out <= read_queue_held;
+      read_slot_out <= read_slot_held;
       {read_packet.descriptor, read_packet.size_x, read_packet.size_y, read_packet.size_z,
        read_packet.origin_x, read_packet.origin_y, read_packet.origin_z} <= decode_grid(buffer_out);
     end
@@ -324,8 +327,6 @@ module wgd_frontend
   always_ff @(posedge clk) begin
     if (read_phase2) begin
       {read_packet.reg_need, read_packet.shm_need, read_packet.waves, read_packet.barrier} <= decode_needs(buffer_out);
-      read_queue_out <= read_queue_held;
-      read_slot_out <= read_slot_held;
     end
   end
 

@@ -1,0 +1,648 @@
+// Grid walker
+module wgd_walker
+  import wgd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [QUEUES-1:0][2:0] queue_priority,
+  input  logic [3:0] retry_limit,
+  input  logic [CORES-1:0] core_enable,
+  input  logic [CORES-1:0][7:0] reg_total,
+  input  logic [CORES-1:0][6:0] shm_total,
+  input  logic [CORES-1:0][6:0] wave_total,
+  input  logic [CORES-1:0][4:0] barrier_total,
+  input  logic config_write,
+  input  logic stage_valid,
+  input  logic [2:0] stage_queue,
+  input  logic [3:0] stage_slot,
+  input  packet_t stage_packet,
+  output logic read_request,
+  output logic [2:0] read_queue,
+  output logic [3:0] read_slot,
+  input  logic read_busy,
+  input  logic read_valid,
+  input  logic [2:0] read_queue_out,
+  input  logic [3:0] read_slot_out,
+  input  packet_t read_packet,
+  output logic wg_valid,
+  input  logic wg_ready,
+  output workgroup_t wg,
+  input  logic rewind_valid,
+  input  logic [2:0] rewind_queue,
+  input  logic [3:0] rewind_slot,
+  input  logic [15:0] rewind_x,
+  input  logic [15:0] rewind_y,
+  input  logic [15:0] rewind_z,
+  input  logic picked_valid,
+  input  logic [2:0] picked_queue,
+  input  logic release_pulse,
+  output logic open_valid,
+  output logic [6:0] open_index,
+  output logic flag_grid,
+  output logic flag_needs,
+  output logic flag_aborted,
+  output logic [QUEUES-1:0] queue_parked,
+  output logic [QUEUES-1:0] queue_starving
+);
+
+  // workgroup needs
+  typedef struct packed {
+    logic [REG_NEED_BITS-1:0] reg_need;
+    logic [SHM_NEED_BITS-1:0] shm_need;
+    logic [WAVE_BITS-1:0] waves;
+    logic barrier;
+  } needs_t;
+
+  // fields of a dispatch that the walk keeps
+  typedef struct packed {
+    logic [15:0] descriptor;
+    logic [15:0] origin_x;
+    logic [15:0] origin_y;
+    logic [15:0] end_x;
+    logic [15:0] end_y;
+    logic [15:0] end_z;
+    needs_t needs;
+  } walk_t;
+
+  // a loaded dispatch
+  typedef struct packed {
+    walk_t walk;
+    logic [15:0] origin_z;
+  } dispatch_t;
+
+  // walk coordinates
+  typedef struct packed {
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [15:0] z;
+  } coord_t;
+
+  localparam logic [7:0] REG_LIMIT = 8'(REG_SEGMENTS);
+  localparam logic [6:0] SHM_LIMIT = 7'd64;
+  localparam logic [4:0] WAVE_LIMIT = 5'd16;
+
+  logic reset;
+
+  // per-queue state
+  logic [QUEUES-1:0] cur_valid;
+  logic [QUEUES-1:0] cur_checked;
+  logic [QUEUES-1:0] cur_bad;
+  logic [QUEUES-1:0] cur_restore;
+  logic [QUEUES-1:0][3:0] cur_slot;
+  walk_t cur_walk [QUEUES];
+  coord_t cur_coord [QUEUES];
+  logic [QUEUES-1:0] pre_valid;
+  logic [QUEUES-1:0] pre_checked;
+  logic [QUEUES-1:0] pre_bad;
+  dispatch_t pre_dispatch [QUEUES];
+  logic [QUEUES-1:0][4:0] load_pointer;
+  logic [QUEUES-1:0][4:0] written_pointer;
+  logic [QUEUES-1:0] read_pending;
+  logic [QUEUES-1:0] parked;
+  logic [QUEUES-1:0] starving;
+  logic [QUEUES-1:0][3:0] retry_count;
+  logic [QUEUES-1:0] just_started;
+  logic [QUEUES-1:0] just_released;
+  logic [QUEUES-1:0] epoch;
+  logic ready_seen;
+  logic [2:0] grant_last;
+  logic [2:0] read_last;
+
+  // loads
+  logic [QUEUES-1:0] rewind_hit;
+  logic [QUEUES-1:0] has_space;
+  logic stage_take;
+  logic read_match;
+  logic read_take;
+  logic read_blocked;
+  logic load_any;
+  logic [2:0] load_queue;
+  logic [3:0] load_slot;
+  logic load_restore;
+  packet_t load_packet;
+  dispatch_t load_dispatch;
+  logic load_zero;
+  logic [QUEUES-1:0] load_to_cur;
+  logic [QUEUES-1:0] load_to_pre;
+
+  // reads
+  logic request_ok;
+  logic read_accept;
+  logic [QUEUES-1:0] read_wanted;
+  logic [QUEUES-1:0] read_choice;
+  logic [2:0] read_choice_index;
+
+  // check
+  logic [QUEUES-1:0] recheck_wanted;
+  logic [QUEUES-1:0] recheck_choice;
+  logic recheck_now;
+  needs_t check_needs;
+  logic check_range;
+  logic [CORES-1:0] check_core;
+  logic check_fail;
+
+  // arbitration and walk
+  logic [QUEUES-1:0] held;
+  logic [QUEUES-1:0] held_next;
+  logic [QUEUES-1:0] starving_next;
+  logic [7:0] starving_level;
+  logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0][3:0] score;
+  logic [15:0] score_present;
+  logic [15:0] score_above;
+  logic [QUEUES-1:0] candidate;
+  logic [QUEUES-1:0] grant;
+  logic grant_any;
+  logic [2:0] grant_index;
+  walk_t sel_walk;
+  coord_t sel_coord;
+  logic [3:0] sel_slot;
+  logic sel_bad;
+  logic sel_epoch;
+  logic end_x;
+  logic end_y;
+  logic end_z;
+  logic sel_last;
+  coord_t step_coord;
+  coord_t coord_bus;
+  logic [QUEUES-1:0] ending;
+  logic [QUEUES-1:0] advance;
+  logic [QUEUES-1:0] cur_walk_load;
+  logic [QUEUES-1:0] coord_from_bus;
+  logic [QUEUES-1:0] coord_load;
+  logic [4:0] rewind_count;
+  logic [4:0] rewind_pointer;
+  logic rewind_current;
+
+  // Pick one request round-robin, starting after the last one served
+  function automatic logic [QUEUES-1:0] pick_after(input logic [QUEUES-1:0] request, input logic [2:0] last);
+    logic [QUEUES-1:0] upper;
+    logic [QUEUES-1:0] pool;
+    logic [QUEUES-1:0] choice;
+    logic found;
+    for (int q = 0; q < QUEUES; q++) begin
+      upper[q] = request[q] && 3'(q) > last;
+    end
+    pool = upper != '0 ? upper : request;
+    choice = '0;
+    found = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      choice[q] = pool[q] && !found;
+      found = found || pool[q];
+    end
+    return choice;
+  endfunction
+
+  // Encode a one-hot queue
+  function automatic logic [2:0] encode(input logic [QUEUES-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      index = index | (onehot[q] ? 3'(q) : 3'd0);
+    end
+    return index;
+  endfunction
+
+  // Register the reset
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // Find the queue that a rewind names
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      rewind_hit[q] = rewind_valid && rewind_queue == 3'(q);
+      has_space[q] = !cur_valid[q] || !pre_valid[q];
+    end
+  end
+
+  // Take the staged packet when the load pointer names it
+  assign stage_take = stage_valid
+                      && load_pointer[stage_queue] == written_pointer[stage_queue]
+                      && load_pointer[stage_queue][3:0] == stage_slot
+                      && !read_pending[stage_queue]
+                      && has_space[stage_queue]
+                      && !rewind_hit[stage_queue];
+
+  // Take a read packet that a queue waits for, unless the staged packet takes the load path
+  assign read_match = read_valid
+                      && read_pending[read_queue_out]
+                      && read_slot_out == load_pointer[read_queue_out][3:0] - 4'd1
+                      && !rewind_hit[read_queue_out];
+  assign read_take = read_match && !stage_take;
+  assign read_blocked = read_match && stage_take;
+
+  // Build the loaded dispatch
+  assign load_any = stage_take || read_take;
+  assign load_queue = stage_take ? stage_queue : read_queue_out;
+  assign load_slot = stage_take ? stage_slot : read_slot_out;
+  assign load_restore = read_take && cur_restore[read_queue_out];
+  assign load_packet = stage_take ? stage_packet : read_packet;
+  assign load_zero = load_packet.size_x == 16'd0 || load_packet.size_y == 16'd0 || load_packet.size_z == 16'd0;
+
+  always_comb begin
+    load_dispatch.walk.descriptor = load_packet.descriptor;
+    load_dispatch.walk.origin_x = load_packet.origin_x;
+    load_dispatch.walk.origin_y = load_packet.origin_y;
+    load_dispatch.walk.end_x = load_packet.origin_x + load_packet.size_x - 16'd1;
+    load_dispatch.walk.end_y = load_packet.origin_y + load_packet.size_y - 16'd1;
+    load_dispatch.walk.end_z = load_packet.origin_z + load_packet.size_z - 16'd1;
+    load_dispatch.walk.needs.reg_need = load_packet.reg_need;
+    load_dispatch.walk.needs.shm_need = load_packet.shm_need;
+    load_dispatch.walk.needs.waves = load_packet.waves;
+    load_dispatch.walk.needs.barrier = load_packet.barrier;
+    load_dispatch.origin_z = load_packet.origin_z;
+  end
+
+  // Place a load in the current slot when both are free, else in the prefetch slot
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      load_to_cur[q] = load_any && load_queue == 3'(q) && !cur_valid[q] && !pre_valid[q];
+      load_to_pre[q] = load_any && load_queue == 3'(q) && !load_to_cur[q];
+    end
+  end
+
+  // Check the registered read request against the current state
+  assign request_ok = read_pending[read_queue] == 1'b0
+                      && load_pointer[read_queue][3:0] == read_slot
+                      && load_pointer[read_queue] != written_pointer[read_queue]
+                      && has_space[read_queue]
+                      && !rewind_hit[read_queue];
+  assign read_accept = read_request && !read_busy && request_ok;
+
+  // Request the next buffer read
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      read_wanted[q] = has_space[q]
+                       && load_pointer[q] != written_pointer[q]
+                       && !read_pending[q]
+                       && !rewind_hit[q]
+                       && !(read_request && !read_busy && read_queue == 3'(q));
+    end
+    read_choice = pick_after(read_wanted, read_last);
+    read_choice_index = encode(read_choice);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_request <= 1'b0;
+      read_last <= 3'd0;
+    end else begin
+      read_request <= read_wanted != '0;
+      if (read_wanted != '0) begin
+        read_last <= read_choice_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_queue <= read_choice_index;
+    read_slot <= load_pointer[read_choice_index][3:0];
+  end
+
+  // Choose a current dispatch to check again, when no load uses the checker
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      recheck_wanted[q] = cur_valid[q] && !cur_checked[q];
+    end
+    recheck_choice = pick_after(recheck_wanted, 3'd7);
+    recheck_now = !load_any && !rewind_valid && recheck_wanted != '0;
+  end
+
+  // Check needs against the ranges and the totals of every enabled core
+  always_comb begin
+    check_needs = load_dispatch.walk.needs;
+    if (!load_any) begin
+      check_needs = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        check_needs = check_needs | (recheck_choice[q] ? cur_walk[q].needs : '0);
+      end
+    end
+    check_range = check_needs.reg_need != 8'd0
+                  && check_needs.reg_need <= REG_LIMIT
+                  && check_needs.shm_need <= SHM_LIMIT
+                  && check_needs.waves != 5'd0
+                  && check_needs.waves <= WAVE_LIMIT;
+    for (int c = 0; c < CORES; c++) begin
+      check_core[c] = core_enable[c]
+                      && check_needs.reg_need <= reg_total[c]
+                      && check_needs.shm_need <= shm_total[c]
+                      && {2'b00, check_needs.waves} <= wave_total[c]
+                      && (!check_needs.barrier || barrier_total[c] != 5'd0);
+    end
+    check_fail = !check_range || check_core == '0 || (load_any && load_zero);
+  end
+
+  // Mark a queue starving once its retries reach the limit, and hold the queues that it holds
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      starving_next[q] = retry_limit != 4'd0 && retry_count[q] >= retry_limit;
+    end
+    starving_level = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      starving_level[queue_priority[q]] = starving_level[queue_priority[q]] || starving_next[q];
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      held_next[q] = 1'b0;
+      for (int level = 0; level < 8; level++) begin
+        held_next[q] = held_next[q] || (starving_level[level] && 3'(level) >= queue_priority[q]);
+      end
+      held_next[q] = held_next[q] && !starving_next[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starving <= '0;
+      held <= '0;
+    end else begin
+      starving <= starving_next;
+      held <= held_next;
+    end
+  end
+
+  // Arbitrate by priority, then first turns, then round-robin
+  // No queue is granted in a rewind cycle, so the rewind coordinates can share the coordinate bus.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid;
+      score[q] = {queue_priority[q], just_started[q] || just_released[q]};
+    end
+    score_present = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      score_present[score[q]] = score_present[score[q]] || eligible[q];
+    end
+    for (int level = 0; level < 16; level++) begin
+      score_above[level] = (score_present >> (level + 1)) != 16'd0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      candidate[q] = eligible[q] && !score_above[score[q]];
+    end
+    grant = pick_after(candidate, grant_last);
+    grant_any = candidate != '0;
+    grant_index = encode(grant);
+  end
+
+  // Select the granted queue's dispatch
+  always_comb begin
+    sel_walk = '0;
+    sel_coord = '0;
+    sel_slot = '0;
+    sel_bad = 1'b0;
+    sel_epoch = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      sel_walk = sel_walk | (grant[q] ? cur_walk[q] : '0);
+      sel_coord = sel_coord | (grant[q] ? cur_coord[q] : '0);
+      sel_slot = sel_slot | (grant[q] ? cur_slot[q] : 4'd0);
+      sel_bad = sel_bad || (grant[q] && cur_bad[q]);
+      sel_epoch = sel_epoch || (grant[q] && epoch[q]);
+    end
+  end
+
+  // Step the walk, x fastest, then y, then z
+  assign end_x = sel_coord.x == sel_walk.end_x;
+  assign end_y = sel_coord.y == sel_walk.end_y;
+  assign end_z = sel_coord.z == sel_walk.end_z;
+  assign sel_last = end_x && end_y && end_z;
+
+  always_comb begin
+    step_coord.x = end_x ? sel_walk.origin_x : sel_coord.x + 16'd1;
+    step_coord.y = end_x ? (end_y ? sel_walk.origin_y : sel_coord.y + 16'd1) : sel_coord.y;
+    step_coord.z = (end_x && end_y) ? sel_coord.z + 16'd1 : sel_coord.z;
+  end
+
+  assign coord_bus = rewind_valid ? {rewind_x, rewind_y, rewind_z} : step_coord;
+
+  // Register the workgroup or abort token
+  // A workgroup is loaded only while the registered wg_ready is high, and every cycle with wg_valid
+  // transfers, so at most two workgroups leave after wg_ready falls.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_seen <= 1'b0;
+      wg_valid <= 1'b0;
+      grant_last <= 3'd0;
+    end else begin
+      ready_seen <= wg_ready;
+      wg_valid <= grant_any;
+      if (grant_any) begin
+        grant_last <= grant_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_any) begin
+      wg.queue <= grant_index;
+      wg.slot <= sel_slot;
+      wg.epoch <= sel_epoch;
+      wg.last <= sel_bad || sel_last;
+      wg.abort <= sel_bad;
+      wg.descriptor <= sel_walk.descriptor;
+      wg.x <= sel_coord.x;
+      wg.y <= sel_coord.y;
+      wg.z <= sel_coord.z;
+      wg.reg_need <= sel_walk.needs.reg_need;
+      wg.shm_need <= sel_walk.needs.shm_need;
+      wg.waves <= sel_walk.needs.waves;
+      wg.barrier <= sel_walk.needs.barrier;
+    end
+  end
+
+  // End, advance and step each queue's dispatch
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      ending[q] = grant[q] && (sel_bad || sel_last);
+      advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
+      cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
+      coord_from_bus[q] = rewind_hit[q] || (grant[q] && !ending[q]);
+      coord_load[q] = coord_from_bus[q] || advance[q] || (load_to_cur[q] && !load_restore);
+    end
+  end
+
+  // Hold the dispatch fields per queue
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (cur_walk_load[q]) begin
+        cur_walk[q] <= advance[q] ? pre_dispatch[q].walk : load_dispatch.walk;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (coord_load[q]) begin
+        if (coord_from_bus[q]) begin
+          cur_coord[q] <= coord_bus;
+        end else if (advance[q]) begin
+          cur_coord[q] <= {pre_dispatch[q].walk.origin_x, pre_dispatch[q].walk.origin_y, pre_dispatch[q].origin_z};
+        end else begin
+          cur_coord[q] <= {load_dispatch.walk.origin_x, load_dispatch.walk.origin_y, load_dispatch.origin_z};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_to_pre[q]) begin
+        pre_dispatch[q] <= load_dispatch;
+      end
+    end
+  end
+
+  // Count the ring slots from a rewound dispatch to the last one written
+  always_comb begin
+    rewind_count = {1'b0, written_pointer[rewind_queue][3:0] - rewind_slot};
+    if (rewind_count == 5'd0) begin
+      rewind_count = 5'd16;
+    end
+    rewind_current = cur_valid[rewind_queue] && cur_slot[rewind_queue] == rewind_slot;
+    rewind_pointer = written_pointer[rewind_queue] - rewind_count + 5'(rewind_current);
+  end
+
+  // Update the per-queue control state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cur_valid <= '0;
+      cur_checked <= '0;
+      cur_bad <= '0;
+      cur_restore <= '0;
+      cur_slot <= '0;
+      pre_valid <= '0;
+      pre_checked <= '0;
+      pre_bad <= '0;
+      load_pointer <= '0;
+      written_pointer <= '0;
+      read_pending <= '0;
+      parked <= '0;
+      retry_count <= '0;
+      just_started <= '0;
+      just_released <= '0;
+      epoch <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        // count staged packets
+        if (stage_valid && stage_queue == 3'(q)) begin
+          written_pointer[q] <= written_pointer[q] + 5'd1;
+        end
+
+        // end or advance the current dispatch
+        if (grant[q]) begin
+          just_started[q] <= 1'b0;
+          just_released[q] <= 1'b0;
+        end
+        if (ending[q]) begin
+          cur_valid[q] <= 1'b0;
+        end
+        if (advance[q]) begin
+          cur_valid[q] <= 1'b1;
+          cur_checked[q] <= pre_checked[q];
+          cur_bad[q] <= pre_bad[q];
+          cur_slot[q] <= cur_slot[q] + 4'd1;
+          pre_valid[q] <= 1'b0;
+          just_started[q] <= 1'b1;
+        end
+
+        // load a dispatch and record its check
+        if (load_to_cur[q]) begin
+          cur_valid[q] <= 1'b1;
+          cur_checked[q] <= 1'b1;
+          cur_bad[q] <= check_fail;
+          cur_slot[q] <= load_slot;
+          cur_restore[q] <= 1'b0;
+          just_started[q] <= !load_restore;
+        end
+        if (load_to_pre[q]) begin
+          pre_valid[q] <= 1'b1;
+          pre_checked[q] <= 1'b1;
+          pre_bad[q] <= check_fail;
+        end
+        if (load_any && load_queue == 3'(q)) begin
+          load_pointer[q] <= load_pointer[q] + 5'(stage_take);
+          read_pending[q] <= 1'b0;
+        end
+
+        // roll back a read that lost the load path to the staged packet
+        if (read_blocked && read_queue_out == 3'(q)) begin
+          load_pointer[q] <= load_pointer[q] - 5'd1;
+          read_pending[q] <= 1'b0;
+        end
+
+        // start a buffer read
+        if (read_accept && read_queue == 3'(q)) begin
+          load_pointer[q] <= load_pointer[q] + 5'd1;
+          read_pending[q] <= 1'b1;
+        end
+
+        // record a check of the current dispatch
+        if (recheck_now && recheck_choice[q]) begin
+          cur_checked[q] <= 1'b1;
+          cur_bad[q] <= check_fail;
+        end
+
+        // rewind to the parked workgroup and drop the later dispatches
+        if (rewind_hit[q]) begin
+          epoch[q] <= !epoch[q];
+          parked[q] <= 1'b1;
+          pre_valid[q] <= 1'b0;
+          read_pending[q] <= 1'b0;
+          load_pointer[q] <= rewind_pointer;
+          if (!rewind_current) begin
+            cur_valid[q] <= 1'b0;
+            cur_restore[q] <= 1'b1;
+          end
+        end
+
+        // release parked queues, which retry first
+        if (release_pulse && (parked[q] || rewind_hit[q])) begin
+          parked[q] <= 1'b0;
+          just_released[q] <= 1'b1;
+        end
+
+        // count retries since the last pick
+        if ((picked_valid && picked_queue == 3'(q)) || (ending[q] && sel_bad)) begin
+          retry_count[q] <= 4'(rewind_hit[q]);
+        end else if (rewind_hit[q] && retry_count[q] != 4'd15) begin
+          retry_count[q] <= retry_count[q] + 4'd1;
+        end
+
+        // check every good dispatch again after a configuration write
+        if (config_write) begin
+          if (load_to_cur[q]) begin
+            cur_checked[q] <= check_fail;
+          end else if (advance[q]) begin
+            cur_checked[q] <= pre_checked[q] && pre_bad[q];
+          end else begin
+            cur_checked[q] <= cur_checked[q] && cur_bad[q];
+          end
+          if (load_to_pre[q]) begin
+            pre_checked[q] <= check_fail;
+          end else begin
+            pre_checked[q] <= pre_checked[q] && pre_bad[q];
+          end
+        end
+      end
+    end
+  end
+
+  // Open each dispatch loaded at its start, and raise the flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_valid <= 1'b0;
+      flag_grid <= 1'b0;
+      flag_needs <= 1'b0;
+      flag_aborted <= 1'b0;
+    end else begin
+      open_valid <= load_any && !load_restore;
+      flag_grid <= load_any && !load_restore && load_zero;
+      flag_needs <= load_any && !load_restore && !load_zero && check_fail;
+      flag_aborted <= (load_restore || recheck_now) && check_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_any) begin
+      open_index <= {load_queue, load_slot};
+    end
+  end
+
+  assign queue_parked = parked;
+  assign queue_starving = starving;
+
+endmodule
