@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding below comes with a concrete case
+that failed on the first plan. The fix is in the specification, and the last
+column names the testbench run (``+test=NAME``) or the run record that covers
+it. Findings DR12 and DR13 came up while the specification was written, and got
+the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - 128 in-flight tags capped the launch rate. One-wave workgroups that run
+       2,000 cycles used every tag after 128 launches, and the rate fell to
+       0.064 per cycle while every core still fitted. Four dispatch trackers per
+       queue capped a stream of small dispatches near 0.27 per cycle.
+     - high
+     - In-flight state is kept per dispatch (the 128 ring entries), and each
+       completion lane counts its own retirements. Wave-slot totals of at most
+       64 keep record slots from running out first.
+     - ``workload``, ``small_dispatches``
+   * - DR2
+     - The tag was taken at edge 10, after the record that stores it was
+       written at edge 8, so the first completion counted off the wrong
+       dispatch and its queue hung.
+     - high
+     - No tag. The record holds the dispatch index, known at the walker.
+     - every run, through the scoreboard's dispatch and credit checks;
+       ``policy``
+   * - DR3
+     - A workgroup that fitted no core stalled the walker, so a high-priority
+       queue whose workgroups fitted waited behind a low-priority one.
+     - high
+     - The fit engine parks the queue, drops its workgroups in transit, and the
+       walker rewinds it. A queue that keeps failing holds the queues of equal
+       or lower priority until it fits.
+     - ``priority``, ``starvation``
+   * - DR4
+     - ``launch_ready`` registered at its pin either sends a launch twice or halves
+       the rate to 0.5.
+     - high
+     - ``launch_ready`` also drives the output register's load enable and the
+       buffer's read pointer directly.
+     - ``workload`` (rate), ``ready``
+   * - DR5
+     - Synchronous resets act a few cycles after ``core_rst_n`` falls, so a
+       retirement in that window pulsed ``pkt_credit`` and the command processor
+       ended with 17 credits for a 16-packet ring.
+     - high
+     - Port valid, ready and credit outputs are gated by the reset
+       synchronizer's asynchronously asserted output.
+     - ``core_reset``
+   * - DR6
+     - After a core reset alone, workgroups still running complete into slots
+       that were reused.
+     - high
+     - The core reset also resets the cores' dispatch interfaces, which abandon
+       their workgroups. A duplicate completion after reuse is not detected,
+       because a generation bit would cost about 1,024 flip-flops. This is an
+       integration requirement.
+     - ``core_reset``; integration notes
+   * - DR7
+     - A short core reset after an acknowledge left the register port one
+       access behind.
+     - medium
+     - The handshake lives in the ``reg_clk`` domain with a request toggle that
+       the core domain echoes. The register domain clears its toggle during a
+       core reset and requests again after it.
+     - ``core_reset``, ``reg_reset``
+   * - DR8
+     - Lowering a core's totals under an active dispatch left it fitting no core
+       forever, and framing errors never returned their credits.
+     - medium
+     - Active dispatches are checked again after every configuration write.
+       A framing error returns the credit of the queue named on its first beat.
+     - ``errors``
+   * - DR9
+     - A free was charged with a pending pick that the allocator placed
+       elsewhere, so on a saturated core the freed run stayed hidden past the
+       5-cycle bound.
+     - medium
+     - The fit bound is raised by the freed run less only that core's pending
+       picks, and each term of the bound is kept as a lower bound of the longest
+       run left after every pending pick.
+     - ``latency``
+   * - DR10
+     - The free latency measured at the ports included the pick-to-port depth.
+     - medium
+     - The interface states the six-cycle depth, and the figure subtracts it.
+     - ``latency``
+   * - DR11
+     - The allocators as planned need about 5,000 cells each, against 1,700.
+     - high
+     - The longest-run report is a serial scan over ten cycles, with running
+       sums in the fit engine covering its age. The first synthesis's count by
+       unit decides ``REG_SEGMENTS`` and the planned size.
+     - first synthesis record in runs/
+   * - DR12
+     - One-workgroup dispatches cannot reach one launch per cycle, because a
+       packet is two beats on one 128-bit port.
+     - low
+     - None in the design. The small-dispatch run uses two-workgroup
+       dispatches, which the port can feed at one launch per cycle.
+     - ``small_dispatches``
+   * - DR13
+     - The record SRAM's 218 ps clock to output, the 10% derate, the wire to
+       the fit engine at the block's center and the credit arithmetic do not
+       fit in one 1.111 ns cycle, as the free path's edge 2 required.
+     - medium
+     - The record is registered beside its SRAM at edge 2, and the credits act
+       at edge 3. The free latency becomes 4 against the bound of 5.
+     - ``latency``
