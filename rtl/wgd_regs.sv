@@ -59,6 +59,9 @@ module wgd_regs
   logic echo_seen;
   logic request_toggle;
   logic request_pending;
+  logic request_write;
+  logic [5:0] request_word;
+  logic [31:0] request_data;
 
   // core domain access
   logic core_reset;
@@ -106,6 +109,17 @@ module wgd_regs
       request <= 1'b0;
     end else begin
       request <= reg_req;
+    end
+  end
+
+  // Register the access beside the pins while no access is in flight, so that the word stays put until the
+  // acknowledge. The core domain takes it from here rather than from the pins, whose 1.8 ns input delay leaves
+  // no room for a crossing bounded by one core clock period.
+  always_ff @(posedge reg_clk) begin
+    if (!request_pending && !reg_ack) begin
+      request_write <= reg_write;
+      request_word <= reg_addr[7:2];
+      request_data <= reg_wdata;
     end
   end
 
@@ -174,14 +188,14 @@ module wgd_regs
     .q(request_seen)
   );
 
-  // Take the access from the pins, which the requester holds until the acknowledge
+  // Take the access held in the register domain
   assign access_start = request_seen != echo_toggle && !access_busy;
 
   always_ff @(posedge core_clk) begin
     if (access_start) begin
-      access_write <= reg_write;
-      access_word <= reg_addr[7:2];
-      access_data <= reg_wdata;
+      access_write <= request_write;
+      access_word <= request_word;
+      access_data <= request_data;
     end
   end
 
