@@ -1,0 +1,55 @@
+# Floorplan to placement
+
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/syn/wgd.v
+PNR_SDC ?= constraints/wgd_func.sdc
+OPENROAD ?= openroad
+PNR_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) FUNC_SDC=$(PNR_SDC) THREADS=$(PNR_THREADS)
+
+.PHONY: floorplan macros pdn place place-picture check-floorplan
+floorplan: $(PNR_DIR)/floorplan.odb
+macros: $(PNR_DIR)/macros.odb
+pdn: $(PNR_DIR)/pdn.odb
+place: $(PNR_DIR)/place.odb
+place-picture: $(PNR_DIR)/place.png
+
+# Record the inputs of each stage by content
+# A stage runs again only when the sum of its inputs changes, so a touched
+# but unchanged script or netlist costs nothing.
+define pnr_inputs
+$(PNR_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(PNR_DIR)/logs
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+$(eval $(call pnr_inputs,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(BUILD)/tech/tech.mk))
+$(eval $(call pnr_inputs,macros,$(PNR_DIR)/floorplan.def flow/macros.tcl))
+$(eval $(call pnr_inputs,pdn,$(PNR_DIR)/macros.def flow/pdn.tcl))
+$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl $(CONSTRAINTS)))
+
+# Run one stage in the place and route tool
+# Each stage writes its database and DEF, and reads the one before.
+$(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.inputs
+$(PNR_DIR)/macros.odb $(PNR_DIR)/macros.def: $(PNR_DIR)/macros.inputs $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/pdn.odb $(PNR_DIR)/pdn.def: $(PNR_DIR)/pdn.inputs $(PNR_DIR)/macros.odb
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def: $(PNR_DIR)/place.inputs $(PNR_DIR)/pdn.odb
+
+$(PNR_DIR)/%.odb $(PNR_DIR)/%.def:
+	@echo "pnr: $* stage, log in $(PNR_DIR)/logs/$*.log"
+	$(PNR_ENV) $(PNR_CMD) flow/$*.tcl > $(PNR_DIR)/logs/$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*.log; exit 1; }
+	@grep -E '^(Floorplan|Macros|Scan|Place):' $(PNR_DIR)/logs/$*.log || true
+
+# Draw the placed layout
+$(PNR_DIR)/place.png: $(PNR_DIR)/place.def flow/picture.tcl
+	TECH_DIR=$(BUILD)/tech PICTURE_DEF=$(PNR_DIR)/place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PNR_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py --tech $(BUILD)/tech --floorplan $(PNR_DIR)/floorplan.def \
+	    --placed $(PNR_DIR)/place.def --flow flow
+
+clean::
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.inputs $(PNR_DIR)/*.png $(PNR_DIR)/logs $(PNR_DIR)/reports

@@ -1,0 +1,59 @@
+# Taps and power grid of the wgd block
+
+source $::env(TECH_DIR)/tech.tcl
+set result_dir $::env(PNR_DIR)
+read_db $result_dir/macros.odb
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Cut rows around the macros and place taps
+# The kit's tap cell also serves as end cap. Row pieces under 14 um beside
+# a macro get no tap of their own and are dropped. tapcell measures a piece
+# without one end cap, so the limit sits just under the 14.04 um channels.
+set tap_cell [lindex [lsearch -all -inline -glob [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] {$master getName}] TAPCELL_ASAP7_75t_R] 0]
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
+    -halo_width_x 0.216 -halo_width_y 0.54 -row_min_width 13.9
+global_connect
+
+# Define the core grid
+# Rails on M1 and M2 follow the rows, straps on M5 and M6 run over cells
+# and macros, and a mesh on M8 and M9 carries the supply from the block
+# pins on M9. The M8 straps lie centred between the M6 strap pairs, so the
+# via stacks from M6 up to M9 keep clear of M8 straps of the other supply.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch 10.8 -offset 1.85
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.0 -pitch 10.8 -offset 1.85
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the upper via cuts
+# Default via arrays between M6 and M9 break the kit's cut spacing on V6
+# and V8, so the cuts are stepped at 0.114 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Define the macro grid
+# M5 straps across each SRAM meet its horizontal M4 supply pins, and the
+# core grid's M6 straps above take them on.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} -halo {0.216 0.27 0.216 0.27}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Build the grid
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $result_dir/pdn.odb
+write_def $result_dir/pdn.def
