@@ -1,0 +1,431 @@
+// Segment and record slot allocator of one core
+module wgd_alloc
+  import wgd_pkg::*;
+#(
+  // The core number only names the instance, so it is unused inside
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CORE = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [7:0] reg_total,
+  input  logic [6:0] shm_total,
+  input  logic totals_write,
+  input  logic pick_enable,
+  input  logic [7:0] pick_reg_need,
+  input  logic [6:0] pick_shm_need,
+  input  logic [4:0] pick_waves,
+  input  logic pick_barrier,
+  input  logic [6:0] pick_dispatch,
+  output logic result_valid,
+  output logic [5:0] result_slot,
+  output logic [7:0] result_reg_base,
+  output logic [5:0] result_shm_base,
+  output logic [7:0] reg_run,
+  output logic [10:0] reg_run_applied,
+  output logic [10:0] reg_applied,
+  output logic [6:0] shm_run,
+  output logic [10:0] shm_run_applied,
+  output logic [10:0] shm_applied,
+  input  logic read_enable,
+  input  logic [5:0] read_slot,
+  output logic slot_busy,
+  output logic [63:0] read_record,
+  output logic flag_miss
+);
+
+  localparam int REG_BITS = $clog2(REG_SEGMENTS);
+  localparam int SHM_BITS = $clog2(SHM_SEGMENTS);
+  localparam int SLOT_BITS = $clog2(RECORDS);
+  localparam int REG_END_BITS = REG_NEED_BITS + 1;
+  localparam int SHM_END_BITS = SHM_NEED_BITS + 1;
+
+  logic reset;
+
+  logic broadcast_valid;
+  logic [REG_NEED_BITS-1:0] broadcast_reg_need;
+  logic [SHM_NEED_BITS-1:0] broadcast_shm_need;
+  logic [WAVE_BITS-1:0] broadcast_waves;
+  logic broadcast_barrier;
+  logic [6:0] broadcast_dispatch;
+
+  logic [REG_SEGMENTS-1:0] reg_map;
+  logic [SHM_SEGMENTS-1:0] shm_map;
+  logic [RECORDS-1:0] slot_map;
+
+  logic reg_taken;
+  logic [REG_BITS-1:0] reg_taken_base;
+  logic [REG_NEED_BITS-1:0] reg_taken_size;
+  logic [REG_END_BITS-1:0] reg_taken_end;
+  logic [REG_SEGMENTS-1:0] reg_taken_range;
+  logic shm_taken;
+  logic [SHM_BITS-1:0] shm_taken_base;
+  logic [SHM_NEED_BITS-1:0] shm_taken_size;
+  logic [SHM_END_BITS-1:0] shm_taken_end;
+  logic [SHM_SEGMENTS-1:0] shm_taken_range;
+
+  logic [REG_SEGMENTS-1:0] reg_view;
+  logic [SHM_SEGMENTS-1:0] shm_view;
+  logic [REG_SEGMENTS-1:0] reg_fits;
+  logic [SHM_SEGMENTS-1:0] shm_fits;
+
+  logic stage_valid;
+  logic [REG_SEGMENTS-1:0] stage_reg_fits;
+  logic [SHM_SEGMENTS-1:0] stage_shm_fits;
+  logic [REG_NEED_BITS-1:0] stage_reg_need;
+  logic [SHM_NEED_BITS-1:0] stage_shm_need;
+  logic [WAVE_BITS-1:0] stage_waves;
+  logic stage_barrier;
+  logic [6:0] stage_dispatch;
+
+  logic signed [REG_END_BITS:0] reg_overlap_low;
+  logic signed [SHM_END_BITS:0] shm_overlap_low;
+  logic [REG_SEGMENTS-1:0] reg_candidates;
+  logic [SHM_SEGMENTS-1:0] shm_candidates;
+  logic reg_found;
+  logic [REG_BITS-1:0] reg_position;
+  logic shm_found;
+  logic [SHM_BITS-1:0] shm_position;
+  logic slot_found;
+  logic [SLOT_BITS-1:0] slot_position;
+  logic shm_none;
+  logic reg_hit;
+  logic shm_hit;
+  logic miss;
+  logic [REG_BITS-1:0] reg_base;
+  logic [SHM_BITS-1:0] shm_base;
+  logic [REG_NEED_BITS-1:0] reg_size;
+  logic [SHM_NEED_BITS-1:0] shm_size;
+  logic [63:0] record;
+  logic record_write;
+  logic [RECORDS-1:0] slot_set;
+  logic [RECORDS-1:0] slot_clear;
+
+  logic free_read;
+  logic free_pending;
+  logic free_valid;
+  logic [REG_BITS-1:0] free_reg_base;
+  logic [REG_NEED_BITS-1:0] free_reg_size;
+  logic [SHM_BITS-1:0] free_shm_base;
+  logic [SHM_NEED_BITS-1:0] free_shm_size;
+  logic [63:0] record_data;
+  logic [REG_END_BITS-1:0] reg_free_end;
+  logic [SHM_END_BITS-1:0] shm_free_end;
+  logic [REG_SEGMENTS-1:0] reg_free_range;
+  logic [SHM_SEGMENTS-1:0] shm_free_range;
+
+  // Register the reset
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // Register the pick broadcast
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+    end else begin
+      broadcast_valid <= pick_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_enable) begin
+      broadcast_reg_need <= pick_reg_need;
+      broadcast_shm_need <= pick_shm_need;
+      broadcast_waves <= pick_waves;
+      broadcast_barrier <= pick_barrier;
+      broadcast_dispatch <= pick_dispatch;
+    end
+  end
+
+  // Decode the ranges taken by the last stage 2
+  assign reg_taken_end = REG_END_BITS'(reg_taken_base) + REG_END_BITS'(reg_taken_size);
+  assign shm_taken_end = SHM_END_BITS'(shm_taken_base) + SHM_END_BITS'(shm_taken_size);
+
+  always_comb begin
+    for (int j = 0; j < REG_SEGMENTS; j++) begin
+      reg_taken_range[j] = reg_taken && (REG_BITS'(j) >= reg_taken_base) && (REG_END_BITS'(j) < reg_taken_end);
+    end
+    for (int j = 0; j < SHM_SEGMENTS; j++) begin
+      shm_taken_range[j] = shm_taken && (SHM_BITS'(j) >= shm_taken_base) && (SHM_END_BITS'(j) < shm_taken_end);
+    end
+  end
+
+  // Test every start position against the maps with the last ranges taken
+  assign reg_view = reg_map | reg_taken_range;
+  assign shm_view = shm_map | shm_taken_range;
+
+  wgd_window_fit #(
+    .WIDTH(REG_SEGMENTS),
+    .NEED_BITS(REG_NEED_BITS)
+  ) u_reg_fit (
+    .used(reg_view),
+    .need(broadcast_reg_need),
+    .fits(reg_fits)
+  );
+
+  wgd_window_fit #(
+    .WIDTH(SHM_SEGMENTS),
+    .NEED_BITS(SHM_NEED_BITS)
+  ) u_shm_fit (
+    .used(shm_view),
+    .need(broadcast_shm_need),
+    .fits(shm_fits)
+  );
+
+  // Register stage 1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= broadcast_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (broadcast_valid) begin
+      stage_reg_fits <= reg_fits;
+      stage_shm_fits <= shm_fits;
+      stage_reg_need <= broadcast_reg_need;
+      stage_shm_need <= broadcast_shm_need;
+      stage_waves <= broadcast_waves;
+      stage_barrier <= broadcast_barrier;
+      stage_dispatch <= broadcast_dispatch;
+    end
+  end
+
+  // Remove positions that overlap the range that the last stage 2 took
+  assign reg_overlap_low = signed'((REG_END_BITS+1)'(reg_taken_base)) - signed'((REG_END_BITS+1)'(stage_reg_need));
+  assign shm_overlap_low = signed'((SHM_END_BITS+1)'(shm_taken_base)) - signed'((SHM_END_BITS+1)'(stage_shm_need));
+
+  always_comb begin
+    for (int i = 0; i < REG_SEGMENTS; i++) begin
+      reg_candidates[i] = stage_reg_fits[i];
+      if (reg_taken && (signed'((REG_END_BITS+1)'(i)) > reg_overlap_low) && (REG_END_BITS'(i) < reg_taken_end)) begin
+        reg_candidates[i] = 1'b0;
+      end
+    end
+    for (int i = 0; i < SHM_SEGMENTS; i++) begin
+      shm_candidates[i] = stage_shm_fits[i];
+      if (shm_taken && (signed'((SHM_END_BITS+1)'(i)) > shm_overlap_low) && (SHM_END_BITS'(i) < shm_taken_end)) begin
+        shm_candidates[i] = 1'b0;
+      end
+    end
+  end
+
+  // Take the lowest position in each map and the lowest free slot
+  wgd_lowest_index #(
+    .WIDTH(REG_SEGMENTS),
+    .INDEX_BITS(REG_BITS)
+  ) u_reg_lowest (
+    .request(reg_candidates),
+    .found(reg_found),
+    .index(reg_position)
+  );
+
+  wgd_lowest_index #(
+    .WIDTH(SHM_SEGMENTS),
+    .INDEX_BITS(SHM_BITS)
+  ) u_shm_lowest (
+    .request(shm_candidates),
+    .found(shm_found),
+    .index(shm_position)
+  );
+
+  wgd_lowest_index #(
+    .WIDTH(RECORDS),
+    .INDEX_BITS(SLOT_BITS)
+  ) u_slot_lowest (
+    .request(~slot_map),
+    .found(slot_found),
+    .index(slot_position)
+  );
+
+  // Fall back to base 0 and take nothing on a miss
+  assign shm_none = (stage_shm_need == '0);
+  assign reg_hit = reg_found;
+  assign shm_hit = shm_found && !shm_none;
+  assign miss = !slot_found || !reg_found || !(shm_found || shm_none);
+  assign reg_base = reg_hit ? reg_position : '0;
+  assign shm_base = shm_hit ? shm_position : '0;
+  assign reg_size = reg_hit ? stage_reg_need : '0;
+  assign shm_size = shm_hit ? stage_shm_need : '0;
+
+  // Assemble the record
+  always_comb begin
+    record = '0;
+    record[RECORD_REG_BASE +: 8] = 8'(reg_base);
+    record[RECORD_REG_SIZE +: 8] = 8'(reg_size);
+    record[RECORD_SHM_BASE +: 8] = 8'(shm_base);
+    record[RECORD_SHM_SIZE +: 8] = 8'(shm_size);
+    record[RECORD_WAVES +: WAVE_BITS] = stage_waves;
+    record[RECORD_BARRIER] = stage_barrier;
+    record[RECORD_DISPATCH +: 7] = stage_dispatch;
+  end
+
+  assign record_write = stage_valid && slot_found;
+
+  // Hold the records
+  wgd_sram_64x64 u_records (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_slot),
+    .read_data(record_data),
+    .write_enable(record_write),
+    .write_address(slot_position),
+    .write_data(record)
+  );
+
+  assign read_record = record_data;
+
+  // Register the result and the ranges taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+      flag_miss <= 1'b0;
+      reg_taken <= 1'b0;
+      shm_taken <= 1'b0;
+    end else begin
+      result_valid <= stage_valid;
+      flag_miss <= stage_valid && miss;
+      reg_taken <= stage_valid && reg_hit;
+      shm_taken <= stage_valid && shm_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      result_slot <= slot_position;
+      result_reg_base <= 8'(reg_base);
+      result_shm_base <= shm_base;
+      reg_taken_base <= reg_base;
+      reg_taken_size <= stage_reg_need;
+      shm_taken_base <= shm_base;
+      shm_taken_size <= stage_shm_need;
+    end
+  end
+
+  // Count the segments applied to each map
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reg_applied <= '0;
+      shm_applied <= '0;
+    end else if (stage_valid) begin
+      reg_applied <= reg_applied + SUM_BITS'(stage_reg_need);
+      shm_applied <= shm_applied + SUM_BITS'(stage_shm_need);
+    end
+  end
+
+  // Free the slot that retirement reads
+  assign slot_busy = slot_map[read_slot];
+  assign free_read = read_enable && slot_busy;
+
+  always_comb begin
+    slot_set = '0;
+    slot_clear = '0;
+    if (record_write) begin
+      slot_set[slot_position] = 1'b1;
+    end
+    if (free_read) begin
+      slot_clear[read_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_map <= '0;
+    end else begin
+      slot_map <= (slot_map | slot_set) & ~slot_clear;
+    end
+  end
+
+  // Register the freed record beside the register file
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_pending <= 1'b0;
+      free_valid <= 1'b0;
+    end else begin
+      free_pending <= free_read;
+      free_valid <= free_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_pending) begin
+      free_reg_base <= record_data[RECORD_REG_BASE +: REG_BITS];
+      free_reg_size <= record_data[RECORD_REG_SIZE +: REG_NEED_BITS];
+      free_shm_base <= record_data[RECORD_SHM_BASE +: SHM_BITS];
+      free_shm_size <= record_data[RECORD_SHM_SIZE +: SHM_NEED_BITS];
+    end
+  end
+
+  // Decode the freed ranges
+  assign reg_free_end = REG_END_BITS'(free_reg_base) + REG_END_BITS'(free_reg_size);
+  assign shm_free_end = SHM_END_BITS'(free_shm_base) + SHM_END_BITS'(free_shm_size);
+
+  always_comb begin
+    for (int j = 0; j < REG_SEGMENTS; j++) begin
+      reg_free_range[j] = free_valid && (REG_BITS'(j) >= free_reg_base) && (REG_END_BITS'(j) < reg_free_end);
+    end
+    for (int j = 0; j < SHM_SEGMENTS; j++) begin
+      shm_free_range[j] = free_valid && (SHM_BITS'(j) >= free_shm_base) && (SHM_END_BITS'(j) < shm_free_end);
+    end
+  end
+
+  // Apply the range taken and the range freed, holding bits above the totals used
+  always_ff @(posedge clk) begin
+    if (reset || totals_write) begin
+      for (int j = 0; j < REG_SEGMENTS; j++) begin
+        reg_map[j] <= (8'(j) >= reg_total);
+      end
+      for (int j = 0; j < SHM_SEGMENTS; j++) begin
+        shm_map[j] <= (7'(j) >= shm_total);
+      end
+    end else begin
+      reg_map <= (reg_map | reg_taken_range) & ~reg_free_range;
+      shm_map <= (shm_map | shm_taken_range) & ~shm_free_range;
+    end
+  end
+
+  // Report the longest free runs
+  wgd_run_scan #(
+    .WIDTH(REG_SEGMENTS),
+    .RUN_BITS(8),
+    .SUM_WIDTH(SUM_BITS)
+  ) u_reg_scan (
+    .clk(clk),
+    .reset(reset),
+    .used(reg_view),
+    .taken(reg_taken_range),
+    .applied(reg_applied),
+    .run(reg_run),
+    .run_applied(reg_run_applied)
+  );
+
+  wgd_run_scan #(
+    .WIDTH(SHM_SEGMENTS),
+    .RUN_BITS(7),
+    .SUM_WIDTH(SUM_BITS)
+  ) u_shm_scan (
+    .clk(clk),
+    .reset(reset),
+    .used(shm_view),
+    .taken(shm_taken_range),
+    .applied(shm_applied),
+    .run(shm_run),
+    .run_applied(shm_run_applied)
+  );
+
+  // Check that a search never misses and that ranges move between used and free
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(stage_valid && miss));
+      assert ((reg_map & reg_taken_range) == '0);
+      assert ((shm_map & shm_taken_range) == '0);
+      assert ((reg_map & reg_free_range) == reg_free_range);
+      assert ((shm_map & shm_free_range) == shm_free_range);
+    end
+  end
+
+endmodule
