@@ -1,0 +1,471 @@
+// Fit engine
+module wgd_fit
+  import wgd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic policy,
+  input  logic [CORES-1:0] core_enable,
+  input  logic [CORES-1:0][7:0] reg_total,
+  input  logic [CORES-1:0][6:0] shm_total,
+  input  logic [CORES-1:0][6:0] wave_total,
+  input  logic [CORES-1:0][4:0] barrier_total,
+  input  logic config_write,
+  input  logic [CORES-1:0] totals_write,
+  input  logic wg_valid,
+  output logic wg_ready,
+  input  workgroup_t wg,
+  output logic rewind_valid,
+  output logic [2:0] rewind_queue,
+  output logic [3:0] rewind_slot,
+  output logic [15:0] rewind_x,
+  output logic [15:0] rewind_y,
+  output logic [15:0] rewind_z,
+  output logic picked_valid,
+  output logic [2:0] picked_queue,
+  output logic release_pulse,
+  output logic pick_valid,
+  output logic [CORES-1:0] pick_onehot,
+  output logic [3:0] pick_core,
+  output logic [2:0] pick_queue,
+  output logic [6:0] pick_dispatch,
+  output logic [15:0] pick_descriptor,
+  output logic [15:0] pick_x,
+  output logic [15:0] pick_y,
+  output logic [15:0] pick_z,
+  output logic [7:0] pick_reg_need,
+  output logic [6:0] pick_shm_need,
+  output logic [4:0] pick_waves,
+  output logic pick_barrier,
+  input  logic [CORES-1:0][7:0] reg_run,
+  input  logic [CORES-1:0][10:0] reg_run_applied,
+  input  logic [CORES-1:0][10:0] reg_applied,
+  input  logic [CORES-1:0][6:0] shm_run,
+  input  logic [CORES-1:0][10:0] shm_run_applied,
+  input  logic [CORES-1:0][10:0] shm_applied,
+  input  logic [1:0] credit_valid,
+  input  logic [1:0][3:0] credit_core,
+  input  logic [1:0][4:0] credit_waves,
+  input  logic [1:0] credit_barrier,
+  input  logic [1:0][7:0] credit_reg_size,
+  input  logic [1:0][6:0] credit_shm_size,
+  input  logic launch_sent,
+  output logic close_valid,
+  output logic [6:0] close_index,
+  output logic [15:0] close_count0,
+  output logic [15:0] close_count1,
+  output logic [CORES-1:0] core_idle,
+  output logic [CORES-1:0][6:0] free_waves,
+  output logic [CORES-1:0][4:0] free_barriers,
+  output logic [CORES-1:0][7:0] reg_bound,
+  output logic [CORES-1:0][6:0] shm_bound
+);
+
+  localparam int IGNORE_CYCLES = 32;
+  localparam int COUNT_BITS = $clog2(LAUNCH_SLOTS + 1);
+
+  logic reset;
+
+  logic head_valid;
+  workgroup_t head;
+  logic [1:0] skid_valid;
+  workgroup_t [1:0] skid;
+  logic incoming;
+
+  logic [QUEUES-1:0] epoch;
+  logic [COUNT_BITS-1:0] launch_count;
+  logic drop;
+  logic room;
+  logic live;
+  logic consume;
+  logic take_abort;
+
+  logic [CORES-1:0] fits;
+  logic any_fit;
+  logic pick;
+  logic park;
+  logic close;
+
+  logic [CORES-1:0][CORES-1:0] ranked;
+  logic [CORES-1:0][CORES-1:0] beats;
+  logic [CORES-1:0] least_loaded;
+  logic [CORES-1:0] after_last;
+  logic [CORES-1:0] upper;
+  logic [CORES-1:0] upper_first;
+  logic [CORES-1:0] fits_first;
+  logic [CORES-1:0] round_robin;
+  logic [CORES-1:0] chosen;
+  logic [CORES-1:0] picked;
+  logic [3:0] chosen_core;
+  logic chosen_lane;
+  logic [CORES-1:0] chosen_above;
+
+  logic [QUEUES-1:0][1:0][15:0] lane_count;
+  logic [1:0][15:0] queue_count;
+  logic [1:0][15:0] queue_count_next;
+
+  logic [CORES-1:0][SUM_BITS-1:0] reg_sum;
+  logic [CORES-1:0][SUM_BITS-1:0] shm_sum;
+  logic [CORES-1:0][5:0] ignore_count;
+
+  // Register the reset
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // Hold the transport register and the skid buffer
+  assign incoming = wg_valid && wg_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= '0;
+      wg_ready <= 1'b0;
+    end else begin
+      if (consume) begin
+        head_valid <= skid_valid[0] || incoming;
+        skid_valid[0] <= skid_valid[1] || (skid_valid[0] && incoming);
+        skid_valid[1] <= 1'b0;
+      end else begin
+        head_valid <= head_valid || incoming;
+        skid_valid[0] <= skid_valid[0] || (head_valid && incoming);
+        skid_valid[1] <= skid_valid[1] || (skid_valid[0] && incoming);
+      end
+      wg_ready <= !(skid_valid[1] || (skid_valid[0] && incoming));
+    end
+  end
+
+  // Move the workgroups along, keeping ready registered
+  always_ff @(posedge clk) begin
+    if (consume || !head_valid) begin
+      head <= skid_valid[0] ? skid[0] : wg;
+    end
+    if (consume || !skid_valid[0]) begin
+      skid[0] <= (consume && skid_valid[1]) ? skid[1] : wg;
+    end
+    if (consume || !skid_valid[1]) begin
+      skid[1] <= wg;
+    end
+  end
+
+  // Classify the head
+  assign drop = head.epoch != epoch[head.queue];
+  assign room = launch_count < COUNT_BITS'(LAUNCH_SLOTS);
+  assign live = head_valid && !drop && !head.abort;
+  assign take_abort = head_valid && !drop && head.abort;
+  assign consume = head_valid && (drop || head.abort || room);
+
+  // Test the head against every core
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      fits[c] = core_enable[c]
+        && (free_waves[c] >= 7'(head.waves))
+        && (!head.barrier || (free_barriers[c] != '0))
+        && (reg_bound[c] >= head.reg_need)
+        && ((head.shm_need == '0) || (shm_bound[c] >= head.shm_need));
+    end
+  end
+
+  assign any_fit = |fits;
+  assign pick = live && room && any_fit;
+  assign park = live && room && !any_fit;
+  assign close = (pick && head.last) || take_abort;
+
+  // Rank the cores by free wave slots, ties to the lower core
+  // Only the upper triangle is held, because core a beats core b exactly when b does not beat a.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < CORES; a++) begin
+      for (int b = a + 1; b < CORES; b++) begin
+        ranked[a][b] <= free_waves[a] >= free_waves[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < CORES; a++) begin
+      for (int b = 0; b < CORES; b++) begin
+        if (a < b) begin
+          beats[a][b] = ranked[a][b];
+        end else if (a > b) begin
+          beats[a][b] = !ranked[b][a];
+        end else begin
+          beats[a][b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < CORES; a++) begin
+      least_loaded[a] = fits[a];
+      for (int b = 0; b < CORES; b++) begin
+        if (fits[b] && !beats[a][b]) begin
+          least_loaded[a] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Take the first fitting core after the last one picked
+  assign upper = fits & after_last;
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      upper_first[c] = upper[c];
+      fits_first[c] = fits[c];
+      for (int b = 0; b < c; b++) begin
+        if (upper[b]) begin
+          upper_first[c] = 1'b0;
+        end
+        if (fits[b]) begin
+          fits_first[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign round_robin = (upper != '0) ? upper_first : fits_first;
+
+  // Choose by the policy
+  assign chosen = policy ? round_robin : least_loaded;
+  assign picked = pick ? chosen : '0;
+
+  always_comb begin
+    chosen_core = '0;
+    for (int c = 0; c < CORES; c++) begin
+      if (chosen[c]) begin
+        chosen_core = chosen_core | 4'(c);
+      end
+    end
+  end
+
+  assign chosen_lane = |chosen[CORES-1:LANE_CORES];
+
+  assign chosen_above[0] = 1'b0;
+
+  for (genvar c = 1; c < CORES; c++) begin : g_above
+    assign chosen_above[c] = chosen_above[c-1] || chosen[c-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_last <= '0;
+    end else if (pick) begin
+      after_last <= chosen_above;
+    end
+  end
+
+  // Count launches picked but not yet sent
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      launch_count <= '0;
+    end else if (pick && !launch_sent) begin
+      launch_count <= launch_count + 1'b1;
+    end else if (!pick && launch_sent) begin
+      launch_count <= launch_count - 1'b1;
+    end
+  end
+
+  // Toggle the epoch of a parked queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch <= '0;
+    end else if (park) begin
+      epoch[head.queue] <= !epoch[head.queue];
+    end
+  end
+
+  // Send the pick
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_onehot <= '0;
+      picked_valid <= 1'b0;
+      rewind_valid <= 1'b0;
+      release_pulse <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick;
+      pick_onehot <= picked;
+      picked_valid <= pick;
+      rewind_valid <= park;
+      release_pulse <= (credit_valid != '0) || config_write;
+      close_valid <= close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      pick_core <= chosen_core;
+      pick_queue <= head.queue;
+      pick_dispatch <= {head.queue, head.slot};
+      pick_descriptor <= head.descriptor;
+      pick_x <= head.x;
+      pick_y <= head.y;
+      pick_z <= head.z;
+      pick_reg_need <= head.reg_need;
+      pick_shm_need <= head.shm_need;
+      pick_waves <= head.waves;
+      pick_barrier <= head.barrier;
+      picked_queue <= head.queue;
+    end
+  end
+
+  // Send a rewind for a parked workgroup
+  always_ff @(posedge clk) begin
+    if (park) begin
+      rewind_queue <= head.queue;
+      rewind_slot <= head.slot;
+      rewind_x <= head.x;
+      rewind_y <= head.y;
+      rewind_z <= head.z;
+    end
+  end
+
+  // Count the launches of each queue's dispatch on each lane
+  assign queue_count = lane_count[head.queue];
+  assign queue_count_next[0] = (pick && !chosen_lane) ? queue_count[0] + 1'b1 : queue_count[0];
+  assign queue_count_next[1] = (pick && chosen_lane) ? queue_count[1] + 1'b1 : queue_count[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_count <= '0;
+    end else if (close) begin
+      lane_count[head.queue] <= '0;
+    end else if (pick) begin
+      lane_count[head.queue] <= queue_count_next;
+    end
+  end
+
+  // Close the dispatch with both counts
+  always_ff @(posedge clk) begin
+    if (close) begin
+      close_index <= {head.queue, head.slot};
+      close_count0 <= queue_count_next[0];
+      close_count1 <= queue_count_next[1];
+    end
+  end
+
+  // Keep the counts and bounds of each core
+  for (genvar c = 0; c < CORES; c++) begin : g_core
+    localparam int LANE = c / LANE_CORES;
+
+    logic credited;
+    logic [6:0] waves_credit;
+    logic [6:0] waves_plus;
+    logic [4:0] barrier_plus;
+    logic [SUM_BITS-1:0] reg_report_pending;
+    logic [SUM_BITS-1:0] shm_report_pending;
+    logic [SUM_BITS-1:0] reg_pending;
+    logic [SUM_BITS-1:0] shm_pending;
+    logic [SUM_BITS:0] reg_report_difference;
+    logic [SUM_BITS:0] shm_report_difference;
+    logic [SUM_BITS:0] reg_free_difference;
+    logic [SUM_BITS:0] shm_free_difference;
+    logic [8:0] reg_lowered_difference;
+    logic [7:0] shm_lowered_difference;
+    logic [7:0] reg_report_bound;
+    logic [6:0] shm_report_bound;
+    logic [7:0] reg_free_bound;
+    logic [6:0] shm_free_bound;
+    logic [7:0] reg_raised;
+    logic [6:0] shm_raised;
+    logic [7:0] reg_lowered;
+    logic [6:0] shm_lowered;
+    logic ignore_reports;
+
+    // Match the credit of this core's lane
+    assign credited = credit_valid[LANE] && (credit_core[LANE] == 4'(c));
+    assign waves_credit = credited ? 7'(credit_waves[LANE]) : '0;
+    assign waves_plus = free_waves[c] + waves_credit;
+    assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
+    assign ignore_reports = ignore_count[c] != '0;
+
+    // Take the reported run less the segments picked since its snapshot
+    assign reg_report_pending = reg_sum[c] - reg_run_applied[c];
+    assign shm_report_pending = shm_sum[c] - shm_run_applied[c];
+    assign reg_report_difference = (SUM_BITS+1)'(reg_run[c]) - (SUM_BITS+1)'(reg_report_pending);
+    assign shm_report_difference = (SUM_BITS+1)'(shm_run[c]) - (SUM_BITS+1)'(shm_report_pending);
+    assign reg_report_bound = (ignore_reports || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
+    assign shm_report_bound = (ignore_reports || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
+
+    // Take the freed run less the segments picked but not applied
+    assign reg_pending = reg_sum[c] - reg_applied[c];
+    assign shm_pending = shm_sum[c] - shm_applied[c];
+    assign reg_free_difference = (SUM_BITS+1)'(credit_reg_size[LANE]) - (SUM_BITS+1)'(reg_pending);
+    assign shm_free_difference = (SUM_BITS+1)'(credit_shm_size[LANE]) - (SUM_BITS+1)'(shm_pending);
+    assign reg_free_bound = (!credited || reg_free_difference[SUM_BITS]) ? '0 : reg_free_difference[7:0];
+    assign shm_free_bound = (!credited || shm_free_difference[SUM_BITS]) ? '0 : shm_free_difference[6:0];
+
+    // Raise each bound to the best lower bound, then debit a pick
+    always_comb begin
+      reg_raised = reg_bound[c];
+      if (reg_report_bound > reg_raised) begin
+        reg_raised = reg_report_bound;
+      end
+      if (reg_free_bound > reg_raised) begin
+        reg_raised = reg_free_bound;
+      end
+      shm_raised = shm_bound[c];
+      if (shm_report_bound > shm_raised) begin
+        shm_raised = shm_report_bound;
+      end
+      if (shm_free_bound > shm_raised) begin
+        shm_raised = shm_free_bound;
+      end
+      reg_lowered_difference = 9'(reg_raised) - 9'(head.reg_need);
+      shm_lowered_difference = 8'(shm_raised) - 8'(head.shm_need);
+      reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
+      shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || totals_write[c]) begin
+        free_waves[c] <= wave_total[c];
+        free_barriers[c] <= barrier_total[c];
+        reg_bound[c] <= reg_total[c];
+        shm_bound[c] <= shm_total[c];
+        ignore_count[c] <= 6'(IGNORE_CYCLES);
+      end else begin
+        if (picked[c]) begin
+          free_waves[c] <= waves_plus - 7'(head.waves);
+          free_barriers[c] <= barrier_plus - 5'(head.barrier);
+          reg_bound[c] <= reg_lowered;
+          shm_bound[c] <= shm_lowered;
+        end else begin
+          free_waves[c] <= waves_plus;
+          free_barriers[c] <= barrier_plus;
+          reg_bound[c] <= reg_raised;
+          shm_bound[c] <= shm_raised;
+        end
+        if (ignore_reports) begin
+          ignore_count[c] <= ignore_count[c] - 1'b1;
+        end
+      end
+    end
+
+    // Sum the segments picked
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reg_sum[c] <= '0;
+        shm_sum[c] <= '0;
+      end else if (picked[c]) begin
+        reg_sum[c] <= reg_sum[c] + SUM_BITS'(head.reg_need);
+        shm_sum[c] <= shm_sum[c] + SUM_BITS'(head.shm_need);
+      end
+    end
+
+    assign core_idle[c] = free_waves[c] == wave_total[c];
+  end
+
+  // Check the lanes of the credits and that a pick fits
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!credit_valid[0] || !credit_core[0][3]);
+      assert (!credit_valid[1] || credit_core[1][3]);
+      assert ((picked & ~fits) == '0);
+      assert (!pick || ((picked != '0) && ((picked & (picked - 1'b1)) == '0)));
+    end
+  end
+
+endmodule
