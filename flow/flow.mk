@@ -4,7 +4,8 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/syn/wgd.v
 PNR_SDC ?= constraints/wgd_func.sdc
 OPENROAD ?= openroad
-PNR_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) FUNC_SDC=$(PNR_SDC) THREADS=$(PNR_THREADS)
+PNR_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) FUNC_SDC=$(PNR_SDC) THREADS=$(PNR_THREADS) \
+    LIMITS_FILE=signoff/wgd.limits.toml
 
 .PHONY: floorplan macros pdn place place-picture check-floorplan
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -27,7 +28,7 @@ FORCE:
 $(eval $(call pnr_inputs,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(BUILD)/tech/tech.mk))
 $(eval $(call pnr_inputs,macros,$(PNR_DIR)/floorplan.def flow/macros.tcl))
 $(eval $(call pnr_inputs,pdn,$(PNR_DIR)/macros.def flow/pdn.tcl))
-$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl $(CONSTRAINTS)))
+$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(CONSTRAINTS)))
 
 # Run one stage in the place and route tool
 # Each stage writes its database and DEF, and reads the one before.

@@ -186,11 +186,25 @@ reserve_channel [expr {$inflight_x - $halo_x - $channel}] [expr {[top_y $infligh
 reserve_channel [expr {$inflight_x - $halo_x - $channel}] $core_bottom \
     [expr {$inflight_x - $halo_x}] [expr {$core_bottom + $inflight_height + $halo_y}]
 
-# Check placement of every macro
+# Check that every macro is placed inside the core and overlaps no other
+set placed {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
-        error "Macros: [$inst getName] is not placed"
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "Macros: [$inst getName] is not placed inside the core"
+    }
+    foreach other $placed {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "Macros: [$inst getName] overlaps [$other getName]"
+        }
+    }
+    lappend placed $inst
 }
 
 write_db $result_dir/macros.odb

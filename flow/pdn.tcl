@@ -55,5 +55,14 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Give the upper grid its resistance
+# The kit's LEF has none for M8, M9, V7 and V8, and drop analysis stops on
+# a layer without it. The values are the kit's extraction figures, and the
+# database carries them to every later stage.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -via V7 -resistance 8.2e-3
+set_layer_rc -via V8 -resistance 6.3e-3
+
 write_db $result_dir/pdn.odb
 write_def $result_dir/pdn.def

@@ -36,6 +36,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# Repair setup toward the stage margin
+# The specification asks for a tenth of the core clock period in hand after
+# placement, so repair aims there rather than at zero slack.
+set setup_margin [expr {0.10 * [get_property [get_clocks core_clk] period]}]
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -48,8 +55,30 @@ report_tns > $report_dir/place_tns.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.rpt
 report_design_area > $report_dir/place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
-foreach report {wns tns area} {
-    puts "Place: [string trim [read [set channel [open $report_dir/place_$report.rpt]]]]"
+# Estimate the static drop on each supply
+# Macros draw the power that the specification gives them, read from the
+# sign-off limits. Cells draw their Liberty power at default activity.
+set limits [read [set channel [open $::env(LIMITS_FILE)]]]
+close $channel
+regexp {\[power\.macro_mw\]([^\[]*)} $limits -> macro_power
+foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp -line "^$master_name = (\[0-9.\]+)" $macro_power -> milliwatts]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$milliwatts * 1e-3}]
+    }
+}
+set_power_activity -input -activity 0.1
+foreach net {VDD VSS} {
+    tee -quiet -file $report_dir/place_ir_$net.rpt [list analyze_power_grid -net $net]
+}
+
+foreach report {wns tns area ir_VDD ir_VSS} {
+    set channel [open $report_dir/place_$report.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {$line != "" && ($report in {wns tns area} || [string match "Percentage drop*" $line])} {
+            puts "Place: $report [string trim $line]"
+        }
+    }
     close $channel
 }
 

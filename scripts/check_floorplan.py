@@ -275,7 +275,7 @@ def check_scan(checks, placed, masters):
         while pending:
             net, depth = pending.pop()
             for instance, pin in net_members.get(net, []):
-                if instance != "PIN" and pin == "A" and re.match(r"(BUF|HB)", placed.components[instance]["master"]) and depth < steps:
+                if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", placed.components[instance]["master"]) and depth < steps:
                     pending.append((pins_of[instance].get("Y"), depth + 1))
                 else:
                     found.append((instance, pin))
@@ -321,7 +321,7 @@ def check_scan(checks, placed, masters):
         for instance, pin in net_members.get(net, []):
             if instance == "PIN":
                 continue
-            if pin == "A" and re.match(r"(BUF|HB)", placed.components[instance]["master"]):
+            if pin == "A" and re.match(r"(BUF|INV|HB)", placed.components[instance]["master"]):
                 pending.append(pins_of[instance].get("Y"))
             elif pin == "SE":
                 enabled.add(instance)
