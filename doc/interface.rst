@@ -19,7 +19,7 @@ Name              Value    Meaning
 ``RING``          16       packets held per queue, and credits per queue
 ``CORES``         16       compute cores, two completion lanes of 8
 ``RECORDS``       64       allocation record slots per core
-``REG_SEGMENTS``  64       register-file segments tracked per core (32 to 128)
+``REG_SEGMENTS``  32       register-file segments tracked per core (32 to 128)
 ``SHM_SEGMENTS``  64       shared-memory segments per core
 ``CMP_CREDITS``   4        completion credits per lane
 ================  =======  ==================================================
@@ -189,7 +189,7 @@ that is long enough (first fit). A workgroup with no shared-memory need gets
 base 0 and takes no segment.
 
 The free-run test uses a lower bound of the longest free run. The bound is
-exact when the core has had no pick and no completion for the last 20 cycles.
+exact when the core has had no pick and no completion for the last 24 cycles.
 Right after a completion the bound includes the freed run itself but may not
 yet include runs that it merges with, and it may count a recent pick against
 the freed run. A workgroup that the bound rejects is parked as above.

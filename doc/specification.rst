@@ -223,9 +223,11 @@ this cycle less ``P``, or 0 with no free. The shared-memory bound works alike.
 
 Each term is a lower bound of the longest free run that will remain once every
 pending pick is placed, because a first fit of ``n`` segments at the start of a
-run shortens the longest run by at most ``n``. The snapshot that the report is
-computed from leaves out a free applied in the same cycle, since a search
-already in stage 1 could not see it. A write of ``CORE_TOTALS`` sets the bounds
+run shortens the longest run by at most ``n``. That holds only for a pick whose
+search saw every free that the snapshot holds. A pick placed at the snapshot's
+edge was searched on the map of two edges before, so the snapshot leaves out
+the frees applied at that edge and at the one before it. The allocator copies
+the map one edge early and adds the range placed at the snapshot's edge. A write of ``CORE_TOTALS`` sets the bounds
 and counts to the new totals and ignores reports for the next 32 cycles, while
 the allocator reloads its maps.
 
@@ -251,9 +253,12 @@ the record read for a freed slot at edge 2 and clears its segment ranges from
 the maps at edge 3, the edge at which the fit engine raises the bounds.
 
 Each allocator reports the longest free run of each map by a serial scan. It
-copies the map and its applied sum, leaving out a free applied in the same
-cycle, and scans the copy eight bits per cycle. The report and the applied sum
-of its snapshot then stand until the next scan ends, ten cycles later.
+copies the map and its applied sum as the fit bound requires, and scans the
+copy eight bits per cycle. The report and the applied sum of its snapshot then
+stand until the next scan ends, ``REG_SEGMENTS / 8`` cycles later for the
+register map and eight cycles later for the shared-memory map. On a miss, which
+the bound excludes, the allocator uses base 0, takes no segments and writes a
+record of size 0, so its later free clears nothing.
 
 Retirement
 ----------

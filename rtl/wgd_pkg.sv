@@ -7,7 +7,7 @@ package wgd_pkg;
   localparam int CORES = 16;
   localparam int LANE_CORES = 8;
   localparam int RECORDS = 64;
-  localparam int REG_SEGMENTS = 64;
+  localparam int REG_SEGMENTS = 32;
   localparam int SHM_SEGMENTS = 64;
   localparam int CMP_CREDITS = 4;
   localparam int LAUNCH_SLOTS = 10;
