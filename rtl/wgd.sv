@@ -433,7 +433,11 @@ module wgd
   assign pkt_credit = frontend_pkt_credit & {8{core_reset_n}};
   assign launch_valid = launch_output_valid && core_reset_n;
   assign cmp_credit = retire_cmp_credit & {2{core_reset_n}};
-  assign reg_ack = regs_ack && reg_reset_n && core_reset_n;
+
+  // Gate the acknowledge by its own domain's reset only. The register block holds it low
+  // through its synchronized copy of the core reset, since a core-domain net on this
+  // reg_clk output could never meet the crossing bound.
+  assign reg_ack = regs_ack && reg_reset_n;
 
   // Tie the scan outputs low until the chains are stitched
   assign scan_out = '0;
