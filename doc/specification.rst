@@ -57,10 +57,12 @@ soon as ``core_rst_n`` does, because the synchronous resets act a few cycles
 later.
 
 The register handshake lives in the ``reg_clk`` domain. It sends a request
-toggle to the core domain through ``wgd_sync``. The core domain takes
-``reg_addr``, ``reg_write`` and ``reg_wdata`` straight from the pins, which the
-requester holds, performs the access and answers with an echo toggle and a held
-read word. The ``reg_clk`` domain captures the read word once the synchronized
+toggle to the core domain through ``wgd_sync``. The ``reg_clk`` domain first
+registers ``reg_addr``, ``reg_write`` and ``reg_wdata``, because the 1.8 ns input
+budget leaves nothing of the 1.111 ns crossing bound for a path from the pins.
+The core domain takes these held registers once it sees the synchronized
+toggle, performs the access and answers with an echo toggle and a held read
+word. The ``reg_clk`` domain captures the read word once the synchronized
 echo equals its request toggle, and then raises ``reg_ack``. It also receives
 the core domain's reset state through a ``wgd_sync``. While the core domain is
 in reset, the ``reg_clk`` domain forces its request toggle to 0, the echo's reset
@@ -152,11 +154,12 @@ current dispatch has emitted its last workgroup. A prefetch slot per queue
 holds the next dispatch so that a queue moves from one dispatch to the next
 without a gap.
 
-When a dispatch is loaded at its start, the walker checks its grid and needs
-against the totals of every enabled core. A bad one is not walked. It is sent
-down the stream as an abort token, which closes it with an error, and the
-walker flags GRID or NEEDS. A good one is opened in both lanes' in-flight
-memories.
+When a dispatch is loaded at its start, the walker opens it in both lanes'
+in-flight memories and checks its grid and needs against the totals of every
+enabled core. A bad one is not walked. It is sent down the stream as an abort
+token, which closes it with no launches, and the walker flags GRID or NEEDS.
+Every dispatch is opened, bad ones too, so that a close never meets the counts
+that an earlier dispatch left in the same ring entry.
 
 Every cycle the walker arbitrates among queues that have a workgroup to emit, are
 not parked, are not held by a starving queue, and fit the stream's flow control.
@@ -272,9 +275,12 @@ Each lane keeps an in-flight memory, ``u_inflight_0`` or ``u_inflight_1``
 (``fakeregfile_128x64``), with one word per dispatch index: retired count
 [15:0], launched count [31:16] and closed [32]. A read-modify-write pipeline does
 one operation per cycle, with forwarding between back-to-back operations on one
-dispatch. Opens from the walker go first, then closes from the fit engine, then
-completions from the in-flight queue. An open clears the word. A close sets the
-launched count and closed. A completion adds one to the retired count. When a
+dispatch. An open takes no memory cycle. Each lane keeps a cleared flag per
+dispatch, set by an open, at reset and when the dispatch is reported done, and
+cleared when the word is next written. An operation on a dispatch whose flag is
+set reads the word as zero. Closes go ahead of completions from the in-flight
+queue, so they never wait. A close sets the launched count and closed. A
+completion adds one to the retired count. When a
 word is closed and its counts are equal, the lane is done with that dispatch.
 Counts modulo 2^16 suffice because a lane never has more than 512 workgroups
 outstanding. Retirement keeps a done bit per dispatch and lane, and reports a
