@@ -94,10 +94,11 @@ if {$inflight_x + $inflight_width > $core_right} {
 
 # Lay out one record row from a given west end
 # Pairs face each other across a shared pin channel: the even core turned
-# with its pins east (MY), the odd core with its pins west (R0). Between
-# pairs lies a given gap, or none, so that no short row is left there.
+# with its pins east (MY), the odd core with its pins west (R0). Pairs stand
+# back to back, so the field stays compact around the fit engine and no
+# short row is left between them.
 set record_width [width_of [dict get $record 0]]
-proc record_row_positions {west gap} {
+proc record_row_positions {west} {
     global record_width channel halo_x
     set positions {}
     set x $west
@@ -105,39 +106,35 @@ proc record_row_positions {west gap} {
         lappend positions $x MY
         set x [snap_x [expr {$x + $record_width + 2 * $halo_x + $channel}]]
         lappend positions $x R0
-        set x [snap_x [expr {$x + $record_width + ($pair < 3 ? $gap : 0)}]]
+        set x [snap_x [expr {$x + $record_width}]]
     }
     return [list $positions $x]
 }
 
-# Fit the record rows between the packet and in-flight SRAMs
-# Space left over is shared equally west of the rows, between the three
-# pairs and east of the rows, where it widens the in-flight pin channel.
-# A share below a channel's width would make short rows, so it then all
-# goes west of the rows, where the front end and walker meet the
-# allocators, or nowhere if even that is too little.
-lassign [record_row_positions 0.0 0.0] - row_length
+# Centre the record rows between the packet and in-flight SRAMs
+# Space left over goes half west of the rows, where the front end and
+# walker meet the allocators, and half east, where it widens the in-flight
+# pin channel. A west gap narrower than a channel would leave short rows,
+# so then the rows move east, or against the packet SRAMs.
+lassign [record_row_positions 0.0] - row_length
 set east_limit [expr {$inflight_x - 2 * $halo_x - $channel}]
 set spare [expr {$east_limit - $packet_right - $row_length}]
-set slot [expr {$channel + 2 * $halo_x}]
+set slot [expr {$channel + 2 * $halo_x + $site_width}]
 if {$spare < 0} {
     error [format "Macros: the core is %.2f um too narrow for the record rows" [expr {-$spare}]]
 }
-if {$spare >= 5 * ($slot + $site_width)} {
-    set share [expr {floor($spare / 5 / $site_width - 1) * $site_width}]
-    lassign [record_row_positions [snap_x [expr {$packet_right + $share}]] $share] positions row_east
-} elseif {$spare >= $slot + $site_width} {
-    set share 0.0
-    lassign [record_row_positions [expr {[snap_x [expr {$packet_right + $spare}]] - $site_width}] 0.0] positions row_east
+if {$spare >= 2 * $slot} {
+    set west_gap [expr {$spare / 2}]
+} elseif {$spare >= $slot} {
+    set west_gap [expr {$spare - $site_width}]
 } else {
-    set share 0.0
-    lassign [record_row_positions [snap_x $packet_right] 0.0] positions row_east
+    set west_gap 0.0
 }
+lassign [record_row_positions [snap_x [expr {$packet_right + $west_gap}]]] positions row_east
 if {$row_east > $east_limit + 1e-6} {
     error [format "Macros: record rows end at %.3f um, past %.3f um" $row_east $east_limit]
 }
-puts [format "Macros: record rows from %.3f to %.3f um, %.2f um spare, %.2f um between pairs" \
-    [lindex $positions 0] $row_east $spare $share]
+puts [format "Macros: record rows from %.3f to %.3f um, %.2f um spare" [lindex $positions 0] $row_east $spare]
 
 # Place cores 0 to 7 along the north edge and 8 to 15 along the south
 # Each core's allocator then lies between its SRAM and the center line.

@@ -2,8 +2,6 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_count 17
-set core_chains 16
 
 # Find the output pin that drives a net
 proc net_driver {net} {
@@ -133,6 +131,8 @@ proc order_chain {instances} {
 }
 
 # Split the core_clk flops into balanced slices from west to east
+# Chains 0 to 15 shift in the core domain, chain 16 in the register domain.
+set core_chains 16
 set core_points [lsort -integer -index 1 [lmap inst [dict get $flops core_clk] {list $inst [lindex [$inst getLocation] 0]}]]
 set total [llength $core_points]
 set chains {}
@@ -160,8 +160,7 @@ proc port_net {name} {
 # Stitch each chain from scan_in to scan_out
 # The netlist drives each scan output with a constant, through a port
 # buffer or straight from a tie cell. The chain's last flop takes over the
-# port buffer's input, or a new buffer where there is none, and tie cells
-# left without loads are removed.
+# port buffer's input, or a new buffer where there is none.
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set chain 0
 foreach instances $chains {
@@ -198,23 +197,14 @@ foreach instances $chains {
         [dict get $domain_of [[lindex $instances 0] getName]] [llength $instances] [[lindex $instances end] getName]]
     incr chain
 }
-foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-        if {$net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-            odb::dbInst_destroy $inst
-            if {$net != "NULL"} {
-                odb::dbNet_destroy $net
-            }
-        }
-    }
-}
 
 # Collect the scan enable loads
 # Every scan flop's SE joins scan_en, and so does the test enable of every
-# clock gate that the netlist leaves tied.
+# clock gate that the netlist leaves open or tied low, as synthesis does
+# with the gates it infers. A gate held on by a tie high stays as it is.
 set scan_enable [port_net scan_en]
 set loads {}
+set held_on 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDF* $master_name]} {
@@ -222,15 +212,18 @@ foreach inst [$block getInsts] {
     } elseif {[string match ICG* $master_name]} {
         set test_enable [$inst findITerm SE]
         set net [$test_enable getNet]
-        if {$net == "NULL" || [llength [$net getBTerms]] == 0} {
-            $test_enable disconnect
+        set driver [expr {$net == "NULL" ? "NULL" : [net_driver $net]}]
+        if {$net == "NULL" || ($driver != "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]])} {
             lappend loads $test_enable
+        } elseif {$driver != "NULL" && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+            incr held_on
         }
     }
 }
 foreach iterm $loads {
     $iterm disconnect
 }
+puts "Scan: [llength $loads] scan enable loads, $held_on clock gates held on"
 
 # Build the scan enable buffer tree
 # Loads are split into groups of at most 24 by location, each group driven
@@ -274,4 +267,17 @@ while {[llength $loads] > $fanout} {
 }
 foreach iterm $loads {
     $iterm connect $scan_enable
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+        if {$net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$net != "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
 }
