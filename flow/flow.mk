@@ -31,11 +31,13 @@ $(eval $(call pnr_inputs,pdn,$(PNR_DIR)/macros.def flow/pdn.tcl))
 $(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(CONSTRAINTS)))
 
 # Run one stage in the place and route tool
-# Each stage writes its database and DEF, and reads the one before.
+# Each stage writes its database and DEF, and reads the database before.
+# It depends on the DEF before it through its inputs, so a stage that runs
+# again with the same result leaves the next one alone.
 $(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.inputs
-$(PNR_DIR)/macros.odb $(PNR_DIR)/macros.def: $(PNR_DIR)/macros.inputs $(PNR_DIR)/floorplan.odb
-$(PNR_DIR)/pdn.odb $(PNR_DIR)/pdn.def: $(PNR_DIR)/pdn.inputs $(PNR_DIR)/macros.odb
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def: $(PNR_DIR)/place.inputs $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/macros.odb $(PNR_DIR)/macros.def: $(PNR_DIR)/macros.inputs
+$(PNR_DIR)/pdn.odb $(PNR_DIR)/pdn.def: $(PNR_DIR)/pdn.inputs
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def: $(PNR_DIR)/place.inputs
 
 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def:
 	@echo "pnr: $* stage, log in $(PNR_DIR)/logs/$*.log"
