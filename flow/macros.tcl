@@ -1,6 +1,5 @@
 # Macro placement of the wgd block
 
-source $::env(TECH_DIR)/tech.tcl
 set result_dir $::env(PNR_DIR)
 read_db $result_dir/floorplan.odb
 

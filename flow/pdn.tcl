@@ -1,6 +1,5 @@
 # Taps and power grid of the wgd block
 
-source $::env(TECH_DIR)/tech.tcl
 set result_dir $::env(PNR_DIR)
 read_db $result_dir/macros.odb
 
@@ -13,8 +12,7 @@ global_connect
 # The kit's tap cell also serves as end cap. Row pieces under 14 um beside
 # a macro get no tap of their own and are dropped. tapcell measures a piece
 # without one end cap, so the limit sits just under the 14.04 um channels.
-set tap_cell [lindex [lsearch -all -inline -glob [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] {$master getName}] TAPCELL_ASAP7_75t_R] 0]
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
     -halo_width_x 0.216 -halo_width_y 0.54 -row_min_width 13.9
 global_connect
 
@@ -57,8 +55,9 @@ check_power_grid -net VSS
 
 # Give the upper grid its resistance
 # The kit's LEF has none for M8, M9, V7 and V8, and drop analysis stops on
-# a layer without it. The values are the kit's extraction figures, and the
-# database carries them to every later stage.
+# a layer without it. M8 and M9 take the figures of the kit's extraction
+# rules, V7 and V8 those of its RC set-up. The database carries them to
+# every later stage.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_layer_rc -via V7 -resistance 8.2e-3
