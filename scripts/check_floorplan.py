@@ -71,7 +71,7 @@ class Def:
 
 
 def read_lefs(tech_dir):
-    """Size, pin directions and signal pin edge of every cell and macro."""
+    """Size, class, pin directions and signal pin places of every cell and macro."""
     tech = (Path(tech_dir) / "tech.tcl").read_text()
     paths = []
     for name in ("cell_lefs", "macro_lefs"):
@@ -89,7 +89,13 @@ def read_lefs(tech_dir):
                     rect = re.search(r"RECT ([\d.]+) [\d.]+ ([\d.]+)", pin_body)
                     if rect:
                         signal_x.append((float(rect.group(1)) + float(rect.group(2))) / 2)
-            masters[name] = {"width": width, "height": height, "directions": directions, "signal_x": signal_x}
+            masters[name] = {
+                "width": width,
+                "height": height,
+                "block": re.search(r"CLASS BLOCK", body) is not None,
+                "directions": directions,
+                "signal_x": signal_x,
+            }
     return masters
 
 
@@ -122,10 +128,12 @@ def macro_role(name):
 
 
 def pin_side(master, orient):
-    """Edge of a macro that its signal pins face after orientation."""
+    """Edge of an upright macro that its signal pins face after orientation."""
+    if orient not in ("N", "S", "FN", "FS"):
+        return "turned"
     x_values = master["signal_x"]
     west = sum(x_values) / len(x_values) < master["width"] / 2
-    if orient in ("FN", "S", "MY", "R180"):
+    if orient in ("FN", "S"):
         west = not west
     return "west" if west else "east"
 
@@ -139,14 +147,15 @@ def check_utilization(checks, floorplan, masters):
     for component in floorplan.components.values():
         master = masters[scan_twin(component["master"])] if scan_twin(component["master"]) in masters else masters[component["master"]]
         area = master["width"] * master["height"]
-        if component["master"].startswith("fake"):
+        if master["block"]:
             macro_area += area
         else:
             cell_area += area
     utilization = (cell_area + macro_area) / (width * height)
     print(f"check_floorplan: core {width:.3f} x {height:.3f} um, cells {cell_area:.1f} um2 (flip-flops at their scan twins), macros {macro_area:.1f} um2")
     checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization at the floorplan {100 * utilization:.1f}% within {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
+                  f"utilization at the floorplan {100 * utilization:.1f}% (netlist cells and macros over the area of the rows) "
+                  f"within {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
     aspect = width / height
     checks.expect(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"core aspect {aspect:.3f} within {ASPECT} +/- {100 * ASPECT_TOLERANCE:.0f}%")
 
@@ -191,8 +200,8 @@ def check_macros(checks, placed, masters):
     middle_y = (die_bottom + die_top) / 2
     found = defaultdict(dict)
     for name, component in placed.components.items():
-        master = masters.get(component["master"])
-        if not component["master"].startswith("fake"):
+        master = masters[component["master"]]
+        if not master["block"]:
             continue
         role, index = macro_role(name)
         checks.expect(role is not None, f"macro {name} has a known role")
