@@ -61,7 +61,7 @@ module wgd_fit
   output logic [CORES-1:0][6:0] shm_bound
 );
 
-  localparam int IGNORE_CYCLES = 32;
+  localparam int IGNORE_VISITS = 4;
   localparam int COUNT_BITS = $clog2(LAUNCH_SLOTS + 1);
 
   logic reset;
@@ -106,7 +106,14 @@ module wgd_fit
 
   logic [CORES-1:0][SUM_BITS-1:0] reg_sum;
   logic [CORES-1:0][SUM_BITS-1:0] shm_sum;
-  logic [CORES-1:0][5:0] ignore_count;
+  logic [CORES-1:0][2:0] ignore_count;
+  logic [CORES-1:0] ignore_reports;
+  logic [2:0] visit;
+  logic [2:0] visit_next;
+  logic [1:0][7:0] reg_visit_raised;
+  logic [1:0][6:0] shm_visit_raised;
+  logic [1:0][7:0] reg_credit_bound;
+  logic [1:0][6:0] shm_credit_bound;
 
   // Register the reset
   always_ff @(posedge clk) begin
@@ -346,72 +353,124 @@ module wgd_fit
     end
   end
 
+  // Visit one core of each lane per cycle for its report
+  assign visit_next = visit + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visit <= '0;
+    end else begin
+      visit <= visit_next;
+    end
+  end
+
+  // Take the report term and the free term once per lane
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    localparam int BASE = l * LANE_CORES;
+
+    logic [3:0] next_core;
+    logic [3:0] visit_core;
+    logic [3:0] credit_target;
+    logic [SUM_BITS-1:0] reg_report_pending;
+    logic [SUM_BITS-1:0] shm_report_pending;
+    logic [SUM_BITS:0] reg_report_difference;
+    logic [SUM_BITS:0] shm_report_difference;
+    logic [7:0] reg_report_term;
+    logic [6:0] shm_report_term;
+    logic [8:0] reg_report_corrected;
+    logic [7:0] shm_report_corrected;
+    logic visit_picked;
+    logic visit_open;
+    logic [7:0] reg_report_bound;
+    logic [6:0] shm_report_bound;
+    logic [7:0] reg_visit_bound;
+    logic [6:0] shm_visit_bound;
+    logic [SUM_BITS-1:0] reg_pending;
+    logic [SUM_BITS-1:0] shm_pending;
+    logic [SUM_BITS:0] reg_free_difference;
+    logic [SUM_BITS:0] shm_free_difference;
+    logic [7:0] reg_free_bound;
+    logic [6:0] shm_free_bound;
+    logic [7:0] reg_credit_base;
+    logic [6:0] shm_credit_base;
+
+    assign next_core = 4'(BASE) | 4'(visit_next);
+    assign visit_core = 4'(BASE) | 4'(visit);
+    assign credit_target = 4'(BASE) | 4'(credit_core[l][2:0]);
+
+    // Take the reported run less the segments picked since its snapshot, one cycle ahead
+    assign reg_report_pending = reg_sum[next_core] - reg_run_applied[next_core];
+    assign shm_report_pending = shm_sum[next_core] - shm_run_applied[next_core];
+    assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
+    assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
+
+    always_ff @(posedge clk) begin
+      reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
+      shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
+    end
+
+    // Debit the pick made since, then raise the visited core's bound
+    assign visit_picked = pick_valid && (pick_core == visit_core);
+    assign visit_open = !ignore_reports[visit_core];
+    assign reg_report_corrected = 9'(reg_report_term) - (visit_picked ? 9'(pick_reg_need) : 9'd0);
+    assign shm_report_corrected = 8'(shm_report_term) - (visit_picked ? 8'(pick_shm_need) : 8'd0);
+    assign reg_report_bound = (!visit_open || reg_report_corrected[8]) ? '0 : reg_report_corrected[7:0];
+    assign shm_report_bound = (!visit_open || shm_report_corrected[7]) ? '0 : shm_report_corrected[6:0];
+    assign reg_visit_bound = (reg_report_bound > reg_bound[visit_core]) ? reg_report_bound : reg_bound[visit_core];
+    assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
+
+    // Take the freed run less the segments picked but not applied
+    assign reg_pending = reg_sum[credit_target] - reg_applied[credit_target];
+    assign shm_pending = shm_sum[credit_target] - shm_applied[credit_target];
+    assign reg_free_difference = (SUM_BITS+1)'(credit_reg_size[l]) - (SUM_BITS+1)'(reg_pending);
+    assign shm_free_difference = (SUM_BITS+1)'(credit_shm_size[l]) - (SUM_BITS+1)'(shm_pending);
+    assign reg_free_bound = reg_free_difference[SUM_BITS] ? '0 : reg_free_difference[7:0];
+    assign shm_free_bound = shm_free_difference[SUM_BITS] ? '0 : shm_free_difference[6:0];
+
+    // Raise the credited core's bound
+    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_bound[credit_target];
+    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
+    assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
+    assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
+    assign reg_visit_raised[l] = reg_visit_bound;
+    assign shm_visit_raised[l] = shm_visit_bound;
+  end
+
   // Keep the counts and bounds of each core
   for (genvar c = 0; c < CORES; c++) begin : g_core
     localparam int LANE = c / LANE_CORES;
 
     logic credited;
+    logic visited;
     logic [6:0] waves_credit;
     logic [6:0] waves_plus;
     logic [4:0] barrier_plus;
-    logic [SUM_BITS-1:0] reg_report_pending;
-    logic [SUM_BITS-1:0] shm_report_pending;
-    logic [SUM_BITS-1:0] reg_pending;
-    logic [SUM_BITS-1:0] shm_pending;
-    logic [SUM_BITS:0] reg_report_difference;
-    logic [SUM_BITS:0] shm_report_difference;
-    logic [SUM_BITS:0] reg_free_difference;
-    logic [SUM_BITS:0] shm_free_difference;
     logic [8:0] reg_lowered_difference;
     logic [7:0] shm_lowered_difference;
-    logic [7:0] reg_report_bound;
-    logic [6:0] shm_report_bound;
-    logic [7:0] reg_free_bound;
-    logic [6:0] shm_free_bound;
     logic [7:0] reg_raised;
     logic [6:0] shm_raised;
     logic [7:0] reg_lowered;
     logic [6:0] shm_lowered;
-    logic ignore_reports;
 
-    // Match the credit of this core's lane
-    assign credited = credit_valid[LANE] && (credit_core[LANE] == 4'(c));
+    // Match the credit and the visit of this core's lane
+    assign credited = credit_valid[LANE] && (credit_core[LANE][2:0] == 3'(c % LANE_CORES));
+    assign visited = visit == 3'(c % LANE_CORES);
     assign waves_credit = credited ? 7'(credit_waves[LANE]) : '0;
     assign waves_plus = free_waves[c] + waves_credit;
     assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
-    assign ignore_reports = ignore_count[c] != '0;
-
-    // Take the reported run less the segments picked since its snapshot
-    assign reg_report_pending = reg_sum[c] - reg_run_applied[c];
-    assign shm_report_pending = shm_sum[c] - shm_run_applied[c];
-    assign reg_report_difference = (SUM_BITS+1)'(reg_run[c]) - (SUM_BITS+1)'(reg_report_pending);
-    assign shm_report_difference = (SUM_BITS+1)'(shm_run[c]) - (SUM_BITS+1)'(shm_report_pending);
-    assign reg_report_bound = (ignore_reports || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
-    assign shm_report_bound = (ignore_reports || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
-
-    // Take the freed run less the segments picked but not applied
-    assign reg_pending = reg_sum[c] - reg_applied[c];
-    assign shm_pending = shm_sum[c] - shm_applied[c];
-    assign reg_free_difference = (SUM_BITS+1)'(credit_reg_size[LANE]) - (SUM_BITS+1)'(reg_pending);
-    assign shm_free_difference = (SUM_BITS+1)'(credit_shm_size[LANE]) - (SUM_BITS+1)'(shm_pending);
-    assign reg_free_bound = (!credited || reg_free_difference[SUM_BITS]) ? '0 : reg_free_difference[7:0];
-    assign shm_free_bound = (!credited || shm_free_difference[SUM_BITS]) ? '0 : shm_free_difference[6:0];
+    assign ignore_reports[c] = ignore_count[c] != '0;
 
     // Raise each bound to the best lower bound, then debit a pick
     always_comb begin
-      reg_raised = reg_bound[c];
-      if (reg_report_bound > reg_raised) begin
-        reg_raised = reg_report_bound;
-      end
-      if (reg_free_bound > reg_raised) begin
-        reg_raised = reg_free_bound;
-      end
-      shm_raised = shm_bound[c];
-      if (shm_report_bound > shm_raised) begin
-        shm_raised = shm_report_bound;
-      end
-      if (shm_free_bound > shm_raised) begin
-        shm_raised = shm_free_bound;
+      if (credited) begin
+        reg_raised = reg_credit_bound[LANE];
+        shm_raised = shm_credit_bound[LANE];
+      end else if (visited) begin
+        reg_raised = reg_visit_raised[LANE];
+        shm_raised = shm_visit_raised[LANE];
+      end else begin
+        reg_raised = reg_bound[c];
+        shm_raised = shm_bound[c];
       end
       reg_lowered_difference = 9'(reg_raised) - 9'(head.reg_need);
       shm_lowered_difference = 8'(shm_raised) - 8'(head.shm_need);
@@ -425,7 +484,7 @@ module wgd_fit
         free_barriers[c] <= barrier_total[c];
         reg_bound[c] <= reg_total[c];
         shm_bound[c] <= shm_total[c];
-        ignore_count[c] <= 6'(IGNORE_CYCLES);
+        ignore_count[c] <= 3'(IGNORE_VISITS);
       end else begin
         if (picked[c]) begin
           free_waves[c] <= waves_plus - 7'(head.waves);
@@ -438,7 +497,7 @@ module wgd_fit
           reg_bound[c] <= reg_raised;
           shm_bound[c] <= shm_raised;
         end
-        if (ignore_reports) begin
+        if (ignore_reports[c] && (visit_next == 3'(c % LANE_CORES))) begin
           ignore_count[c] <= ignore_count[c] - 1'b1;
         end
       end
