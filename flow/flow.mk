@@ -28,7 +28,7 @@ FORCE:
 $(eval $(call pnr_inputs,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(BUILD)/tech/tech.mk))
 $(eval $(call pnr_inputs,macros,$(PNR_DIR)/floorplan.def flow/macros.tcl))
 $(eval $(call pnr_inputs,pdn,$(PNR_DIR)/macros.def flow/pdn.tcl))
-$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(CONSTRAINTS)))
+$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(PNR_SDC) $(CONSTRAINTS)))
 
 # Run one stage in the place and route tool
 # Each stage writes its database and DEF, and reads the database before.

@@ -49,6 +49,13 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Check the constraints for gaps
+# An untimed endpoint, unclocked register or loop stops the stage here.
+tee -quiet -file $report_dir/place_check_setup.rpt {check_setup -verbose}
+if {[file size $report_dir/place_check_setup.rpt] > 0} {
+    error "Place: the constraints leave gaps, listed in $report_dir/place_check_setup.rpt"
+}
+
 # Report timing and area
 report_worst_slack -max > $report_dir/place_wns.rpt
 report_tns > $report_dir/place_tns.rpt
