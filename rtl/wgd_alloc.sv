@@ -297,14 +297,16 @@ module wgd_alloc
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       result_slot <= slot_position;
-      result_reg_base <= 8'(reg_base);
-      result_shm_base <= shm_base;
       reg_taken_base <= reg_base;
       reg_taken_size <= stage_reg_need;
       shm_taken_base <= shm_base;
       shm_taken_size <= stage_shm_need;
     end
   end
+
+  // Send the bases from the ranges taken, which hold the same values
+  assign result_reg_base = 8'(reg_taken_base);
+  assign result_shm_base = shm_taken_base;
 
   // Count the segments applied to each map
   always_ff @(posedge clk) begin
