@@ -189,7 +189,7 @@ that is long enough (first fit). A workgroup with no shared-memory need gets
 base 0 and takes no segment.
 
 The free-run test uses a lower bound of the longest free run. The bound is
-exact when the core has had no pick and no completion for the last 24 cycles.
+exact when the core has had no pick and no completion for the last 32 cycles.
 Right after a completion the bound includes the freed run itself but may not
 yet include runs that it merges with, and it may count a recent pick against
 the freed run. A workgroup that the bound rejects is parked as above.

@@ -183,8 +183,11 @@ can hold is ended with an abort token, and the walker flags ABORTED.
 Fit engine
 ----------
 
-The fit engine holds the transport register, a two-entry skid buffer and a
-registered ready towards the walker. For each core it holds free wave slots
+The fit engine holds the transport register, a three-entry skid buffer and a
+registered ready towards the walker. The walker loads its output register from
+its own registered copy of ready, so a workgroup is sent in every cycle in which
+``wg_valid`` is high, and up to two arrive after ready falls. Ready is therefore
+high only while the fit engine holds at most one workgroup. For each core it holds free wave slots
 (0 to 64), free barriers (0 to 16), a register fit bound, a shared-memory fit
 bound, and running sums of the register and shared-memory segments picked for
 the core. It drops any workgroup whose epoch differs from its queue's current
@@ -218,11 +221,20 @@ register bound, ``C`` the running sum of register segments picked for the core,
 the segments picked but not yet applied, where ``A_seen`` is the latest ``A``
 received. Each cycle
 
+``B_next = max(B, F) - need_if_picked``
+
+where ``F`` is the size of a run freed in this cycle less ``P``, or 0 with no
+free. ``F`` is computed once per lane, for the core that the lane credits. Each
+cycle the fit engine also visits one core of each lane in turn, so each core
+once every eight cycles. For the visited core the bound becomes
+
 ``B_next = max(B, R - (C - A_report), F) - need_if_picked``
 
-where ``R`` is the longest free run that the allocator reported, ``A_report`` the
-applied sum at the moment of its snapshot, and ``F`` the size of a run freed in
-this cycle less ``P``, or 0 with no free. The shared-memory bound works alike.
+where ``R`` is the longest free run that the allocator reported and ``A_report``
+the applied sum at the moment of its snapshot. The report term is computed in
+the cycle before the visit and registered, and the visit subtracts the need of
+a pick made for the core in that cycle, so the term is never stale. The
+shared-memory bound works alike.
 
 Each term is a lower bound of the longest free run that will remain once every
 pending pick is placed, because a first fit of ``n`` segments at the start of a
@@ -231,8 +243,8 @@ search saw every free that the snapshot holds. A pick placed at the snapshot's
 edge was searched on the map of two edges before, so the snapshot leaves out
 the frees applied at that edge and at the one before it. The allocator copies
 the map one edge early and adds the range placed at the snapshot's edge. A write of ``CORE_TOTALS`` sets the bounds
-and counts to the new totals and ignores reports for the next 32 cycles, while
-the allocator reloads its maps.
+and counts to the new totals and ignores the core's reports for its next four
+visits, 32 to 39 cycles, while the allocator reloads its maps.
 
 Allocators
 ----------

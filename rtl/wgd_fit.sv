@@ -68,9 +68,16 @@ module wgd_fit
 
   logic head_valid;
   workgroup_t head;
-  logic [1:0] skid_valid;
-  workgroup_t [1:0] skid;
+  logic [1:0] skid_count;
+  workgroup_t [2:0] skid;
   logic incoming;
+  logic head_free;
+  logic take_skid;
+  logic take_wire;
+  logic push;
+  logic [1:0] skid_kept;
+  logic [1:0] skid_count_next;
+  logic head_valid_next;
 
   logic [QUEUES-1:0] epoch;
   logic [COUNT_BITS-1:0] launch_count;
@@ -120,38 +127,53 @@ module wgd_fit
     reset <= !rst_n;
   end
 
-  // Hold the transport register and the skid buffer
-  assign incoming = wg_valid && wg_ready;
+  // Take every workgroup that the walker sends
+  // The walker loads its output register from a registered copy of wg_ready, so up
+  // to two workgroups still arrive after ready falls. Ready is therefore high only
+  // while at most one workgroup is held, and the skid buffer holds three.
+  assign incoming = wg_valid;
+  assign head_free = consume || !head_valid;
+  assign take_skid = head_free && (skid_count != 2'd0);
+  assign take_wire = head_free && (skid_count == 2'd0) && incoming;
+  assign push = incoming && !take_wire;
+  assign skid_kept = skid_count - 2'(take_skid);
+  assign skid_count_next = skid_kept + 2'(push);
+  assign head_valid_next = head_free ? (take_skid || take_wire) : 1'b1;
 
+  // Count the held workgroups and register ready
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
-      skid_valid <= '0;
+      skid_count <= '0;
       wg_ready <= 1'b0;
     end else begin
-      if (consume) begin
-        head_valid <= skid_valid[0] || incoming;
-        skid_valid[0] <= skid_valid[1] || (skid_valid[0] && incoming);
-        skid_valid[1] <= 1'b0;
-      end else begin
-        head_valid <= head_valid || incoming;
-        skid_valid[0] <= skid_valid[0] || (head_valid && incoming);
-        skid_valid[1] <= skid_valid[1] || (skid_valid[0] && incoming);
-      end
-      wg_ready <= !(skid_valid[1] || (skid_valid[0] && incoming));
+      head_valid <= head_valid_next;
+      skid_count <= skid_count_next;
+      wg_ready <= (3'(head_valid_next) + 3'(skid_count_next)) <= 3'd1;
     end
   end
 
-  // Move the workgroups along, keeping ready registered
+  // Move the workgroups along
   always_ff @(posedge clk) begin
-    if (consume || !head_valid) begin
-      head <= skid_valid[0] ? skid[0] : wg;
+    if (take_skid) begin
+      head <= skid[0];
+    end else if (take_wire) begin
+      head <= wg;
     end
-    if (consume || !skid_valid[0]) begin
-      skid[0] <= (consume && skid_valid[1]) ? skid[1] : wg;
+    for (int i = 0; i < 3; i++) begin
+      if (push && (2'(i) == skid_kept)) begin
+        skid[i] <= wg;
+      end else if (take_skid && (i < 2)) begin
+        skid[i] <= skid[i + 1];
+      end
     end
-    if (consume || !skid_valid[1]) begin
-      skid[1] <= wg;
+  end
+
+  // Check that the skid buffer never overflows
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && (skid_kept == 2'd3)))
+        else $error("wgd_fit: workgroup stream overflowed the skid buffer");
     end
   end
 

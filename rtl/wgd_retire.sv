@@ -125,7 +125,9 @@ module wgd_retire
     completion_slot[1] <= cmp1_id[8:3];
   end
 
-  // Check the slot and read the record of a busy one, so that a stray frees nothing
+  // Check the slot and read the record of the lane's core
+  // The read is not gated by the slot check, so that the check stays off the SRAM's
+  // enable. The allocator frees only a busy slot, and a stray's record is ignored.
   always_comb begin
     completion_busy = '0;
     read_enable = '0;
@@ -134,7 +136,7 @@ module wgd_retire
       for (int core = 0; core < LANE_CORES; core++) begin
         if (completion_core[lane] == 3'(core)) begin
           completion_busy[lane] = slot_busy[lane*LANE_CORES + core];
-          read_enable[lane*LANE_CORES + core] = completion_valid[lane] && slot_busy[lane*LANE_CORES + core];
+          read_enable[lane*LANE_CORES + core] = completion_valid[lane];
         end
       end
     end
