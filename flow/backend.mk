@@ -1,0 +1,70 @@
+# Clock tree to GDS and hand-off views
+
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_DIR ?= $(BUILD)/pnr
+PNR_SDC ?= constraints/wgd_func.sdc
+VIEWS_FROM ?= eco
+CTS_TOOL_ARGS ?=
+BACKEND_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) FUNC_SDC=$(PNR_SDC) THREADS=$(PNR_THREADS) \
+    RCX_RULES=$(KIT_DIR)/rcx_patterns.rules KLAYOUT=$(KLAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+BACKEND_COMMON := flow/corners.tcl flow/reports.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc)
+VIEW_CORNERS := ss tt ff
+
+.PHONY: cts route finish eco views picture
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/final.gds
+eco: $(PNR_DIR)/eco.gds
+views: $(PNR_DIR)/views/wgd.lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/wgd_$(corner).lib)
+picture: $(PNR_DIR)/final.png
+
+# Run a back-end stage and time it
+# $(1) is the script's name, $(2) extra settings, $(3) the log's name.
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "pnr: $(3) stage, log in $(PNR_DIR)/logs/$(3).log"
+	@start=$$(date +%s); \
+	$(BACKEND_ENV) $(2) $(PNR_CMD) flow/$(1).tcl > $(PNR_DIR)/logs/$(3).log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }; \
+	echo "pnr: $(3) stage took $$(( $$(date +%s) - start )) s"
+	@grep -E '^(Clock tree|Timing|Routing|Fill|Stream|ECO|Views):' $(PNR_DIR)/logs/$(3).log || true
+endef
+
+# Build the clock trees and repair timing
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call run_stage,cts,,cts)
+	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/cts_clock_arrivals.tsv --output $(PNR_DIR)/reports/cts_clocks.txt
+
+# Route globally and in detail
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call run_stage,route,,route)
+	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/route_clock_arrivals.tsv --output $(PNR_DIR)/reports/route_clocks.txt
+
+# Fill, save the final design and stream its GDS
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/route.odb flow/finish.tcl flow/fill.tcl \
+    flow/stream.tcl flow/gds_merge.py
+	$(call run_stage,finish,,finish)
+
+# Mend the last timing and router violations on the final design
+$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds &: $(PNR_DIR)/final.odb flow/eco.tcl flow/fill.tcl \
+    flow/stream.tcl flow/gds_merge.py $(BACKEND_COMMON)
+	$(call run_stage,eco,,eco)
+	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/eco_clock_arrivals.tsv --output $(PNR_DIR)/reports/eco_clocks.txt
+
+# Write the abstract, netlist and constraints, then each corner's views in a session of its own
+$(PNR_DIR)/views/wgd.lef $(PNR_DIR)/views/wgd.v $(PNR_DIR)/views/wgd.sdc &: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl \
+    $(BACKEND_COMMON)
+	$(call run_stage,views,VIEW=abstract VIEWS_FROM=$(VIEWS_FROM),views_abstract)
+
+$(PNR_DIR)/views/wgd_%.lib $(PNR_DIR)/views/wgd_%.spef &: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
+	$(call run_stage,views,VIEW=$* VIEWS_FROM=$(VIEWS_FROM),views_$*)
+
+# Draw the final layout
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	TECH_DIR=$(BUILD)/tech PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1
+
+clean::
+	rm -rf $(PNR_DIR)/*.gds $(PNR_DIR)/*.spef $(PNR_DIR)/views

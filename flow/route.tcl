@@ -1,0 +1,102 @@
+# Routing of the wgd block
+
+source $::env(TECH_DIR)/tech.tcl
+set flow_dir [file dirname [info script]]
+set result_dir $::env(PNR_DIR)
+set report_dir $result_dir/reports
+file mkdir $report_dir
+set sdc_file $::env(FUNC_SDC)
+set_thread_count $::env(THREADS)
+
+# Read the clocked design at the slow and fast corners
+set stage_corners {ss ff}
+source $flow_dir/corners.tcl
+source $flow_dir/reports.tcl
+read_db $result_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $corner_rc_file
+source $tech_dir/layers.tcl
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+# Route globally on M2 to M7
+# A quarter of each layer's tracks is held back for the detailed router's
+# pin access and vias, as in the kit's own set-up. The router writes its
+# congestion report only where overflow is left.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set congestion_report $report_dir/global_route_congestion.rpt
+file delete $congestion_report
+proc stop_on_overflow {} {
+    global congestion_report result_dir report_dir
+    set overflow [count_markers $congestion_report]
+    set stream [open $report_dir/global_route_overflow.txt w]
+    puts $stream "overflow_edges $overflow"
+    close $stream
+    if {$overflow > 0} {
+        write_db $result_dir/global_route_failed.odb
+        puts "Routing: global route left overflow on $overflow gcell edges; see $congestion_report"
+        exit 1
+    }
+}
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+    puts "Routing: global route failed: $message"
+    stop_on_overflow
+    exit 1
+}
+stop_on_overflow
+puts "Routing: global route left no overflow"
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+write_stage_timing global_route $report_dir/global_route_timing_before_repair.txt
+
+# Repair on the global routes
+# The setup margin is the specification's 3% of the core period after
+# global routing. Changed nets are routed again at the end of the session.
+set setup_margin 33
+set hold_margin 5
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+stop_on_overflow
+
+# Report the stage after global routing
+estimate_parasitics -global_routing
+write_stage_timing global_route $report_dir/global_route_timing.txt
+write_clock_arrivals $report_dir/global_route_clock_arrivals.tsv $stage_corners
+
+# Repair antennas on the global routes
+# The kit's technology LEF has no antenna rules, so this finds nothing
+# today; it stays so that a LEF with rules is honoured.
+repair_antennas
+check_antennas -report_file $report_dir/antennas.rpt
+
+# Route in detail
+set drc_report $report_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Count the router's violations
+set violations [count_markers $drc_report]
+puts "Routing: $violations violations left by the detailed router"
+set stream [open $report_dir/route_drc_count.txt w]
+puts $stream "router_violations $violations"
+close $stream
+
+# Save the routed design before extraction
+write_db $result_dir/route.odb
+write_def $result_dir/route.def
+
+# Extract the routed wires and report timing at each corner
+# The kit has one set of extraction rules, so both corners read one SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $result_dir/route.spef
+foreach corner $stage_corners {
+    read_spef -corner $corner $result_dir/route.spef
+}
+write_stage_timing detailed_route $report_dir/route_timing.txt
+write_clock_arrivals $report_dir/route_clock_arrivals.tsv $stage_corners
