@@ -38,8 +38,9 @@ handshake, and configuration survives it.
 
 While a domain is in reset, no port of that domain accepts or offers a transfer.
 ``pkt_ready``, ``pkt_credit``, ``launch_valid`` and ``cmp_credit`` are low from
-the moment ``core_rst_n`` falls until the block has left reset. ``reg_ack`` is low
-while either domain is in reset. The block leaves reset within 6 ``core_clk``
+the moment ``core_rst_n`` falls until the block has left reset. ``reg_ack`` falls
+within three ``reg_clk`` cycles of either reset pin falling, and stays low while
+either domain is in reset. The block leaves reset within 6 ``core_clk``
 cycles of ``core_rst_n`` rising, and then accepts a packet, a completion and a
 register access in the first cycle that its ready or handshake allows.
 

@@ -54,7 +54,9 @@ so no reset net is timing critical. Only control state is reset, and datapath
 registers are not. ``pkt_ready``, ``pkt_credit``, ``launch_valid`` and
 ``cmp_credit`` are gated in the top by the synchronizer's output, which falls as
 soon as ``core_rst_n`` does, because the synchronous resets act a few cycles
-later.
+later. ``reg_ack`` is left to the register block's own registers, because a reset
+pin gating it directly could never meet the 1.8 ns output budget within the
+1.111 ns bound on asynchronous inputs.
 
 The register handshake lives in the ``reg_clk`` domain. It sends a request
 toggle to the core domain through ``wgd_sync``. The ``reg_clk`` domain first

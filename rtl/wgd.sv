@@ -434,10 +434,11 @@ module wgd
   assign launch_valid = launch_output_valid && core_reset_n;
   assign cmp_credit = retire_cmp_credit & {2{core_reset_n}};
 
-  // Gate the acknowledge by its own domain's reset only. The register block holds it low
-  // through its synchronized copy of the core reset, since a core-domain net on this
-  // reg_clk output could never meet the crossing bound.
-  assign reg_ack = regs_ack && reg_reset_n;
+  // Leave the acknowledge ungated. The register block clears it within three reg_clk
+  // cycles of either reset, by its registered reset and its synchronized copy of the core
+  // reset. A reset pin gating this output directly could never meet its 1.8 ns budget
+  // within the 1.111 ns bound on asynchronous inputs.
+  assign reg_ack = regs_ack;
 
   // Tie the scan outputs low until the chains are stitched
   assign scan_out = '0;
