@@ -331,7 +331,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency > $report_dir/cts_latency_before_repair.txt
-write_stage_timing clock_tree $report_dir/cts_timing_before_repair.txt
+write_stage_timing clock_tree_unrepaired $report_dir/cts_timing_before_repair.txt
 
 # Repair setup at the slow corner and hold at the fast one
 # The setup margin is the specification's 6% of the core period after the

@@ -50,7 +50,7 @@ puts "Routing: global route left no overflow"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
-write_stage_timing global_route $report_dir/global_route_timing_before_repair.txt
+write_stage_timing global_route_unrepaired $report_dir/global_route_timing_before_repair.txt
 
 # Repair on the global routes
 # The setup margin is the specification's 3% of the core period after
