@@ -52,5 +52,7 @@ bench: $(DESIGN_FILES) $(BENCH_FILES)
 clean::
 	rm -rf $(BUILD)/tech $(BUILD)/syn $(BENCH_DIR)
 
-# Floorplan to GDS
+# Floorplan to GDS, and the project's own checks
 -include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
