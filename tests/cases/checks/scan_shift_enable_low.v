@@ -1,0 +1,46 @@
+// Scan chains of one flop each, with chain 5's scan enable tied low
+module wgd (core_clk, core_rst_n, reg_clk, reg_rst_n, scan_en, scan_mode, scan_in, scan_out);
+ input core_clk;
+ input core_rst_n;
+ input reg_clk;
+ input reg_rst_n;
+ input scan_en;
+ input scan_mode;
+ input [16:0] scan_in;
+ output [16:0] scan_out;
+
+ SDFHx1_ASAP7_75t_R flop_0 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(q_0));
+ BUFx2_ASAP7_75t_R out_0 (.A(q_0), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R flop_1 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(q_1));
+ BUFx2_ASAP7_75t_R out_1 (.A(q_1), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_R flop_2 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(q_2));
+ BUFx2_ASAP7_75t_R out_2 (.A(q_2), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_R flop_3 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(q_3));
+ BUFx2_ASAP7_75t_R out_3 (.A(q_3), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_R flop_4 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(q_4));
+ BUFx2_ASAP7_75t_R out_4 (.A(q_4), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_R flop_5 (.CLK(core_clk), .D(1'b0), .SE(1'b0), .SI(scan_in[5]), .QN(q_5));
+ BUFx2_ASAP7_75t_R out_5 (.A(q_5), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_R flop_6 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(q_6));
+ BUFx2_ASAP7_75t_R out_6 (.A(q_6), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_R flop_7 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(q_7));
+ BUFx2_ASAP7_75t_R out_7 (.A(q_7), .Y(scan_out[7]));
+ SDFHx1_ASAP7_75t_R flop_8 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(q_8));
+ BUFx2_ASAP7_75t_R out_8 (.A(q_8), .Y(scan_out[8]));
+ SDFHx1_ASAP7_75t_R flop_9 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(q_9));
+ BUFx2_ASAP7_75t_R out_9 (.A(q_9), .Y(scan_out[9]));
+ SDFHx1_ASAP7_75t_R flop_10 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[10]), .QN(q_10));
+ BUFx2_ASAP7_75t_R out_10 (.A(q_10), .Y(scan_out[10]));
+ SDFHx1_ASAP7_75t_R flop_11 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[11]), .QN(q_11));
+ BUFx2_ASAP7_75t_R out_11 (.A(q_11), .Y(scan_out[11]));
+ SDFHx1_ASAP7_75t_R flop_12 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[12]), .QN(q_12));
+ BUFx2_ASAP7_75t_R out_12 (.A(q_12), .Y(scan_out[12]));
+ SDFHx1_ASAP7_75t_R flop_13 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[13]), .QN(q_13));
+ BUFx2_ASAP7_75t_R out_13 (.A(q_13), .Y(scan_out[13]));
+ SDFHx1_ASAP7_75t_R flop_14 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[14]), .QN(q_14));
+ BUFx2_ASAP7_75t_R out_14 (.A(q_14), .Y(scan_out[14]));
+ SDFHx1_ASAP7_75t_R flop_15 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[15]), .QN(q_15));
+ BUFx2_ASAP7_75t_R out_15 (.A(q_15), .Y(scan_out[15]));
+ SDFHx1_ASAP7_75t_R flop_16 (.CLK(reg_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[16]), .QN(q_16));
+ BUFx2_ASAP7_75t_R out_16 (.A(q_16), .Y(scan_out[16]));
+endmodule
