@@ -7,8 +7,10 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_SDC ?= constraints/wgd_func.sdc
 VIEWS_FROM ?= eco
 CTS_TOOL_ARGS ?=
+ROUTE_ALLOW_OVERFLOW ?= 0
 BACKEND_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) FUNC_SDC=$(PNR_SDC) THREADS=$(PNR_THREADS) \
-    RCX_RULES=$(KIT_DIR)/rcx_patterns.rules KLAYOUT=$(KLAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+    RCX_RULES=$(KIT_DIR)/rcx_patterns.rules KLAYOUT=$(KLAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+    ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)
 BACKEND_COMMON := flow/corners.tcl flow/reports.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc)
 VIEW_CORNERS := ss tt ff
 

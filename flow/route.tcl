@@ -24,20 +24,26 @@ set_wire_rc -clock -layer M5
 # Route globally on M2 to M7
 # A quarter of each layer's tracks is held back for the detailed router's
 # pin access and vias, as in the kit's own set-up. The router writes its
-# congestion report only where overflow is left.
+# congestion report only where overflow is left. Overflow stops the stage,
+# unless ROUTE_ALLOW_OVERFLOW is 1 for a trial of the detailed router on it.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set congestion_report $report_dir/global_route_congestion.rpt
 file delete $congestion_report
+set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW) eq "1"}]
 proc stop_on_overflow {} {
-    global congestion_report result_dir report_dir
+    global congestion_report result_dir report_dir allow_overflow
     set overflow [count_markers $congestion_report]
     set stream [open $report_dir/global_route_overflow.txt w]
     puts $stream "overflow_edges $overflow"
     close $stream
-    if {$overflow > 0} {
+    if {$overflow > 0 && $allow_overflow} {
+        puts "Routing: global route left overflow on $overflow gcell edges, and goes on as ROUTE_ALLOW_OVERFLOW asks"
+    } elseif {$overflow > 0} {
         write_db $result_dir/global_route_failed.odb
         puts "Routing: global route left overflow on $overflow gcell edges; see $congestion_report"
         exit 1
+    } else {
+        puts "Routing: global route left no overflow"
     }
 }
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
@@ -46,7 +52,6 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
     exit 1
 }
 stop_on_overflow
-puts "Routing: global route left no overflow"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
