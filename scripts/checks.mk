@@ -1,0 +1,58 @@
+# Checks of the targets that sign-off does not measure
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_THREADS ?= 3
+PNR_DIR ?= $(BUILD)/pnr
+OPENROAD ?= openroad
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+RCX_RULES ?= $(KIT_DIR)/rcx_patterns.rules
+CELL_MODELS ?= $(KIT_DIR)/verilog/stdcell
+CHECKS_SDC ?= constraints/wgd_func.sdc
+
+# The final layout and netlist are the ones that sign-off reads
+FINAL_DEF ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/wgd.toml", "rb"))["files"]["def"])')
+FINAL_NETLIST ?= $(PNR_DIR)/views/wgd.v
+
+# Run every check
+# The checks read the flow's results as they stand and never name them as
+# prerequisites, so that a check does not start the flow again. Use make -k
+# to run the rest after a failing one.
+.PHONY: checks stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
+checks: stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
+
+# Setup margin of each stage at the slow corner
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py --design $(DESIGN) --synthesis $(BUILD)/syn/timing.txt \
+	    --placement $(PNR_DIR)/reports/place_wns.rpt --clock-tree $(PNR_DIR)/reports/cts_timing.txt \
+	    --global-route $(PNR_DIR)/reports/global_route_timing.txt
+
+# Layer RC of the flow against extraction of the routed block
+rc-correlation:
+	$(PYTHON) scripts/extract_rc.py --def $(PNR_DIR)/route.def --tech $(BUILD)/tech --rules $(RCX_RULES) \
+	    --spef $(CHECKS_DIR)/route.spef --openroad "$(OPENROAD)" --threads $(CHECKS_THREADS)
+	$(PYTHON) scripts/rc_correlation.py --def $(PNR_DIR)/route.def --spef $(CHECKS_DIR)/route.spef \
+	    --flow-rc $(BUILD)/tech/rc.tcl --lef $(shell sed -n 's/^set tech_lef //p' $(BUILD)/tech/tech.tcl)
+
+# Global-route slack of the worst endpoints against extracted slack
+slack-correlation:
+	$(PYTHON) scripts/extract_rc.py --def $(FINAL_DEF) --tech $(BUILD)/tech --rules $(RCX_RULES) \
+	    --spef $(CHECKS_DIR)/final.spef --openroad "$(OPENROAD)" --threads $(CHECKS_THREADS)
+	$(PYTHON) scripts/slack_correlation.py --design $(DESIGN) \
+	    --global-route $(PNR_DIR)/reports/global_route_endpoints.rpt --def $(FINAL_DEF) --spef $(CHECKS_DIR)/final.spef \
+	    --sdc $(CHECKS_SDC) --tech $(BUILD)/tech --work $(CHECKS_DIR) --openroad "$(OPENROAD)" --threads $(CHECKS_THREADS)
+
+# Share of SLVT cells
+vt-share:
+	$(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --macro-models $(filter rtl/macros/%,$(DESIGN_FILES)) \
+	    --cell-models $(CELL_MODELS) --work $(CHECKS_DIR)/scan --sim "$(BENCH_CMD)"
+
+# Unknown values on the control outputs of the RTL and the synthesized netlist
+xprop:
+	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(DESIGN_FILES) \
+	    --cell-models $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) --work $(CHECKS_DIR)/xprop
+	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(filter rtl/macros/%,$(DESIGN_FILES)) \
+	    --netlist $(BUILD)/syn/wgd.v --kit-models $(CELL_MODELS) --work $(CHECKS_DIR)/xprop_netlist --name xprop_netlist
