@@ -37,9 +37,14 @@ set_layout_estimate -figures {aim 0.85}
 read_slang -top wgd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build the netlist
-synthesize -effort $effort
+# Build the netlist, keeping the inner stages for the equivalence check
+set hints_dir [file join $out_dir hints]
+file delete -force $hints_dir
+synthesize -effort $effort -stages $hints_dir
 report_results
+
+# Add the hints on gated registers to the stages
+write_hints $hints_dir
 
 # Write the netlist, flat, with each cell named under its unit
 write_netlist -flat -paths [file join $out_dir wgd.v]
