@@ -56,3 +56,4 @@ clean::
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include tools/equiv.mk
