@@ -190,31 +190,36 @@ proc branch_root {net} {
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Measure each leaf at the slow corner
+# Measure each leaf and each clock's mean at the slow corner
 # A leaf's arrival is that of its first register, since the registers of
-# one leaf differ by little wire.
-set leaf_arrival {}
-set leaf_sinks {}
-dict for {pin_name -} $register_clock_pins {
-    set net [[$block findITerm $pin_name] getNet]
-    dict incr leaf_sinks [$net getName]
-    if {![dict exists $leaf_arrival [$net getName]]} {
-        lassign [sink_arrival $pin_name ss] clock early late
-        dict set leaf_arrival [$net getName] [list $clock [expr {($early + $late) / 2}]]
+# one leaf differ by little wire. The mean is over the registers.
+proc measure_leaves {} {
+    global block register_clock_pins leaf_arrival clock_mean
+    set leaf_arrival {}
+    set leaf_sinks {}
+    dict for {pin_name -} $register_clock_pins {
+        set net [[$block findITerm $pin_name] getNet]
+        dict incr leaf_sinks [$net getName]
+        if {![dict exists $leaf_arrival [$net getName]]} {
+            lassign [sink_arrival $pin_name ss] clock early late
+            dict set leaf_arrival [$net getName] [list $clock [expr {($early + $late) / 2}]]
+        }
     }
-}
-
-# Find each clock's mean arrival over its registers
-set clock_total {}
-set clock_sinks {}
-dict for {net_name entry} $leaf_arrival {
-    lassign $entry clock arrival
-    set count [dict get $leaf_sinks $net_name]
-    if {![dict exists $clock_total $clock]} {
-        dict set clock_total $clock 0.0
+    set totals {}
+    set counts {}
+    dict for {net_name entry} $leaf_arrival {
+        lassign $entry clock arrival
+        set count [dict get $leaf_sinks $net_name]
+        if {![dict exists $totals $clock]} {
+            dict set totals $clock 0.0
+        }
+        dict set totals $clock [expr {[dict get $totals $clock] + $arrival * $count}]
+        dict incr counts $clock $count
     }
-    dict set clock_total $clock [expr {[dict get $clock_total $clock] + $arrival * $count}]
-    dict incr clock_sinks $clock $count
+    set clock_mean {}
+    dict for {clock total} $totals {
+        dict set clock_mean $clock [expr {$total / [dict get $counts $clock]}]
+    }
 }
 
 # Move port registers that lie far from their clock's mean
@@ -222,106 +227,124 @@ dict for {net_name entry} $leaf_arrival {
 # arrival, the specification's port skew for ASAP7, at every corner. One
 # over 20 ps from it at the slow corner is moved to the nearest leaf of its
 # own branch, gated or free, within 40 um that lies closer to the mean.
-set port_skew_aim 20.0
-set search_distance [ord::microns_to_dbu 40.0]
-set moved 0
-set left 0
-foreach pin_name [port_register_pins] {
-    if {![dict exists $register_clock_pins $pin_name]} {
-        continue
-    }
-    set iterm [$block findITerm $pin_name]
-    set net [$iterm getNet]
-    lassign [sink_arrival $pin_name ss] clock early late
-    set mean [expr {[dict get $clock_total $clock] / [dict get $clock_sinks $clock]}]
-    set offset [expr {abs(($early + $late) / 2 - $mean)}]
-    if {$offset <= $port_skew_aim} {
-        continue
-    }
-    set root [branch_root $net]
-    lassign [[$iterm getInst] getLocation] register_x register_y
-    set best_net ""
-    set best_offset [expr {$offset - 5.0}]
-    dict for {leaf_name entry} $leaf_arrival {
-        lassign $entry leaf_clock leaf_time
-        set leaf_offset [expr {abs($leaf_time - $mean)}]
-        if {$leaf_clock ne $clock || $leaf_offset >= $best_offset} {
+proc even_port_registers {} {
+    global block register_clock_pins leaf_arrival clock_mean
+    set port_skew_aim 20.0
+    set search_distance [ord::microns_to_dbu 40.0]
+    set moved 0
+    set left 0
+    foreach pin_name [port_register_pins] {
+        if {![dict exists $register_clock_pins $pin_name]} {
             continue
         }
-        set leaf [$block findNet $leaf_name]
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
-        if {abs($driver_x - $register_x) + abs($driver_y - $register_y) > $search_distance} {
+        set iterm [$block findITerm $pin_name]
+        lassign [sink_arrival $pin_name ss] clock early late
+        set mean [dict get $clock_mean $clock]
+        set offset [expr {abs(($early + $late) / 2 - $mean)}]
+        if {$offset <= $port_skew_aim} {
             continue
         }
-        if {[branch_root $leaf] ne $root} {
+        set root [branch_root [$iterm getNet]]
+        lassign [[$iterm getInst] getLocation] register_x register_y
+        set best_net ""
+        set best_offset [expr {$offset - 5.0}]
+        dict for {leaf_name entry} $leaf_arrival {
+            lassign $entry leaf_clock leaf_time
+            set leaf_offset [expr {abs($leaf_time - $mean)}]
+            if {$leaf_clock ne $clock || $leaf_offset >= $best_offset} {
+                continue
+            }
+            set leaf [$block findNet $leaf_name]
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $register_x) + abs($driver_y - $register_y) > $search_distance} {
+                continue
+            }
+            if {[branch_root $leaf] ne $root} {
+                continue
+            }
+            set best_net $leaf
+            set best_offset $leaf_offset
+        }
+        if {$best_net eq ""} {
+            puts [format "Clock tree: port register %s stays %.1f ps from the mean, no closer leaf near it" $pin_name $offset]
+            incr left
             continue
         }
-        set best_net $leaf
-        set best_offset $leaf_offset
+        $iterm disconnect
+        $iterm connect $best_net
+        puts [format "Clock tree: port register %s moved from %.1f to about %.1f ps from the mean" $pin_name $offset $best_offset]
+        incr moved
     }
-    if {$best_net eq ""} {
-        puts [format "Clock tree: port register %s stays %.1f ps from the mean, no closer leaf near it" $pin_name $offset]
-        incr left
-        continue
-    }
-    $iterm disconnect
-    $iterm connect $best_net
-    puts [format "Clock tree: port register %s moved from %.1f to about %.1f ps from the mean" $pin_name $offset $best_offset]
-    incr moved
+    puts "Clock tree: moved $moved port registers, $left left where they were"
 }
-puts "Clock tree: moved $moved port registers, $left left where they were"
 
 # Hang late SRAMs one level higher
-# The SRAM buffer's load and wire still leave an SRAM 40 to 75 ps behind
+# The SRAM buffer's load and wire still leave an SRAM 40 to 80 ps behind
 # the mean at the slow corner. One over 15 ps behind has its buffer moved up
-# to the net above, and back where that lands it farther from the mean. On
-# the full netlist this brought the SRAMs within 25 ps of the mean and
-# halved the hold buffers that the tree's repair inserted.
-set sram_aim 15.0
-set raised {}
-dict for {inst pins} $sram_clock_pins {
-    set pin_name [$inst getName]/[[[lindex $pins 0 0] getMTerm] getName]
-    lassign [sink_arrival $pin_name ss] clock early late
-    set mean [expr {[dict get $clock_total $clock] / [dict get $clock_sinks $clock]}]
-    set offset [expr {($early + $late) / 2 - $mean}]
-    if {$offset <= $sram_aim} {
-        continue
-    }
-    set buffer_input ""
-    set sram_driver [[[[lindex $pins 0 0] getNet] getFirstOutput] getInst]
-    foreach iterm [$sram_driver getITerms] {
-        if {[$iterm isInputSignal]} {
-            set buffer_input $iterm
+# to the net above, and back where that lands it farther from the mean.
+proc raise_late_srams {} {
+    global sram_clock_pins clock_mean tree_buffers
+    set sram_aim 15.0
+    set raised {}
+    dict for {inst pins} $sram_clock_pins {
+        set pin_name [$inst getName]/[[[lindex $pins 0 0] getMTerm] getName]
+        lassign [sink_arrival $pin_name ss] clock early late
+        set offset [expr {($early + $late) / 2 - [dict get $clock_mean $clock]}]
+        if {$offset <= $sram_aim} {
+            continue
         }
+        set sram_driver [[[[lindex $pins 0 0] getNet] getFirstOutput] getInst]
+        foreach iterm [$sram_driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set buffer_input $iterm
+            }
+        }
+        set parent_net [$buffer_input getNet]
+        set parent_driver [[$parent_net getFirstOutput] getInst]
+        if {[[$parent_driver getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        foreach iterm [$parent_driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                $buffer_input disconnect
+                $buffer_input connect [$iterm getNet]
+            }
+        }
+        lappend raised [list $inst $pin_name $buffer_input $parent_net $offset]
     }
-    set parent_net [$buffer_input getNet]
-    set parent_driver [[$parent_net getFirstOutput] getInst]
-    if {[[$parent_driver getMaster] getName] ni $tree_buffers} {
-        continue
-    }
-    foreach iterm [$parent_driver getITerms] {
-        if {[$iterm isInputSignal]} {
+    estimate_parasitics -placement
+    set kept 0
+    foreach entry $raised {
+        lassign $entry inst pin_name buffer_input parent_net offset
+        lassign [sink_arrival $pin_name ss] clock early late
+        set new_offset [expr {($early + $late) / 2 - [dict get $clock_mean $clock]}]
+        if {abs($new_offset) < abs($offset)} {
+            puts [format "Clock tree: %s raised one level, from %+.1f to %+.1f ps of the mean" [$inst getName] $offset $new_offset]
+            incr kept
+        } else {
             $buffer_input disconnect
-            $buffer_input connect [$iterm getNet]
+            $buffer_input connect $parent_net
         }
     }
-    lappend raised [list $inst $pin_name $buffer_input $parent_net $offset $mean]
+    puts "Clock tree: raised $kept of [llength $raised] late SRAMs"
 }
-estimate_parasitics -placement
-set kept 0
-foreach entry $raised {
-    lassign $entry inst pin_name buffer_input parent_net offset mean
-    lassign [sink_arrival $pin_name ss] clock early late
-    set new_offset [expr {($early + $late) / 2 - $mean}]
-    if {abs($new_offset) < abs($offset)} {
-        puts [format "Clock tree: %s raised one level, from %+.1f to %+.1f ps of the mean" [$inst getName] $offset $new_offset]
-        incr kept
-    } else {
-        $buffer_input disconnect
-        $buffer_input connect $parent_net
-    }
+
+# Even out port registers and SRAMs
+# SRAMs may rise two levels. On the full netlist this brought them within
+# about 25 ps of the mean and halved the hold buffers of the tree's repair.
+measure_leaves
+even_port_registers
+raise_late_srams
+raise_late_srams
+
+# Keep the SRAM clock buffers as they stand
+# Timing repair would otherwise resize them for area, and one SRAM was seen
+# to fall 50 ps behind the mean so.
+set sram_buffer_names {}
+dict for {inst pins} $sram_clock_pins {
+    lappend sram_buffer_names [[[[[lindex $pins 0 0] getNet] getFirstOutput] getInst] getName]
 }
-puts "Clock tree: raised $kept of [llength $raised] late SRAMs"
+set_dont_touch [get_cells $sram_buffer_names]
 
 # Count port budgets from the trees
 # The SDC reads the mean arrival at the registers once the tree is built.
@@ -340,6 +363,12 @@ write_stage_timing clock_tree_unrepaired $report_dir/cts_timing_before_repair.tx
 set setup_margin 67
 set hold_margin 10
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Even out the port registers again
+# Repair may resize and move tree buffers, which shifts the leaves.
+estimate_parasitics -placement
+measure_leaves
+even_port_registers
 detailed_placement
 check_placement
 

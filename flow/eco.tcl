@@ -94,22 +94,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     # Repair on the routed wires
+    # Where timing is met, the round only routes again.
     global_route -start_incremental
-    repair_design
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    if {!$timing_met} {
+        repair_design
+        repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
-    # Pad the hold ends that repair leaves
-    # Each gets one buffer in front of its pin. The next round, on wires
-    # extracted again, adds another where one was not enough.
-    set padded 0
-    foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [get_property $end endpoint]
-        if {![get_property $pin is_port]} {
-            insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-            incr padded
+        # Pad the hold ends that repair leaves
+        # Each gets one buffer in front of its pin. The next round, on wires
+        # extracted again, adds another where one was not enough.
+        set padded 0
+        foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $end endpoint]
+            if {![get_property $pin is_port]} {
+                insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+                incr padded
+            }
         }
+        puts "ECO: round $round padded $padded hold ends"
     }
-    puts "ECO: round $round padded $padded hold ends"
 
     # Legalize the new and changed cells alone
     # Cells that kept their master and place are locked while the placer runs.
