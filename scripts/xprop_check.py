@@ -254,10 +254,7 @@ def main():
 
     # Run the simulation
     log = args.work / "xprop.log"
-    command = [*shlex.split(args.sim), "--top", "xprop_bench", *map(str, sources)]
-    for model in args.cell_models:
-        command += ["-v", str(model)]
-    command.append(str(bench))
+    command = [*shlex.split(args.sim), "--top", "xprop_bench", *map(str, sources), *map(str, args.cell_models), str(bench)]
     print(f"xprop: running the simulator on {len(sources)} sources, log in {log}", flush=True)
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
