@@ -461,6 +461,8 @@ module wgd_tb;
     int worst_free;
     int free_samples;
     int packet_latency;
+    int never_launched;
+    never_launched = 0;
     worst_free = 0;
     free_samples = 0;
 
@@ -510,6 +512,7 @@ module wgd_tb;
 
     // Free latency while the same core takes picks of another queue
     for (int offset = 0; offset <= 4; offset += 2) begin
+      int waited;
       int filler_slot;
       int spacer_slot;
       int launches_before;
@@ -546,7 +549,15 @@ module wgd_tb;
         cycles(1);
       end
       u_cores.complete(5, filler_slot);
-      wait_launches(launches_before + 9, 300, "workgroup waiting for a run freed while the core takes picks");
+      waited = 0;
+      while (u_scoreboard.launch_count < launches_before + 9 && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (u_scoreboard.launch_count < launches_before + 9) begin
+        $display("tb: the workgroup waiting for the freed run was not launched within 300 cycles");
+        never_launched++;
+      end
       if (u_scoreboard.last_completion_cycle[5] != target) begin
         $display("tb: completion sampled at cycle %0d, planned %0d", u_scoreboard.last_completion_cycle[5], target);
       end
@@ -570,8 +581,11 @@ module wgd_tb;
       fail($sformatf("packet latency %0d over %0d samples, bound %0d", packet_latency, u_scoreboard.packet_samples,
                      PACKET_LATENCY_BOUND));
     end
-    if (free_samples < 7 || worst_free > FREE_LATENCY_BOUND) begin
+    if (free_samples + never_launched < 7 || worst_free > FREE_LATENCY_BOUND) begin
       fail($sformatf("free latency %0d over %0d samples, bound %0d", worst_free, free_samples, FREE_LATENCY_BOUND));
+    end
+    if (never_launched != 0) begin
+      fail($sformatf("%0d workgroups waiting for a freed run were never launched", never_launched));
     end
   endtask
 
@@ -824,6 +838,24 @@ module wgd_tb;
     cycles(8);
     send_random(20, 8, 0);
     wait_drained(4000, "after core resets in accesses");
+
+    // Reset while the acknowledge is high: it must fall with the reset
+    $display("tb: core reset while reg_ack is high");
+    fork
+      expect_register(CONTROL, 32'h400, "read acknowledged as the core reset falls");
+      begin
+        @(posedge reg_ack);
+        #0.5;
+        core_rst_n = 0;
+        #0.5;
+        if (reg_ack !== 1'b0) begin
+          fail("reg_ack still high 0.5 ns into a core reset");
+        end
+        #13.0;
+        core_rst_n = 1;
+      end
+    join
+    cycles(8);
   endtask
 
   // Register port reset alone
@@ -1115,6 +1147,11 @@ module wgd_tb;
     local_errors = 0;
     started = 0;
     done = 0;
+
+    // Assert both resets after time zero, so that every flop sees the edge
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    #0.1;
     core_rst_n = 0;
     reg_rst_n = 0;
     if (!$value$plusargs("test=%s", test)) begin

@@ -111,6 +111,8 @@ module wgd_tb_scoreboard (
   logic [7:0] flags;
   bit measure_packets;
   int ready_stalls;
+  int core_edges;
+  int reg_edges;
   bit trace;
   int worst_packet_latency;
   int packet_samples;
@@ -135,6 +137,8 @@ module wgd_tb_scoreboard (
     credit_count = 0;
     measure_packets = 0;
     ready_stalls = 0;
+    core_edges = 0;
+    reg_edges = 0;
     trace = $test$plusargs("trace");
     worst_packet_latency = 0;
     packet_samples = 0;
@@ -359,7 +363,7 @@ module wgd_tb_scoreboard (
 
     // Dispatch and walk order
     found = -1;
-    foreach (ring[queue][position]) begin
+    for (int position = 0; position < ring[queue].size(); position++) begin
       serial = ring[queue][position];
       if (found < 0 && !walk_done(serial)) begin
         if (is_next(serial, data)) begin
@@ -376,7 +380,7 @@ module wgd_tb_scoreboard (
                      data, queue, data[44:29], data[60:45], data[76:61]));
       return;
     end
-    foreach (ring[queue][position]) begin
+    for (int position = 0; position < ring[queue].size(); position++) begin
       serial = ring[queue][position];
       if (serial == found) begin
         break;
@@ -590,7 +594,7 @@ module wgd_tb_scoreboard (
     kept = enable;
     enable = mask;
     for (int queue = 0; queue < 8; queue++) begin
-      foreach (ring[queue][position]) begin
+      for (int position = 0; position < ring[queue].size(); position++) begin
         serial = ring[queue][position];
         if (!walk_done(serial) && !any_core_holds(dispatches[serial].reg_need, dispatches[serial].shm_need,
                                                   dispatches[serial].waves, dispatches[serial].barrier)) begin
@@ -605,11 +609,15 @@ module wgd_tb_scoreboard (
   always @(negedge core_rst_n) begin
     clear_core_domain();
     #0.01;
-    check_reset_outputs();
+    if (core_edges > 3) begin
+      check_reset_outputs();
+    end
   end
 
+  // Judge outputs only once the first reset has had three edges to act
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    core_edges++;
+    if (!core_rst_n && core_edges > 3) begin
       check_reset_outputs();
     end
   end
@@ -623,13 +631,14 @@ module wgd_tb_scoreboard (
 
   always @(negedge reg_rst_n) begin
     #0.01;
-    if (!reg_rst_n && reg_ack !== 1'b0) begin
+    if (!reg_rst_n && reg_edges > 3 && reg_ack !== 1'b0) begin
       fail("reg_ack high in register port reset");
     end
   end
 
   always @(posedge reg_clk) begin
-    if ((!reg_rst_n || !core_rst_n) && reg_ack !== 1'b0) begin
+    reg_edges++;
+    if ((!reg_rst_n || !core_rst_n) && reg_edges > 3 && reg_ack !== 1'b0) begin
       fail($sformatf("reg_ack high while a domain is in reset (reg_rst_n %b, core_rst_n %b)", reg_rst_n, core_rst_n));
     end
   end
@@ -647,7 +656,7 @@ module wgd_tb_scoreboard (
   task automatic report_open();
     int serial;
     for (int queue = 0; queue < 8; queue++) begin
-      foreach (ring[queue][position]) begin
+      for (int position = 0; position < ring[queue].size(); position++) begin
         serial = ring[queue][position];
         $display("scoreboard: queue %0d holds descriptor 0x%04x: %0d of %0d launched, %0d completed%s%s", queue,
                  dispatches[serial].descriptor, dispatches[serial].launched, dispatches[serial].total,
