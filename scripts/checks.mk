@@ -22,7 +22,7 @@ checks: stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
 
 # Setup margin of each stage at the slow corner
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py --design $(DESIGN) --synthesis $(BUILD)/syn/timing.txt \
+	$(PYTHON) scripts/stage_margins.py --design $(DESIGN) --synthesis $(BUILD)/syn/margin.txt \
 	    --placement $(PNR_DIR)/reports/place_wns.rpt --clock-tree $(PNR_DIR)/reports/cts_timing.txt \
 	    --global-route $(PNR_DIR)/reports/global_route_timing.txt
 

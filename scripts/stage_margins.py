@@ -43,6 +43,16 @@ def single_corner_wns(path):
     return float(match.group(1))
 
 
+def estimate_wns(path):
+    """Read 'setup_wns_ps VALUE' from the synthesis margin report, the layout estimate's slack."""
+    text = read_text(path)
+    match = re.search(r"^setup_wns_ps (-?[0-9.]+)\s*$", text, re.M)
+    if match is None:
+        raise ReportError(f"no setup_wns_ps line in {path}")
+    print(f"stage_margins:   {path}: '{match.group(0).strip()}'")
+    return float(match.group(1))
+
+
 def slow_corner_wns(path):
     """Read the worst slack of the max paths of corner ss in a stage timing report.
 
@@ -78,7 +88,7 @@ def slow_corner_wns(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, type=pathlib.Path, help="design description (design.json)")
-    parser.add_argument("--synthesis", required=True, type=pathlib.Path, help="synthesis timing report")
+    parser.add_argument("--synthesis", required=True, type=pathlib.Path, help="synthesis margin report, the slack of its layout estimate")
     parser.add_argument("--placement", required=True, type=pathlib.Path, help="placement WNS report")
     parser.add_argument("--clock-tree", required=True, type=pathlib.Path, help="clock tree stage timing report")
     parser.add_argument("--global-route", required=True, type=pathlib.Path, help="global route stage timing report")
@@ -97,7 +107,7 @@ def main():
 
     # Read each stage's WNS and compare it with its margin
     readers = {
-        "synthesis": (single_corner_wns, args.synthesis),
+        "synthesis": (estimate_wns, args.synthesis),
         "placement": (single_corner_wns, args.placement),
         "clock_tree": (slow_corner_wns, args.clock_tree),
         "global_route": (slow_corner_wns, args.global_route),
