@@ -770,10 +770,13 @@ module wgd_tb;
     fork
       begin
         core_reset(14.0);
-        rise_cycle = u_scoreboard.cycle;
         send(4, 16'h0704, 2, 1, 1, 0, 0, 0, 1, 0, 1, 0);
         u_scoreboard.strays_allowed = 1;
-        cycles(5);
+
+        // Number the edges from the reset's end, the first being edge 1
+        cycles(1);
+        rise_cycle = u_scoreboard.cycle - 1;
+        cycles(4);
         u_cores.complete(3, 17);
         accepted_cycle = -1;
         while (accepted_cycle < 0 && u_scoreboard.cycle < rise_cycle + 40) begin

@@ -278,6 +278,9 @@ module wgd_tb_scoreboard (
 
   // Frame packet beats
   always @(posedge core_clk) begin
+    if (trace && core_rst_n && pkt_valid) begin
+      $display("trace: cycle %0d beat queue %0d last %b %s", cycle, pkt_queue, pkt_last, pkt_ready ? "taken" : "held");
+    end
     if (core_rst_n && pkt_valid && pkt_ready) begin
       if (dropping) begin
         dropping = !pkt_last;
@@ -309,9 +312,13 @@ module wgd_tb_scoreboard (
     end
   end
 
+  // Count cycles between the edges, so that every check at an edge reads one value
+  always @(negedge core_clk) begin
+    cycle++;
+  end
+
   // Check each launch
   always @(posedge core_clk) begin
-    cycle++;
     if (core_rst_n && pkt_valid && !pkt_ready) begin
       ready_stalls++;
     end
