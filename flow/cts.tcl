@@ -365,10 +365,13 @@ set hold_margin 10
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Even out the port registers again
-# Repair may resize and move tree buffers, which shifts the leaves.
+# Repair may resize and move tree buffers, which shifts the leaves. A moved
+# register can miss hold by a few picoseconds, so hold is repaired again.
 estimate_parasitics -placement
 measure_leaves
 even_port_registers
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
