@@ -21,6 +21,16 @@ STAGES = {"all", "synthesis"}
 MIN_ROUTING_LAYER = "M2"
 MIN_CLOCK_ROUTING_LAYER = "M4"
 
+# Unit wire RC from the kit's OpenRCX rules, the tables that extraction uses
+# Resistance is the RESOVER value of the layer's minimum width. Capacitance is
+# ground plus coupling on both sides of a minimum-width wire in the pattern over
+# the routing layer below and under the one above (over the one below alone on
+# the top signal layer, which has no routing above). A routed block leaves free
+# tracks beside most wires, so the neighbour is taken one and two free tracks
+# away (2 and 3 pitches less the width) and the two values are averaged, which
+# also evens out the step of the tables at some spacings.
+NEIGHBOUR_TRACKS = (2, 3)
+
 
 def fail(message):
     print(f"make_tech: error: {message}", file=sys.stderr)
@@ -96,6 +106,66 @@ def make_list(name, items):
         return f"{name} :=\n"
     body = " \\\n".join(f"    {item}" for item in items)
     return f"{name} := \\\n{body}\n"
+
+
+def read_rc_rules(path):
+    """Return {(metal, pattern): [(spacing, coupling, fringe, resistance)]} of an OpenRCX rules file."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    tables = {}
+    lines = path.read_text().splitlines()
+    for index, line in enumerate(lines[:-1]):
+        header = re.match(r"Metal (\d+) (RESOVER \d+|OVER \d+ UNDER \d+|OVER \d+|UNDER \d+)\s*$", line)
+        if not header or not lines[index + 1].startswith("DIST count"):
+            continue
+        rows = []
+        for row in lines[index + 2:]:
+            if row.startswith("END DIST"):
+                break
+            rows.append(tuple(float(word) for word in row.split()))
+        tables[(int(header.group(1)), header.group(2))] = rows
+    return tables
+
+
+def total_capacitance(rows, spacing):
+    """Return fF/um of a wire with a neighbour at the spacing on each side, interpolated in the table."""
+    per_side = [(row[0], row[1] + row[2]) for row in rows]
+    if spacing >= per_side[-1][0]:
+        return 2000.0 * per_side[-1][1]
+    for (near, near_c), (far, far_c) in zip(per_side, per_side[1:]):
+        if near <= spacing <= far:
+            return 2000.0 * (near_c + (far_c - near_c) * (spacing - near) / (far - near))
+    return 2000.0 * per_side[0][1]
+
+
+def unit_rc(rules, layer, routing_layers, signal_layers, lef_text):
+    """Return (kohm/um, fF/um) of a signal wire of minimum width on a routing layer."""
+    number = routing_layers.index(layer) + 1
+    lef_layer = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}", lef_text, re.MULTILINE | re.DOTALL)
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;", lef_layer.group(1), re.MULTILINE)
+    width = re.search(r"^\s*WIDTH\s+([\d.]+)", lef_layer.group(1), re.MULTILINE)
+    direction = re.search(r"^\s*DIRECTION\s+(\w+)", lef_layer.group(1), re.MULTILINE)
+    if not pitch or not width or not direction:
+        fail(f"the technology LEF gives no pitch, width or direction of {layer}")
+
+    # Take the track pitch across the wires, the second value of an x y pitch on a horizontal layer
+    horizontal = direction.group(1) == "HORIZONTAL" and pitch.group(2)
+    pitch = float(pitch.group(2) if horizontal else pitch.group(1))
+    width = float(width.group(1))
+
+    # Take the resistance of an unshadowed wire
+    resistance = rules.get((number, "RESOVER 0"))
+    if not resistance:
+        fail(f"rcx_patterns.rules has no RESOVER table of {layer}")
+
+    # Take the capacitance between the routing layers next to it
+    above = f"M{number + 1}" in signal_layers
+    pattern = f"OVER {number - 1} UNDER {number + 1}" if above else f"OVER {number - 1}"
+    rows = rules.get((number, pattern))
+    if not rows:
+        fail(f"rcx_patterns.rules has no {pattern} table of {layer}")
+    capacitance = [total_capacitance(rows, tracks * pitch - width) for tracks in NEIGHBOUR_TRACKS]
+    return resistance[0][3], sum(capacitance) / len(capacitance)
 
 
 def main():
@@ -205,22 +275,33 @@ def main():
         if not Path(path).is_file():
             fail(f"{path} is missing")
 
-    # Read the wire and via RC of the platform
-    rc_lines = []
-    rc_layers = set()
+    # Derive the wire RC from the kit's extraction rules
+    rules = read_rc_rules(platform / "rcx_patterns.rules")
+    layer_rc = {}
+    for layer in signal_layers:
+        layer_rc[layer] = unit_rc(rules, layer, routing_layers, signal_layers, read_text(tech_lef))
+        print(f"make_tech: {layer} {1000 * layer_rc[layer][0]:.2f} ohm/um, {layer_rc[layer][1]:.4f} fF/um")
+    clock_layers = signal_layers[signal_layers.index(MIN_CLOCK_ROUTING_LAYER):]
+    rc_lines = [f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}" for layer, (r, c) in layer_rc.items()]
+    for role, layers in (("signal", signal_layers), ("clock", clock_layers)):
+        resistance = sum(layer_rc[layer][0] for layer in layers) / len(layers)
+        capacitance = sum(layer_rc[layer][1] for layer in layers) / len(layers)
+        rc_lines.append(f"set_wire_rc -{role} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+
+    # Take the via and M1 RC of the platform, since M1 carries only pin access
+    via_layers = set()
     for line in (platform / "setRC.tcl").read_text().splitlines():
         line = line.strip()
-        layer = re.match(r"set_layer_rc\s+-(?:layer|via)\s+(\S+)", line)
-        if layer:
-            name = layer.group(1)
-            if name in signal_layers or name == "M1" or (name.startswith("V") and int(name[1:]) < int(top_layer[1:])):
-                rc_lines.append(line)
-                rc_layers.add(name)
-        elif line.startswith("set_wire_rc"):
+        via = re.match(r"set_layer_rc\s+-via\s+V(\d+)\s", line)
+        if via and int(via.group(1)) < int(top_layer[1:]):
             rc_lines.append(line)
-    for layer in ["M1"] + signal_layers:
-        if layer not in rc_layers:
-            fail(f"setRC.tcl gives no RC for {layer}")
+            via_layers.add(int(via.group(1)))
+        elif re.match(r"set_layer_rc\s+-layer\s+M1\s", line):
+            rc_lines.insert(0, line)
+            via_layers.add(0)
+    for number in range(0, int(top_layer[1:])):
+        if number not in via_layers:
+            fail(f"setRC.tcl gives no RC for {'M1' if number == 0 else f'V{number}'}")
 
     # Write the files
     out = Path(arguments.out)
