@@ -8,6 +8,7 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 RCX_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 CELL_MODELS ?= $(KIT_DIR)/verilog/stdcell
 CHECKS_SDC ?= constraints/wgd_func.sdc
+RC_TECH_DIR ?= $(BUILD)/tech
 
 # The final layout and netlist are the ones that sign-off reads
 FINAL_DEF ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/wgd.toml", "rb"))["files"]["def"])')
@@ -28,10 +29,10 @@ stage-margins:
 
 # Layer RC of the flow against extraction of the routed block
 rc-correlation:
-	$(PYTHON) scripts/extract_rc.py --def $(PNR_DIR)/route.def --tech $(BUILD)/tech --rules $(RCX_RULES) \
+	$(PYTHON) scripts/extract_rc.py --def $(PNR_DIR)/route.def --tech $(RC_TECH_DIR) --rules $(RCX_RULES) \
 	    --spef $(CHECKS_DIR)/route.spef --openroad "$(OPENROAD)" --threads $(CHECKS_THREADS)
 	$(PYTHON) scripts/rc_correlation.py --def $(PNR_DIR)/route.def --spef $(CHECKS_DIR)/route.spef \
-	    --flow-rc $(BUILD)/tech/rc.tcl --lef $(shell sed -n 's/^set tech_lef //p' $(BUILD)/tech/tech.tcl)
+	    --flow-rc $(RC_TECH_DIR)/rc.tcl --lef $(shell sed -n 's/^set tech_lef //p' $(RC_TECH_DIR)/tech.tcl)
 
 # Global-route slack of the worst endpoints against extracted slack
 slack-correlation:

@@ -10,9 +10,12 @@ For every signal net, the routed length on each metal layer and the number
 of vias on each cut layer are taken from the DEF's wiring, and the net's
 total capacitance (ground and coupling) and the sum of its resistors are
 taken from the SPEF. The unit values then follow by least squares over all
-nets: total C against the layer lengths and via counts, and total R against
-the layer lengths and the vias' single-cut equivalents (a via of n cuts
-counts 1/n). Clock nets on a non-default rule are left out, since their
+nets: total C against the layer lengths, and total R against the layer
+lengths and the vias' single-cut equivalents (a via of n cuts counts 1/n).
+The C fit has no via term, as the flow gives vias no capacitance and
+extraction adds none to them: every wire segment ends on two vias, so a
+free via term takes up part of the wire capacitance of its layers and
+leaves their unit values low and unstable. Clock nets on a non-default rule are left out, since their
 wider spacing is not the flow's default wire. A layer with too little wire
 to fit fails the check.
 """
@@ -307,7 +310,7 @@ def main():
             continue
         capacitance, resistance = extracted[name]
         layer_lengths = [lengths[layer] for layer in LAYERS]
-        c_samples.append((layer_lengths + [float(via_counts[cut]) for cut in CUTS], capacitance))
+        c_samples.append((layer_lengths, capacitance))
         r_samples.append((layer_lengths + [via_single[cut] for cut in CUTS], resistance))
         for layer in LAYERS:
             totals[layer] += lengths[layer]
@@ -345,8 +348,7 @@ def main():
         finish(False, "error", f"{100 * TOLERANCE:.0f}%")
     print(f"rc_correlation: RMS error of the fit per net: C {100 * c_error:.1f}%, R {100 * r_error:.1f}%")
     for index, cut in enumerate(CUTS):
-        print(f"rc_correlation: {cut} fitted {r_fit[len(LAYERS) + index]:.2f} ohm a cut, "
-              f"{c_fit[len(LAYERS) + index]:.4f} fF a via")
+        print(f"rc_correlation: {cut} fitted {r_fit[len(LAYERS) + index]:.2f} ohm a cut")
 
     # Compare each checked layer with the flow
     print(f"{'layer':6} {'R flow':>10} {'R fit':>10} {'diff':>7}   {'C flow':>10} {'C fit':>10} {'diff':>7}"
