@@ -34,6 +34,8 @@ module wgd
 
   // resets
   logic core_reset_n;
+  logic west_reset_n;
+  logic east_reset_n;
   logic reg_reset_n;
 
   // configuration
@@ -155,6 +157,22 @@ module wgd
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .rst_sync_n(core_reset_n)
+  );
+
+  // Give the west and east ports a copy each for their output gates, so that the reset pin
+  // reaches both edges within its bound less the ports' output budgets
+  wgd_reset_sync u_west_reset_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(west_reset_n)
+  );
+
+  wgd_reset_sync u_east_reset_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(east_reset_n)
   );
 
   wgd_reset_sync u_reg_reset_sync (
@@ -429,10 +447,10 @@ module wgd
   );
 
   // Hold the transfer outputs low from the moment a reset pin falls, because the units reset a few cycles later
-  assign pkt_ready = frontend_pkt_ready && core_reset_n;
-  assign pkt_credit = frontend_pkt_credit & {8{core_reset_n}};
-  assign launch_valid = launch_output_valid && core_reset_n;
-  assign cmp_credit = retire_cmp_credit & {2{core_reset_n}};
+  assign pkt_ready = frontend_pkt_ready && west_reset_n;
+  assign pkt_credit = frontend_pkt_credit & {8{west_reset_n}};
+  assign launch_valid = launch_output_valid && east_reset_n;
+  assign cmp_credit = retire_cmp_credit & {2{east_reset_n}};
 
   // Leave the acknowledge ungated. The register block clears it within three reg_clk
   // cycles of either reset, by its registered reset and its synchronized copy of the core
