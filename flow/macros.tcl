@@ -95,7 +95,9 @@ if {$inflight_x + $inflight_width > $core_right} {
 # Pairs face each other across a shared pin channel: the even core turned
 # with its pins east (MY), the odd core with its pins west (R0). Pairs stand
 # back to back, so the field stays compact around the fit engine and no
-# short row is left between them.
+# short row is left between them. Back-to-back macros stand two halos apart,
+# because the 8.36 um width is no whole number of sites and a gap of one site
+# fraction breaks the spacing of their edge shapes.
 set record_width [width_of [dict get $record 0]]
 proc record_row_positions {west} {
     global record_width channel halo_x
@@ -105,7 +107,7 @@ proc record_row_positions {west} {
         lappend positions $x MY
         set x [snap_x [expr {$x + $record_width + 2 * $halo_x + $channel}]]
         lappend positions $x R0
-        set x [snap_x [expr {$x + $record_width}]]
+        set x [snap_x [expr {$x + $record_width + 2 * $halo_x}]]
     }
     return [list $positions $x]
 }

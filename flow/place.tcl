@@ -24,8 +24,10 @@ read_sdc $::env(FUNC_SDC)
 source $corner_rc_file
 source $tech_dir/layers.tcl
 
-# Place globally, driven by timing
-global_placement -timing_driven -density 0.60
+# Place globally, driven by timing and routability
+# Routability spreads the fit engine at the centre, where the east-west buses of the
+# launch and register paths cross it and global routing overflowed without it.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Stitch the scan chains by location
 source $flow_dir/scan.tcl
