@@ -51,12 +51,31 @@
   "bench": {
     "top": "wgd_tb",
     "files": [
+      "tb/wgd_tb_packets.sv",
+      "tb/wgd_tb_cores.sv",
+      "tb/wgd_tb_registers.sv",
+      "tb/wgd_tb_scoreboard.sv",
       "tb/wgd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=small_dispatches",
+      "+test=latency",
+      "+test=policy",
+      "+test=priority",
+      "+test=starvation",
+      "+test=ready",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=registers",
+      "+test=random +seed=1"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
