@@ -34,7 +34,9 @@ $(BUILD)/syn/wgd.v: $(BUILD)/tech/tech.mk tools/synth.tcl $(SYNTH_FILES) $(CONST
 	@echo "synth: cells by unit in $(BUILD)/syn/cells_by_unit.txt, timing in $(BUILD)/syn/timing.txt"
 
 # Testbench, one run for each entry of the bench's plusargs
+# The clock gate is the kit's cell, so the simulation reads the kit's sequential models.
 BENCH_DIR ?= $(BUILD)/bench
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench: $(DESIGN_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -42,7 +44,7 @@ bench: $(DESIGN_FILES) $(BENCH_FILES)
 	@run=0; while IFS= read -r plusargs; do \
 	    run=$$((run + 1)); \
 	    echo "bench: run $$run $$plusargs"; \
-	    $(BENCH_CMD) --top $(BENCH_TOP) $(DESIGN_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) \
+	    $(BENCH_CMD) --top $(BENCH_TOP) $(DESIGN_FILES) $(KIT_CELL_MODELS) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) \
 	        > $(BENCH_DIR)/run$$run.log 2>&1 || { tail -n 20 $(BENCH_DIR)/run$$run.log; exit 1; }; \
 	    tail -n 1 $(BENCH_DIR)/run$$run.log | grep -qx 'BENCH PASS' \
 	        || { tail -n 20 $(BENCH_DIR)/run$$run.log; echo "bench: run $$run did not end in BENCH PASS"; exit 1; }; \
@@ -57,3 +59,24 @@ clean::
 -include flow/backend.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
+
+# Continuous integration: sign-off of the sources and bench, the flow through placement,
+# equivalence of its netlist, early sign-off of the placed design, and the floorplan check
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/wgd.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+
+ci-flow: tech
+	$(MAKE) synth
+	$(MAKE) -o $(BUILD)/syn/wgd.v place check-floorplan
+	$(MAKE) equiv
+
+ci-early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci_early
