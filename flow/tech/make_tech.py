@@ -16,6 +16,7 @@ FAMILIES = ["AO", "OA", "SIMPLE", "INVBUF", "SEQ", "DFFHQNV2X", "DFFHQNH2V2X", "
 CORNERS = {"ss": ("SS", "slow"), "tt": ("TT", "typical"), "ff": ("FF", "fast")}
 MACROS = ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
 STAGES = {"all", "synthesis"}
+TECH_LEF = "asap7_tech_1x_201209.lef"
 
 # M1 carries the cell pins and rails, and the clock stays off the short low layers
 MIN_ROUTING_LAYER = "M2"
@@ -25,11 +26,12 @@ MIN_CLOCK_ROUTING_LAYER = "M4"
 # Resistance is the RESOVER value of the layer's minimum width. Capacitance is
 # ground plus coupling on both sides of a minimum-width wire in the pattern over
 # the routing layer below and under the one above (over the one below alone on
-# the top signal layer, which has no routing above). A routed block leaves free
-# tracks beside most wires, so the neighbour is taken one and two free tracks
-# away (2 and 3 pitches less the width) and the two values are averaged, which
-# also evens out the step of the tables at some spacings.
-NEIGHBOUR_TRACKS = (2, 3)
+# the top signal layer, which has no routing above). The neighbour spacing of
+# each layer comes from the crowding table, which calibrate_crowding.py derives
+# from the extraction of a routed block, because how close the neighbours run
+# differs from layer to layer. No spacing of the M5 pattern comes down to the
+# routed block's value, so M5 keeps the table's farthest neighbour.
+CROWDING = PROJECT / "flow/tech/layer_crowding.txt"
 
 
 def fail(message):
@@ -138,9 +140,26 @@ def total_capacitance(rows, spacing):
     return 2000.0 * per_side[0][1]
 
 
-def unit_rc(rules, layer, routing_layers, signal_layers, lef_text):
-    """Return (kohm/um, fF/um) of a signal wire of minimum width on a routing layer."""
-    number = routing_layers.index(layer) + 1
+def read_crowding(path, layers):
+    """Return {layer: neighbour spacing in um} of the crowding table."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    spacing = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 2 or not re.fullmatch(r"\d+(\.\d+)?", words[1]):
+            fail(f"{path}:{number}: expected a layer and a spacing in um")
+        spacing[words[0]] = float(words[1])
+    missing = [layer for layer in layers if layer not in spacing]
+    if missing:
+        fail(f"{path} gives no spacing for {missing}")
+    return spacing
+
+
+def layer_geometry(layer, lef_text):
+    """Return (track pitch, minimum width) in um of a routing layer."""
     lef_layer = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}", lef_text, re.MULTILINE | re.DOTALL)
     pitch = re.search(r"^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;", lef_layer.group(1), re.MULTILINE)
     width = re.search(r"^\s*WIDTH\s+([\d.]+)", lef_layer.group(1), re.MULTILINE)
@@ -150,8 +169,23 @@ def unit_rc(rules, layer, routing_layers, signal_layers, lef_text):
 
     # Take the track pitch across the wires, the second value of an x y pitch on a horizontal layer
     horizontal = direction.group(1) == "HORIZONTAL" and pitch.group(2)
-    pitch = float(pitch.group(2) if horizontal else pitch.group(1))
-    width = float(width.group(1))
+    return float(pitch.group(2) if horizontal else pitch.group(1)), float(width.group(1))
+
+
+def capacitance_pattern(rules, layer, routing_layers, signal_layers):
+    """Return the name and rows of the capacitance pattern of a signal wire."""
+    number = routing_layers.index(layer) + 1
+    above = f"M{number + 1}" in signal_layers
+    pattern = f"OVER {number - 1} UNDER {number + 1}" if above else f"OVER {number - 1}"
+    rows = rules.get((number, pattern))
+    if not rows:
+        fail(f"rcx_patterns.rules has no {pattern} table of {layer}")
+    return pattern, rows
+
+
+def unit_rc(rules, layer, routing_layers, signal_layers, spacing):
+    """Return (kohm/um, fF/um) of a minimum-width signal wire with neighbours at the spacing."""
+    number = routing_layers.index(layer) + 1
 
     # Take the resistance of an unshadowed wire
     resistance = rules.get((number, "RESOVER 0"))
@@ -159,13 +193,10 @@ def unit_rc(rules, layer, routing_layers, signal_layers, lef_text):
         fail(f"rcx_patterns.rules has no RESOVER table of {layer}")
 
     # Take the capacitance between the routing layers next to it
-    above = f"M{number + 1}" in signal_layers
-    pattern = f"OVER {number - 1} UNDER {number + 1}" if above else f"OVER {number - 1}"
-    rows = rules.get((number, pattern))
-    if not rows:
-        fail(f"rcx_patterns.rules has no {pattern} table of {layer}")
-    capacitance = [total_capacitance(rows, tracks * pitch - width) for tracks in NEIGHBOUR_TRACKS]
-    return resistance[0][3], sum(capacitance) / len(capacitance)
+    pattern, rows = capacitance_pattern(rules, layer, routing_layers, signal_layers)
+    if spacing < rows[0][0]:
+        fail(f"the spacing {spacing} um of {layer} is below the first of its {pattern} table")
+    return resistance[0][3], total_capacitance(rows, spacing)
 
 
 def main():
@@ -173,6 +204,7 @@ def main():
     parser.add_argument("--out", required=True, help="output folder, such as build/tech")
     parser.add_argument("--dont-use", default=str(PROJECT / "flow/tech/dont_use.txt"))
     parser.add_argument("--limits", default=str(PROJECT / "signoff/wgd.limits.toml"))
+    parser.add_argument("--crowding", default=str(CROWDING), help="neighbour spacing of each layer")
     arguments = parser.parse_args()
 
     # Find the kit
@@ -197,7 +229,7 @@ def main():
     supply_layer = routing["top_supply_layer"]
 
     # Check the layers against the technology LEF
-    tech_lef = platform / "lef" / "asap7_tech_1x_201209.lef"
+    tech_lef = platform / "lef" / TECH_LEF
     routing_layers = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", read_text(tech_lef), re.MULTILINE)
     for layer in (MIN_ROUTING_LAYER, MIN_CLOCK_ROUTING_LAYER, top_layer, supply_layer):
         if layer not in routing_layers:
@@ -277,10 +309,13 @@ def main():
 
     # Derive the wire RC from the kit's extraction rules
     rules = read_rc_rules(platform / "rcx_patterns.rules")
+    crowding = read_crowding(Path(arguments.crowding), signal_layers)
     layer_rc = {}
     for layer in signal_layers:
-        layer_rc[layer] = unit_rc(rules, layer, routing_layers, signal_layers, read_text(tech_lef))
-        print(f"make_tech: {layer} {1000 * layer_rc[layer][0]:.2f} ohm/um, {layer_rc[layer][1]:.4f} fF/um")
+        layer_rc[layer] = unit_rc(rules, layer, routing_layers, signal_layers, crowding[layer])
+        pitch, width = layer_geometry(layer, read_text(tech_lef))
+        print(f"make_tech: {layer} {1000 * layer_rc[layer][0]:.2f} ohm/um, {layer_rc[layer][1]:.4f} fF/um "
+              f"with neighbours {crowding[layer]:.4f} um away ({(crowding[layer] + width) / pitch:.2f} pitches)")
     clock_layers = signal_layers[signal_layers.index(MIN_CLOCK_ROUTING_LAYER):]
     rc_lines = [f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}" for layer, (r, c) in layer_rc.items()]
     for role, layers in (("signal", signal_layers), ("clock", clock_layers)):
