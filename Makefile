@@ -22,7 +22,7 @@ all: synth
 # Technology set-up from the installed kit
 tech: $(BUILD)/tech/tech.mk
 
-$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt signoff/wgd.limits.toml
+$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/layer_crowding.txt signoff/wgd.limits.toml
 	$(PYTHON) flow/tech/make_tech.py --out $(BUILD)/tech
 
 # Synthesis at the slow corner
