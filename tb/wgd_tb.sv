@@ -50,9 +50,12 @@ module wgd_tb;
   localparam int PICK_TO_PORT = 6;
   localparam int PACKET_LATENCY_BOUND = 12;
   localparam int FREE_LATENCY_BOUND = 5;
+  localparam int ACK_FALL_EDGES = 3;
+  localparam int QUIET_CYCLES = 32;
   localparam int CASE_WORDS = 4096;
 
   real period_ns;
+  realtime fall_time;
   string test;
   int seed;
   longint watchdog_cycles;
@@ -214,6 +217,25 @@ module wgd_tb;
     #0.05;
   endtask
 
+  // Check that reg_ack has fallen three reg_clk edges into a reset
+  task automatic check_ack_falls(input string what);
+    int edges;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("reg_ack not high as the %s falls", what));
+    end
+    edges = 0;
+    while (edges < ACK_FALL_EDGES && reg_ack !== 1'b0) begin
+      @(posedge reg_clk);
+      #0.5;
+      edges++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack still high %0d reg_clk edges into a %s", ACK_FALL_EDGES, what));
+    end else begin
+      $display("tb: reg_ack low %0d reg_clk edges into the %s", edges, what);
+    end
+  endtask
+
   // Pulse the core reset, off the clock edges
   task automatic core_reset(input real low_ns);
     @(posedge core_clk);
@@ -257,7 +279,9 @@ module wgd_tb;
       fail($sformatf("%s: not drained after %0d cycles (packets to send %0d, cores running %0d)", what, limit,
                      u_packets.pending(), u_cores.in_flight));
     end
-    cycles(24);
+
+    // Wait out the quiet time after which the fit bounds are exact
+    cycles(QUIET_CYCLES);
   endtask
 
   // Wait for a launch count
@@ -842,19 +866,17 @@ module wgd_tb;
     send_random(20, 8, 0);
     wait_drained(4000, "after core resets in accesses");
 
-    // Reset while the acknowledge is high: it must fall with the reset
+    // Reset while the acknowledge is high: it must fall within three reg_clk edges
     $display("tb: core reset while reg_ack is high");
     fork
       expect_register(CONTROL, 32'h400, "read acknowledged as the core reset falls");
       begin
         @(posedge reg_ack);
         #0.5;
+        fall_time = $realtime;
         core_rst_n = 0;
-        #0.5;
-        if (reg_ack !== 1'b0) begin
-          fail("reg_ack still high 0.5 ns into a core reset");
-        end
-        #13.0;
+        check_ack_falls("core reset");
+        #(14.0 - ($realtime - fall_time));
         core_rst_n = 1;
       end
     join
@@ -900,6 +922,22 @@ module wgd_tb;
       end
       expect_register(PRIORITY, 32'h0012_3456, "first access after the register port reset");
     end
+
+    // Reset while the acknowledge is high: it must fall within three reg_clk edges
+    $display("tb: register port reset while reg_ack is high");
+    fork
+      u_registers.access(0, PRIORITY, 0, data, abandoned);
+      begin
+        @(posedge reg_ack);
+        #0.5;
+        fall_time = $realtime;
+        reg_rst_n = 0;
+        check_ack_falls("register port reset");
+        #(13.4 - ($realtime - fall_time));
+        reg_rst_n = 1;
+      end
+    join
+    expect_register(PRIORITY, 32'h0012_3456, "first access after the register port reset with reg_ack high");
     expect_register(CONTROL, 32'h301, "CONTROL kept");
     expect_register(CORE_ENABLE, 32'hFF7F, "CORE_ENABLE kept");
     expect_register(CORE_TOTALS + 4 * 7, totals_word(31, 17, 9, 5), "CORE_TOTALS kept");

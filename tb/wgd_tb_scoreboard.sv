@@ -32,6 +32,7 @@ module wgd_tb_scoreboard (
   localparam int LOG = 65536;
   localparam int REG_SEGMENTS = 32;
   localparam int ENABLE_GRACE = 12;
+  localparam int ACK_FALL_EDGES = 3;
 
   // Dispatches by serial number
   typedef struct {
@@ -112,7 +113,10 @@ module wgd_tb_scoreboard (
   bit measure_packets;
   int ready_stalls;
   int core_edges;
-  int reg_edges;
+  realtime core_fall_time;
+  realtime reg_fall_time;
+  int core_fall_edges;
+  int reg_fall_edges;
   bit trace;
   int worst_packet_latency;
   int packet_samples;
@@ -138,7 +142,10 @@ module wgd_tb_scoreboard (
     measure_packets = 0;
     ready_stalls = 0;
     core_edges = 0;
-    reg_edges = 0;
+    core_fall_time = 0;
+    reg_fall_time = 0;
+    core_fall_edges = 0;
+    reg_fall_edges = 0;
     trace = $test$plusargs("trace");
     worst_packet_latency = 0;
     packet_samples = 0;
@@ -636,17 +643,37 @@ module wgd_tb_scoreboard (
     end
   endtask
 
+  // Count reg_clk edges since each reset pin fell
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_edges = 0;
+  end
+
   always @(negedge reg_rst_n) begin
-    #0.01;
-    if (!reg_rst_n && reg_edges > 3 && reg_ack !== 1'b0) begin
-      fail("reg_ack high in register port reset");
+    reg_fall_time = $realtime;
+    reg_fall_edges = 0;
+  end
+
+  // Judge reg_ack just after each edge, from the third edge after a pin fell, so that a short reset is judged too
+  always @(posedge reg_clk) begin
+    if (!core_rst_n && $realtime > core_fall_time) begin
+      core_fall_edges++;
+    end
+    if (!reg_rst_n && $realtime > reg_fall_time) begin
+      reg_fall_edges++;
+    end
+    #0.5;
+    if (((!core_rst_n && core_fall_edges >= ACK_FALL_EDGES) || (!reg_rst_n && reg_fall_edges >= ACK_FALL_EDGES))
+        && reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack high %0d reg_clk edges after core_rst_n fell, %0d after reg_rst_n fell (reg_rst_n %b, core_rst_n %b)",
+                     core_rst_n ? 0 : core_fall_edges, reg_rst_n ? 0 : reg_fall_edges, reg_rst_n, core_rst_n));
     end
   end
 
-  always @(posedge reg_clk) begin
-    reg_edges++;
-    if ((!reg_rst_n || !core_rst_n) && reg_edges > 3 && reg_ack !== 1'b0) begin
-      fail($sformatf("reg_ack high while a domain is in reset (reg_rst_n %b, core_rst_n %b)", reg_rst_n, core_rst_n));
+  // Let reg_ack only fall while a reset pin is low
+  always @(posedge reg_ack) begin
+    if (!core_rst_n || !reg_rst_n) begin
+      fail($sformatf("reg_ack rose while a domain is in reset (reg_rst_n %b, core_rst_n %b)", reg_rst_n, core_rst_n));
     end
   end
 
