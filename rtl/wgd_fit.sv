@@ -119,8 +119,14 @@ module wgd_fit
   logic [2:0] visit_next;
   logic [1:0][7:0] reg_visit_raised;
   logic [1:0][6:0] shm_visit_raised;
+  logic [CORES-1:0][7:0] reg_kept_lowered;
+  logic [CORES-1:0][6:0] shm_kept_lowered;
+  logic [1:0][7:0] reg_visit_lowered;
+  logic [1:0][6:0] shm_visit_lowered;
   logic [1:0][7:0] reg_credit_bound;
   logic [1:0][6:0] shm_credit_bound;
+  logic [1:0][7:0] reg_credit_lowered;
+  logic [1:0][6:0] shm_credit_lowered;
 
   // Register the reset
   always_ff @(posedge clk) begin
@@ -387,6 +393,8 @@ module wgd_fit
   end
 
   // Take the report term and the free term once per lane
+  // A core has at most three picks not yet applied, so the pending sum stays below 768 and every
+  // free term sum below is exact as a signed SUM_BITS value.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     localparam int BASE = l * LANE_CORES;
 
@@ -397,65 +405,99 @@ module wgd_fit
     logic [SUM_BITS-1:0] shm_report_pending;
     logic [SUM_BITS:0] reg_report_difference;
     logic [SUM_BITS:0] shm_report_difference;
+    logic [SUM_BITS+1:0] reg_report_lowered_difference;
+    logic [SUM_BITS+1:0] shm_report_lowered_difference;
     logic [7:0] reg_report_term;
     logic [6:0] shm_report_term;
-    logic [8:0] reg_report_corrected;
-    logic [7:0] shm_report_corrected;
+    logic [7:0] reg_report_term_lowered;
+    logic [6:0] shm_report_term_lowered;
     logic visit_picked;
     logic visit_open;
     logic [7:0] reg_report_bound;
     logic [6:0] shm_report_bound;
     logic [7:0] reg_visit_bound;
     logic [6:0] shm_visit_bound;
-    logic [SUM_BITS-1:0] reg_pending;
-    logic [SUM_BITS-1:0] shm_pending;
-    logic [SUM_BITS:0] reg_free_difference;
-    logic [SUM_BITS:0] shm_free_difference;
-    logic [7:0] reg_free_bound;
-    logic [6:0] shm_free_bound;
+    logic [8:0] reg_visit_difference;
+    logic [7:0] shm_visit_difference;
+    logic [7:0] reg_target_bound;
+    logic [6:0] shm_target_bound;
     logic [7:0] reg_credit_base;
     logic [6:0] shm_credit_base;
+    logic [7:0] reg_credit_base_lowered;
+    logic [6:0] shm_credit_base_lowered;
+    logic [SUM_BITS-1:0] reg_free_term;
+    logic [SUM_BITS-1:0] shm_free_term;
+    logic [SUM_BITS-1:0] reg_free_lowered;
+    logic [SUM_BITS-1:0] shm_free_lowered;
+    logic [SUM_BITS-1:0] reg_free_excess;
+    logic [SUM_BITS-1:0] shm_free_excess;
+    logic reg_free_wins;
+    logic shm_free_wins;
 
     assign next_core = 4'(BASE) | 4'(visit_next);
     assign visit_core = 4'(BASE) | 4'(visit);
     assign credit_target = 4'(BASE) | 4'(credit_core[l][2:0]);
 
     // Take the reported run less the segments picked since its snapshot, one cycle ahead
+    // The term is also kept less the head's need, for a pick made in this cycle.
     assign reg_report_pending = reg_sum[next_core] - reg_run_applied[next_core];
     assign shm_report_pending = shm_sum[next_core] - shm_run_applied[next_core];
     assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
     assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
+    assign reg_report_lowered_difference = {reg_report_difference[SUM_BITS], reg_report_difference} - (SUM_BITS+2)'(head.reg_need);
+    assign shm_report_lowered_difference = {shm_report_difference[SUM_BITS], shm_report_difference} - (SUM_BITS+2)'(head.shm_need);
 
     always_ff @(posedge clk) begin
       reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
       shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
+      reg_report_term_lowered <= (ignore_reports[next_core] || reg_report_lowered_difference[SUM_BITS+1]) ? '0 : reg_report_lowered_difference[7:0];
+      shm_report_term_lowered <= (ignore_reports[next_core] || shm_report_lowered_difference[SUM_BITS+1]) ? '0 : shm_report_lowered_difference[6:0];
     end
 
     // Debit the pick made since, then raise the visited core's bound
     assign visit_picked = pick_valid && (pick_core == visit_core);
     assign visit_open = !ignore_reports[visit_core];
-    assign reg_report_corrected = 9'(reg_report_term) - (visit_picked ? 9'(pick_reg_need) : 9'd0);
-    assign shm_report_corrected = 8'(shm_report_term) - (visit_picked ? 8'(pick_shm_need) : 8'd0);
-    assign reg_report_bound = (!visit_open || reg_report_corrected[8]) ? '0 : reg_report_corrected[7:0];
-    assign shm_report_bound = (!visit_open || shm_report_corrected[7]) ? '0 : shm_report_corrected[6:0];
+    assign reg_report_bound = !visit_open ? '0 : (visit_picked ? reg_report_term_lowered : reg_report_term);
+    assign shm_report_bound = !visit_open ? '0 : (visit_picked ? shm_report_term_lowered : shm_report_term);
     assign reg_visit_bound = (reg_report_bound > reg_bound[visit_core]) ? reg_report_bound : reg_bound[visit_core];
     assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
-
-    // Take the freed run less the segments picked but not applied
-    assign reg_pending = reg_sum[credit_target] - reg_applied[credit_target];
-    assign shm_pending = shm_sum[credit_target] - shm_applied[credit_target];
-    assign reg_free_difference = (SUM_BITS+1)'(credit_reg_size[l]) - (SUM_BITS+1)'(reg_pending);
-    assign shm_free_difference = (SUM_BITS+1)'(credit_shm_size[l]) - (SUM_BITS+1)'(shm_pending);
-    assign reg_free_bound = reg_free_difference[SUM_BITS] ? '0 : reg_free_difference[7:0];
-    assign shm_free_bound = shm_free_difference[SUM_BITS] ? '0 : shm_free_difference[6:0];
-
-    // Raise the credited core's bound
-    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_bound[credit_target];
-    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
-    assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
-    assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
+    assign reg_visit_difference = 9'(reg_visit_bound) - 9'(head.reg_need);
+    assign shm_visit_difference = 8'(shm_visit_bound) - 8'(head.shm_need);
     assign reg_visit_raised[l] = reg_visit_bound;
     assign shm_visit_raised[l] = shm_visit_bound;
+    assign reg_visit_lowered[l] = reg_visit_difference[8] ? '0 : reg_visit_difference[7:0];
+    assign shm_visit_lowered[l] = shm_visit_difference[7] ? '0 : shm_visit_difference[6:0];
+
+    // Take the credited core's bound as it stands after the visit, raised and lowered
+    assign reg_target_bound = reg_bound[credit_target];
+    assign shm_target_bound = shm_bound[credit_target];
+    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_target_bound;
+    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_target_bound;
+    assign reg_credit_base_lowered = (credit_target == visit_core) ? reg_visit_lowered[l] : reg_kept_lowered[credit_target];
+    assign shm_credit_base_lowered = (credit_target == visit_core) ? shm_visit_lowered[l] : shm_kept_lowered[credit_target];
+
+    // Take the freed run less the segments picked but not applied, and compare it with the base
+    // Each sum is formed at once rather than through the pending count, which keeps one carry chain.
+    assign reg_free_term = SUM_BITS'(credit_reg_size[l]) + reg_applied[credit_target] - reg_sum[credit_target];
+    assign shm_free_term = SUM_BITS'(credit_shm_size[l]) + shm_applied[credit_target] - shm_sum[credit_target];
+    assign reg_free_lowered = SUM_BITS'(credit_reg_size[l]) + reg_applied[credit_target] - reg_sum[credit_target]
+                              - SUM_BITS'(head.reg_need);
+    assign shm_free_lowered = SUM_BITS'(credit_shm_size[l]) + shm_applied[credit_target] - shm_sum[credit_target]
+                              - SUM_BITS'(head.shm_need);
+    assign reg_free_excess = SUM_BITS'(reg_credit_base) + reg_sum[credit_target] - reg_applied[credit_target]
+                             - SUM_BITS'(credit_reg_size[l]);
+    assign shm_free_excess = SUM_BITS'(shm_credit_base) + shm_sum[credit_target] - shm_applied[credit_target]
+                             - SUM_BITS'(credit_shm_size[l]);
+    assign reg_free_wins = reg_free_excess[SUM_BITS-1];
+    assign shm_free_wins = shm_free_excess[SUM_BITS-1];
+
+    // Raise the credited core's bound
+    assign reg_credit_bound[l] = reg_free_wins ? reg_free_term[7:0] : reg_credit_base;
+    assign shm_credit_bound[l] = shm_free_wins ? shm_free_term[6:0] : shm_credit_base;
+    assign reg_credit_lowered[l] = reg_free_wins ? (reg_free_lowered[SUM_BITS-1] ? '0 : reg_free_lowered[7:0])
+                                   : reg_credit_base_lowered;
+    assign shm_credit_lowered[l] = shm_free_wins ? (shm_free_lowered[SUM_BITS-1] ? '0 : shm_free_lowered[6:0])
+                                   : shm_credit_base_lowered;
   end
 
   // Keep the counts and bounds of each core
@@ -482,22 +524,29 @@ module wgd_fit
     assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
     assign ignore_reports[c] = ignore_count[c] != '0;
 
-    // Raise each bound to the best lower bound, then debit a pick
+    // Raise each bound to the best lower bound, and take it less the head's need for a pick
+    assign reg_lowered_difference = 9'(reg_bound[c]) - 9'(head.reg_need);
+    assign shm_lowered_difference = 8'(shm_bound[c]) - 8'(head.shm_need);
+    assign reg_kept_lowered[c] = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
+    assign shm_kept_lowered[c] = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
+
     always_comb begin
       if (credited) begin
         reg_raised = reg_credit_bound[LANE];
         shm_raised = shm_credit_bound[LANE];
+        reg_lowered = reg_credit_lowered[LANE];
+        shm_lowered = shm_credit_lowered[LANE];
       end else if (visited) begin
         reg_raised = reg_visit_raised[LANE];
         shm_raised = shm_visit_raised[LANE];
+        reg_lowered = reg_visit_lowered[LANE];
+        shm_lowered = shm_visit_lowered[LANE];
       end else begin
         reg_raised = reg_bound[c];
         shm_raised = shm_bound[c];
+        reg_lowered = reg_kept_lowered[c];
+        shm_lowered = shm_kept_lowered[c];
       end
-      reg_lowered_difference = 9'(reg_raised) - 9'(head.reg_need);
-      shm_lowered_difference = 8'(shm_raised) - 8'(head.shm_need);
-      reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
-      shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
     end
 
     always_ff @(posedge clk) begin
@@ -539,13 +588,17 @@ module wgd_fit
     assign core_idle[c] = free_waves[c] == wave_total[c];
   end
 
-  // Check the lanes of the credits and that a pick fits
+  // Check the credit lanes, that a pick fits and that pending sums stay below 768
   always @(posedge clk) begin
     if (!reset) begin
       assert (!credit_valid[0] || !credit_core[0][3]);
       assert (!credit_valid[1] || credit_core[1][3]);
       assert ((picked & ~fits) == '0);
       assert (!pick || ((picked != '0) && ((picked & (picked - 1'b1)) == '0)));
+      for (int c = 0; c < CORES; c++) begin
+        assert (SUM_BITS'(reg_sum[c] - reg_applied[c]) <= SUM_BITS'(768));
+        assert (SUM_BITS'(shm_sum[c] - shm_applied[c]) <= SUM_BITS'(768));
+      end
     end
   end
 
