@@ -21,6 +21,9 @@ module wgd_reset_sync (
   end
 
   // Bypass in scan mode, so that the pin controls the reset
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // The pin clears stage2 itself, so ORing it in under scan_mode gives the pin's value.
+  // Written as a plain OR, the pin has no path to the output while scan_mode is 0, which
+  // a multiplexer mapped with its consensus term would leave for timing and crossing checks.
+  assign rst_sync_n = stage2 || (scan_mode && rst_n);
 
 endmodule
