@@ -80,3 +80,15 @@ ci-flow: tech
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci_early
+
+# Whole sign-off: every stage to the ECO'd GDS, the sign-off command, then the project's own checks
+.PHONY: signoff layout
+layout: tech
+	$(MAKE) synth
+	$(MAKE) -o $(BUILD)/syn/wgd.v place
+	$(MAKE) -o $(BUILD)/syn/wgd.v -o $(PNR_DIR)/place.odb cts route finish eco picture
+
+signoff: layout
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

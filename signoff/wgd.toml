@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/wgd.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/eco.def"
+gds = "build/pnr/eco.gds"
 
 [[mode]]
 name = "func"
@@ -39,3 +39,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in by the layout flow after the floorplan, and the RTL ties scan_out low"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_west_reset_sync.stage1", "u_west_reset_sync.stage2",
+      "u_east_reset_sync.stage1", "u_east_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through two-stage synchronizers in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+modes = ["func"]
+reason = "the register port reset pin is asserted asynchronously and released through a two-stage synchronizer in the reg_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.echo_toggle", "u_core_reset_sync.stage2"]
+reason = "the register handshake's request and echo toggles, and the core domain's reset state seen by the register domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_write", "u_regs.request_word", "u_regs.request_data", "u_regs.read_word"]
+reason = "access and read words held stable while the handshake is outstanding, taken only after the synchronized toggle changes"
+
+# Inputs that the register map does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word aligned, so the byte address bits are ignored, and no register has bits 31 to 29"
