@@ -124,6 +124,7 @@ module wgd_walker
   logic load_zero;
   logic [QUEUES-1:0] load_to_cur;
   logic [QUEUES-1:0] load_to_pre;
+  logic [QUEUES-1:0] load_pre_data;
 
   // reads
   logic request_ok;
@@ -255,10 +256,13 @@ module wgd_walker
   end
 
   // Place a load in the current slot when both are free, else in the prefetch slot
+  // A load that meets the current dispatch's last workgroup takes the current slot at once, so
+  // that the next dispatch is walked in the following cycle without a gap.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      load_to_cur[q] = load_any && load_queue == 3'(q) && !cur_valid[q] && !pre_valid[q];
+      load_to_cur[q] = load_any && load_queue == 3'(q) && (!cur_valid[q] || ending[q]) && !pre_valid[q];
       load_to_pre[q] = load_any && load_queue == 3'(q) && !load_to_cur[q];
+      load_pre_data[q] = load_any && load_queue == 3'(q) && (cur_valid[q] || pre_valid[q]);
     end
   end
 
@@ -480,7 +484,7 @@ module wgd_walker
     end
 
     always_ff @(posedge clk) begin
-      if (load_to_pre[q]) begin
+      if (load_pre_data[q]) begin
         pre_dispatch[q] <= load_dispatch;
       end
     end
