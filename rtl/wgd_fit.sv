@@ -121,6 +121,8 @@ module wgd_fit
   logic [1:0][6:0] shm_visit_raised;
   logic [1:0][7:0] reg_credit_bound;
   logic [1:0][6:0] shm_credit_bound;
+  logic [1:0] visit_raise;
+  logic report_raised;
 
   // Register the reset
   always_ff @(posedge clk) begin
@@ -305,12 +307,16 @@ module wgd_fit
   end
 
   // Send the pick
+  // A report that raises a bound releases the parked queues one cycle after the bound rises, like a
+  // credit, because a queue parked on the lower bound would otherwise wait for a completion that
+  // may never come.
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       pick_onehot <= '0;
       picked_valid <= 1'b0;
       rewind_valid <= 1'b0;
+      report_raised <= 1'b0;
       release_pulse <= 1'b0;
       close_valid <= 1'b0;
     end else begin
@@ -318,7 +324,8 @@ module wgd_fit
       pick_onehot <= picked;
       picked_valid <= pick;
       rewind_valid <= park;
-      release_pulse <= (credit_valid != '0) || config_write;
+      report_raised <= visit_raise != '0;
+      release_pulse <= (credit_valid != '0) || config_write || report_raised;
       close_valid <= close;
     end
   end
@@ -440,6 +447,7 @@ module wgd_fit
     assign shm_report_bound = (!visit_open || shm_report_corrected[7]) ? '0 : shm_report_corrected[6:0];
     assign reg_visit_bound = (reg_report_bound > reg_bound[visit_core]) ? reg_report_bound : reg_bound[visit_core];
     assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
+    assign visit_raise[l] = (reg_report_bound > reg_bound[visit_core]) || (shm_report_bound > shm_bound[visit_core]);
 
     // Take the freed run less the segments picked but not applied
     assign reg_pending = reg_sum[credit_target] - reg_applied[credit_target];
