@@ -81,6 +81,11 @@ module wgd
   logic picked_valid;
   logic [2:0] picked_queue;
   logic release_pulse;
+  logic wait_valid;
+  logic [2:0] wait_queue;
+  logic resume_valid;
+  logic [2:0] resume_queue;
+  logic retry_valid;
   logic open_valid;
   logic [6:0] open_index;
 
@@ -230,6 +235,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
+    .wait_valid(wait_valid),
+    .wait_queue(wait_queue),
+    .resume_valid(resume_valid),
+    .resume_queue(resume_queue),
+    .retry_valid(retry_valid),
     .open_valid(open_valid),
     .open_index(open_index),
     .flag_grid(flag_grid),
@@ -263,6 +273,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
+    .wait_valid(wait_valid),
+    .wait_queue(wait_queue),
+    .resume_valid(resume_valid),
+    .resume_queue(resume_queue),
+    .retry_valid(retry_valid),
     .pick_valid(pick_valid),
     .pick_onehot(pick_onehot),
     .pick_core(pick_core),

@@ -24,6 +24,11 @@ module wgd_fit
   output logic picked_valid,
   output logic [2:0] picked_queue,
   output logic release_pulse,
+  output logic wait_valid,
+  output logic [2:0] wait_queue,
+  output logic resume_valid,
+  output logic [2:0] resume_queue,
+  output logic retry_valid,
   output logic pick_valid,
   output logic [CORES-1:0] pick_onehot,
   output logic [3:0] pick_core,
@@ -93,6 +98,19 @@ module wgd_fit
   logic park;
   logic close;
 
+  workgroup_t waiting;
+  logic retry_pending;
+  logic retry_pending_next;
+  logic wait_valid_next;
+  logic release_now;
+  logic [CORES-1:0] wait_fits;
+  logic wait_any_fit;
+  logic pick_wait;
+  logic pick_head;
+  logic retry_fail;
+  logic wait_abort;
+  workgroup_t selected;
+
   logic [CORES-1:0][CORES-1:0] ranked;
   logic [CORES-1:0][CORES-1:0] beats;
   logic [CORES-1:0] least_loaded;
@@ -101,6 +119,13 @@ module wgd_fit
   logic [CORES-1:0] upper_first;
   logic [CORES-1:0] fits_first;
   logic [CORES-1:0] round_robin;
+  logic [CORES-1:0] head_chosen;
+  logic [CORES-1:0] wait_least_loaded;
+  logic [CORES-1:0] wait_upper;
+  logic [CORES-1:0] wait_upper_first;
+  logic [CORES-1:0] wait_fits_first;
+  logic [CORES-1:0] wait_round_robin;
+  logic [CORES-1:0] wait_chosen;
   logic [CORES-1:0] chosen;
   logic [CORES-1:0] picked;
   logic [3:0] chosen_core;
@@ -183,8 +208,8 @@ module wgd_fit
   assign drop = head.epoch != epoch[head.queue];
   assign room = launch_count < COUNT_BITS'(LAUNCH_SLOTS);
   assign live = head_valid && !drop && !head.abort;
-  assign take_abort = head_valid && !drop && head.abort;
-  assign consume = head_valid && (drop || head.abort || room);
+  assign take_abort = head_valid && !drop && head.abort && !pick_wait;
+  assign consume = head_valid && (drop || (!pick_wait && (head.abort || room)));
 
   // Test the head against every core
   always_comb begin
@@ -197,10 +222,28 @@ module wgd_fit
     end
   end
 
+  // Test the waiting workgroup against every core
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      wait_fits[c] = core_enable[c]
+        && (free_waves[c] >= 7'(waiting.waves))
+        && (!waiting.barrier || (free_barriers[c] != '0))
+        && (reg_bound[c] >= waiting.reg_need)
+        && ((waiting.shm_need == '0) || (shm_bound[c] >= waiting.shm_need));
+    end
+  end
+
+  // Pick the waiting workgroup ahead of the head in a retry cycle
+  // A retry that finds no room in the launch buffer stays pending, and one that fails counts a retry.
   assign any_fit = |fits;
-  assign pick = live && room && any_fit;
-  assign park = live && room && !any_fit;
-  assign close = (pick && head.last) || take_abort;
+  assign wait_any_fit = |wait_fits;
+  assign pick_wait = retry_pending && room && wait_any_fit;
+  assign retry_fail = retry_pending && room && !wait_any_fit;
+  assign pick_head = live && room && any_fit && !pick_wait;
+  assign pick = pick_head || pick_wait;
+  assign park = live && room && !any_fit && !pick_wait;
+  assign selected = pick_wait ? waiting : head;
+  assign close = (pick && selected.last) || take_abort;
 
   // Rank the cores by free wave slots, ties to the lower core
   // Only the upper triangle is held, because core a beats core b exactly when b does not beat a.
@@ -229,9 +272,13 @@ module wgd_fit
   always_comb begin
     for (int a = 0; a < CORES; a++) begin
       least_loaded[a] = fits[a];
+      wait_least_loaded[a] = wait_fits[a];
       for (int b = 0; b < CORES; b++) begin
         if (fits[b] && !beats[a][b]) begin
           least_loaded[a] = 1'b0;
+        end
+        if (wait_fits[b] && !beats[a][b]) begin
+          wait_least_loaded[a] = 1'b0;
         end
       end
     end
@@ -239,11 +286,14 @@ module wgd_fit
 
   // Take the first fitting core after the last one picked
   assign upper = fits & after_last;
+  assign wait_upper = wait_fits & after_last;
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       upper_first[c] = upper[c];
       fits_first[c] = fits[c];
+      wait_upper_first[c] = wait_upper[c];
+      wait_fits_first[c] = wait_fits[c];
       for (int b = 0; b < c; b++) begin
         if (upper[b]) begin
           upper_first[c] = 1'b0;
@@ -251,14 +301,25 @@ module wgd_fit
         if (fits[b]) begin
           fits_first[c] = 1'b0;
         end
+        if (wait_upper[b]) begin
+          wait_upper_first[c] = 1'b0;
+        end
+        if (wait_fits[b]) begin
+          wait_fits_first[c] = 1'b0;
+        end
       end
     end
   end
 
   assign round_robin = (upper != '0) ? upper_first : fits_first;
+  assign wait_round_robin = (wait_upper != '0) ? wait_upper_first : wait_fits_first;
 
-  // Choose by the policy
-  assign chosen = policy ? round_robin : least_loaded;
+  // Choose by the policy, for the head and for the waiting workgroup
+  // The waiting workgroup's choice is made apart and selected last, so the retry adds only a
+  // multiplexer to the pick loop.
+  assign head_chosen = policy ? round_robin : least_loaded;
+  assign wait_chosen = policy ? wait_round_robin : wait_least_loaded;
+  assign chosen = pick_wait ? wait_chosen : head_chosen;
   assign picked = pick ? chosen : '0;
 
   always_comb begin
@@ -318,6 +379,8 @@ module wgd_fit
       rewind_valid <= 1'b0;
       report_raised <= 1'b0;
       release_pulse <= 1'b0;
+      resume_valid <= 1'b0;
+      retry_valid <= 1'b0;
       close_valid <= 1'b0;
     end else begin
       pick_valid <= pick;
@@ -325,7 +388,9 @@ module wgd_fit
       picked_valid <= pick;
       rewind_valid <= park;
       report_raised <= visit_raise != '0;
-      release_pulse <= (credit_valid != '0) || config_write || report_raised;
+      release_pulse <= release_now;
+      resume_valid <= pick_wait;
+      retry_valid <= retry_fail;
       close_valid <= close;
     end
   end
@@ -333,19 +398,48 @@ module wgd_fit
   always_ff @(posedge clk) begin
     if (pick) begin
       pick_core <= chosen_core;
-      pick_queue <= head.queue;
-      pick_dispatch <= {head.queue, head.slot};
-      pick_descriptor <= head.descriptor;
-      pick_x <= head.x;
-      pick_y <= head.y;
-      pick_z <= head.z;
-      pick_reg_need <= head.reg_need;
-      pick_shm_need <= head.shm_need;
-      pick_waves <= head.waves;
-      pick_barrier <= head.barrier;
-      picked_queue <= head.queue;
+      pick_queue <= selected.queue;
+      pick_dispatch <= {selected.queue, selected.slot};
+      pick_descriptor <= selected.descriptor;
+      pick_x <= selected.x;
+      pick_y <= selected.y;
+      pick_z <= selected.z;
+      pick_reg_need <= selected.reg_need;
+      pick_shm_need <= selected.shm_need;
+      pick_waves <= selected.waves;
+      pick_barrier <= selected.barrier;
+      picked_queue <= selected.queue;
     end
   end
+
+  // Keep the workgroup that parks its queue while the retry slot is free
+  // Any release retries it in the next cycle, against the counts that the release raised. An
+  // abort token of its queue, sent after a configuration write, clears it.
+  assign release_now = (credit_valid != '0) || config_write || report_raised;
+  assign wait_abort = take_abort && wait_valid && (head.queue == waiting.queue);
+  assign wait_valid_next = wait_valid ? !(pick_wait || wait_abort) : park;
+  assign retry_pending_next = wait_valid_next && (release_now || (retry_pending && !pick_wait && !retry_fail));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_valid <= 1'b0;
+      retry_pending <= 1'b0;
+    end else begin
+      wait_valid <= wait_valid_next;
+      retry_pending <= retry_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park && !wait_valid) begin
+      waiting <= head;
+    end
+    if (pick_wait) begin
+      resume_queue <= waiting.queue;
+    end
+  end
+
+  assign wait_queue = waiting.queue;
 
   // Send a rewind for a parked workgroup
   always_ff @(posedge clk) begin
@@ -359,7 +453,7 @@ module wgd_fit
   end
 
   // Count the launches of each queue's dispatch on each lane
-  assign queue_count = lane_count[head.queue];
+  assign queue_count = lane_count[selected.queue];
   assign queue_count_next[0] = (pick && !chosen_lane) ? queue_count[0] + 1'b1 : queue_count[0];
   assign queue_count_next[1] = (pick && chosen_lane) ? queue_count[1] + 1'b1 : queue_count[1];
 
@@ -367,16 +461,16 @@ module wgd_fit
     if (reset) begin
       lane_count <= '0;
     end else if (close) begin
-      lane_count[head.queue] <= '0;
+      lane_count[selected.queue] <= '0;
     end else if (pick) begin
-      lane_count[head.queue] <= queue_count_next;
+      lane_count[selected.queue] <= queue_count_next;
     end
   end
 
   // Close the dispatch with both counts
   always_ff @(posedge clk) begin
     if (close) begin
-      close_index <= {head.queue, head.slot};
+      close_index <= {selected.queue, selected.slot};
       close_count0 <= queue_count_next[0];
       close_count1 <= queue_count_next[1];
     end
@@ -502,8 +596,8 @@ module wgd_fit
         reg_raised = reg_bound[c];
         shm_raised = shm_bound[c];
       end
-      reg_lowered_difference = 9'(reg_raised) - 9'(head.reg_need);
-      shm_lowered_difference = 8'(shm_raised) - 8'(head.shm_need);
+      reg_lowered_difference = 9'(reg_raised) - 9'(selected.reg_need);
+      shm_lowered_difference = 8'(shm_raised) - 8'(selected.shm_need);
       reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
       shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
     end
@@ -517,8 +611,8 @@ module wgd_fit
         ignore_count[c] <= 3'(IGNORE_VISITS);
       end else begin
         if (picked[c]) begin
-          free_waves[c] <= waves_plus - 7'(head.waves);
-          free_barriers[c] <= barrier_plus - 5'(head.barrier);
+          free_waves[c] <= waves_plus - 7'(selected.waves);
+          free_barriers[c] <= barrier_plus - 5'(selected.barrier);
           reg_bound[c] <= reg_lowered;
           shm_bound[c] <= shm_lowered;
         end else begin
@@ -539,8 +633,8 @@ module wgd_fit
         reg_sum[c] <= '0;
         shm_sum[c] <= '0;
       end else if (picked[c]) begin
-        reg_sum[c] <= reg_sum[c] + SUM_BITS'(head.reg_need);
-        shm_sum[c] <= shm_sum[c] + SUM_BITS'(head.shm_need);
+        reg_sum[c] <= reg_sum[c] + SUM_BITS'(selected.reg_need);
+        shm_sum[c] <= shm_sum[c] + SUM_BITS'(selected.shm_need);
       end
     end
 
@@ -552,7 +646,8 @@ module wgd_fit
     if (!reset) begin
       assert (!credit_valid[0] || !credit_core[0][3]);
       assert (!credit_valid[1] || credit_core[1][3]);
-      assert ((picked & ~fits) == '0);
+      assert ((picked & ~(pick_wait ? wait_fits : fits)) == '0);
+      assert (!(pick_wait && !wait_valid));
       assert (!pick || ((picked != '0) && ((picked & (picked - 1'b1)) == '0)));
     end
   end

@@ -36,6 +36,11 @@ module wgd_walker
   input  logic picked_valid,
   input  logic [2:0] picked_queue,
   input  logic release_pulse,
+  input  logic wait_valid,
+  input  logic [2:0] wait_queue,
+  input  logic resume_valid,
+  input  logic [2:0] resume_queue,
+  input  logic retry_valid,
   output logic open_valid,
   output logic [6:0] open_index,
   output logic flag_grid,
@@ -104,9 +109,22 @@ module wgd_walker
   logic [QUEUES-1:0] just_started;
   logic [QUEUES-1:0] just_released;
   logic [QUEUES-1:0] epoch;
+  logic [QUEUES-1:0] resume_pending;
+  logic [QUEUES-1:0] step;
+  logic step_any;
   logic ready_seen;
   logic [2:0] grant_last;
   logic [2:0] read_last;
+
+  // feedback
+  logic [QUEUES-1:0] resume_hit;
+  logic [QUEUES-1:0] retry_hit;
+  logic [QUEUES-1:0] kept;
+  logic [QUEUES-1:0] step_wanted;
+  logic [QUEUES-1:0] step_next;
+  logic [QUEUES-1:0] step_now;
+  logic [QUEUES-1:0] resume_dropped;
+  logic [QUEUES-1:0] check_bad;
 
   // loads
   logic [QUEUES-1:0] rewind_hit;
@@ -153,6 +171,7 @@ module wgd_walker
   logic [15:0] score_above;
   logic [QUEUES-1:0] candidate;
   logic [QUEUES-1:0] grant;
+  logic [QUEUES-1:0] steer;
   logic grant_any;
   logic [2:0] grant_index;
   walk_t sel_walk;
@@ -215,6 +234,21 @@ module wgd_walker
       rewind_hit[q] = rewind_valid && rewind_queue == 3'(q);
       has_space[q] = !cur_valid[q] || !pre_valid[q];
     end
+  end
+
+  // Decode the retry slot's feedback
+  // The queue whose workgroup waits in the fit engine's retry slot stays parked through releases,
+  // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      resume_hit[q] = resume_valid && resume_queue == 3'(q);
+      retry_hit[q] = retry_valid && wait_valid && wait_queue == 3'(q);
+      kept[q] = (wait_valid && wait_queue == 3'(q)) || resume_pending[q] || resume_hit[q];
+      step_now[q] = step[q] && !rewind_valid;
+      step_wanted[q] = resume_pending[q] && cur_valid[q] && !cur_bad[q] && !step_now[q];
+      resume_dropped[q] = resume_pending[q] && cur_valid[q] && cur_bad[q];
+    end
+    step_next = pick_after(step_wanted, 3'd7);
   end
 
   // Take the staged packet when the load pointer names it
@@ -337,6 +371,13 @@ module wgd_walker
     check_fail = !check_range || check_core == '0 || (load_any && load_zero);
   end
 
+  // Find the checks that fail a current dispatch
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      check_bad[q] = check_fail && (load_to_cur[q] || (recheck_now && recheck_choice[q]));
+    end
+  end
+
   // Mark a queue starving once its retries reach the limit, and hold the queues that it holds
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -366,10 +407,11 @@ module wgd_walker
   end
 
   // Arbitrate by priority, then first turns, then round-robin
-  // No queue is granted in a rewind cycle, so the rewind coordinates can share the coordinate bus.
+  // No queue is granted in a rewind cycle, so the rewind coordinates can share the coordinate bus,
+  // nor in a cycle that steps a resumed queue, which uses the walk step without emitting.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid;
+      eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid && !step_any;
       score[q] = {queue_priority[q], just_started[q] || just_released[q]};
     end
     score_present = '0;
@@ -385,6 +427,7 @@ module wgd_walker
     grant = pick_after(candidate, grant_last);
     grant_any = candidate != '0;
     grant_index = encode(grant);
+    steer = grant | step_now;
   end
 
   // Select the granted queue's dispatch
@@ -395,10 +438,10 @@ module wgd_walker
     sel_bad = 1'b0;
     sel_epoch = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
-      sel_walk = sel_walk | (grant[q] ? cur_walk[q] : '0);
-      sel_coord = sel_coord | (grant[q] ? cur_coord[q] : '0);
+      sel_walk = sel_walk | (steer[q] ? cur_walk[q] : '0);
+      sel_coord = sel_coord | (steer[q] ? cur_coord[q] : '0);
       sel_slot = sel_slot | (grant[q] ? cur_slot[q] : 4'd0);
-      sel_bad = sel_bad || (grant[q] && cur_bad[q]);
+      sel_bad = sel_bad || (steer[q] && cur_bad[q]);
       sel_epoch = sel_epoch || (grant[q] && epoch[q]);
     end
   end
@@ -420,6 +463,17 @@ module wgd_walker
   // Register the workgroup or abort token
   // A workgroup is loaded only while the registered wg_ready is high, and every cycle with wg_valid
   // transfers, so at most two workgroups leave after wg_ready falls.
+  // Step one resumed queue per cycle once its dispatch is loaded
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= '0;
+      step_any <= 1'b0;
+    end else begin
+      step <= step_next;
+      step_any <= step_next != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_seen <= 1'b0;
@@ -455,10 +509,10 @@ module wgd_walker
   // End, advance and step each queue's dispatch
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ending[q] = grant[q] && (sel_bad || sel_last);
+      ending[q] = steer[q] && (sel_bad || sel_last);
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
-      coord_from_bus[q] = rewind_hit[q] || (grant[q] && !ending[q]);
+      coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
       coord_load[q] = coord_from_bus[q] || advance[q] || (load_to_cur[q] && !load_restore);
     end
   end
@@ -519,6 +573,7 @@ module wgd_walker
       just_started <= '0;
       just_released <= '0;
       epoch <= '0;
+      resume_pending <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         // count staged packets
@@ -593,16 +648,31 @@ module wgd_walker
           end
         end
 
-        // release parked queues, which retry first
-        if (release_pulse && (parked[q] || rewind_hit[q])) begin
+        // release parked queues, which retry first, but keep the queue of the retry slot
+        if (release_pulse && (parked[q] || rewind_hit[q]) && !kept[q]) begin
           parked[q] <= 1'b0;
           just_released[q] <= 1'b1;
+        end
+
+        // resume a queue one workgroup past the one picked from the retry slot
+        if (resume_hit[q]) begin
+          resume_pending[q] <= 1'b1;
+        end
+        if (step_now[q] || resume_dropped[q]) begin
+          resume_pending[q] <= 1'b0;
+          parked[q] <= 1'b0;
+          just_released[q] <= 1'b1;
+        end
+
+        // let a parked dispatch that failed its check go, so that its abort token clears the retry slot
+        if (check_bad[q] && !resume_pending[q] && !resume_hit[q]) begin
+          parked[q] <= 1'b0;
         end
 
         // count retries since the last pick
         if ((picked_valid && picked_queue == 3'(q)) || (ending[q] && sel_bad)) begin
           retry_count[q] <= 4'(rewind_hit[q]);
-        end else if (rewind_hit[q] && retry_count[q] != 4'd15) begin
+        end else if ((rewind_hit[q] || retry_hit[q]) && retry_count[q] != 4'd15) begin
           retry_count[q] <= retry_count[q] + 4'd1;
         end
 
