@@ -156,9 +156,12 @@ equal priority is otherwise free.
 A workgroup that fits no enabled core parks its queue. The queue's workgroups
 already walked are dropped and its walk resumes later from the parked workgroup,
 so the queue's launches keep their walk order. A parked queue is released when a
-completion returns resources or when a register write changes ``CORE_ENABLE`` or
-``CORE_TOTALS``, and it is then retried. Other queues go on while a queue is
-parked. A queue that has been parked ``RETRY_LIMIT`` times since its last launch
+completion returns resources, when the fit bound of a core rises, or when a
+register write changes ``CORE_ENABLE`` or ``CORE_TOTALS``, and it is then
+retried. One parked workgroup at a time is held for its retry, and it is tested
+again in the cycle after each release. If it fits, it is launched ahead of the
+other queues' next workgroup, whatever their priority, and its queue resumes
+after it. Other queues go on while a queue is parked. A queue that has been parked ``RETRY_LIMIT`` times since its last launch
 is starving. While a queue is starving, queues of equal or lower priority that
 are not starving themselves launch nothing. ``RETRY_LIMIT`` of 0 turns this
 hold off.

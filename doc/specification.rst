@@ -178,6 +178,14 @@ workgroups can have been picked. A release pulse from the fit engine clears
 every parked flag and marks those queues just released. A picked pulse for a
 queue clears its retry count and its starving flag.
 
+The queue whose workgroup waits in the fit engine's retry slot stays parked
+through releases. When the fit engine picks that workgroup, it sends a resume
+with the queue. The walker then steps the queue's walk one workgroup past it,
+in a cycle in which it emits nothing, moving to the next dispatch after a last
+workgroup, and clears the parked flag. A failed retry of the slot counts a retry
+for its queue. A parked dispatch that fails a check is let go at once, so that
+its abort token reaches the fit engine.
+
 After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
 queue's current dispatch again, one queue per cycle. One that no enabled core
 can hold is ended with an abort token, and the walker flags ABORTED.
@@ -207,8 +215,21 @@ only while that count is below 10.
 
 A head workgroup that fits no core, while the launch buffer has room, parks its
 queue. The fit engine toggles the queue's epoch, drops the workgroup and sends a
-rewind. Any completion credit or configuration write sends a release pulse.
-Each pick sends a picked pulse with its queue.
+rewind. A release pulse follows any completion credit or configuration write,
+and any report visit that raises a bound, one cycle after the bound rises, so
+every parked queue is retried once its workgroup could fit. Each pick sends a
+picked pulse with its queue.
+
+The workgroup that parks its queue is also kept in a one-entry retry slot when
+the slot is free. A park while the slot holds a workgroup works as above. In the
+cycle after every release, the fit engine tests the waiting workgroup against
+all 16 cores alongside the head and makes its own policy choice for it. If it
+fits and the launch buffer has room, it is the cycle's one pick, ahead of the
+head whatever the head's priority, and the head waits for the next cycle. The
+fit engine then sends a resume and, for a last workgroup, the close. If it does
+not fit, the fit engine sends a retry and the head is picked as usual. A
+workgroup that waits for a completion is therefore picked at edge 4. The retry
+slot is cleared by an abort token of its queue.
 
 For each queue the fit engine counts the launches of its current dispatch on
 each lane (modulo 2^16). When it picks a workgroup with the last flag, or takes
