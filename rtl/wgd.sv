@@ -111,10 +111,8 @@ module wgd
   logic [CORES-1:0][5:0] result_shm_base;
   logic [CORES-1:0][7:0] reg_run;
   logic [CORES-1:0][10:0] reg_run_applied;
-  logic [CORES-1:0][10:0] reg_applied;
   logic [CORES-1:0][6:0] shm_run;
   logic [CORES-1:0][10:0] shm_run_applied;
-  logic [CORES-1:0][10:0] shm_applied;
   logic [CORES-1:0] record_read_enable;
   logic [1:0][5:0] record_read_slot;
   logic [CORES-1:0] slot_busy;
@@ -293,10 +291,8 @@ module wgd
     .pick_barrier(pick_barrier),
     .reg_run(reg_run),
     .reg_run_applied(reg_run_applied),
-    .reg_applied(reg_applied),
     .shm_run(shm_run),
     .shm_run_applied(shm_run_applied),
-    .shm_applied(shm_applied),
     .credit_valid(credit_valid),
     .credit_core(credit_core),
     .credit_waves(credit_waves),
@@ -337,10 +333,10 @@ module wgd
       .result_shm_base(result_shm_base[core]),
       .reg_run(reg_run[core]),
       .reg_run_applied(reg_run_applied[core]),
-      .reg_applied(reg_applied[core]),
+      .reg_applied(),
       .shm_run(shm_run[core]),
       .shm_run_applied(shm_run_applied[core]),
-      .shm_applied(shm_applied[core]),
+      .shm_applied(),
       .read_enable(record_read_enable[core]),
       .read_slot(record_read_slot[core / LANE_CORES]),
       .slot_busy(slot_busy[core]),

@@ -106,6 +106,11 @@ module wgd_alloc
   logic free_pending;
   logic free_valid;
   logic [REG_BITS-1:0] free_reg_base;
+  logic free_apply;
+  logic [REG_BITS-1:0] apply_reg_base;
+  logic [REG_NEED_BITS-1:0] apply_reg_size;
+  logic [SHM_BITS-1:0] apply_shm_base;
+  logic [SHM_NEED_BITS-1:0] apply_shm_size;
   logic [REG_NEED_BITS-1:0] free_reg_size;
   logic [SHM_BITS-1:0] free_shm_base;
   logic [SHM_NEED_BITS-1:0] free_shm_size;
@@ -362,16 +367,36 @@ module wgd_alloc
     end
   end
 
+  // Hold the freed record one more edge before the maps see it
+  // The fit engine raises the bound by the whole freed run at edge 3. Clearing the maps
+  // at edge 4 keeps the run out of every search decided before that raise.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_apply <= 1'b0;
+    end else begin
+      free_apply <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_valid) begin
+      apply_reg_base <= free_reg_base;
+      apply_reg_size <= free_reg_size;
+      apply_shm_base <= free_shm_base;
+      apply_shm_size <= free_shm_size;
+    end
+  end
+
   // Decode the freed ranges
-  assign reg_free_end = REG_END_BITS'(free_reg_base) + REG_END_BITS'(free_reg_size);
-  assign shm_free_end = SHM_END_BITS'(free_shm_base) + SHM_END_BITS'(free_shm_size);
+  assign reg_free_end = REG_END_BITS'(apply_reg_base) + REG_END_BITS'(apply_reg_size);
+  assign shm_free_end = SHM_END_BITS'(apply_shm_base) + SHM_END_BITS'(apply_shm_size);
 
   always_comb begin
     for (int j = 0; j < REG_SEGMENTS; j++) begin
-      reg_free_range[j] = free_valid && (REG_BITS'(j) >= free_reg_base) && (REG_END_BITS'(j) < reg_free_end);
+      reg_free_range[j] = free_apply && (REG_BITS'(j) >= apply_reg_base) && (REG_END_BITS'(j) < reg_free_end);
     end
     for (int j = 0; j < SHM_SEGMENTS; j++) begin
-      shm_free_range[j] = free_valid && (SHM_BITS'(j) >= free_shm_base) && (SHM_END_BITS'(j) < shm_free_end);
+      shm_free_range[j] = free_apply && (SHM_BITS'(j) >= apply_shm_base) && (SHM_END_BITS'(j) < shm_free_end);
     end
   end
 

@@ -44,10 +44,8 @@ module wgd_fit
   output logic pick_barrier,
   input  logic [CORES-1:0][7:0] reg_run,
   input  logic [CORES-1:0][10:0] reg_run_applied,
-  input  logic [CORES-1:0][10:0] reg_applied,
   input  logic [CORES-1:0][6:0] shm_run,
   input  logic [CORES-1:0][10:0] shm_run_applied,
-  input  logic [CORES-1:0][10:0] shm_applied,
   input  logic [1:0] credit_valid,
   input  logic [1:0][3:0] credit_core,
   input  logic [1:0][4:0] credit_waves,
@@ -508,8 +506,6 @@ module wgd_fit
     logic [6:0] shm_report_bound;
     logic [7:0] reg_visit_bound;
     logic [6:0] shm_visit_bound;
-    logic [SUM_BITS-1:0] reg_pending;
-    logic [SUM_BITS-1:0] shm_pending;
     logic [SUM_BITS:0] reg_free_difference;
     logic [SUM_BITS:0] shm_free_difference;
     logic [7:0] reg_free_bound;
@@ -543,13 +539,11 @@ module wgd_fit
     assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
     assign visit_raise[l] = (reg_report_bound > reg_bound[visit_core]) || (shm_report_bound > shm_bound[visit_core]);
 
-    // Take the freed run less the segments picked but not applied
-    assign reg_pending = reg_sum[credit_target] - reg_applied[credit_target];
-    assign shm_pending = shm_sum[credit_target] - shm_applied[credit_target];
-    assign reg_free_difference = (SUM_BITS+1)'(credit_reg_size[l]) - (SUM_BITS+1)'(reg_pending);
-    assign shm_free_difference = (SUM_BITS+1)'(credit_shm_size[l]) - (SUM_BITS+1)'(shm_pending);
-    assign reg_free_bound = reg_free_difference[SUM_BITS] ? '0 : reg_free_difference[7:0];
-    assign shm_free_bound = shm_free_difference[SUM_BITS] ? '0 : shm_free_difference[6:0];
+    // Take the freed run whole
+    // The allocator clears the run from its maps one edge after this bound rises, so only
+    // picks debited from this bound can be placed in it.
+    assign reg_free_bound = credit_reg_size[l];
+    assign shm_free_bound = credit_shm_size[l];
 
     // Raise the credited core's bound
     assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_bound[credit_target];
