@@ -24,16 +24,17 @@ module wgd_alloc
   output logic [5:0] result_shm_base,
   output logic [7:0] reg_run,
   output logic [10:0] reg_run_applied,
-  output logic [10:0] reg_applied,
   output logic [6:0] shm_run,
   output logic [10:0] shm_run_applied,
-  output logic [10:0] shm_applied,
   input  logic read_enable,
   input  logic [5:0] read_slot,
   output logic slot_busy,
   output logic [63:0] read_record,
   output logic flag_miss
 );
+
+  logic [SUM_BITS-1:0] reg_applied;
+  logic [SUM_BITS-1:0] shm_applied;
 
   localparam int REG_BITS = $clog2(REG_SEGMENTS);
   localparam int SHM_BITS = $clog2(SHM_SEGMENTS);

@@ -506,8 +506,6 @@ module wgd_fit
     logic [6:0] shm_report_bound;
     logic [7:0] reg_visit_bound;
     logic [6:0] shm_visit_bound;
-    logic [SUM_BITS:0] reg_free_difference;
-    logic [SUM_BITS:0] shm_free_difference;
     logic [7:0] reg_free_bound;
     logic [6:0] shm_free_bound;
     logic [7:0] reg_credit_base;
