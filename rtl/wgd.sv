@@ -83,6 +83,11 @@ module wgd
   logic picked_valid;
   logic [2:0] picked_queue;
   logic release_pulse;
+  logic wait_valid;
+  logic [2:0] wait_queue;
+  logic resume_valid;
+  logic [2:0] resume_queue;
+  logic retry_valid;
   logic open_valid;
   logic [6:0] open_index;
 
@@ -108,10 +113,8 @@ module wgd
   logic [CORES-1:0][5:0] result_shm_base;
   logic [CORES-1:0][7:0] reg_run;
   logic [CORES-1:0][10:0] reg_run_applied;
-  logic [CORES-1:0][10:0] reg_applied;
   logic [CORES-1:0][6:0] shm_run;
   logic [CORES-1:0][10:0] shm_run_applied;
-  logic [CORES-1:0][10:0] shm_applied;
   logic [CORES-1:0] record_read_enable;
   logic [1:0][5:0] record_read_slot;
   logic [CORES-1:0] slot_busy;
@@ -248,6 +251,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
+    .wait_valid(wait_valid),
+    .wait_queue(wait_queue),
+    .resume_valid(resume_valid),
+    .resume_queue(resume_queue),
+    .retry_valid(retry_valid),
     .open_valid(open_valid),
     .open_index(open_index),
     .flag_grid(flag_grid),
@@ -281,6 +289,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
+    .wait_valid(wait_valid),
+    .wait_queue(wait_queue),
+    .resume_valid(resume_valid),
+    .resume_queue(resume_queue),
+    .retry_valid(retry_valid),
     .pick_valid(pick_valid),
     .pick_onehot(pick_onehot),
     .pick_core(pick_core),
@@ -296,10 +309,8 @@ module wgd
     .pick_barrier(pick_barrier),
     .reg_run(reg_run),
     .reg_run_applied(reg_run_applied),
-    .reg_applied(reg_applied),
     .shm_run(shm_run),
     .shm_run_applied(shm_run_applied),
-    .shm_applied(shm_applied),
     .credit_valid(credit_valid),
     .credit_core(credit_core),
     .credit_waves(credit_waves),
@@ -340,10 +351,8 @@ module wgd
       .result_shm_base(result_shm_base[core]),
       .reg_run(reg_run[core]),
       .reg_run_applied(reg_run_applied[core]),
-      .reg_applied(reg_applied[core]),
       .shm_run(shm_run[core]),
       .shm_run_applied(shm_run_applied[core]),
-      .shm_applied(shm_applied[core]),
       .read_enable(record_read_enable[core]),
       .read_slot(record_read_slot[core / LANE_CORES]),
       .slot_busy(slot_busy[core]),

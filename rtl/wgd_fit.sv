@@ -24,6 +24,11 @@ module wgd_fit
   output logic picked_valid,
   output logic [2:0] picked_queue,
   output logic release_pulse,
+  output logic wait_valid,
+  output logic [2:0] wait_queue,
+  output logic resume_valid,
+  output logic [2:0] resume_queue,
+  output logic retry_valid,
   output logic pick_valid,
   output logic [CORES-1:0] pick_onehot,
   output logic [3:0] pick_core,
@@ -39,10 +44,8 @@ module wgd_fit
   output logic pick_barrier,
   input  logic [CORES-1:0][7:0] reg_run,
   input  logic [CORES-1:0][10:0] reg_run_applied,
-  input  logic [CORES-1:0][10:0] reg_applied,
   input  logic [CORES-1:0][6:0] shm_run,
   input  logic [CORES-1:0][10:0] shm_run_applied,
-  input  logic [CORES-1:0][10:0] shm_applied,
   input  logic [1:0] credit_valid,
   input  logic [1:0][3:0] credit_core,
   input  logic [1:0][4:0] credit_waves,
@@ -93,6 +96,19 @@ module wgd_fit
   logic park;
   logic close;
 
+  workgroup_t waiting;
+  logic retry_pending;
+  logic retry_pending_next;
+  logic wait_valid_next;
+  logic release_now;
+  logic [CORES-1:0] wait_fits;
+  logic wait_any_fit;
+  logic pick_wait;
+  logic pick_head;
+  logic retry_fail;
+  logic wait_abort;
+  workgroup_t selected;
+
   logic [CORES-1:0][CORES-1:0] ranked;
   logic [CORES-1:0][CORES-1:0] beats;
   logic [CORES-1:0] least_loaded;
@@ -101,6 +117,13 @@ module wgd_fit
   logic [CORES-1:0] upper_first;
   logic [CORES-1:0] fits_first;
   logic [CORES-1:0] round_robin;
+  logic [CORES-1:0] head_chosen;
+  logic [CORES-1:0] wait_least_loaded;
+  logic [CORES-1:0] wait_upper;
+  logic [CORES-1:0] wait_upper_first;
+  logic [CORES-1:0] wait_fits_first;
+  logic [CORES-1:0] wait_round_robin;
+  logic [CORES-1:0] wait_chosen;
   logic [CORES-1:0] chosen;
   logic [CORES-1:0] picked;
   logic [3:0] chosen_core;
@@ -119,14 +142,10 @@ module wgd_fit
   logic [2:0] visit_next;
   logic [1:0][7:0] reg_visit_raised;
   logic [1:0][6:0] shm_visit_raised;
-  logic [CORES-1:0][7:0] reg_kept_lowered;
-  logic [CORES-1:0][6:0] shm_kept_lowered;
-  logic [1:0][7:0] reg_visit_lowered;
-  logic [1:0][6:0] shm_visit_lowered;
   logic [1:0][7:0] reg_credit_bound;
   logic [1:0][6:0] shm_credit_bound;
-  logic [1:0][7:0] reg_credit_lowered;
-  logic [1:0][6:0] shm_credit_lowered;
+  logic [1:0] visit_raise;
+  logic report_raised;
 
   // Register the reset
   always_ff @(posedge clk) begin
@@ -187,8 +206,8 @@ module wgd_fit
   assign drop = head.epoch != epoch[head.queue];
   assign room = launch_count < COUNT_BITS'(LAUNCH_SLOTS);
   assign live = head_valid && !drop && !head.abort;
-  assign take_abort = head_valid && !drop && head.abort;
-  assign consume = head_valid && (drop || head.abort || room);
+  assign take_abort = head_valid && !drop && head.abort && !pick_wait;
+  assign consume = head_valid && (drop || (!pick_wait && (head.abort || room)));
 
   // Test the head against every core
   always_comb begin
@@ -201,10 +220,28 @@ module wgd_fit
     end
   end
 
+  // Test the waiting workgroup against every core
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      wait_fits[c] = core_enable[c]
+        && (free_waves[c] >= 7'(waiting.waves))
+        && (!waiting.barrier || (free_barriers[c] != '0))
+        && (reg_bound[c] >= waiting.reg_need)
+        && ((waiting.shm_need == '0) || (shm_bound[c] >= waiting.shm_need));
+    end
+  end
+
+  // Pick the waiting workgroup ahead of the head in a retry cycle
+  // A retry that finds no room in the launch buffer stays pending, and one that fails counts a retry.
   assign any_fit = |fits;
-  assign pick = live && room && any_fit;
-  assign park = live && room && !any_fit;
-  assign close = (pick && head.last) || take_abort;
+  assign wait_any_fit = |wait_fits;
+  assign pick_wait = retry_pending && room && wait_any_fit;
+  assign retry_fail = retry_pending && room && !wait_any_fit;
+  assign pick_head = live && room && any_fit && !pick_wait;
+  assign pick = pick_head || pick_wait;
+  assign park = live && room && !any_fit && !pick_wait;
+  assign selected = pick_wait ? waiting : head;
+  assign close = (pick && selected.last) || take_abort;
 
   // Rank the cores by free wave slots, ties to the lower core
   // Only the upper triangle is held, because core a beats core b exactly when b does not beat a.
@@ -233,9 +270,13 @@ module wgd_fit
   always_comb begin
     for (int a = 0; a < CORES; a++) begin
       least_loaded[a] = fits[a];
+      wait_least_loaded[a] = wait_fits[a];
       for (int b = 0; b < CORES; b++) begin
         if (fits[b] && !beats[a][b]) begin
           least_loaded[a] = 1'b0;
+        end
+        if (wait_fits[b] && !beats[a][b]) begin
+          wait_least_loaded[a] = 1'b0;
         end
       end
     end
@@ -243,11 +284,14 @@ module wgd_fit
 
   // Take the first fitting core after the last one picked
   assign upper = fits & after_last;
+  assign wait_upper = wait_fits & after_last;
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       upper_first[c] = upper[c];
       fits_first[c] = fits[c];
+      wait_upper_first[c] = wait_upper[c];
+      wait_fits_first[c] = wait_fits[c];
       for (int b = 0; b < c; b++) begin
         if (upper[b]) begin
           upper_first[c] = 1'b0;
@@ -255,14 +299,25 @@ module wgd_fit
         if (fits[b]) begin
           fits_first[c] = 1'b0;
         end
+        if (wait_upper[b]) begin
+          wait_upper_first[c] = 1'b0;
+        end
+        if (wait_fits[b]) begin
+          wait_fits_first[c] = 1'b0;
+        end
       end
     end
   end
 
   assign round_robin = (upper != '0) ? upper_first : fits_first;
+  assign wait_round_robin = (wait_upper != '0) ? wait_upper_first : wait_fits_first;
 
-  // Choose by the policy
-  assign chosen = policy ? round_robin : least_loaded;
+  // Choose by the policy, for the head and for the waiting workgroup
+  // The waiting workgroup's choice is made apart and selected last, so the retry adds only a
+  // multiplexer to the pick loop.
+  assign head_chosen = policy ? round_robin : least_loaded;
+  assign wait_chosen = policy ? wait_round_robin : wait_least_loaded;
+  assign chosen = pick_wait ? wait_chosen : head_chosen;
   assign picked = pick ? chosen : '0;
 
   always_comb begin
@@ -311,20 +366,29 @@ module wgd_fit
   end
 
   // Send the pick
+  // A report that raises a bound releases the parked queues one cycle after the bound rises, like a
+  // credit, because a queue parked on the lower bound would otherwise wait for a completion that
+  // may never come.
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       pick_onehot <= '0;
       picked_valid <= 1'b0;
       rewind_valid <= 1'b0;
+      report_raised <= 1'b0;
       release_pulse <= 1'b0;
+      resume_valid <= 1'b0;
+      retry_valid <= 1'b0;
       close_valid <= 1'b0;
     end else begin
       pick_valid <= pick;
       pick_onehot <= picked;
       picked_valid <= pick;
       rewind_valid <= park;
-      release_pulse <= (credit_valid != '0) || config_write;
+      report_raised <= visit_raise != '0;
+      release_pulse <= release_now;
+      resume_valid <= pick_wait;
+      retry_valid <= retry_fail;
       close_valid <= close;
     end
   end
@@ -332,19 +396,48 @@ module wgd_fit
   always_ff @(posedge clk) begin
     if (pick) begin
       pick_core <= chosen_core;
-      pick_queue <= head.queue;
-      pick_dispatch <= {head.queue, head.slot};
-      pick_descriptor <= head.descriptor;
-      pick_x <= head.x;
-      pick_y <= head.y;
-      pick_z <= head.z;
-      pick_reg_need <= head.reg_need;
-      pick_shm_need <= head.shm_need;
-      pick_waves <= head.waves;
-      pick_barrier <= head.barrier;
-      picked_queue <= head.queue;
+      pick_queue <= selected.queue;
+      pick_dispatch <= {selected.queue, selected.slot};
+      pick_descriptor <= selected.descriptor;
+      pick_x <= selected.x;
+      pick_y <= selected.y;
+      pick_z <= selected.z;
+      pick_reg_need <= selected.reg_need;
+      pick_shm_need <= selected.shm_need;
+      pick_waves <= selected.waves;
+      pick_barrier <= selected.barrier;
+      picked_queue <= selected.queue;
     end
   end
+
+  // Keep the workgroup that parks its queue while the retry slot is free
+  // Any release retries it in the next cycle, against the counts that the release raised. An
+  // abort token of its queue, sent after a configuration write, clears it.
+  assign release_now = (credit_valid != '0) || config_write || report_raised;
+  assign wait_abort = take_abort && wait_valid && (head.queue == waiting.queue);
+  assign wait_valid_next = wait_valid ? !(pick_wait || wait_abort) : park;
+  assign retry_pending_next = wait_valid_next && (release_now || (retry_pending && !pick_wait && !retry_fail));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_valid <= 1'b0;
+      retry_pending <= 1'b0;
+    end else begin
+      wait_valid <= wait_valid_next;
+      retry_pending <= retry_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park && !wait_valid) begin
+      waiting <= head;
+    end
+    if (pick_wait) begin
+      resume_queue <= waiting.queue;
+    end
+  end
+
+  assign wait_queue = waiting.queue;
 
   // Send a rewind for a parked workgroup
   always_ff @(posedge clk) begin
@@ -358,7 +451,7 @@ module wgd_fit
   end
 
   // Count the launches of each queue's dispatch on each lane
-  assign queue_count = lane_count[head.queue];
+  assign queue_count = lane_count[selected.queue];
   assign queue_count_next[0] = (pick && !chosen_lane) ? queue_count[0] + 1'b1 : queue_count[0];
   assign queue_count_next[1] = (pick && chosen_lane) ? queue_count[1] + 1'b1 : queue_count[1];
 
@@ -366,16 +459,16 @@ module wgd_fit
     if (reset) begin
       lane_count <= '0;
     end else if (close) begin
-      lane_count[head.queue] <= '0;
+      lane_count[selected.queue] <= '0;
     end else if (pick) begin
-      lane_count[head.queue] <= queue_count_next;
+      lane_count[selected.queue] <= queue_count_next;
     end
   end
 
   // Close the dispatch with both counts
   always_ff @(posedge clk) begin
     if (close) begin
-      close_index <= {head.queue, head.slot};
+      close_index <= {selected.queue, selected.slot};
       close_count0 <= queue_count_next[0];
       close_count1 <= queue_count_next[1];
     end
@@ -393,8 +486,6 @@ module wgd_fit
   end
 
   // Take the report term and the free term once per lane
-  // A core has at most three picks not yet applied, so the pending sum stays below 768 and every
-  // free term sum below is exact as a signed SUM_BITS value.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     localparam int BASE = l * LANE_CORES;
 
@@ -405,99 +496,60 @@ module wgd_fit
     logic [SUM_BITS-1:0] shm_report_pending;
     logic [SUM_BITS:0] reg_report_difference;
     logic [SUM_BITS:0] shm_report_difference;
-    logic [SUM_BITS+1:0] reg_report_lowered_difference;
-    logic [SUM_BITS+1:0] shm_report_lowered_difference;
     logic [7:0] reg_report_term;
     logic [6:0] shm_report_term;
-    logic [7:0] reg_report_term_lowered;
-    logic [6:0] shm_report_term_lowered;
+    logic [8:0] reg_report_corrected;
+    logic [7:0] shm_report_corrected;
     logic visit_picked;
     logic visit_open;
     logic [7:0] reg_report_bound;
     logic [6:0] shm_report_bound;
     logic [7:0] reg_visit_bound;
     logic [6:0] shm_visit_bound;
-    logic [8:0] reg_visit_difference;
-    logic [7:0] shm_visit_difference;
-    logic [7:0] reg_target_bound;
-    logic [6:0] shm_target_bound;
+    logic [7:0] reg_free_bound;
+    logic [6:0] shm_free_bound;
     logic [7:0] reg_credit_base;
     logic [6:0] shm_credit_base;
-    logic [7:0] reg_credit_base_lowered;
-    logic [6:0] shm_credit_base_lowered;
-    logic [SUM_BITS-1:0] reg_free_term;
-    logic [SUM_BITS-1:0] shm_free_term;
-    logic [SUM_BITS-1:0] reg_free_lowered;
-    logic [SUM_BITS-1:0] shm_free_lowered;
-    logic [SUM_BITS-1:0] reg_free_excess;
-    logic [SUM_BITS-1:0] shm_free_excess;
-    logic reg_free_wins;
-    logic shm_free_wins;
 
     assign next_core = 4'(BASE) | 4'(visit_next);
     assign visit_core = 4'(BASE) | 4'(visit);
     assign credit_target = 4'(BASE) | 4'(credit_core[l][2:0]);
 
     // Take the reported run less the segments picked since its snapshot, one cycle ahead
-    // The term is also kept less the head's need, for a pick made in this cycle.
     assign reg_report_pending = reg_sum[next_core] - reg_run_applied[next_core];
     assign shm_report_pending = shm_sum[next_core] - shm_run_applied[next_core];
     assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
     assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
-    assign reg_report_lowered_difference = {reg_report_difference[SUM_BITS], reg_report_difference} - (SUM_BITS+2)'(head.reg_need);
-    assign shm_report_lowered_difference = {shm_report_difference[SUM_BITS], shm_report_difference} - (SUM_BITS+2)'(head.shm_need);
 
     always_ff @(posedge clk) begin
       reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
       shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
-      reg_report_term_lowered <= (ignore_reports[next_core] || reg_report_lowered_difference[SUM_BITS+1]) ? '0 : reg_report_lowered_difference[7:0];
-      shm_report_term_lowered <= (ignore_reports[next_core] || shm_report_lowered_difference[SUM_BITS+1]) ? '0 : shm_report_lowered_difference[6:0];
     end
 
     // Debit the pick made since, then raise the visited core's bound
     assign visit_picked = pick_valid && (pick_core == visit_core);
     assign visit_open = !ignore_reports[visit_core];
-    assign reg_report_bound = !visit_open ? '0 : (visit_picked ? reg_report_term_lowered : reg_report_term);
-    assign shm_report_bound = !visit_open ? '0 : (visit_picked ? shm_report_term_lowered : shm_report_term);
+    assign reg_report_corrected = 9'(reg_report_term) - (visit_picked ? 9'(pick_reg_need) : 9'd0);
+    assign shm_report_corrected = 8'(shm_report_term) - (visit_picked ? 8'(pick_shm_need) : 8'd0);
+    assign reg_report_bound = (!visit_open || reg_report_corrected[8]) ? '0 : reg_report_corrected[7:0];
+    assign shm_report_bound = (!visit_open || shm_report_corrected[7]) ? '0 : shm_report_corrected[6:0];
     assign reg_visit_bound = (reg_report_bound > reg_bound[visit_core]) ? reg_report_bound : reg_bound[visit_core];
     assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
-    assign reg_visit_difference = 9'(reg_visit_bound) - 9'(head.reg_need);
-    assign shm_visit_difference = 8'(shm_visit_bound) - 8'(head.shm_need);
-    assign reg_visit_raised[l] = reg_visit_bound;
-    assign shm_visit_raised[l] = shm_visit_bound;
-    assign reg_visit_lowered[l] = reg_visit_difference[8] ? '0 : reg_visit_difference[7:0];
-    assign shm_visit_lowered[l] = shm_visit_difference[7] ? '0 : shm_visit_difference[6:0];
+    assign visit_raise[l] = (reg_report_bound > reg_bound[visit_core]) || (shm_report_bound > shm_bound[visit_core]);
 
-    // Take the credited core's bound as it stands after the visit, raised and lowered
-    assign reg_target_bound = reg_bound[credit_target];
-    assign shm_target_bound = shm_bound[credit_target];
-    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_target_bound;
-    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_target_bound;
-    assign reg_credit_base_lowered = (credit_target == visit_core) ? reg_visit_lowered[l] : reg_kept_lowered[credit_target];
-    assign shm_credit_base_lowered = (credit_target == visit_core) ? shm_visit_lowered[l] : shm_kept_lowered[credit_target];
-
-    // Take the freed run less the segments picked but not applied, and compare it with the base
-    // Each sum is formed at once rather than through the pending count, which keeps one carry chain.
-    assign reg_free_term = SUM_BITS'(credit_reg_size[l]) + reg_applied[credit_target] - reg_sum[credit_target];
-    assign shm_free_term = SUM_BITS'(credit_shm_size[l]) + shm_applied[credit_target] - shm_sum[credit_target];
-    assign reg_free_lowered = SUM_BITS'(credit_reg_size[l]) + reg_applied[credit_target] - reg_sum[credit_target]
-                              - SUM_BITS'(head.reg_need);
-    assign shm_free_lowered = SUM_BITS'(credit_shm_size[l]) + shm_applied[credit_target] - shm_sum[credit_target]
-                              - SUM_BITS'(head.shm_need);
-    assign reg_free_excess = SUM_BITS'(reg_credit_base) + reg_sum[credit_target] - reg_applied[credit_target]
-                             - SUM_BITS'(credit_reg_size[l]);
-    assign shm_free_excess = SUM_BITS'(shm_credit_base) + shm_sum[credit_target] - shm_applied[credit_target]
-                             - SUM_BITS'(credit_shm_size[l]);
-    assign reg_free_wins = reg_free_excess[SUM_BITS-1];
-    assign shm_free_wins = shm_free_excess[SUM_BITS-1];
+    // Take the freed run whole
+    // The allocator clears the run from its maps one edge after this bound rises, so only
+    // picks debited from this bound can be placed in it.
+    assign reg_free_bound = credit_reg_size[l];
+    assign shm_free_bound = credit_shm_size[l];
 
     // Raise the credited core's bound
-    assign reg_credit_bound[l] = reg_free_wins ? reg_free_term[7:0] : reg_credit_base;
-    assign shm_credit_bound[l] = shm_free_wins ? shm_free_term[6:0] : shm_credit_base;
-    assign reg_credit_lowered[l] = reg_free_wins ? (reg_free_lowered[SUM_BITS-1] ? '0 : reg_free_lowered[7:0])
-                                   : reg_credit_base_lowered;
-    assign shm_credit_lowered[l] = shm_free_wins ? (shm_free_lowered[SUM_BITS-1] ? '0 : shm_free_lowered[6:0])
-                                   : shm_credit_base_lowered;
+    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_bound[credit_target];
+    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
+    assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
+    assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
+    assign reg_visit_raised[l] = reg_visit_bound;
+    assign shm_visit_raised[l] = shm_visit_bound;
   end
 
   // Keep the counts and bounds of each core
@@ -524,29 +576,22 @@ module wgd_fit
     assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
     assign ignore_reports[c] = ignore_count[c] != '0;
 
-    // Raise each bound to the best lower bound, and take it less the head's need for a pick
-    assign reg_lowered_difference = 9'(reg_bound[c]) - 9'(head.reg_need);
-    assign shm_lowered_difference = 8'(shm_bound[c]) - 8'(head.shm_need);
-    assign reg_kept_lowered[c] = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
-    assign shm_kept_lowered[c] = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
-
+    // Raise each bound to the best lower bound, then debit a pick
     always_comb begin
       if (credited) begin
         reg_raised = reg_credit_bound[LANE];
         shm_raised = shm_credit_bound[LANE];
-        reg_lowered = reg_credit_lowered[LANE];
-        shm_lowered = shm_credit_lowered[LANE];
       end else if (visited) begin
         reg_raised = reg_visit_raised[LANE];
         shm_raised = shm_visit_raised[LANE];
-        reg_lowered = reg_visit_lowered[LANE];
-        shm_lowered = shm_visit_lowered[LANE];
       end else begin
         reg_raised = reg_bound[c];
         shm_raised = shm_bound[c];
-        reg_lowered = reg_kept_lowered[c];
-        shm_lowered = shm_kept_lowered[c];
       end
+      reg_lowered_difference = 9'(reg_raised) - 9'(selected.reg_need);
+      shm_lowered_difference = 8'(shm_raised) - 8'(selected.shm_need);
+      reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
+      shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
     end
 
     always_ff @(posedge clk) begin
@@ -558,8 +603,8 @@ module wgd_fit
         ignore_count[c] <= 3'(IGNORE_VISITS);
       end else begin
         if (picked[c]) begin
-          free_waves[c] <= waves_plus - 7'(head.waves);
-          free_barriers[c] <= barrier_plus - 5'(head.barrier);
+          free_waves[c] <= waves_plus - 7'(selected.waves);
+          free_barriers[c] <= barrier_plus - 5'(selected.barrier);
           reg_bound[c] <= reg_lowered;
           shm_bound[c] <= shm_lowered;
         end else begin
@@ -580,25 +625,22 @@ module wgd_fit
         reg_sum[c] <= '0;
         shm_sum[c] <= '0;
       end else if (picked[c]) begin
-        reg_sum[c] <= reg_sum[c] + SUM_BITS'(head.reg_need);
-        shm_sum[c] <= shm_sum[c] + SUM_BITS'(head.shm_need);
+        reg_sum[c] <= reg_sum[c] + SUM_BITS'(selected.reg_need);
+        shm_sum[c] <= shm_sum[c] + SUM_BITS'(selected.shm_need);
       end
     end
 
     assign core_idle[c] = free_waves[c] == wave_total[c];
   end
 
-  // Check the credit lanes, that a pick fits and that pending sums stay below 768
+  // Check the lanes of the credits and that a pick fits
   always @(posedge clk) begin
     if (!reset) begin
       assert (!credit_valid[0] || !credit_core[0][3]);
       assert (!credit_valid[1] || credit_core[1][3]);
-      assert ((picked & ~fits) == '0);
+      assert ((picked & ~(pick_wait ? wait_fits : fits)) == '0);
+      assert (!(pick_wait && !wait_valid));
       assert (!pick || ((picked != '0) && ((picked & (picked - 1'b1)) == '0)));
-      for (int c = 0; c < CORES; c++) begin
-        assert (SUM_BITS'(reg_sum[c] - reg_applied[c]) <= SUM_BITS'(768));
-        assert (SUM_BITS'(shm_sum[c] - shm_applied[c]) <= SUM_BITS'(768));
-      end
     end
   end
 

@@ -36,6 +36,11 @@ module wgd_walker
   input  logic picked_valid,
   input  logic [2:0] picked_queue,
   input  logic release_pulse,
+  input  logic wait_valid,
+  input  logic [2:0] wait_queue,
+  input  logic resume_valid,
+  input  logic [2:0] resume_queue,
+  input  logic retry_valid,
   output logic open_valid,
   output logic [6:0] open_index,
   output logic flag_grid,
@@ -104,9 +109,22 @@ module wgd_walker
   logic [QUEUES-1:0] just_started;
   logic [QUEUES-1:0] just_released;
   logic [QUEUES-1:0] epoch;
+  logic [QUEUES-1:0] resume_pending;
+  logic [QUEUES-1:0] step;
+  logic step_any;
   logic ready_seen;
   logic [2:0] grant_last;
   logic [2:0] read_last;
+
+  // feedback
+  logic [QUEUES-1:0] resume_hit;
+  logic [QUEUES-1:0] retry_hit;
+  logic [QUEUES-1:0] kept;
+  logic [QUEUES-1:0] step_wanted;
+  logic [QUEUES-1:0] step_next;
+  logic [QUEUES-1:0] step_now;
+  logic [QUEUES-1:0] resume_dropped;
+  logic [QUEUES-1:0] check_bad;
 
   // loads
   logic [QUEUES-1:0] rewind_hit;
@@ -124,6 +142,7 @@ module wgd_walker
   logic load_zero;
   logic [QUEUES-1:0] load_to_cur;
   logic [QUEUES-1:0] load_to_pre;
+  logic [QUEUES-1:0] load_pre_data;
 
   // reads
   logic request_ok;
@@ -136,12 +155,9 @@ module wgd_walker
   logic [QUEUES-1:0] recheck_wanted;
   logic [QUEUES-1:0] recheck_choice;
   logic recheck_now;
-  logic stage_zero;
-  logic read_zero;
-  needs_t [2:0] source_needs;
-  logic [2:0] source_range;
-  logic [2:0][CORES-1:0] source_core;
-  logic [2:0] source_fail;
+  needs_t check_needs;
+  logic check_range;
+  logic [CORES-1:0] check_core;
   logic check_fail;
 
   // arbitration and walk
@@ -151,9 +167,11 @@ module wgd_walker
   logic [7:0] starving_level;
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0][3:0] score;
-  logic [QUEUES-1:0][QUEUES-1:0] outranked;
+  logic [15:0] score_present;
+  logic [15:0] score_above;
   logic [QUEUES-1:0] candidate;
   logic [QUEUES-1:0] grant;
+  logic [QUEUES-1:0] steer;
   logic grant_any;
   logic [2:0] grant_index;
   walk_t sel_walk;
@@ -161,9 +179,6 @@ module wgd_walker
   logic [3:0] sel_slot;
   logic sel_bad;
   logic sel_epoch;
-  logic [QUEUES-1:0] queue_end_x;
-  logic [QUEUES-1:0] queue_end_y;
-  logic [QUEUES-1:0] queue_end_z;
   logic end_x;
   logic end_y;
   logic end_z;
@@ -221,6 +236,21 @@ module wgd_walker
     end
   end
 
+  // Decode the retry slot's feedback
+  // The queue whose workgroup waits in the fit engine's retry slot stays parked through releases,
+  // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      resume_hit[q] = resume_valid && resume_queue == 3'(q);
+      retry_hit[q] = retry_valid && wait_valid && wait_queue == 3'(q);
+      kept[q] = (wait_valid && wait_queue == 3'(q)) || resume_pending[q] || resume_hit[q];
+      step_now[q] = step[q] && !rewind_valid;
+      step_wanted[q] = resume_pending[q] && cur_valid[q] && !cur_bad[q] && !step_now[q];
+      resume_dropped[q] = resume_pending[q] && cur_valid[q] && cur_bad[q];
+    end
+    step_next = pick_after(step_wanted, 3'd7);
+  end
+
   // Take the staged packet when the load pointer names it
   assign stage_take = stage_valid
                       && load_pointer[stage_queue] == written_pointer[stage_queue]
@@ -243,7 +273,7 @@ module wgd_walker
   assign load_slot = stage_take ? stage_slot : read_slot_out;
   assign load_restore = read_take && cur_restore[read_queue_out];
   assign load_packet = stage_take ? stage_packet : read_packet;
-  assign load_zero = stage_take ? stage_zero : read_zero;
+  assign load_zero = load_packet.size_x == 16'd0 || load_packet.size_y == 16'd0 || load_packet.size_z == 16'd0;
 
   always_comb begin
     load_dispatch.walk.descriptor = load_packet.descriptor;
@@ -260,10 +290,13 @@ module wgd_walker
   end
 
   // Place a load in the current slot when both are free, else in the prefetch slot
+  // A load that meets the current dispatch's last workgroup takes the current slot at once, so
+  // that the next dispatch is walked in the following cycle without a gap.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      load_to_cur[q] = load_any && load_queue == 3'(q) && !cur_valid[q] && !pre_valid[q];
+      load_to_cur[q] = load_any && load_queue == 3'(q) && (!cur_valid[q] || ending[q]) && !pre_valid[q];
       load_to_pre[q] = load_any && load_queue == 3'(q) && !load_to_cur[q];
+      load_pre_data[q] = load_any && load_queue == 3'(q) && (cur_valid[q] || pre_valid[q]);
     end
   end
 
@@ -315,42 +348,33 @@ module wgd_walker
   end
 
   // Check needs against the ranges and the totals of every enabled core
-  // The staged packet, the read packet and the recheck are checked side by side, so that
-  // the choice of the load path only selects a result.
-  assign stage_zero = stage_packet.size_x == 16'd0 || stage_packet.size_y == 16'd0 || stage_packet.size_z == 16'd0;
-  assign read_zero = read_packet.size_x == 16'd0 || read_packet.size_y == 16'd0 || read_packet.size_z == 16'd0;
-
   always_comb begin
-    source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
-    source_needs[1] = {read_packet.reg_need, read_packet.shm_need, read_packet.waves, read_packet.barrier};
-    source_needs[2] = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      source_needs[2] = source_needs[2] | (recheck_choice[q] ? cur_walk[q].needs : '0);
-    end
-    for (int s = 0; s < 3; s++) begin
-      source_range[s] = source_needs[s].reg_need != 8'd0
-                        && source_needs[s].reg_need <= REG_LIMIT
-                        && source_needs[s].shm_need <= SHM_LIMIT
-                        && source_needs[s].waves != 5'd0
-                        && source_needs[s].waves <= WAVE_LIMIT;
-      for (int c = 0; c < CORES; c++) begin
-        source_core[s][c] = core_enable[c]
-                            && source_needs[s].reg_need <= reg_total[c]
-                            && source_needs[s].shm_need <= shm_total[c]
-                            && {2'b00, source_needs[s].waves} <= wave_total[c]
-                            && (!source_needs[s].barrier || barrier_total[c] != 5'd0);
+    check_needs = load_dispatch.walk.needs;
+    if (!load_any) begin
+      check_needs = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        check_needs = check_needs | (recheck_choice[q] ? cur_walk[q].needs : '0);
       end
-      source_fail[s] = !source_range[s] || source_core[s] == '0;
     end
+    check_range = check_needs.reg_need != 8'd0
+                  && check_needs.reg_need <= REG_LIMIT
+                  && check_needs.shm_need <= SHM_LIMIT
+                  && check_needs.waves != 5'd0
+                  && check_needs.waves <= WAVE_LIMIT;
+    for (int c = 0; c < CORES; c++) begin
+      check_core[c] = core_enable[c]
+                      && check_needs.reg_need <= reg_total[c]
+                      && check_needs.shm_need <= shm_total[c]
+                      && {2'b00, check_needs.waves} <= wave_total[c]
+                      && (!check_needs.barrier || barrier_total[c] != 5'd0);
+    end
+    check_fail = !check_range || check_core == '0 || (load_any && load_zero);
   end
 
+  // Find the checks that fail a current dispatch
   always_comb begin
-    if (stage_take) begin
-      check_fail = source_fail[0] || stage_zero;
-    end else if (read_take) begin
-      check_fail = source_fail[1] || read_zero;
-    end else begin
-      check_fail = source_fail[2];
+    for (int q = 0; q < QUEUES; q++) begin
+      check_bad[q] = check_fail && (load_to_cur[q] || (recheck_now && recheck_choice[q]));
     end
   end
 
@@ -383,23 +407,27 @@ module wgd_walker
   end
 
   // Arbitrate by priority, then first turns, then round-robin
-  // No queue is granted in a rewind cycle, so the rewind coordinates can share the coordinate bus.
+  // No queue is granted in a rewind cycle, so the rewind coordinates can share the coordinate bus,
+  // nor in a cycle that steps a resumed queue, which uses the walk step without emitting.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid;
+      eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid && !step_any;
       score[q] = {queue_priority[q], just_started[q] || just_released[q]};
     end
+    score_present = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      for (int r = 0; r < QUEUES; r++) begin
-        outranked[q][r] = score[r] > score[q];
-      end
+      score_present[score[q]] = score_present[score[q]] || eligible[q];
+    end
+    for (int level = 0; level < 16; level++) begin
+      score_above[level] = (score_present >> (level + 1)) != 16'd0;
     end
     for (int q = 0; q < QUEUES; q++) begin
-      candidate[q] = eligible[q] && ((eligible & outranked[q]) == '0);
+      candidate[q] = eligible[q] && !score_above[score[q]];
     end
     grant = pick_after(candidate, grant_last);
     grant_any = candidate != '0;
     grant_index = encode(grant);
+    steer = grant | step_now;
   end
 
   // Select the granted queue's dispatch
@@ -410,27 +438,18 @@ module wgd_walker
     sel_bad = 1'b0;
     sel_epoch = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
-      sel_walk = sel_walk | (grant[q] ? cur_walk[q] : '0);
-      sel_coord = sel_coord | (grant[q] ? cur_coord[q] : '0);
+      sel_walk = sel_walk | (steer[q] ? cur_walk[q] : '0);
+      sel_coord = sel_coord | (steer[q] ? cur_coord[q] : '0);
       sel_slot = sel_slot | (grant[q] ? cur_slot[q] : 4'd0);
-      sel_bad = sel_bad || (grant[q] && cur_bad[q]);
+      sel_bad = sel_bad || (steer[q] && cur_bad[q]);
       sel_epoch = sel_epoch || (grant[q] && epoch[q]);
     end
   end
 
   // Step the walk, x fastest, then y, then z
-  // Each queue compares its own coordinates with its ends, beside the arbitration.
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      queue_end_x[q] = cur_coord[q].x == cur_walk[q].end_x;
-      queue_end_y[q] = cur_coord[q].y == cur_walk[q].end_y;
-      queue_end_z[q] = cur_coord[q].z == cur_walk[q].end_z;
-    end
-  end
-
-  assign end_x = (grant & queue_end_x) != '0;
-  assign end_y = (grant & queue_end_y) != '0;
-  assign end_z = (grant & queue_end_z) != '0;
+  assign end_x = sel_coord.x == sel_walk.end_x;
+  assign end_y = sel_coord.y == sel_walk.end_y;
+  assign end_z = sel_coord.z == sel_walk.end_z;
   assign sel_last = end_x && end_y && end_z;
 
   always_comb begin
@@ -444,6 +463,17 @@ module wgd_walker
   // Register the workgroup or abort token
   // A workgroup is loaded only while the registered wg_ready is high, and every cycle with wg_valid
   // transfers, so at most two workgroups leave after wg_ready falls.
+  // Step one resumed queue per cycle once its dispatch is loaded
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= '0;
+      step_any <= 1'b0;
+    end else begin
+      step <= step_next;
+      step_any <= step_next != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_seen <= 1'b0;
@@ -479,10 +509,10 @@ module wgd_walker
   // End, advance and step each queue's dispatch
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ending[q] = grant[q] && (sel_bad || sel_last);
+      ending[q] = steer[q] && (sel_bad || sel_last);
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
-      coord_from_bus[q] = rewind_hit[q] || (grant[q] && !ending[q]);
+      coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
       coord_load[q] = coord_from_bus[q] || advance[q] || (load_to_cur[q] && !load_restore);
     end
   end
@@ -508,7 +538,7 @@ module wgd_walker
     end
 
     always_ff @(posedge clk) begin
-      if (load_to_pre[q]) begin
+      if (load_pre_data[q]) begin
         pre_dispatch[q] <= load_dispatch;
       end
     end
@@ -543,6 +573,7 @@ module wgd_walker
       just_started <= '0;
       just_released <= '0;
       epoch <= '0;
+      resume_pending <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         // count staged packets
@@ -617,16 +648,31 @@ module wgd_walker
           end
         end
 
-        // release parked queues, which retry first
-        if (release_pulse && (parked[q] || rewind_hit[q])) begin
+        // release parked queues, which retry first, but keep the queue of the retry slot
+        if (release_pulse && (parked[q] || rewind_hit[q]) && !kept[q]) begin
           parked[q] <= 1'b0;
           just_released[q] <= 1'b1;
+        end
+
+        // resume a queue one workgroup past the one picked from the retry slot
+        if (resume_hit[q]) begin
+          resume_pending[q] <= 1'b1;
+        end
+        if (step_now[q] || resume_dropped[q]) begin
+          resume_pending[q] <= 1'b0;
+          parked[q] <= 1'b0;
+          just_released[q] <= 1'b1;
+        end
+
+        // let a parked dispatch that failed its check go, so that its abort token clears the retry slot
+        if (check_bad[q] && !resume_pending[q] && !resume_hit[q]) begin
+          parked[q] <= 1'b0;
         end
 
         // count retries since the last pick
         if ((picked_valid && picked_queue == 3'(q)) || (ending[q] && sel_bad)) begin
           retry_count[q] <= 4'(rewind_hit[q]);
-        end else if (rewind_hit[q] && retry_count[q] != 4'd15) begin
+        end else if ((rewind_hit[q] || retry_hit[q]) && retry_count[q] != 4'd15) begin
           retry_count[q] <= retry_count[q] + 4'd1;
         end
 
