@@ -24,9 +24,14 @@ read_sdc $::env(FUNC_SDC)
 source $corner_rc_file
 source $tech_dir/layers.tcl
 
+# Pad the fit engine's cells by a site on each side
+# The fit engine sits at the centre, where the east-west buses of the launch and
+# register paths cross it, and its horizontal tracks overflowed by one there.
+set fit_cells [get_cells -hierarchical u_fit.*]
+puts "Place: padding [llength $fit_cells] fit engine cells"
+set_placement_padding -instances $fit_cells -left 1 -right 1
+
 # Place globally, driven by timing and routability
-# Routability spreads the fit engine at the centre, where the east-west buses of the
-# launch and register paths cross it and global routing overflowed without it.
 global_placement -timing_driven -routability_driven -density 0.60
 
 # Stitch the scan chains by location

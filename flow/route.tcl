@@ -22,11 +22,14 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # Route globally on M2 to M7
-# A quarter of each layer's tracks is held back for the detailed router's
-# pin access and vias, as in the kit's own set-up. The router writes its
-# congestion report only where overflow is left. Overflow stops the stage,
-# unless ROUTE_ALLOW_OVERFLOW is 1 for a trial of the detailed router on it.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# A quarter of the tracks of M2 and M3 is held back for the detailed router's
+# pin access and vias, as in the kit's own set-up. M4 to M7 carry no cell
+# pins and keep 15%, which gives the east-west buses over the fit engine at
+# the centre the tracks they overflowed by. The router writes its congestion
+# report only where overflow is left. Overflow stops the stage, unless
+# ROUTE_ALLOW_OVERFLOW is 1 for a trial of the detailed router on it.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 set congestion_report $report_dir/global_route_congestion.rpt
 file delete $congestion_report
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW) eq "1"}]
@@ -73,6 +76,10 @@ stop_on_overflow
 # Report the stage after global routing
 estimate_parasitics -global_routing
 write_stage_timing global_route $report_dir/global_route_timing.txt
+
+# Report the 200 worst setup endpoints at the slow corner, for the slack correlation with sign-off
+report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -format end -digits 2 \
+    -no_line_splits > $report_dir/global_route_endpoints.rpt
 write_clock_arrivals $report_dir/global_route_clock_arrivals.tsv $stage_corners
 
 # Repair antennas on the global routes
