@@ -370,3 +370,105 @@ wrong ports, and its model of ``fakeram_256x64`` merges a write with the old
 word, so the project has its own models in ``rtl/macros``. A read of a register
 file in the cycle of a write to the same word returns the old word. The write
 masks are tied on.
+
+Sizes
+-----
+
+``REG_SEGMENTS`` is 32, the low end of the architects' range and the value that
+comes nearest the planned 50,000 cells. The block still synthesizes to about
+99,600 cells, so the planned size is corrected here to 100,000, the locked
+ceiling. The allocators take two thirds of it (about 4,100 cells each). Each
+holds its two segment maps, a 64-bit record slot map, the fits-at-position
+vectors of stage 1, three priority encoders, range decoders and two serial run
+scans, and about 720 of its cells are registers. Halving ``REG_SEGMENTS`` from 64
+saved only 7,000 cells, because the shared-memory map and the slot map do not
+depend on it. The first synthesis record in runs/ gives the count by unit.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. The standard-cell area,
+with each flip-flop counted at its scan twin, is 15,089 um2, and the macros take
+5,712 um2. At 53% utilization the core is 39,238 um2, and at aspect 1.6 it is
+250.56 by 156.60 um (580 rows of 4,640 sites), with the die 2.16 um larger on
+each side for the pins. Data flows west to east.
+
+- The two packet SRAMs stand upright a 14 um pin channel in from the west
+  edge, the low half in the south and the high half in the north, with their
+  pins facing the packet pins.
+- The 16 record SRAMs stand in two rows, cores 0 to 7 along the north edge and
+  8 to 15 along the south edge. Each pair of cores faces across a shared
+  14 um pin channel, and pairs stand back to back, two halos apart. The rows
+  are centred between the packet and in-flight SRAMs, so the fit engine sits at
+  the centre of the field.
+- The two in-flight SRAMs stand at the east edge, lane 0 in the north and lane
+  1 in the south, with their pins facing the launch pipeline and retirement.
+- Pin channels are soft blockages, which keep the placer's logic out and leave
+  room for the hold buffers of the macros' 50 ps hold.
+
+Pins are on M4 and M5 by interface: the packet port on the west edge in bit
+order from south to north, the launch port in the middle of the east edge with
+completion lane 0 north of it and lane 1 south, the register port on the north
+edge, and ``core_clk``, ``core_rst_n`` and the scan ports on the south edge with
+``core_clk`` at its middle. The fit engine's cells are padded by one site, since
+the east-west buses of the launch and register paths cross it at the centre.
+
+Timing budgets
+--------------
+
+The stage margins are shares of the 1.111 ns period at SS: 167 ps after
+synthesis, 111 ps after placement, 67 ps after the clock tree and 33 ps after
+global route. Synthesis aims at 85% of the period to leave the first of them.
+Each port budget counts from the mean clock arrival at the registers. The
+``launch_ready`` path from its pin to the output register's enable and the
+buffer's read pointer has 1,111 less 440 and 30 ps, 641 ps in all. The reset
+pin reaches the output gates of the west and east ports through a synchronizer
+of their own beside each edge, within 1,111 ps less the 560 ps or 440 ps output
+budget.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the south edge. Its tree is built from LVT
+buffers of BUFx4 to BUFx12 with the wires estimated on M5. The SRAMs' clock
+pins are taken off the net before the tree is built, since the tree builder
+would otherwise put the 20 macros on a tree of their own. Each SRAM then gets a
+BUFx8 of its own, hung from a leaf of the branch nearest to it and raised a
+level or two until its clock arrives within about 25 ps of the registers' mean.
+A later macro clock would only add to the 50 ps hold at its inputs, and an
+earlier one would take time from the allocators' record writes. Registers on
+port paths that land more than 20 ps from the mean are moved to a closer leaf of
+the same branch, before and after the tree's timing repair, because the port
+budgets count from the mean. ``reg_clk`` drives 79 registers at the north edge
+on a tree of its own. Timing is then repaired at SS and FF with the SDC read
+again and the clocks propagated.
+
+Power grid
+----------
+
+One supply pair, ``VDD`` and ``VSS``. Rails on M1 and M2 follow the rows. Straps
+on M5 (0.12 um at 5.4 um pitch) and M6 (0.288 um at 5.4 um pitch) run over the
+cells. Over each SRAM, M5 straps at 2.7 um pitch meet its M4 supply pins and
+join the core grid's M6. A mesh on M8 and M9 (1.2 um at 10.8 um pitch) carries
+the supply across the block, and the block's supply pins are the M9 straps.
+Vias between M6 and M7 and between M8 and M9 keep the deck's cut pitch. The
+static drop limit of 2.5% per rail is the block's share. Placement estimates
+the drop at about 1% per rail with the specification's macro powers.
+
+Layer RC
+--------
+
+The flow prices a wire before routing by the unit resistance and capacitance of
+its layer, which the technology set-up derives at build time from the kit's
+extraction rules. The resistance of M2 to M7 is the rules' value for a wire of
+minimum width. The capacitance is read from the rules' pattern for a wire of
+minimum width that lies over the routing layer below and under the one above
+(over the layer below alone on M7), with a neighbour on each side at a spacing
+set for each layer. These spacings form the layer crowding table, which is
+generated from the extraction of a routed block by taking, for each layer, the
+smallest spacing at which the pattern gives the unit capacitance fitted to that
+extraction. It is the default for the next blocks on this kit. No spacing of the
+M5 pattern comes down to the extracted value, because M6 above it is sparse over
+the signal wires, so M5 keeps the rules' farthest spacing and its capacitance
+stays above extraction. The clock's wire figures are the mean of M4 to M7, the
+layers that the clock routes on.
