@@ -105,6 +105,14 @@ module wgd
   logic [6:0] pick_shm_need;
   logic [4:0] pick_waves;
   logic pick_barrier;
+  logic pick_reg_held;
+  logic [7:0] pick_reg_base;
+  logic pick_shm_held;
+  logic [5:0] pick_shm_base;
+  logic [CORES-1:0][7:0] reg_hold_base;
+  logic [CORES-1:0][7:0] reg_hold_size;
+  logic [CORES-1:0][6:0] shm_hold_base;
+  logic [CORES-1:0][6:0] shm_hold_size;
 
   // allocators
   logic [CORES-1:0] result_valid;
@@ -129,6 +137,8 @@ module wgd
   logic [1:0] credit_barrier;
   logic [1:0][7:0] credit_reg_size;
   logic [1:0][6:0] credit_shm_size;
+  logic [1:0][7:0] credit_reg_base;
+  logic [1:0][5:0] credit_shm_base;
   logic close_valid;
   logic [6:0] close_index;
   logic [15:0] close_count0;
@@ -307,6 +317,14 @@ module wgd
     .pick_shm_need(pick_shm_need),
     .pick_waves(pick_waves),
     .pick_barrier(pick_barrier),
+    .pick_reg_held(pick_reg_held),
+    .pick_reg_base(pick_reg_base),
+    .pick_shm_held(pick_shm_held),
+    .pick_shm_base(pick_shm_base),
+    .reg_hold_base(reg_hold_base),
+    .reg_hold_size(reg_hold_size),
+    .shm_hold_base(shm_hold_base),
+    .shm_hold_size(shm_hold_size),
     .reg_run(reg_run),
     .reg_run_applied(reg_run_applied),
     .shm_run(shm_run),
@@ -317,6 +335,8 @@ module wgd
     .credit_barrier(credit_barrier),
     .credit_reg_size(credit_reg_size),
     .credit_shm_size(credit_shm_size),
+    .credit_reg_base(credit_reg_base),
+    .credit_shm_base(credit_shm_base),
     .launch_sent(launch_sent),
     .close_valid(close_valid),
     .close_index(close_index),
@@ -345,6 +365,14 @@ module wgd
       .pick_waves(pick_waves),
       .pick_barrier(pick_barrier),
       .pick_dispatch(pick_dispatch),
+      .pick_reg_held(pick_reg_held),
+      .pick_reg_base(pick_reg_base),
+      .pick_shm_held(pick_shm_held),
+      .pick_shm_base(pick_shm_base),
+      .hold_reg_base(reg_hold_base[core]),
+      .hold_reg_size(reg_hold_size[core]),
+      .hold_shm_base(shm_hold_base[core]),
+      .hold_shm_size(shm_hold_size[core]),
       .result_valid(result_valid[core]),
       .result_slot(result_slot[core]),
       .result_reg_base(result_reg_base[core]),
@@ -380,6 +408,8 @@ module wgd
     .credit_barrier(credit_barrier),
     .credit_reg_size(credit_reg_size),
     .credit_shm_size(credit_shm_size),
+    .credit_reg_base(credit_reg_base),
+    .credit_shm_base(credit_shm_base),
     .open_valid(open_valid),
     .open_index(open_index),
     .close_valid(close_valid),

@@ -18,6 +18,14 @@ module wgd_alloc
   input  logic [4:0] pick_waves,
   input  logic pick_barrier,
   input  logic [6:0] pick_dispatch,
+  input  logic pick_reg_held,
+  input  logic [7:0] pick_reg_base,
+  input  logic pick_shm_held,
+  input  logic [5:0] pick_shm_base,
+  input  logic [7:0] hold_reg_base,
+  input  logic [7:0] hold_reg_size,
+  input  logic [6:0] hold_shm_base,
+  input  logic [6:0] hold_shm_size,
   output logic result_valid,
   output logic [5:0] result_slot,
   output logic [7:0] result_reg_base,
@@ -50,6 +58,23 @@ module wgd_alloc
   logic [WAVE_BITS-1:0] broadcast_waves;
   logic broadcast_barrier;
   logic [6:0] broadcast_dispatch;
+  logic broadcast_reg_held;
+  logic [7:0] broadcast_reg_base;
+  logic broadcast_shm_held;
+  logic [5:0] broadcast_shm_base;
+
+  logic held_reg_open;
+  logic [7:0] held_reg_start;
+  logic [8:0] held_reg_end;
+  logic held_shm_open;
+  logic [6:0] held_shm_start;
+  logic [7:0] held_shm_end;
+  logic placing_reg;
+  logic placing_shm;
+  logic [7:0] held_reg_low;
+  logic [6:0] held_shm_low;
+  logic [REG_SEGMENTS-1:0] reg_held_range;
+  logic [SHM_SEGMENTS-1:0] shm_held_range;
 
   logic [REG_SEGMENTS-1:0] reg_map;
   logic [SHM_SEGMENTS-1:0] shm_map;
@@ -79,6 +104,10 @@ module wgd_alloc
   logic [WAVE_BITS-1:0] stage_waves;
   logic stage_barrier;
   logic [6:0] stage_dispatch;
+  logic stage_reg_held;
+  logic [REG_BITS-1:0] stage_reg_base;
+  logic stage_shm_held;
+  logic [SHM_BITS-1:0] stage_shm_base;
 
   logic signed [REG_END_BITS:0] reg_overlap_low;
   logic signed [SHM_END_BITS:0] shm_overlap_low;
@@ -92,6 +121,10 @@ module wgd_alloc
   logic [SLOT_BITS-1:0] slot_position;
   logic shm_none;
   logic reg_hit;
+  logic [REG_END_BITS-1:0] stage_reg_end;
+  logic [REG_SEGMENTS-1:0] stage_reg_range;
+  logic [SHM_END_BITS-1:0] stage_shm_end;
+  logic [SHM_SEGMENTS-1:0] stage_shm_range;
   logic shm_hit;
   logic miss;
   logic [REG_BITS-1:0] reg_base;
@@ -142,6 +175,46 @@ module wgd_alloc
       broadcast_waves <= pick_waves;
       broadcast_barrier <= pick_barrier;
       broadcast_dispatch <= pick_dispatch;
+      broadcast_reg_held <= pick_reg_held;
+      broadcast_reg_base <= pick_reg_base;
+      broadcast_shm_held <= pick_shm_held;
+      broadcast_shm_base <= pick_shm_base;
+    end
+  end
+
+  // Register the held runs of the fit engine
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_reg_open <= 1'b0;
+      held_shm_open <= 1'b0;
+    end else begin
+      held_reg_open <= hold_reg_size != '0;
+      held_shm_open <= hold_shm_size != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_reg_start <= hold_reg_base;
+    held_reg_end <= 9'(hold_reg_base) + 9'(hold_reg_size);
+    held_shm_start <= hold_shm_base;
+    held_shm_end <= 8'(hold_shm_base) + 8'(hold_shm_size);
+  end
+
+  // Decode the held ranges, with a held placement in the broadcast
+  // The fit engine moves the held base past a placement one edge before the placement reaches
+  // stage 1, so the range keeps the placement's segments until the last range taken holds them.
+  // Only the placement's own search and the report's snapshot read them in that cycle.
+  assign placing_reg = broadcast_valid && broadcast_reg_held;
+  assign placing_shm = broadcast_valid && broadcast_shm_held;
+  assign held_reg_low = placing_reg ? broadcast_reg_base : held_reg_start;
+  assign held_shm_low = placing_shm ? 7'(broadcast_shm_base) : held_shm_start;
+
+  always_comb begin
+    for (int j = 0; j < REG_SEGMENTS; j++) begin
+      reg_held_range[j] = (held_reg_open || placing_reg) && (8'(j) >= held_reg_low) && (9'(j) < held_reg_end);
+    end
+    for (int j = 0; j < SHM_SEGMENTS; j++) begin
+      shm_held_range[j] = (held_shm_open || placing_shm) && (7'(j) >= held_shm_low) && (8'(j) < held_shm_end);
     end
   end
 
@@ -158,9 +231,9 @@ module wgd_alloc
     end
   end
 
-  // Test every start position against the maps with the last ranges taken
-  assign reg_view = reg_map | reg_taken_range;
-  assign shm_view = shm_map | shm_taken_range;
+  // Test every start position against the maps with the last ranges taken and the held ranges
+  assign reg_view = reg_map | reg_taken_range | reg_held_range;
+  assign shm_view = shm_map | shm_taken_range | shm_held_range;
 
   wgd_window_fit #(
     .WIDTH(REG_SEGMENTS),
@@ -198,6 +271,10 @@ module wgd_alloc
       stage_waves <= broadcast_waves;
       stage_barrier <= broadcast_barrier;
       stage_dispatch <= broadcast_dispatch;
+      stage_reg_held <= broadcast_reg_held;
+      stage_reg_base <= REG_BITS'(broadcast_reg_base);
+      stage_shm_held <= broadcast_shm_held;
+      stage_shm_base <= broadcast_shm_base;
     end
   end
 
@@ -248,13 +325,13 @@ module wgd_alloc
     .index(slot_position)
   );
 
-  // Fall back to base 0 and take nothing on a miss
+  // Place a held placement at its base, and fall back to base 0 and take nothing on a miss
   assign shm_none = (stage_shm_need == '0);
-  assign reg_hit = reg_found;
-  assign shm_hit = shm_found && !shm_none;
-  assign miss = !slot_found || !reg_found || !(shm_found || shm_none);
-  assign reg_base = reg_hit ? reg_position : '0;
-  assign shm_base = shm_hit ? shm_position : '0;
+  assign reg_hit = reg_found || stage_reg_held;
+  assign shm_hit = (shm_found || stage_shm_held) && !shm_none;
+  assign miss = !slot_found || !reg_hit || !(shm_hit || shm_none);
+  assign reg_base = stage_reg_held ? stage_reg_base : (reg_found ? reg_position : '0);
+  assign shm_base = !shm_hit ? '0 : (stage_shm_held ? stage_shm_base : shm_position);
   assign reg_size = reg_hit ? stage_reg_need : '0;
   assign shm_size = shm_hit ? stage_shm_need : '0;
 
@@ -445,10 +522,26 @@ module wgd_alloc
     .run_applied(shm_run_applied)
   );
 
-  // Check that a search never misses and that ranges move between used and free
+  // Decode a held placement's range for its check
+  assign stage_reg_end = REG_END_BITS'(stage_reg_base) + REG_END_BITS'(stage_reg_need);
+  assign stage_shm_end = SHM_END_BITS'(stage_shm_base) + SHM_END_BITS'(stage_shm_need);
+
+  always_comb begin
+    for (int j = 0; j < REG_SEGMENTS; j++) begin
+      stage_reg_range[j] = stage_valid && stage_reg_held && (REG_BITS'(j) >= stage_reg_base) && (REG_END_BITS'(j) < stage_reg_end);
+    end
+    for (int j = 0; j < SHM_SEGMENTS; j++) begin
+      stage_shm_range[j] = stage_valid && stage_shm_held && (SHM_BITS'(j) >= stage_shm_base) && (SHM_END_BITS'(j) < stage_shm_end);
+    end
+  end
+
+  // Check that a search never misses, that a held placement takes only free segments, and that
+  // ranges move between used and free
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(stage_valid && miss));
+      assert (((reg_map | reg_taken_range) & stage_reg_range) == '0);
+      assert (((shm_map | shm_taken_range) & stage_shm_range) == '0);
       assert ((reg_map & reg_taken_range) == '0);
       assert ((shm_map & shm_taken_range) == '0);
       assert ((reg_map & reg_free_range) == reg_free_range);

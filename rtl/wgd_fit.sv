@@ -42,6 +42,14 @@ module wgd_fit
   output logic [6:0] pick_shm_need,
   output logic [4:0] pick_waves,
   output logic pick_barrier,
+  output logic pick_reg_held,
+  output logic [7:0] pick_reg_base,
+  output logic pick_shm_held,
+  output logic [5:0] pick_shm_base,
+  output logic [CORES-1:0][7:0] reg_hold_base,
+  output logic [CORES-1:0][7:0] reg_hold_size,
+  output logic [CORES-1:0][6:0] shm_hold_base,
+  output logic [CORES-1:0][6:0] shm_hold_size,
   input  logic [CORES-1:0][7:0] reg_run,
   input  logic [CORES-1:0][10:0] reg_run_applied,
   input  logic [CORES-1:0][6:0] shm_run,
@@ -52,6 +60,8 @@ module wgd_fit
   input  logic [1:0] credit_barrier,
   input  logic [1:0][7:0] credit_reg_size,
   input  logic [1:0][6:0] credit_shm_size,
+  input  logic [1:0][7:0] credit_reg_base,
+  input  logic [1:0][5:0] credit_shm_base,
   input  logic launch_sent,
   output logic close_valid,
   output logic [6:0] close_index,
@@ -91,6 +101,10 @@ module wgd_fit
   logic take_abort;
 
   logic [CORES-1:0] fits;
+  logic [CORES-1:0] reg_search;
+  logic [CORES-1:0] reg_held;
+  logic [CORES-1:0] shm_search;
+  logic [CORES-1:0] shm_held;
   logic any_fit;
   logic pick;
   logic park;
@@ -102,12 +116,21 @@ module wgd_fit
   logic wait_valid_next;
   logic release_now;
   logic [CORES-1:0] wait_fits;
+  logic [CORES-1:0] wait_reg_search;
+  logic [CORES-1:0] wait_reg_held;
+  logic [CORES-1:0] wait_shm_search;
+  logic [CORES-1:0] wait_shm_held;
+  logic [CORES-1:0] reg_search_selected;
+  logic [CORES-1:0] shm_search_selected;
+  logic [7:0] chosen_reg_base;
+  logic [5:0] chosen_shm_base;
   logic wait_any_fit;
   logic pick_wait;
   logic pick_head;
   logic retry_fail;
   logic wait_abort;
   workgroup_t selected;
+  logic unused_selected;
 
   logic [CORES-1:0][CORES-1:0] ranked;
   logic [CORES-1:0][CORES-1:0] beats;
@@ -144,7 +167,11 @@ module wgd_fit
   logic [1:0][6:0] shm_visit_raised;
   logic [1:0][7:0] reg_credit_bound;
   logic [1:0][6:0] shm_credit_bound;
+  logic [1:0][7:0] reg_credit_kept;
+  logic [1:0][6:0] shm_credit_kept;
   logic [1:0] visit_raise;
+  logic [1:0] reg_visit_release;
+  logic [1:0] shm_visit_release;
   logic report_raised;
 
   // Register the reset
@@ -210,26 +237,39 @@ module wgd_fit
   assign consume = head_valid && (drop || (!pick_wait && (head.abort || room)));
 
   // Test the head against every core
+  // A need fits a map by the bound, for a search, or by the held run, for a placement at its base.
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
+      reg_search[c] = reg_bound[c] >= head.reg_need;
+      reg_held[c] = reg_hold_size[c] >= head.reg_need;
+      shm_search[c] = shm_bound[c] >= head.shm_need;
+      shm_held[c] = shm_hold_size[c] >= head.shm_need;
       fits[c] = core_enable[c]
         && (free_waves[c] >= 7'(head.waves))
         && (!head.barrier || (free_barriers[c] != '0))
-        && (reg_bound[c] >= head.reg_need)
-        && ((head.shm_need == '0) || (shm_bound[c] >= head.shm_need));
+        && (reg_search[c] || reg_held[c])
+        && (shm_search[c] || shm_held[c]);
     end
   end
 
   // Test the waiting workgroup against every core
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
+      wait_reg_search[c] = reg_bound[c] >= waiting.reg_need;
+      wait_reg_held[c] = reg_hold_size[c] >= waiting.reg_need;
+      wait_shm_search[c] = shm_bound[c] >= waiting.shm_need;
+      wait_shm_held[c] = shm_hold_size[c] >= waiting.shm_need;
       wait_fits[c] = core_enable[c]
         && (free_waves[c] >= 7'(waiting.waves))
         && (!waiting.barrier || (free_barriers[c] != '0))
-        && (reg_bound[c] >= waiting.reg_need)
-        && ((waiting.shm_need == '0) || (shm_bound[c] >= waiting.shm_need));
+        && (wait_reg_search[c] || wait_reg_held[c])
+        && (wait_shm_search[c] || wait_shm_held[c]);
     end
   end
+
+  // Select the search tests of the picked workgroup
+  assign reg_search_selected = pick_wait ? wait_reg_search : reg_search;
+  assign shm_search_selected = pick_wait ? wait_shm_search : shm_search;
 
   // Pick the waiting workgroup ahead of the head in a retry cycle
   // A retry that finds no room in the launch buffer stays pending, and one that fails counts a retry.
@@ -242,6 +282,9 @@ module wgd_fit
   assign park = live && room && !any_fit && !pick_wait;
   assign selected = pick_wait ? waiting : head;
   assign close = (pick && selected.last) || take_abort;
+
+  // Leave the epoch and abort flags of the selected workgroup unread
+  assign unused_selected = selected.epoch ^ selected.abort;
 
   // Rank the cores by free wave slots, ties to the lower core
   // Only the upper triangle is held, because core a beats core b exactly when b does not beat a.
@@ -331,6 +374,18 @@ module wgd_fit
 
   assign chosen_lane = |chosen[CORES-1:LANE_CORES];
 
+  // Take the held bases of the chosen core
+  always_comb begin
+    chosen_reg_base = '0;
+    chosen_shm_base = '0;
+    for (int c = 0; c < CORES; c++) begin
+      if (chosen[c]) begin
+        chosen_reg_base = chosen_reg_base | reg_hold_base[c];
+        chosen_shm_base = chosen_shm_base | shm_hold_base[c][5:0];
+      end
+    end
+  end
+
   assign chosen_above[0] = 1'b0;
 
   for (genvar c = 1; c < CORES; c++) begin : g_above
@@ -406,6 +461,10 @@ module wgd_fit
       pick_shm_need <= selected.shm_need;
       pick_waves <= selected.waves;
       pick_barrier <= selected.barrier;
+      pick_reg_held <= (chosen & ~reg_search_selected) != '0;
+      pick_reg_base <= chosen_reg_base;
+      pick_shm_held <= (chosen & ~shm_search_selected) != '0;
+      pick_shm_base <= chosen_shm_base;
       picked_queue <= selected.queue;
     end
   end
@@ -496,8 +555,12 @@ module wgd_fit
     logic [SUM_BITS-1:0] shm_report_pending;
     logic [SUM_BITS:0] reg_report_difference;
     logic [SUM_BITS:0] shm_report_difference;
+    logic [7:0] reg_report_run;
+    logic [6:0] shm_report_run;
     logic [7:0] reg_report_term;
     logic [6:0] shm_report_term;
+    logic reg_hold_seen;
+    logic shm_hold_seen;
     logic [8:0] reg_report_corrected;
     logic [7:0] shm_report_corrected;
     logic visit_picked;
@@ -521,9 +584,15 @@ module wgd_fit
     assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
     assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
 
+    assign reg_report_run = (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
+    assign shm_report_run = (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
+
+    // Take the held run into the term, so that the visit can release it
     always_ff @(posedge clk) begin
-      reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
-      shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
+      reg_report_term <= (reg_hold_size[next_core] > reg_report_run) ? reg_hold_size[next_core] : reg_report_run;
+      shm_report_term <= (shm_hold_size[next_core] > shm_report_run) ? shm_hold_size[next_core] : shm_report_run;
+      reg_hold_seen <= reg_hold_size[next_core] != '0;
+      shm_hold_seen <= shm_hold_size[next_core] != '0;
     end
 
     // Debit the pick made since, then raise the visited core's bound
@@ -537,7 +606,7 @@ module wgd_fit
     assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
     assign visit_raise[l] = (reg_report_bound > reg_bound[visit_core]) || (shm_report_bound > shm_bound[visit_core]);
 
-    // Take the freed run whole
+    // Take the freed run whole when the core already holds a run
     // The allocator clears the run from its maps one edge after this bound rises, so only
     // picks debited from this bound can be placed in it.
     assign reg_free_bound = credit_reg_size[l];
@@ -548,6 +617,10 @@ module wgd_fit
     assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
     assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
     assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
+    assign reg_visit_release[l] = visit_open && reg_hold_seen;
+    assign shm_visit_release[l] = visit_open && shm_hold_seen;
+    assign reg_credit_kept[l] = reg_credit_base;
+    assign shm_credit_kept[l] = shm_credit_base;
     assign reg_visit_raised[l] = reg_visit_bound;
     assign shm_visit_raised[l] = shm_visit_bound;
   end
@@ -567,6 +640,16 @@ module wgd_fit
     logic [6:0] shm_raised;
     logic [7:0] reg_lowered;
     logic [6:0] shm_lowered;
+    logic reg_hold_empty;
+    logic shm_hold_empty;
+    logic reg_hold_take;
+    logic shm_hold_take;
+    logic reg_debit;
+    logic shm_debit;
+    logic reg_place;
+    logic shm_place;
+    logic reg_release;
+    logic shm_release;
 
     // Match the credit and the visit of this core's lane
     assign credited = credit_valid[LANE] && (credit_core[LANE][2:0] == 3'(c % LANE_CORES));
@@ -576,11 +659,27 @@ module wgd_fit
     assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
     assign ignore_reports[c] = ignore_count[c] != '0;
 
+    // Hold a freed run while the core holds none of its map
+    assign reg_hold_empty = reg_hold_size[c] == '0;
+    assign shm_hold_empty = shm_hold_size[c] == '0;
+    assign reg_hold_take = credited && reg_hold_empty;
+    assign shm_hold_take = credited && shm_hold_empty;
+
+    // Place a pick by search or at the held base
+    assign reg_debit = picked[c] && reg_search_selected[c];
+    assign shm_debit = picked[c] && shm_search_selected[c];
+    assign reg_place = picked[c] && !reg_search_selected[c];
+    assign shm_place = picked[c] && !shm_search_selected[c];
+
+    // Release a held run that the bound covers or that the visit's term holds
+    assign reg_release = (reg_bound[c] >= reg_hold_size[c]) || (visited && reg_visit_release[LANE]);
+    assign shm_release = (shm_bound[c] >= shm_hold_size[c]) || (visited && shm_visit_release[LANE]);
+
     // Raise each bound to the best lower bound, then debit a pick
     always_comb begin
       if (credited) begin
-        reg_raised = reg_credit_bound[LANE];
-        shm_raised = shm_credit_bound[LANE];
+        reg_raised = reg_hold_empty ? reg_credit_kept[LANE] : reg_credit_bound[LANE];
+        shm_raised = shm_hold_empty ? shm_credit_kept[LANE] : shm_credit_bound[LANE];
       end else if (visited) begin
         reg_raised = reg_visit_raised[LANE];
         shm_raised = shm_visit_raised[LANE];
@@ -605,17 +704,63 @@ module wgd_fit
         if (picked[c]) begin
           free_waves[c] <= waves_plus - 7'(selected.waves);
           free_barriers[c] <= barrier_plus - 5'(selected.barrier);
-          reg_bound[c] <= reg_lowered;
-          shm_bound[c] <= shm_lowered;
         end else begin
           free_waves[c] <= waves_plus;
           free_barriers[c] <= barrier_plus;
+        end
+        // Keep the bound at a held placement, since a raised term may hold the placed run
+        if (reg_debit) begin
+          reg_bound[c] <= reg_lowered;
+        end else if (!reg_place) begin
           reg_bound[c] <= reg_raised;
+        end
+        if (shm_debit) begin
+          shm_bound[c] <= shm_lowered;
+        end else if (!shm_place) begin
           shm_bound[c] <= shm_raised;
         end
         if (ignore_reports[c] && (visit_next == 3'(c % LANE_CORES))) begin
           ignore_count[c] <= ignore_count[c] - 1'b1;
         end
+      end
+    end
+
+    // Keep the held runs
+    // A held placement cannot coincide with a release, because its need exceeds the bound and
+    // fits the held size. The shared-memory base has a seventh bit because it reaches 64 when a
+    // placement takes the held run to the end of the map.
+    always_ff @(posedge clk) begin
+      if (reset || totals_write[c]) begin
+        reg_hold_size[c] <= '0;
+        shm_hold_size[c] <= '0;
+      end else begin
+        if (reg_hold_take) begin
+          reg_hold_size[c] <= credit_reg_size[LANE];
+        end else if (reg_place) begin
+          reg_hold_size[c] <= reg_hold_size[c] - selected.reg_need;
+        end else if (reg_release) begin
+          reg_hold_size[c] <= '0;
+        end
+        if (shm_hold_take) begin
+          shm_hold_size[c] <= credit_shm_size[LANE];
+        end else if (shm_place) begin
+          shm_hold_size[c] <= shm_hold_size[c] - selected.shm_need;
+        end else if (shm_release) begin
+          shm_hold_size[c] <= '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reg_hold_take) begin
+        reg_hold_base[c] <= credit_reg_base[LANE];
+      end else if (reg_place) begin
+        reg_hold_base[c] <= reg_hold_base[c] + selected.reg_need;
+      end
+      if (shm_hold_take) begin
+        shm_hold_base[c] <= 7'(credit_shm_base[LANE]);
+      end else if (shm_place) begin
+        shm_hold_base[c] <= shm_hold_base[c] + selected.shm_need;
       end
     end
 

@@ -19,6 +19,8 @@ module wgd_retire
   output logic [1:0] credit_barrier,
   output logic [1:0][7:0] credit_reg_size,
   output logic [1:0][6:0] credit_shm_size,
+  output logic [1:0][7:0] credit_reg_base,
+  output logic [1:0][5:0] credit_shm_base,
   input  logic open_valid,
   input  logic [6:0] open_index,
   input  logic close_valid,
@@ -187,6 +189,8 @@ module wgd_retire
       credit_barrier[lane] <= record[lane][RECORD_BARRIER];
       credit_reg_size[lane] <= record[lane][RECORD_REG_SIZE +: 8];
       credit_shm_size[lane] <= record[lane][RECORD_SHM_SIZE +: 7];
+      credit_reg_base[lane] <= record[lane][RECORD_REG_BASE +: 8];
+      credit_shm_base[lane] <= record[lane][RECORD_SHM_BASE +: 6];
       push_dispatch[lane] <= record[lane][RECORD_DISPATCH +: 7];
     end
   end
@@ -420,15 +424,14 @@ module wgd_retire
     end
   end
 
-  // Leave the bases, the spare record bits and the upper memory bits unread
+  // Leave the spare record bits and the upper memory bits unread
   always_comb begin
     unused_bits = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       unused_bits = unused_bits ^ (^memory_read[lane][63:INFLIGHT_CLOSED+1]);
     end
     for (int core = 0; core < CORES; core++) begin
-      unused_bits = unused_bits ^ (^read_record[core][RECORD_REG_BASE +: 8]);
-      unused_bits = unused_bits ^ (^read_record[core][RECORD_SHM_BASE +: 8]);
+      unused_bits = unused_bits ^ (^read_record[core][RECORD_SHM_BASE + 6 +: 2]);
       unused_bits = unused_bits ^ read_record[core][RECORD_SHM_SIZE + 7];
       unused_bits = unused_bits ^ (^read_record[core][RECORD_WAVES + 5 +: 3]);
       unused_bits = unused_bits ^ (^read_record[core][RECORD_BARRIER + 1 +: 7]);
