@@ -170,8 +170,6 @@ module wgd_fit
   logic [1:0][7:0] reg_credit_kept;
   logic [1:0][6:0] shm_credit_kept;
   logic [1:0] visit_raise;
-  logic [1:0] reg_visit_release;
-  logic [1:0] shm_visit_release;
   logic report_raised;
 
   // Register the reset
@@ -555,12 +553,8 @@ module wgd_fit
     logic [SUM_BITS-1:0] shm_report_pending;
     logic [SUM_BITS:0] reg_report_difference;
     logic [SUM_BITS:0] shm_report_difference;
-    logic [7:0] reg_report_run;
-    logic [6:0] shm_report_run;
     logic [7:0] reg_report_term;
     logic [6:0] shm_report_term;
-    logic reg_hold_seen;
-    logic shm_hold_seen;
     logic [8:0] reg_report_corrected;
     logic [7:0] shm_report_corrected;
     logic visit_picked;
@@ -584,15 +578,9 @@ module wgd_fit
     assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
     assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
 
-    assign reg_report_run = (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
-    assign shm_report_run = (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
-
-    // Take the held run into the term, so that the visit can release it
     always_ff @(posedge clk) begin
-      reg_report_term <= (reg_hold_size[next_core] > reg_report_run) ? reg_hold_size[next_core] : reg_report_run;
-      shm_report_term <= (shm_hold_size[next_core] > shm_report_run) ? shm_hold_size[next_core] : shm_report_run;
-      reg_hold_seen <= reg_hold_size[next_core] != '0;
-      shm_hold_seen <= shm_hold_size[next_core] != '0;
+      reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
+      shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
     end
 
     // Debit the pick made since, then raise the visited core's bound
@@ -617,8 +605,6 @@ module wgd_fit
     assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
     assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
     assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
-    assign reg_visit_release[l] = visit_open && reg_hold_seen;
-    assign shm_visit_release[l] = visit_open && shm_hold_seen;
     assign reg_credit_kept[l] = reg_credit_base;
     assign shm_credit_kept[l] = shm_credit_base;
     assign reg_visit_raised[l] = reg_visit_bound;
@@ -650,6 +636,8 @@ module wgd_fit
     logic shm_place;
     logic reg_release;
     logic shm_release;
+    logic [7:0] reg_unheld;
+    logic [6:0] shm_unheld;
 
     // Match the credit and the visit of this core's lane
     assign credited = credit_valid[LANE] && (credit_core[LANE][2:0] == 3'(c % LANE_CORES));
@@ -671,9 +659,9 @@ module wgd_fit
     assign reg_place = picked[c] && !reg_search_selected[c];
     assign shm_place = picked[c] && !shm_search_selected[c];
 
-    // Release a held run that the bound covers or that the visit's term holds
-    assign reg_release = (reg_bound[c] >= reg_hold_size[c]) || (visited && reg_visit_release[LANE]);
-    assign shm_release = (shm_bound[c] >= shm_hold_size[c]) || (visited && shm_visit_release[LANE]);
+    // Release a held run that the bound covers, or any in a cycle without a pick for the core
+    assign reg_release = (reg_bound[c] >= reg_hold_size[c]) || !picked[c];
+    assign shm_release = (shm_bound[c] >= shm_hold_size[c]) || !picked[c];
 
     // Raise each bound to the best lower bound, then debit a pick
     always_comb begin
@@ -691,6 +679,8 @@ module wgd_fit
       shm_lowered_difference = 8'(shm_raised) - 8'(selected.shm_need);
       reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
       shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
+      reg_unheld = (reg_hold_size[c] > reg_raised) ? reg_hold_size[c] : reg_raised;
+      shm_unheld = (shm_hold_size[c] > shm_raised) ? shm_hold_size[c] : shm_raised;
     end
 
     always_ff @(posedge clk) begin
@@ -708,16 +698,20 @@ module wgd_fit
           free_waves[c] <= waves_plus;
           free_barriers[c] <= barrier_plus;
         end
-        // Keep the bound at a held placement, since a raised term may hold the placed run
+        // Raise the bound to the held run that a cycle without a pick releases
         if (reg_debit) begin
           reg_bound[c] <= reg_lowered;
-        end else if (!reg_place) begin
+        end else if (picked[c]) begin
           reg_bound[c] <= reg_raised;
+        end else begin
+          reg_bound[c] <= reg_unheld;
         end
         if (shm_debit) begin
           shm_bound[c] <= shm_lowered;
-        end else if (!shm_place) begin
+        end else if (picked[c]) begin
           shm_bound[c] <= shm_raised;
+        end else begin
+          shm_bound[c] <= shm_unheld;
         end
         if (ignore_reports[c] && (visit_next == 3'(c % LANE_CORES))) begin
           ignore_count[c] <= ignore_count[c] - 1'b1;
