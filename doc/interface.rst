@@ -190,13 +190,16 @@ its needs. The block picks one fitting core per cycle by the policy in
 A picked workgroup takes the lowest-numbered free record slot of its core, and
 the lowest-based run of free register segments and of shared-memory segments
 that is long enough (first fit). A workgroup with no shared-memory need gets
-base 0 and takes no segment.
+base 0 and takes no segment. A run freed by a completion may be held apart
+while the core takes picks. First fit then passes over it, and a workgroup that
+fits only the held run takes its lowest segments.
 
-The free-run test uses a lower bound of the longest free run. The bound is
-exact when the core has had no pick and no completion for the last 32 cycles.
-Right after a completion the bound includes the freed run itself but may not
-yet include runs that it merges with, and it may count a recent pick against
-the freed run. A workgroup that the bound rejects is parked as above.
+The free-run test uses a lower bound of the longest free run, and the held run
+beside it. The bound is exact when the core has had no pick and no completion
+for the last 32 cycles. Right after a completion the freed run counts in full,
+but runs that it merges with may not count yet. Picks that first fit places
+elsewhere do not lower the held run. A workgroup that both reject is parked as
+above.
 
 Launch port
 -----------

@@ -108,8 +108,8 @@ Edge  Stage
 0     completion in the east input register, slot checked
 1     record SRAM of the core latches the read address, slot marked free
 2     record registered in retirement and in the allocator
-3     waves and barrier credited, fit bound raised, segment maps cleared
-4     first pick that can use the freed resources
+3     waves and barrier credited, freed runs held or fit bounds raised
+4     segment maps cleared, first pick that can use the freed resources
 ====  ==========================================================================
 
 The record is registered beside its SRAM before it crosses to the fit engine,
@@ -238,36 +238,66 @@ an abort token, it sends a close with both counts and clears them.
 Fit bound
 ~~~~~~~~~
 
-The bounds make the first-fit search unable to miss. Let ``B`` be a core's
-register bound, ``C`` the running sum of register segments picked for the core,
-``A`` the sum that the allocator has applied to its map, and ``P = C - A_seen``
-the segments picked but not yet applied, where ``A_seen`` is the latest ``A``
-received. Each cycle
+The bounds and the held runs make the first-fit search unable to miss. Let
+``B`` be a core's register bound, ``C`` the running sum of register segments
+picked for the core and ``A`` the sum that the allocator has applied to its map.
+For each core the fit engine also holds at most one freed run of each map, as a
+base and a size ``H``. A need ``n`` fits the map when ``n <= B`` or ``n <= H``.
+A pick with ``n <= B`` is placed by the first-fit search and debits ``B``.
+Otherwise it is placed at the held base without a search. The held base then
+moves up by ``n``, ``H`` falls by ``n`` and ``B`` stays. The allocator treats
+the held range as used in its searches and in its report's snapshot.
 
-``B_next = max(B, F) - need_if_picked``
+A credit at edge 3 makes the freed run the core's held run when the core holds
+no run of that map. Otherwise it raises the bound as
 
-where ``F`` is the size of a run freed in this cycle less ``P``, or 0 with no
-free. ``F`` is computed once per lane, for the core that the lane credits. Each
-cycle the fit engine also visits one core of each lane in turn, so each core
-once every eight cycles. For the visited core the bound becomes
+``B_next = max(B, F) - need_if_searched``
 
-``B_next = max(B, R - (C - A_report), F) - need_if_picked``
+where ``F`` is the freed size. ``F`` is taken once per lane, for the core that
+the lane credits. Each cycle the fit engine also visits one core of each lane in
+turn, so each core once every eight cycles. For the visited core the bound
+becomes
 
-where ``R`` is the longest free run that the allocator reported and ``A_report``
-the applied sum at the moment of its snapshot. The report term is computed in
+``B_next = max(B, R - (C - A_report), F) - need_if_searched``
+
+where ``R`` is the longest free run that the allocator reported, ``A_report``
+the applied sum at the moment of its snapshot, and ``F`` the freed size of a
+credit to the core in the same cycle while it holds a run, or 0. The report term is computed in
 the cycle before the visit and registered, and the visit subtracts the need of
-a pick made for the core in that cycle, so the term is never stale. The
-shared-memory bound works alike.
+a pick made for the core in that cycle, so the term is never stale.
 
-Each term is a lower bound of the longest free run that will remain once every
-pending pick is placed, because a first fit of ``n`` segments at the start of a
-run shortens the longest run by at most ``n``. That holds only for a pick whose
-search saw every free that the snapshot holds. A pick placed at the snapshot's
-edge was searched on the map of two edges before, so the snapshot leaves out
-the frees applied at that edge and at the one before it. The allocator copies
-the map one edge early and adds the range placed at the snapshot's edge. A write of ``CORE_TOTALS`` sets the bounds
-and counts to the new totals and ignores the core's reports for its next four
-visits, 32 to 39 cycles, while the allocator reloads its maps.
+A held run is released when its size reaches 0, when ``B >= H``, and in any
+cycle without a pick for the core. A release in a cycle without a pick raises
+the bound to ``max(B, H)``. A core without picks therefore holds no run, which
+keeps its bound exact after 32 quiet cycles. The shared-memory bound works
+alike.
+
+Each term is a lower bound of the longest run outside the held range that will
+remain free once every pending pick is placed.
+
+- The report term holds because a first fit of ``n`` segments at the start of a
+  run shortens the longest run by at most ``n``. That holds only for a pick
+  whose search saw every free that the snapshot holds. A pick placed at the
+  snapshot's edge was searched on the map of two edges before, so the snapshot
+  leaves out the frees applied at that edge and at the one before it. The
+  allocator copies the map one edge early and adds the range placed at the
+  snapshot's edge. A held placement never shows as free in a snapshot, and its
+  need in ``C - A_report`` only lowers the term.
+- The free term holds because the allocator clears the freed range from its
+  maps at edge 4, so only picks debited from the raised bound can be searched
+  into it, and the range lies outside the held run.
+- A held run is free from edge 4, the edge from which the allocator masks it, so
+  no search takes its segments, and each held placement takes its lowest ``n``.
+  A need ``n <= H`` therefore always finds ``n`` free segments at the held base,
+  and a held placement leaves the searches' space and ``B`` as they were.
+- A release adds the held range to the searches' space from the next edge. With
+  ``B >= H`` the bound loses nothing. Without a pick the range is free and
+  untouched by pending picks, so ``max(B, H)`` is a lower bound for the picks
+  that follow.
+
+A write of ``CORE_TOTALS`` sets the bounds and counts to the new totals, clears
+the held runs and ignores the core's reports for its next four visits, 32 to 39
+cycles, while the allocator reloads its maps.
 
 Allocators
 ----------
@@ -277,21 +307,33 @@ shared-memory map of 64 bits, a record slot map of 64 bits, and its record SRAM
 ``u_records`` (``fakeregfile_64x64``). Bits above the core's totals are held used.
 
 Stage 1 computes, for every start position, whether the workgroup's need fits
-there in each map as the map stood at the previous edge. Stage 2 removes the
-positions that overlap the range that the previous stage 2 took, takes the
-lowest remaining position in each map and the lowest free record slot, sets the
-map bits, and writes the record. The result (slot and both bases) goes to the
-launch pipeline. If no position remains, the allocator flags ALLOC_MISS and uses
-base 0.
+there in each map as the map stood at the previous edge, with the held range
+marked used. Stage 2 removes the positions that overlap the range that the
+previous stage 2 took, takes the lowest remaining position in each map and the
+lowest free record slot, sets the map bits, and writes the record. A held
+placement arrives in the broadcast with a flag and a base for each map, and
+stage 2 places it at that base instead. The result (slot and both bases) goes
+to the launch pipeline. If no position remains, the allocator flags ALLOC_MISS
+and uses base 0. An assertion checks in simulation that a held placement takes
+only free segments.
+
+The allocator registers the held range of each map from the fit engine. The fit
+engine moves the held base past a placement one edge before the placement
+reaches stage 1, while its segments reach the range that the last stage 2 took
+one edge after that. In the cycle in which a held placement is in the broadcast
+register, the held range therefore starts at the placement's base. The search of
+that cycle is the placement's own and is not used.
 
 A record holds the register base [7:0], register size [15:8], shared-memory
 base [23:16], shared-memory size [31:24], waves [36:32], barrier [40] and
 dispatch index [54:48]. Retirement reads it by slot. The allocator registers
 the record read for a freed slot at edge 2 and clears its segment ranges from
-the maps at edge 3, the edge at which the fit engine raises the bounds.
+the maps at edge 4, one edge after the fit engine takes the credit. From edge 4
+it also masks a freed run that the fit engine holds.
 
 Each allocator reports the longest free run of each map by a serial scan. It
-copies the map and its applied sum as the fit bound requires, and scans the
+copies the map with the held range marked used and its applied sum as the fit
+bound requires, and scans the
 copy eight bits per cycle. The report and the applied sum of its snapshot then
 stand until the next scan ends, ``REG_SEGMENTS / 8`` cycles later for the
 register map and eight cycles later for the shared-memory map. On a miss, which
@@ -302,9 +344,10 @@ Retirement
 ----------
 
 Each completion lane checks the slot, reads the record SRAM of its core, and
-registers the record at edge 2 and hands waves, barrier and both segment sizes
-to the fit engine, which credits them at edge 3. The record's dispatch index goes into the lane's in-flight queue, whose
-depth equals the lane's credits.
+registers the record at edge 2 and hands waves, barrier, both segment sizes and
+both bases to the fit engine, which credits them at edge 3. With the bases the
+fit engine can hold the freed runs. The record's dispatch index goes into the
+lane's in-flight queue, whose depth equals the lane's credits.
 
 Each lane keeps an in-flight memory, ``u_inflight_0`` or ``u_inflight_1``
 (``fakeregfile_128x64``), with one word per dispatch index: retired count
