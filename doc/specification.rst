@@ -199,8 +199,8 @@ its own registered copy of ready, so a workgroup is sent in every cycle in which
 ``wg_valid`` is high, and up to two arrive after ready falls. Ready is therefore
 high only while the fit engine holds at most one workgroup. For each core it holds free wave slots
 (0 to 64), free barriers (0 to 16), a register fit bound, a shared-memory fit
-bound, and running sums of the register and shared-memory segments picked for
-the core. It drops any workgroup whose epoch differs from its queue's current
+bound, a held freed run of each map, and running sums of the register and
+shared-memory segments picked for the core. It drops any workgroup whose epoch differs from its queue's current
 epoch.
 
 In one cycle it tests the head workgroup against all 16 cores, picks one by the
@@ -262,9 +262,10 @@ becomes
 
 where ``R`` is the longest free run that the allocator reported, ``A_report``
 the applied sum at the moment of its snapshot, and ``F`` the freed size of a
-credit to the core in the same cycle while it holds a run, or 0. The report term is computed in
-the cycle before the visit and registered, and the visit subtracts the need of
-a pick made for the core in that cycle, so the term is never stale.
+credit to the core in the same cycle while it holds a run, or 0. The report
+term is computed in the cycle before the visit and registered, and the visit
+subtracts the need of a pick made for the core in that cycle, so the term is
+never stale.
 
 A held run is released when its size reaches 0, when ``B >= H``, and in any
 cycle without a pick for the core. A release in a cycle without a pick raises

@@ -59,20 +59,21 @@ module wgd_alloc
   logic broadcast_barrier;
   logic [6:0] broadcast_dispatch;
   logic broadcast_reg_held;
-  logic [7:0] broadcast_reg_base;
+  logic [REG_BITS-1:0] broadcast_reg_base;
   logic broadcast_shm_held;
   logic [5:0] broadcast_shm_base;
 
   logic held_reg_open;
-  logic [7:0] held_reg_start;
-  logic [8:0] held_reg_end;
+  logic [REG_BITS-1:0] held_reg_start;
+  logic [REG_BITS:0] held_reg_end;
   logic held_shm_open;
-  logic [6:0] held_shm_start;
-  logic [7:0] held_shm_end;
+  logic [SHM_BITS-1:0] held_shm_start;
+  logic [SHM_BITS:0] held_shm_end;
   logic placing_reg;
   logic placing_shm;
-  logic [7:0] held_reg_low;
-  logic [6:0] held_shm_low;
+  logic [REG_BITS-1:0] held_reg_low;
+  logic [SHM_BITS-1:0] held_shm_low;
+  logic unused_held;
   logic [REG_SEGMENTS-1:0] reg_held_range;
   logic [SHM_SEGMENTS-1:0] shm_held_range;
 
@@ -176,7 +177,7 @@ module wgd_alloc
       broadcast_barrier <= pick_barrier;
       broadcast_dispatch <= pick_dispatch;
       broadcast_reg_held <= pick_reg_held;
-      broadcast_reg_base <= pick_reg_base;
+      broadcast_reg_base <= REG_BITS'(pick_reg_base);
       broadcast_shm_held <= pick_shm_held;
       broadcast_shm_base <= pick_shm_base;
     end
@@ -193,12 +194,17 @@ module wgd_alloc
     end
   end
 
+  // Keep only the bits that a map's positions need
+  // A held range ends at most at the map's end. A base with its top bit set belongs to an
+  // empty range, which the open flag disables.
   always_ff @(posedge clk) begin
-    held_reg_start <= hold_reg_base;
-    held_reg_end <= 9'(hold_reg_base) + 9'(hold_reg_size);
-    held_shm_start <= hold_shm_base;
-    held_shm_end <= 8'(hold_shm_base) + 8'(hold_shm_size);
+    held_reg_start <= REG_BITS'(hold_reg_base);
+    held_reg_end <= (REG_BITS+1)'(hold_reg_base) + (REG_BITS+1)'(hold_reg_size);
+    held_shm_start <= SHM_BITS'(hold_shm_base);
+    held_shm_end <= (SHM_BITS+1)'(hold_shm_base) + (SHM_BITS+1)'(hold_shm_size);
   end
+
+  assign unused_held = ^{pick_reg_base[7:REG_BITS], hold_reg_base[7:REG_BITS+1], hold_reg_size[7:REG_BITS+1]};
 
   // Decode the held ranges, with a held placement in the broadcast
   // The fit engine moves the held base past a placement one edge before the placement reaches
@@ -207,14 +213,14 @@ module wgd_alloc
   assign placing_reg = broadcast_valid && broadcast_reg_held;
   assign placing_shm = broadcast_valid && broadcast_shm_held;
   assign held_reg_low = placing_reg ? broadcast_reg_base : held_reg_start;
-  assign held_shm_low = placing_shm ? 7'(broadcast_shm_base) : held_shm_start;
+  assign held_shm_low = placing_shm ? broadcast_shm_base : held_shm_start;
 
   always_comb begin
     for (int j = 0; j < REG_SEGMENTS; j++) begin
-      reg_held_range[j] = (held_reg_open || placing_reg) && (8'(j) >= held_reg_low) && (9'(j) < held_reg_end);
+      reg_held_range[j] = (held_reg_open || placing_reg) && (REG_BITS'(j) >= held_reg_low) && ((REG_BITS+1)'(j) < held_reg_end);
     end
     for (int j = 0; j < SHM_SEGMENTS; j++) begin
-      shm_held_range[j] = (held_shm_open || placing_shm) && (7'(j) >= held_shm_low) && (8'(j) < held_shm_end);
+      shm_held_range[j] = (held_shm_open || placing_shm) && (SHM_BITS'(j) >= held_shm_low) && ((SHM_BITS+1)'(j) < held_shm_end);
     end
   end
 
@@ -272,7 +278,7 @@ module wgd_alloc
       stage_barrier <= broadcast_barrier;
       stage_dispatch <= broadcast_dispatch;
       stage_reg_held <= broadcast_reg_held;
-      stage_reg_base <= REG_BITS'(broadcast_reg_base);
+      stage_reg_base <= broadcast_reg_base;
       stage_shm_held <= broadcast_shm_held;
       stage_shm_base <= broadcast_shm_base;
     end
