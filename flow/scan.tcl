@@ -84,15 +84,26 @@ foreach inst [$block getInsts] {
 # Mark the first stage of each synchronizer
 # A flop whose data comes straight from a flop of the other clock is the
 # first stage of a synchronizer. No chain may end on one, because its
-# output would then reach a scan port unsynchronized.
+# output would then reach a scan port unsynchronized. The source may be a
+# flop that is not scanned, such as a reset synchronizer's last stage, so
+# its clock is traced from its own clock pin.
 set first_stages {}
 dict for {port instances} $flops {
     foreach inst $instances {
         set source [source_flop [[$inst findITerm D] getNet]]
-        if {$source == "NULL" || ![dict exists $domain_of [$source getName]]} {
+        if {$source == "NULL"} {
             continue
         }
-        if {[dict get $domain_of [$source getName]] != $port} {
+        if {[dict exists $domain_of [$source getName]]} {
+            set source_port [dict get $domain_of [$source getName]]
+        } else {
+            set source_clock [$source findITerm CLK]
+            if {$source_clock == "NULL"} {
+                continue
+            }
+            set source_port [clock_port [$source_clock getNet]]
+        }
+        if {$source_port != "" && $source_port != $port} {
             dict set first_stages [$inst getName] 1
         }
     }
