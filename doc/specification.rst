@@ -419,23 +419,27 @@ Sizes
 -----
 
 ``REG_SEGMENTS`` is 32, the low end of the architects' range and the value that
-comes nearest the planned 50,000 cells. The block still synthesizes to about
-99,600 cells, so the planned size is corrected here to 100,000, the locked
-ceiling. The allocators take two thirds of it (about 4,100 cells each). Each
-holds its two segment maps, a 64-bit record slot map, the fits-at-position
-vectors of stage 1, three priority encoders, range decoders and two serial run
-scans, and about 720 of its cells are registers. Halving ``REG_SEGMENTS`` from 64
-saved only 7,000 cells, because the shared-memory map and the slot map do not
-depend on it. The first synthesis record in runs/ gives the count by unit.
+comes nearest the planned 50,000 cells. The block synthesizes to about 110,900
+cells, so the planned size is corrected here. The locked figure of 100,000
+cells is the specification's planned size, and synthesis may give up to 1.5
+times that. The allocators take two thirds of the block (about 4,600 cells
+each). Each holds its two segment maps, a 64-bit record slot map, the
+fits-at-position vectors of stage 1, three priority encoders, range decoders,
+the held-run masks and two serial run scans, and about 800 of its cells are
+registers. Halving ``REG_SEGMENTS`` from 64 saved only 7,000 cells, because the
+shared-memory map and the slot map do not depend on it. The held freed runs that
+keep the free latency within its bound on a shared core cost 11,300 cells. The
+synthesis records in runs/ give the count by unit.
 
 Floorplan
 ---------
 
 The outline is derived from the synthesized netlist. The standard-cell area,
-with each flip-flop counted at its scan twin, is 15,089 um2, and the macros take
-5,712 um2. At 53% utilization the core is 39,238 um2, and at aspect 1.6 it is
-250.56 by 156.60 um (580 rows of 4,640 sites), with the die 2.16 um larger on
-each side for the pins. Data flows west to east.
+with each flip-flop counted at its scan twin, is 16,660 um2, and the macros take
+5,712 um2. At 53% utilization the core needs 42,211 um2. At aspect 1.6,
+rounded to whole rows and sites, it is 260.06 by 162.54 um (602 rows of 4,816
+sites, 52.9% utilization), and the die is 2.16 um larger on each side for the
+pins. Data flows west to east.
 
 - The two packet SRAMs stand upright a 14 um pin channel in from the west
   edge, the low half in the south and the high half in the north, with their
