@@ -92,3 +92,8 @@ signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# Small copy of the final layout picture for the README
+CONVERT ?= convert
+layout-picture: $(PNR_DIR)/final.png
+	$(CONVERT) $(PNR_DIR)/final.png -resize 800x -colors 64 runs/layout.png
