@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. Each finding below comes with a concrete case
 that failed on the first plan. The fix is in the specification, and the last
 column names the testbench run (``+test=NAME``) or the run record that covers
-it. Findings DR12 and DR13 came up while the specification was written, and got
-the same treatment.
+it. Findings DR12 and DR13 came up while the specification was written, and DR14
+and DR15 when the testbench first ran against the RTL. They got the same
+treatment.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +88,11 @@ the same treatment.
        elsewhere, so on a saturated core the freed run stayed hidden past the
        5-cycle bound.
      - medium
-     - The fit bound is raised by the freed run less only that core's pending
-       picks, and each term of the bound is kept as a lower bound of the longest
-       run left after every pending pick.
-     - ``latency``
+     - The freed run is held in the fit engine per core and map, masked from
+       the allocators' searches and snapshots, and a pick that fits only the
+       held run is placed at its base without a search. Picks searched
+       elsewhere then never debit it.
+     - ``latency`` (shared-core case)
    * - DR10
      - The free latency measured at the ports included the pick-to-port depth.
      - medium
@@ -99,9 +101,10 @@ the same treatment.
    * - DR11
      - The allocators as planned need about 5,000 cells each, against 1,700.
      - high
-     - The longest-run report is a serial scan over ten cycles, with running
-       sums in the fit engine covering its age. The first synthesis's count by
-       unit decides ``REG_SEGMENTS`` and the planned size.
+     - The longest-run report is a serial scan, eight bits a cycle, with
+       running sums in the fit engine covering its age. ``REG_SEGMENTS`` is 32.
+       The allocators still came to about 4,600 cells each and the block to
+       110,900, which the specification records as its corrected size.
      - first synthesis record in runs/
    * - DR12
      - One-workgroup dispatches cannot reach one launch per cycle, because a
@@ -118,3 +121,19 @@ the same treatment.
      - The record is registered beside its SRAM at edge 2, and the credits act
        at edge 3. The free latency becomes 4 against the bound of 5.
      - ``latency``
+   * - DR14
+     - A parked workgroup went back through the walker after a release, so a
+       workgroup waiting for a completion launched 7 cycles after it, less the
+       pick-to-port depth, against the bound of 5.
+     - medium
+     - The workgroup that parks its queue waits in a one-entry retry slot of the
+       fit engine and is tried in the cycle after each release, ahead of the
+       stream, for one pick. The free latency becomes 4.
+     - ``latency``
+   * - DR15
+     - A parked queue was released only by a completion or a configuration
+       write. A bound that rose later through a report of merged runs released
+       nothing, and a large workgroup starved with its core drained.
+     - high
+     - A raised bound releases parked queues too.
+     - ``starvation``, ``latency``

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Times are setup WNS and TNS at SS in
+mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
+from the flow's own timing, with extracted parasitics after detailed routing.
+The record of each run says what failed, why, and what changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - r01
+     - 59da7e4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 107,240
+     - `First synthesis <r01_first_synthesis.rst>`_
+   * - r02
+     - 025613f
+     - placement
+     - -890.0, then +118.0
+     - -890.0, then 0
+     - n/a
+     - n/a
+     - n/a
+     - 97,013
+     - `First placements <r02_first_placement.rst>`_
+   * - r03
+     - 724e94c
+     - routed, GDS
+     - +41.8 on core_clk
+     - -1,136 (reset path)
+     - +4.8
+     - 3 edges
+     - 18
+     - 99,486
+     - `First back end <r03_first_back_end.rst>`_
+   * - r04
+     - 5e0d365
+     - routed, GDS, ECO
+     - +50.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 99,636
+     - `Bench fixes and held runs <r04_fixes_and_held_runs.rst>`_
