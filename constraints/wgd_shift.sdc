@@ -20,6 +20,7 @@ set reg_clock_arrival [at_mean_arrival reg_clk]
 # Ports by clock domain
 source [file join $constraints_dir shift core_domain_ports.sdc]
 source [file join $constraints_dir shift register_domain_ports.sdc]
+source [file join $constraints_dir shift resets.sdc]
 
 # Crossings
 source [file join $constraints_dir common crossings.sdc]

@@ -18,25 +18,30 @@ global_connect
 
 # Define the core grid
 # Rails on M1 and M2 follow the rows, straps on M5 and M6 run over cells
-# and macros, and a mesh on M8 and M9 carries the supply from the block
-# pins on M9. The M8 straps lie centred between the M6 strap pairs, so the
-# via stacks from M6 up to M9 keep clear of M8 straps of the other supply.
+# and macros, and M7 straps lead up to a mesh on M8 and M9, which carries
+# the supply from the block pins on M9. The M8 straps lie centred between
+# the M6 strap pairs, so the via stacks keep clear of M8 straps of the
+# other supply.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.656 -pitch 10.8 -offset 2.178
 add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch 10.8 -offset 1.85
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.0 -pitch 10.8 -offset 1.85
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the upper via cuts
-# Default via arrays between M6 and M9 break the kit's cut spacing on V6
-# and V8, so the cuts are stepped at 0.114 um.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Step up through M7 straps and space the upper via cuts
+# A stack from M6 straight to M9 lands a pad of the M9 strap's width on M7,
+# wider than the 0.64 um that M7 allows across its direction, so M7 straps of
+# 0.544 um sit centred under the M9 straps. Default via arrays break the
+# kit's cut spacing on V6 and V8, so their cuts are stepped apart.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Define the macro grid

@@ -24,6 +24,14 @@ read_sdc $::env(FUNC_SDC)
 source $corner_rc_file
 source $tech_dir/layers.tcl
 
+# Buffer every signal port, so that each port meets a buffer of its own
+# The port buffering leaves out inputs under case analysis, so scan_mode, which
+# reaches the reset synchronizers' bypass, gets its buffer by hand. scan_en
+# drives only the buffers of its own tree.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_mode] -buffer_name scan_mode_buffer \
+    -net_name scan_mode_buffered
+
 # Pad the fit engine's cells by a site on each side
 # The fit engine sits at the centre, where the east-west buses of the launch and
 # register paths cross it, and its horizontal tracks overflowed by one there.

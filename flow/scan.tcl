@@ -239,14 +239,21 @@ puts "Scan: [llength $loads] scan enable loads, $held_on clock gates held on"
 # Build the scan enable buffer tree
 # Loads are split into groups of at most 24 by location, each group driven
 # by a buffer at its centre; the buffers are grouped the same way, level by
-# level, until few enough remain for the port to drive.
+# level, until few enough remain for the port to drive. Buffers above the
+# first level drive long wires across the block, so they are stronger and
+# drive at most 8 each, which keeps their slew within the library's limit.
 set fanout 24
 set level 0
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_R]
 proc iterm_location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 while {[llength $loads] > $fanout} {
+    if {$level > 0} {
+        set fanout 8
+        set buffer_master $upper_master
+    }
     set points [lsort -integer -index 1 [lmap iterm $loads {concat [list $iterm] [iterm_location $iterm]}]]
     set group_count [expr {([llength $points] + $fanout - 1) / $fanout}]
     set column_count [expr {int(ceil(sqrt($group_count)))}]

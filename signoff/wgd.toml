@@ -40,6 +40,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in by the layout flow after the floorplan, and the RTL ties scan_out low"
 
+# Scan ports in functional mode
+# The specification uses the scan ports only in shift, where the locked budgets hold them to
+# 4.0 ns. In func they carry nothing that the chip reads, so they take no outside time.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
