@@ -24,3 +24,11 @@ BENCH_CMD = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
 # Equivalence
 EQUIV ?= eqcheck
 EQUIV_CMD = $(EQUIV) --config
+
+# Fail at once when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH) $(PNR) $(SIM) $(EQUIV) found"
