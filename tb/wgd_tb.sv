@@ -478,6 +478,20 @@ module wgd_tb;
       u_cores.release_all();
       wait_drained(2000, "small dispatches");
     end
+
+    // Queue wide grids behind a long dispatch, so that they are read from the packet buffer
+    $display("tb: grids 64 or more wide behind a long dispatch");
+    send(4, 16'h0700, 40, 4, 1, 0, 0, 0, 1, 0, 1, 0);
+    send(4, 16'h0701, 64, 1, 1, 16'hFFF0, 3, 5, 1, 0, 1, 0);
+    send(4, 16'h0702, 100, 2, 1, 7, 0, 0, 2, 1, 2, 0);
+    send(4, 16'h0703, 127, 1, 1, 0, 16'h8000, 0, 1, 0, 1, 1);
+    send(4, 16'h0704, 65, 1, 2, 16'h0123, 0, 9, 1, 2, 1, 0);
+    wait_drained(6000, "wide grids");
+    for (int descriptor = 16'h0700; descriptor <= 16'h0704; descriptor++) begin
+      if (launch_of(0, 16'(descriptor)) < 0) begin
+        fail($sformatf("wide grid 0x%04x never launched", descriptor));
+      end
+    end
   endtask
 
   // Packet and free latency
@@ -611,6 +625,137 @@ module wgd_tb;
     if (never_launched != 0) begin
       fail($sformatf("%0d workgroups waiting for a freed run were never launched", never_launched));
     end
+
+    // Fit bounds and first fit on fragmented maps
+    wait_drained(4000, "latency");
+    test_fragments(0, 15);
+  endtask
+
+  // Compare CORE_FREE with the bench's own view of the workgroups in flight
+  task automatic check_core_free(input int core, input string what);
+    expect_register(CORE_FREE + 8'(4 * core), u_scoreboard.core_free_word(core), $sformatf("core %0d %s", core, what));
+  endtask
+
+  // Find the launch of a descriptor
+  function automatic int launch_of(input int first, input logic [15:0] descriptor);
+    for (int index = first; index < u_scoreboard.launch_count; index++) begin
+      if (u_scoreboard.launch_log[index][28:13] == descriptor) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check the record slot and the first-fit bases of a launch
+  task automatic expect_placement(input int first, input logic [15:0] descriptor, input int slot, input int reg_base,
+                                  input int shm_base);
+    int index;
+    logic [95:0] data;
+    index = launch_of(first, descriptor);
+    if (index < 0) begin
+      fail($sformatf("descriptor 0x%04x was not launched", descriptor));
+      return;
+    end
+    data = u_scoreboard.launch_log[index];
+    if (data[9:4] != 6'(slot) || data[83:77] != 7'(reg_base) || data[89:84] != 6'(shm_base)) begin
+      fail($sformatf("descriptor 0x%04x on core %0d took slot %0d, register base %0d, shared-memory base %0d, %s",
+                     descriptor, data[3:0], data[9:4], data[83:77], data[89:84],
+                     $sformatf("expected %0d, %0d, %0d", slot, reg_base, shm_base)));
+    end
+  endtask
+
+  // Complete the workgroup of a launch
+  task automatic complete_launch(input int first, input logic [15:0] descriptor, input int position);
+    int index;
+    logic [95:0] data;
+    index = launch_of(first, descriptor) + position;
+    data = u_scoreboard.launch_log[index];
+    u_cores.complete(data[3:0], data[9:4]);
+  endtask
+
+  // Fragment each core's maps, merge freed runs, and check placements and CORE_FREE
+  task automatic test_fragments(input int first_core, input int last_core);
+    for (int core = first_core; core <= last_core; core++) begin
+      int base;
+      logic [15:0] tag;
+      tag = 16'h0A00 + 16'(core << 4);
+      $display("tb: fragments on core %0d at cycle %0d", core, u_scoreboard.cycle);
+      write_register(CORE_ENABLE, 32'(1 << core));
+      u_cores.hold = 1;
+      base = u_scoreboard.launch_count;
+
+      // Fill both maps around two shared-memory runs of 16
+      send(0, tag + 0, 1, 1, 1, 0, 0, 0, 1, 32, 1, 0);
+      send(0, tag + 1, 1, 1, 1, 0, 0, 0, 1, 16, 1, 0);
+      send(0, tag + 2, 1, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+      send(0, tag + 3, 1, 1, 1, 0, 0, 0, 1, 16, 1, 0);
+      send(0, tag + 4, 1, 1, 1, 0, 0, 0, 24, 0, 1, 0);
+      send(0, tag + 5, 2, 1, 1, 0, 0, 0, 2, 0, 1, 1);
+      wait_launches(base + 7, 400, "fragments fill");
+      expect_placement(base, tag + 0, 0, 0, 0);
+      expect_placement(base, tag + 1, 1, 1, 32);
+      expect_placement(base, tag + 2, 2, 2, 0);
+      expect_placement(base, tag + 3, 3, 3, 48);
+      expect_placement(base, tag + 4, 4, 4, 0);
+      expect_placement(base, tag + 5, 5, 28, 0);
+      expect_placement(base + 6, tag + 5, 6, 30, 0);
+      cycles(QUIET_CYCLES + 8);
+      check_core_free(core, "full");
+
+      // Park a workgroup that fits only once the two freed runs merge
+      send(1, tag + 6, 1, 1, 1, 0, 0, 0, 1, 32, 1, 0);
+      cycles(60);
+      if (u_scoreboard.launch_count != base + 7) begin
+        fail($sformatf("core %0d took a workgroup while full", core));
+      end
+      complete_launch(base, tag + 1, 0);
+      complete_launch(base, tag + 3, 0);
+      wait_launches(base + 8, 300, "the workgroup that needs the merged run");
+      expect_placement(base, tag + 6, 1, 1, 32);
+      cycles(QUIET_CYCLES + 8);
+      check_core_free(core, "after the merged run is taken");
+
+      // Merge two register runs at the end of the map
+      complete_launch(base, tag + 5, 0);
+      complete_launch(base, tag + 5, 1);
+      cycles(QUIET_CYCLES + 24);
+      check_core_free(core, "after the register runs merge at the map end");
+      u_cores.release_all();
+      wait_drained(1000, "fragments");
+      check_core_free(core, "idle");
+
+      // Place a need of each power of two at base 10, after the freed run leaves hold
+      base = u_scoreboard.launch_count;
+      send(0, tag + 7, 1, 1, 1, 0, 0, 0, 1, 10, 1, 0);
+      for (int step = 0; step < 6; step++) begin
+        send(0, tag + 8 + 16'(step), 1, 1, 1, 0, 0, 0, 1, 1 << step, 1, 0);
+        wait_launches(base + 2 + step, 300, "power-of-two need");
+        expect_placement(base, tag + 8 + 16'(step), 1, 1, 10);
+        complete_launch(base, tag + 8 + 16'(step), 0);
+        cycles(QUIET_CYCLES + 16);
+      end
+      check_core_free(core, "with the run of 10");
+      u_cores.release_all();
+      wait_drained(1000, "fragments");
+
+      // Free runs of 16 and 32 that a stream of picks without shared memory keeps in hold
+      for (int length = 3; length <= 6; length++) begin
+        base = u_scoreboard.launch_count;
+        send(0, tag + 14, 1, 1, 1, 0, 0, 0, 16, 32, 1, 0);
+        send(0, tag + 14, 1, 1, 1, 0, 0, 0, 16, 32, 1, 0);
+        wait_launches(base + 2, 300, "held run fill");
+        send(1, tag + 15, length, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+        cycles(40);
+        complete_launch(base, tag + 14, 0);
+        wait_launches(base + 2 + length, 300, "the stream behind the freed run");
+        cycles(QUIET_CYCLES + 16);
+        check_core_free(core, $sformatf("after a stream of %0d picks over a held run", length));
+        u_cores.release_all();
+        wait_drained(1000, "fragments");
+      end
+    end
+    u_cores.hold = 0;
+    write_register(CORE_ENABLE, 32'hFFFF);
   endtask
 
   // Priority order past a parked low-priority queue
@@ -701,23 +846,32 @@ module wgd_tb;
     longint starving_cycle;
     logic [31:0] state;
     write_register(CORE_ENABLE, 32'h0001);
-    write_register(PRIORITY, (2 << 6) | (2 << 15));
     u_cores.run_min = 40;
     u_cores.run_max = 70;
-    for (int limit = 4; limit >= 0; limit -= 4) begin
-      $display("tb: RETRY_LIMIT %0d", limit);
+
+    // Starve queue 5 at priority 2, then with the hold off, then queue 0 at priority 4 over a priority 3 stream too
+    for (int pass = 0; pass < 3; pass++) begin
+      int limit;
+      int level;
+      int large_queue;
+      limit = (pass == 1) ? 0 : 4;
+      level = (pass == 2) ? 4 : 2;
+      large_queue = (pass == 2) ? 0 : 5;
+      $display("tb: RETRY_LIMIT %0d, priority %0d, large workgroup on queue %0d", limit, level, large_queue);
+      write_register(PRIORITY, (level << (3 * large_queue)) | (level << 6) | (3 << 3));
       write_register(CONTROL, limit << 8);
       base = u_scoreboard.launch_count;
       for (int index = 0; index < 6; index++) begin
-        send(2, 16'(16'h0620 + index), 8, 1, 1, 16'(8 * index), 0, 0, 8, 0, 1, 0);
+        send((pass == 2 && index % 3 == 2) ? 1 : 2, 16'(16'h0620 + index), 8, 1, 1, 16'(8 * index), 0, 0, 8, 0, 1,
+             0);
       end
       wait_launches(base + 8, 200, "small stream");
-      send(5, 16'h0650, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+      send(large_queue, 16'h0650, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
 
       // Watch the large queue's state
       starving_cycle = -1;
       while (starving_cycle < 0 && u_scoreboard.launch_count < base + 49) begin
-        u_registers.read(QUEUE_STATE + 4 * 5, state);
+        u_registers.read(QUEUE_STATE + 8'(4 * large_queue), state);
         if (state[17]) begin
           starving_cycle = u_scoreboard.cycle;
         end
@@ -738,7 +892,7 @@ module wgd_tb;
         fail("with RETRY_LIMIT 0 the small stream was held");
       end
       if (limit != 0 && (small_after < 16 || starving_cycle < 0)) begin
-        fail("the large workgroup starved with RETRY_LIMIT 4");
+        fail($sformatf("the large workgroup starved with RETRY_LIMIT 4 at priority %0d", level));
       end
       if (limit != 0 && starving_cycle >= 0) begin
         for (int index = base; index < big_index; index++) begin

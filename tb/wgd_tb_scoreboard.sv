@@ -677,6 +677,35 @@ module wgd_tb_scoreboard (
     end
   end
 
+  // Longest run of free positions below a total
+  function automatic int longest_free(input logic [127:0] used, input int total);
+    int best;
+    int current;
+    best = 0;
+    current = 0;
+    for (int position = 0; position < total; position++) begin
+      if (used[position]) begin
+        current = 0;
+      end else begin
+        current++;
+        if (current > best) begin
+          best = current;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // CORE_FREE as the workgroups in flight leave it, exact after the quiet time
+  function automatic logic [31:0] core_free_word(input int core);
+    int reg_run;
+    int shm_run;
+    reg_run = longest_free(reg_used[core], total_reg[core]);
+    shm_run = longest_free({64'h0, shm_used[core]}, total_shm[core]);
+    return {1'b0, 7'(shm_run), 8'(reg_run), 3'b0, 5'(total_barriers[core] - barriers_used[core]), 1'b0,
+            7'(total_waves[core] - waves_used[core])};
+  endfunction
+
   // Everything home: nothing held, nothing in flight
   function automatic bit drained();
     for (int queue = 0; queue < 8; queue++) begin
