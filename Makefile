@@ -64,11 +64,11 @@ clean::
 # equivalence of its netlist, early sign-off of the placed design, and the floorplan check
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/wgd.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
-	@echo "ci: sources and bench, synthesis, placement, floorplan check, equivalence, early sign-off"
+	@echo "ci: sources, bench, coverage and mutants, synthesis, placement, floorplan check, equivalence, early sign-off"
 	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
