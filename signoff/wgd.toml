@@ -41,13 +41,14 @@ stage = "layout"
 reason = "scan flip-flops and chains are put in by the layout flow after the floorplan, and the RTL ties scan_out low"
 
 # Scan ports in functional mode
-# The specification uses the scan ports only in shift, where the locked budgets hold them to
-# 4.0 ns. In func they carry nothing that the chip reads, so they take no outside time.
+# The specification uses the scan ports only in shift, where the locked budgets give them
+# 4.0 ns of the 10 ns period. In func they carry nothing that the chip reads, and they take
+# the same 40% of the core clock period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
