@@ -438,8 +438,8 @@ The outline is derived from the synthesized netlist. The standard-cell area,
 with each flip-flop counted at its scan twin, is 16,660 um2, and the macros take
 5,712 um2. At 53% utilization the core needs 42,211 um2. At aspect 1.6,
 rounded to whole rows and sites, it is 260.06 by 162.54 um (602 rows of 4,816
-sites, 52.9% utilization), and the die is 2.16 um larger on each side for the
-pins. Data flows west to east.
+sites, 52.9% utilization), and the die, 2.16 um larger on each side for the
+pins, is 264.38 by 166.86 um. Data flows west to east.
 
 - The two packet SRAMs stand upright a 14 um pin channel in from the west
   edge, the low half in the south and the high half in the north, with their
@@ -520,3 +520,13 @@ M5 pattern comes down to the extracted value, because M6 above it is sparse over
 the signal wires, so M5 keeps the rules' farthest spacing and its capacitance
 stays above extraction. The clock's wire figures are the mean of M4 to M7, the
 layers that the clock routes on.
+
+Status
+------
+
+The RTL of commit 6ca237f is ready to freeze. Its testbench passes all twelve
+runs, reaches the coverage bars and catches the mutant bars, and its netlists
+are proved equal to it. The block is not signed off. What is still open stands
+in ``signoff/pending`` with its figure and cause: the setup margins after
+synthesis and after placement, and the slack correlation of one of the 200
+worst paths, besides any sign-off item listed there.
