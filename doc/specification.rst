@@ -524,9 +524,9 @@ layers that the clock routes on.
 Status
 ------
 
-The RTL of commit 6ca237f is ready to freeze. Its testbench passes all twelve
-runs, reaches the coverage bars and catches the mutant bars, and its netlists
-are proved equal to it. The block is not signed off. What is still open stands
+The RTL, unchanged since commit c2273e4, is ready to freeze. The testbench of
+commit 6ca237f passes all twelve runs on it, reaches the coverage bars and
+catches the mutant bars, and its netlists are proved equal to it. The block is not signed off. What is still open stands
 in ``signoff/pending`` with its figure and cause: the setup margins after
 synthesis and after placement, and the slack correlation of one of the 200
 worst paths, besides any sign-off item listed there.
