@@ -59,3 +59,23 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 99,636
      - `Bench fixes and held runs <r04_fixes_and_held_runs.rst>`_
+   * - r05
+     - e76788d
+     - whole sign-off, stopped after 64 minutes
+     - +51.7
+     - 0
+     - +8.0
+     - 0
+     - 0 (router), 1,109 (deck)
+     - 110,927
+     - `First whole sign-off run <r05_first_signoff.rst>`_
+   * - r06
+     - c57ec20
+     - whole sign-off
+     - +62.3
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 110,927
+     - `Sign-off of the fixed layout <r06_signoff.rst>`_
