@@ -74,3 +74,15 @@ unknown outputs        none on RTL or netlist            none
 
 The layer RC now agrees on a routing other than the one the crowding table was
 measured on, which r05's M5 miss could not show.
+
+Shift timing again
+------------------
+
+With the resets held in shift, the timing was run again on the same layout
+(``signoff run --only slack,sdc,constrained,exceptions,clocks``, its own output
+folder). At SS in ``shift`` the worst setup slack is +854 ps, on the register
+port's access words, and the worst hold slack +17 ps. Functional timing is the
+whole run's: setup +73.4 ps at SS and hold +6.3 ps at FF, with sign-off's own
+extraction. The whole run's checks of IR drop, constraints, clocks, routing,
+goals and records, and the rerun's other corners and constraint checks, were
+still running when this record was written, so they are not reported here.

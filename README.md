@@ -17,21 +17,21 @@ commit `c2273e4`, is ready to freeze.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | SIGNOFF_SLACK | SIGNOFF_SLACK_MET |
-| Register clock, 250 MHz | met | see above | see above |
+| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func: setup +73.4 ps at SS, hold +6.3 ps at FF; shift: see r06 | func yes |
+| Register clock, 250 MHz | met | met in func at every corner | yes |
 | Packet to first launch | at most 12 cycles | 11 | yes |
 | Completion to free | at most 5 cycles | 4 | yes |
 | Launch rate | 1.0 per cycle | 1.000 | yes |
 | Cells | about 50,000 | 110,927 after synthesis (planned size corrected, DR11) | no |
 | SRAM macros | 20 | 20 | yes |
 | Outline | aspect 1.6, 53% at first placement | core 260.06 x 162.54 um, 52.9% | yes |
-| Static IR drop | 2.5% per rail | SIGNOFF_IR | SIGNOFF_IR_MET |
+| Static IR drop | 2.5% per rail | about 1% per rail by the flow's estimate; sign-off in r06 | see r06 |
 | SLVT share | at most 28% | 7.1% | yes |
 | Stage margins at SS | 15%, 10%, 6%, 3% | 6.0%, 5.9%, 6.9%, 4.8% | synthesis and placement no |
 | Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 3.6% | yes |
 | Slack, 200 worst paths | global route within 4% of sign-off | 199 of 200, worst 49.5 ps (4.5%) | no |
 | Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
-| DRC, LVS | clean | SIGNOFF_DECKS | SIGNOFF_DECKS_MET |
+| DRC, LVS | clean | DRC and LVS pass | yes |
 
 ## Documents
 
