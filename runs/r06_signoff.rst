@@ -83,6 +83,13 @@ With the resets held in shift, the timing was run again on the same layout
 folder). At SS in ``shift`` the worst setup slack is +854 ps, on the register
 port's access words, and the worst hold slack +17 ps. Functional timing is the
 whole run's: setup +73.4 ps at SS and hold +6.3 ps at FF, with sign-off's own
-extraction. The whole run's checks of IR drop, constraints, clocks, routing,
-goals and records, and the rerun's other corners and constraint checks, were
-still running when this record was written, so they are not reported here.
+extraction. The rerun's slack check passed all 39 items, setup, hold,
+recovery, removal and pulse width in both modes at SS, TT and FF::
+
+    PASS  slack        39 of 39 items passed, 1857 s
+
+An early run on the placed design with the same constraints passed its
+constraint checks (``sdc`` 23 of 23, ``constrained`` 19 of 19, ``exceptions``
+3 of 3). The whole run's checks of IR drop, constraints, clocks, routing, goals
+and records, and the rerun's clock and constraint checks, were still running
+when this record was written, so they are not reported here.

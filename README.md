@@ -17,7 +17,7 @@ commit `c2273e4`, is ready to freeze.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func: setup +73.4 ps at SS, hold +6.3 ps at FF; shift: see r06 | func yes |
+| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func setup +73.4 ps at SS, hold +6.3 ps at FF; shift setup +854 ps, hold +17 ps at SS; 39 of 39 slack items pass | yes |
 | Register clock, 250 MHz | met | met in func at every corner | yes |
 | Packet to first launch | at most 12 cycles | 11 | yes |
 | Completion to free | at most 5 cycles | 4 | yes |
