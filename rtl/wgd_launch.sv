@@ -47,6 +47,7 @@ module wgd_launch
   logic [5:0] merge_shm_base;
   logic [95:0] merge_data;
   logic [95:0] buffer_data [BUFFER_DEPTH];
+  logic [95:0] head_data;
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
   logic [3:0] buffer_count;
@@ -166,9 +167,19 @@ module wgd_launch
     end
   end
 
+  // Select the buffer head over the entries that exist
+  always_comb begin
+    head_data = buffer_data[0];
+    for (int entry = 1; entry < BUFFER_DEPTH; entry++) begin
+      if (read_pointer == 4'(entry)) begin
+        head_data = buffer_data[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
-      launch_data <= buffer_data[read_pointer];
+      launch_data <= head_data;
     end
   end
 
