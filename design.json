@@ -74,7 +74,13 @@
       "+test=reg_reset",
       "+test=errors",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=bound_merge",
+      "+test=parked_wake",
+      "+test=starving_pair",
+      "+test=handshake_reset",
+      "+test=parked_free",
+      "+test=open_close"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1212,6 +1212,910 @@ module wgd_tb;
              u_scoreboard.launch_count, u_scoreboard.completion_count, u_scoreboard.credit_count);
   endtask
 
+  // Find the newest dispatch of a descriptor
+  function automatic int serial_of(input logic [15:0] descriptor);
+    for (int serial = u_scoreboard.serial_next - 1; serial >= 0 && serial >= u_scoreboard.serial_next - 256; serial--) begin
+      if (u_scoreboard.dispatches[serial % 8192].descriptor == descriptor) begin
+        return serial % 8192;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Wait for the launch of a descriptor
+  task automatic wait_descriptor(input int first, input logic [15:0] descriptor, input int limit, output int index);
+    int waited;
+    waited = 0;
+    index = launch_of(first, descriptor);
+    while (index < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+      index = launch_of(first, descriptor);
+    end
+  endtask
+
+  // Wait until nothing is in flight and every credit is home, without the quiet time
+  task automatic wait_home(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(u_scoreboard.drained() && u_packets.pending() == 0 && u_packets.all_credits_home()
+             && u_cores.in_flight == 0 && u_cores.credits_home()) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: not drained after %0d cycles (packets to send %0d, cores running %0d)", what, limit,
+                     u_packets.pending(), u_cores.in_flight));
+    end
+  endtask
+
+  // Fail on ALLOC_MISS now, so that the case that set it is named
+  task automatic check_no_miss(input string what);
+    logic [31:0] status;
+    u_registers.read(STATUS, status);
+    if (status[FLAG_ALLOC_MISS]) begin
+      fail($sformatf("STATUS has ALLOC_MISS set after %s", what));
+    end
+  endtask
+
+  // Fit bound after a freed run merges with a free neighbour
+  task automatic test_bound_merge();
+    int number;
+    int gaps [4];
+    watchdog_cycles = 14000;
+    gaps = '{2, 3, 5, 8};
+    write_register(CORE_ENABLE, 32'h0001);
+    u_cores.hold = 1;
+    number = 0;
+    for (int map = 0; map < 2; map++) begin
+      $display("tb: bound_merge on the %s map at cycle %0d", map == 0 ? "register" : "shared-memory",
+               u_scoreboard.cycle);
+
+      // P parked before the completion, Q offered 1 to 10 cycles after P's pick
+      for (int gap = 1; gap <= 10; gap++) begin
+        bound_merge_case(map, -1, gap, number);
+        number++;
+      end
+
+      // P offered right after the completion, Q behind it on the packet port
+      for (int offset = 0; offset <= 3; offset++) begin
+        foreach (gaps[index]) begin
+          if (offset % 2 == 0 || index % 2 == 0) begin
+            bound_merge_case(map, offset, gaps[index], number);
+            number++;
+          end
+        end
+      end
+      check_no_miss($sformatf("the merge cases on the %s map", map == 0 ? "register" : "shared-memory"));
+    end
+    u_cores.hold = 0;
+    write_register(CORE_ENABLE, 32'hFFFF);
+  endtask
+
+  // One merge case: X 0-3, A 4-15, B 16-31 (twice that on the shared-memory map), A completes, P then Q offered
+  task automatic bound_merge_case(input int map, input int p_offset, input int gap, input int number);
+    int reg_need [5];
+    int shm_need [5];
+    logic [15:0] tag;
+    int base;
+    int p_push;
+    int q_push;
+    int first;
+    int last;
+    int p_index;
+    int q_index;
+    int p_serial;
+    int q_serial;
+    longint completion;
+    bit q_waited;
+    tag = 16'h1000 + 16'(number << 4);
+    if (map == 0) begin
+      reg_need = '{4, 12, 16, 6, 8};
+      shm_need = '{0, 0, 0, 0, 0};
+    end else begin
+      reg_need = '{1, 1, 1, 1, 1};
+      shm_need = '{8, 24, 32, 12, 16};
+    end
+    base = u_scoreboard.launch_count;
+
+    // Place X, A and B by first fit
+    for (int index = 0; index < 3; index++) begin
+      send(0, tag + 16'(index), 1, 1, 1, 0, 0, 0, reg_need[index], shm_need[index], 1, 0);
+    end
+    wait_launches(base + 3, 200, "merge fill");
+    expect_placement(base, tag + 0, 0, 0, 0);
+    expect_placement(base, tag + 1, 1, map == 0 ? 4 : 1, map == 0 ? 0 : 8);
+    expect_placement(base, tag + 2, 2, map == 0 ? 16 : 2, map == 0 ? 0 : 32);
+
+    // Free X and let the bound settle on its run, turning the report's phase from case to case
+    complete_launch(base, tag + 0, 0);
+    cycles(QUIET_CYCLES + 8 + number % 8);
+
+    // Park P ahead of the completion
+    if (p_offset < 0) begin
+      send(1, tag + 3, 1, 1, 1, 0, 0, 0, reg_need[3], shm_need[3], 1, 0);
+      cycles(30);
+      if (launch_of(base, tag + 3) >= 0) begin
+        fail("P launched before A completed");
+      end
+    end
+
+    // Complete A and offer P and Q at their cycles
+    p_push = p_offset - 2;
+    q_push = (p_offset < 0 ? 0 : p_offset) + gap - 2;
+    first = q_push < 0 ? q_push : 0;
+    if (p_offset >= 0 && p_push < first) begin
+      first = p_push;
+    end
+    last = q_push > 0 ? q_push : 0;
+    for (int step = first; step <= last; step++) begin
+      if (step == 0) begin
+        complete_launch(base, tag + 1, 0);
+      end
+      if (p_offset >= 0 && step == p_push) begin
+        send(1, tag + 3, 1, 1, 1, 0, 0, 0, reg_need[3], shm_need[3], 1, 0);
+      end
+      if (step == q_push) begin
+        send(2, tag + 4, 1, 1, 1, 0, 0, 0, reg_need[4], shm_need[4], 1, 0);
+      end
+      cycles(1);
+    end
+
+    // P fits the freed run
+    wait_descriptor(base, tag + 3, 60, p_index);
+    completion = u_scoreboard.last_completion_cycle[0];
+    if (p_index < 0) begin
+      fail($sformatf("P not launched 60 cycles after A freed its run at cycle %0d", completion));
+      return;
+    end
+
+    // Q fits only once B completes, unless P went below the freed run
+    cycles(30);
+    q_index = launch_of(base, tag + 4);
+    q_waited = q_index < 0;
+    if (q_waited) begin
+      complete_launch(base, tag + 2, 0);
+      wait_descriptor(base, tag + 4, 100, q_index);
+      if (q_index < 0) begin
+        fail("Q not launched 100 cycles after B completed");
+        return;
+      end
+    end
+    p_serial = serial_of(tag + 3);
+    q_serial = serial_of(tag + 4);
+    $display("tb: merge case %0d: A freed at cycle %0d; P offered at +%0d, launched at +%0d, %s base %0d; Q offered at +%0d, launched at +%0d, %s base %0d, %s",
+             number, completion, u_scoreboard.dispatches[p_serial].arrival + PICK_TO_PORT - 1 - completion,
+             u_scoreboard.launch_cycle[p_index] - completion, map == 0 ? "register" : "shared-memory",
+             map == 0 ? u_scoreboard.launch_log[p_index][83:77] : u_scoreboard.launch_log[p_index][89:84],
+             u_scoreboard.dispatches[q_serial].arrival + PICK_TO_PORT - 1 - completion,
+             u_scoreboard.launch_cycle[q_index] - completion, map == 0 ? "register" : "shared-memory",
+             map == 0 ? u_scoreboard.launch_log[q_index][83:77] : u_scoreboard.launch_log[q_index][89:84],
+             q_waited ? "after B completed" : "before B completed");
+    u_cores.release_all();
+    wait_home(400, "merge case");
+  endtask
+
+  // A parked queue woken by a raised bound alone
+  task automatic test_parked_wake();
+    int offsets [14];
+    int pairs [6][2];
+    int number;
+    watchdog_cycles = 12000;
+    offsets = '{-6, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 11, 14, 18};
+    pairs = '{'{-6, -3}, '{-3, 0}, '{0, 2}, '{2, 5}, '{5, 9}, '{-4, 12}};
+    write_register(CORE_ENABLE, 32'h0001);
+    u_cores.hold = 1;
+    number = 0;
+    for (int layout = 0; layout < 2; layout++) begin
+      $display("tb: parked_wake, A at segments %s, one big workgroup, at cycle %0d", layout == 0 ? "16-31" : "0-15",
+               u_scoreboard.cycle);
+      foreach (offsets[index]) begin
+        parked_wake_case(layout, offsets[index], 0, 0, number);
+        number++;
+      end
+      $display("tb: parked_wake, A at segments %s, two big workgroups on queues 0 and 1, at cycle %0d",
+               layout == 0 ? "16-31" : "0-15", u_scoreboard.cycle);
+      foreach (pairs[index]) begin
+        parked_wake_case(layout, pairs[index][0], pairs[index][1], 1, number);
+        number++;
+      end
+    end
+    check_no_miss("the wake cases");
+    u_cores.hold = 0;
+    write_register(CORE_ENABLE, 32'hFFFF);
+  endtask
+
+  // One wake case: X and A hold 16 segments each, X completes, then A, with 32-segment workgroups offered around it
+  task automatic parked_wake_case(input int layout, input int first_offset, input int second_offset, input bit two,
+                                  input int number);
+    logic [15:0] tag;
+    int base;
+    int first;
+    int last;
+    int index;
+    int other;
+    int waited;
+    longint completion;
+    tag = 16'h2000 + 16'(number << 4);
+    base = u_scoreboard.launch_count;
+
+    // Place X and A, then free X
+    if (layout == 0) begin
+      send(3, tag + 0, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+      wait_launches(base + 1, 100, "wake X");
+      send(0, tag + 1, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    end else begin
+      send(0, tag + 1, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+      wait_launches(base + 1, 100, "wake A");
+      send(3, tag + 0, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    end
+    wait_launches(base + 2, 100, "wake fill");
+    expect_placement(base, tag + 1, layout == 0 ? 1 : 0, layout == 0 ? 16 : 0, 0);
+    complete_launch(base, tag + 0, 0);
+    cycles(QUIET_CYCLES + 8);
+
+    // Complete A, the last in flight, and send the big workgroups around it
+    first = first_offset < 0 ? first_offset : 0;
+    last = first_offset > 0 ? first_offset : 0;
+    if (two) begin
+      first = second_offset < first ? second_offset : first;
+      last = second_offset > last ? second_offset : last;
+    end
+    for (int step = first; step <= last; step++) begin
+      if (step == 0) begin
+        complete_launch(base, tag + 1, 0);
+      end
+      if (step == first_offset) begin
+        send(0, tag + 2, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+      end
+      if (two && step == second_offset) begin
+        send(1, tag + 3, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+      end
+      cycles(1);
+    end
+
+    // Nothing else completes: the raised bound must release the parked queue
+    waited = 0;
+    index = -1;
+    while (index < 0 && waited < 150) begin
+      cycles(1);
+      waited++;
+      index = launch_of(base + 2, tag + 2);
+      if (index < 0 && two) begin
+        index = launch_of(base + 2, tag + 3);
+      end
+    end
+    completion = u_scoreboard.last_completion_cycle[0];
+    if (index < 0) begin
+      fail($sformatf("wake case %0d: no 32-segment workgroup launched 150 cycles after A, the last in flight, completed at cycle %0d",
+                     number, completion));
+      return;
+    end
+    $display("tb: wake case %0d: A completed at cycle %0d, big workgroups sent at %0d%s, %s launched at +%0d, free latency %0d",
+             number, completion, first_offset, two ? $sformatf(" and %0d", second_offset) : "",
+             u_scoreboard.launch_log[index][28:13] == tag + 2 ? "queue 0's" : "queue 1's",
+             u_scoreboard.launch_cycle[index] - completion,
+             int'(u_scoreboard.launch_cycle[index] - completion) - PICK_TO_PORT);
+
+    // The second big workgroup follows the first's completion
+    if (two) begin
+      u_cores.complete(0, u_scoreboard.launch_log[index][9:4]);
+      wait_descriptor(base + 2, u_scoreboard.launch_log[index][28:13] == tag + 2 ? tag + 3 : tag + 2, 150, other);
+      if (other < 0) begin
+        fail($sformatf("wake case %0d: the second big workgroup not launched 150 cycles after the first completed",
+                       number));
+        return;
+      end
+    end
+    u_cores.release_all();
+    wait_home(400, "wake case");
+  endtask
+
+  // Two starving queues of equal priority
+  task automatic test_starving_pair();
+    watchdog_cycles = 15000;
+    write_register(CONTROL, 32'h400);
+    starving_pair_case(16'hFFFF, 2, 0, 0);
+    starving_pair_case(16'hFFFF, 1, 0, 1);
+    starving_pair_case(16'h0101, 2, 0, 2);
+    starving_pair_case(16'h0203, 1, 0, 3);
+    starving_pair_case(16'h0001, 2, 0, 4);
+    starving_pair_case(16'h0101, 2, 1, 5);
+    check_no_miss("the starving pairs");
+  endtask
+
+  // One pair: whole-core workgroups on queues 0 and 1 at priority 2 behind small ones of queue 2
+  task automatic starving_pair_case(input logic [15:0] mask, input int small_priority, input bit by_waves,
+                                    input int number);
+    logic [15:0] tag;
+    logic [31:0] state;
+    int base;
+    int big [2];
+    bit starving [2];
+    longint start;
+    int small_after;
+    tag = 16'h3000 + 16'(number << 8);
+    $display("tb: starving pair %0d: cores 0x%04x, small queue at priority %0d, whole core by %s, at cycle %0d",
+             number, mask, small_priority, by_waves ? "waves" : "register segments", u_scoreboard.cycle);
+
+    // Whole core by waves: 16 wave slots on each enabled core
+    if (by_waves) begin
+      write_register(CORE_ENABLE, 32'h0000);
+      for (int core = 0; core < 16; core++) begin
+        if (mask[core]) begin
+          write_register(CORE_TOTALS + 8'(4 * core), totals_word(32, 64, 16, 16));
+        end
+      end
+    end
+    write_register(PRIORITY, 32'(2 | (2 << 3) | (small_priority << 6)));
+    write_register(CORE_ENABLE, {16'h0, mask});
+    u_cores.hold = 0;
+    u_cores.run_min = 30;
+    u_cores.run_max = 60;
+    base = u_scoreboard.launch_count;
+
+    // Small work on every enabled core, then the two whole-core workgroups
+    for (int index = 0; index < ($countones(mask) > 4 ? 10 : 3); index++) begin
+      send(2, tag + 16'(index), 16, 1, 1, 16'(16 * index), 0, 0, by_waves ? 1 : 4, 0, 2, 0);
+    end
+    wait_launches(base + 8, 300, "small work");
+    send(0, tag + 16, 1, 1, 1, 0, 0, 0, by_waves ? 1 : 32, 0, by_waves ? 16 : 1, 0);
+    send(1, tag + 17, 1, 1, 1, 0, 0, 0, by_waves ? 1 : 32, 0, by_waves ? 16 : 1, 0);
+
+    // Watch both queues until both launch
+    start = u_scoreboard.cycle;
+    starving = '{0, 0};
+    big = '{-1, -1};
+    while ((big[0] < 0 || big[1] < 0) && u_scoreboard.cycle < start + 3000) begin
+      for (int queue = 0; queue < 2; queue++) begin
+        if (big[queue] < 0) begin
+          u_registers.read(QUEUE_STATE + 8'(4 * queue), state);
+          starving[queue] |= state[17];
+        end
+        big[queue] = launch_of(base, tag + 16 + 16'(queue));
+      end
+    end
+    for (int queue = 0; queue < 2; queue++) begin
+      if (big[queue] < 0) begin
+        u_registers.read(QUEUE_STATE + 8'(4 * queue), state);
+        fail($sformatf("starving pair %0d: whole-core workgroup of queue %0d not launched 3000 cycles after it was sent, QUEUE_STATE 0x%08x",
+                       number, queue, state));
+      end
+    end
+    if (big[0] < 0 || big[1] < 0) begin
+      return;
+    end
+    small_after = 0;
+    for (int index = base; index < u_scoreboard.launch_count; index++) begin
+      if (u_scoreboard.launch_log[index][12:10] == 3'd2
+          && u_scoreboard.launch_cycle[index] > u_scoreboard.launch_cycle[big[0] > big[1] ? big[0] : big[1]]) begin
+        small_after++;
+      end
+    end
+    $display("tb: starving pair %0d: queue 0 launched at cycle %0d on core %0d (starving seen %0d), queue 1 at cycle %0d on core %0d (starving seen %0d), %0d small launches after both",
+             number, u_scoreboard.launch_cycle[big[0]], u_scoreboard.launch_log[big[0]][3:0], starving[0],
+             u_scoreboard.launch_cycle[big[1]], u_scoreboard.launch_log[big[1]][3:0], starving[1], small_after);
+    wait_drained(3000, "starving pair");
+
+    // Restore the totals
+    if (by_waves) begin
+      write_register(CORE_ENABLE, 32'h0000);
+      for (int core = 0; core < 16; core++) begin
+        if (mask[core]) begin
+          write_register(CORE_TOTALS + 8'(4 * core), totals_word(32, 64, 64, 16));
+        end
+      end
+    end
+    write_register(CORE_ENABLE, 32'hFFFF);
+  endtask
+
+  // Reset both domains together, the handshake's clean start
+  task automatic reset_both();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    #14.0;
+    reg_rst_n = 1;
+    core_rst_n = 1;
+    cycles(10);
+  endtask
+
+  // Pulse the register port reset
+  task automatic register_reset(input real low_ns);
+    reg_rst_n = 0;
+    #(low_ns);
+    reg_rst_n = 1;
+  endtask
+
+  // Start from both resets and end on the chosen parity of completed accesses, the last one a write or a read
+  task automatic handshake_prepare(input bit odd, input bit last_write, input logic [31:0] priority_value);
+    reset_both();
+    write_register(CONTROL, 32'h301);
+    write_register(PRIORITY, 32'h0012_3456);
+    if (!odd) begin
+      expect_register(8'h14, 32'h0010_1020, "BLOCK_INFO");
+    end
+    if (last_write) begin
+      write_register(PRIORITY, priority_value);
+    end else begin
+      expect_register(CONTROL, 32'h301, "CONTROL before the reset");
+    end
+  endtask
+
+  // Times of the last request, core reset and acknowledge edges
+  realtime request_time;
+  realtime ack_time;
+
+  always @(posedge reg_ack) begin
+    ack_time = $realtime;
+  end
+
+  // Register handshake across a reset of one domain
+  task automatic test_handshake_reset();
+    logic [31:0] data;
+    bit abandoned;
+    int delays [4];
+    watchdog_cycles = 12000;
+    delays = '{1, 5, 9, 13};
+    for (int odd = 1; odd >= 0; odd--) begin
+      string parity;
+      parity = odd ? "odd" : "even";
+
+      // Core reset alone while a write is open
+      foreach (delays[index]) begin
+        bit ack_seen;
+        $display("tb: handshake (a): core reset %0d ns into a PRIORITY write after an %s count, cycle %0d",
+                 delays[index], parity, u_scoreboard.cycle);
+        handshake_prepare(odd, 0, 0);
+        ack_seen = 0;
+        fork
+          u_registers.write(PRIORITY, 32'h00AB_C123);
+          begin
+            @(posedge reg_req);
+            request_time = $realtime;
+            #(real'(delays[index]));
+            ack_seen = reg_ack;
+            core_reset(14.0);
+          end
+        join
+        $display("tb: handshake (a): reg_req rose at %.1f ns, core_rst_n fell %.1f ns later, reg_ack rose %.1f ns later",
+                 request_time, u_scoreboard.core_fall_time - request_time, ack_time - request_time);
+        if (ack_seen) begin
+          $display("tb: handshake (a): the write was acknowledged before the reset fell");
+        end
+        expect_register(PRIORITY, 32'h00AB_C123, $sformatf("(a) %s count, %0d ns: write carried out after the core reset",
+                                                           parity, delays[index]));
+        expect_register(CONTROL, 32'h400, $sformatf("(a) %s count, %0d ns: CONTROL at its reset value", parity,
+                                                    delays[index]));
+      end
+
+      // Core reset alone while idle, the last access a write of a value that the reset clears
+      for (int late = 0; late < 2; late++) begin
+        $display("tb: handshake (b): core reset while idle after an %s count, first access %s, cycle %0d", parity,
+                 late ? "40 cycles later" : "in the first reg_clk cycle", u_scoreboard.cycle);
+        handshake_prepare(odd, 1, 32'h00C0_FFEE);
+        cycles(10);
+        core_reset(14.0);
+        if (late) begin
+          cycles(40);
+        end
+        expect_register(PRIORITY, 32'h0, $sformatf("(b) %s count: PRIORITY at its reset value, no write repeated", parity));
+        cycles(40);
+        expect_register(PRIORITY, 32'h0, $sformatf("(b) %s count: PRIORITY still at its reset value", parity));
+        expect_register(CONTROL, 32'h400, $sformatf("(b) %s count: CONTROL at its reset value", parity));
+      end
+
+      // Register port reset alone while idle, the pins driving a write with reg_req low
+      for (int late = 0; late < 2; late++) begin
+        $display("tb: handshake (c): register port reset while idle after an %s count, write pins driven, first access %s, cycle %0d",
+                 parity, late ? "10 reg_clk cycles later" : "in the first reg_clk cycle", u_scoreboard.cycle);
+        handshake_prepare(odd, 0, 0);
+        u_registers.drive_idle(1, late ? CONTROL : PRIORITY, late ? 32'h0000_0F01 : 32'h00FE_DCBA);
+        repeat (3) @(posedge reg_clk);
+        #0.7;
+        register_reset(14.0);
+        if (late) begin
+          repeat (10) @(posedge reg_clk);
+          #0.3;
+        end
+        expect_register(PRIORITY, 32'h0012_3456, $sformatf("(c) %s count: first access after the register port reset",
+                                                           parity));
+        expect_register(CONTROL, 32'h301, $sformatf("(c) %s count: CONTROL kept", parity));
+        cycles(40);
+        expect_register(PRIORITY, 32'h0012_3456, $sformatf("(c) %s count: PRIORITY kept", parity));
+        expect_register(CORE_ENABLE, 32'hFFFF, $sformatf("(c) %s count: CORE_ENABLE kept", parity));
+      end
+
+      // Register port reset alone during a write, then another write in the first reg_clk cycle
+      for (int delay = 2; delay <= 14; delay += 6) begin
+        $display("tb: handshake (d): register port reset %0d ns into a PRIORITY write after an %s count, cycle %0d",
+                 delay, parity, u_scoreboard.cycle);
+        handshake_prepare(odd, 0, 0);
+        fork
+          begin
+            u_registers.access(1, PRIORITY, 32'h0055_AA55, data, abandoned);
+            if (!abandoned) begin
+              $display("tb: handshake (d): the write was acknowledged before the reset fell");
+            end
+          end
+          begin
+            @(posedge reg_req);
+            #(real'(delay) + 0.3);
+            register_reset(14.0);
+          end
+        join
+        if (!reg_rst_n) begin
+          @(posedge reg_rst_n);
+        end
+        write_register(PRIORITY, 32'h0066_9966);
+        expect_register(PRIORITY, 32'h0066_9966, $sformatf("(d) %s count, %0d ns: write in the first cycle after the reset",
+                                                           parity, delay));
+        expect_register(CONTROL, 32'h301, $sformatf("(d) %s count, %0d ns: CONTROL kept", parity, delay));
+      end
+    end
+    reset_both();
+  endtask
+
+  // Free latency samples of workgroups that waited, and those over the bound
+  int free_worst;
+  int free_samples;
+  int free_over;
+
+  task automatic record_free(input int latency, input string what);
+    free_samples++;
+    if (latency > free_worst) begin
+      free_worst = latency;
+    end
+    if (latency > FREE_LATENCY_BOUND) begin
+      free_over++;
+      $display("tb: %s: free latency %0d, over the bound of %0d", what, latency, FREE_LATENCY_BOUND);
+    end else begin
+      $display("tb: %s: free latency %0d", what, latency);
+    end
+  endtask
+
+  // Free latency of workgroups that waited in a parked queue
+  task automatic test_parked_free();
+    int number;
+    int priorities [3];
+    watchdog_cycles = 12000;
+    free_worst = 0;
+    free_samples = 0;
+    free_over = 0;
+    priorities = '{0, 4, 7};
+    number = 0;
+
+    // One core of each lane, the waiting queue at three priorities
+    for (int core = 0; core < 16; core += 13) begin
+      foreach (priorities[index]) begin
+        parked_free_single(16'(1 << core), priorities[index], number);
+        number++;
+      end
+    end
+
+    // Four cores, two in each lane
+    parked_free_single(16'h0303, 0, number);
+    number++;
+    parked_free_single(16'h0303, 7, number);
+    number++;
+
+    // Two queues waiting for one completion
+    parked_free_pair(0, 0, 0, number);
+    number++;
+    parked_free_pair(2, 6, 0, number);
+    number++;
+    parked_free_pair(6, 2, 0, number);
+    number++;
+    parked_free_pair(0, 0, 1, number);
+    number++;
+    parked_free_pair(2, 6, 1, number);
+    number++;
+    parked_free_pair(6, 2, 1, number);
+    number++;
+    write_register(CORE_ENABLE, 32'hFFFF);
+
+    $display("FIGURE free_latency_cycles %0d", free_worst);
+    if (free_samples < 24 || free_over != 0) begin
+      fail($sformatf("free latency %0d over %0d samples, %0d of them over the bound of %0d", free_worst, free_samples,
+                     free_over, FREE_LATENCY_BOUND));
+    end
+    check_no_miss("the parked frees");
+  endtask
+
+  // One queue waits on full cores; three completions each let one of its workgroups in
+  task automatic parked_free_single(input logic [15:0] mask, input int level, input int number);
+    logic [15:0] tag;
+    int base;
+    int cores;
+    int launches_before;
+    int waited;
+    cores = $countones(mask);
+    tag = 16'h5000 + 16'(number << 4);
+    $display("tb: parked free %0d: cores 0x%04x, waiting queue at priority %0d, cycle %0d", number, mask, level,
+             u_scoreboard.cycle);
+    write_register(CORE_ENABLE, {16'h0, mask});
+    write_register(PRIORITY, 32'((level << 3) | (3 << 9)));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(3, tag + 0, 4 * cores, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    wait_launches(base + 4 * cores, 300, "parked free fill");
+    send(1, tag + 1, 3, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    cycles(30);
+    if (launch_of(base, tag + 1) >= 0) begin
+      fail("the waiting workgroup launched on full cores");
+    end
+    for (int step = 0; step < 3; step++) begin
+      logic [95:0] filler;
+      filler = u_scoreboard.launch_log[base + (step * 5 + 1) % (4 * cores)];
+      launches_before = u_scoreboard.launch_count;
+      u_cores.complete(filler[3:0], filler[9:4]);
+      waited = 0;
+      while (u_scoreboard.launch_count == launches_before && waited < 60) begin
+        cycles(1);
+        waited++;
+      end
+      if (u_scoreboard.launch_count == launches_before) begin
+        fail($sformatf("parked free %0d: no launch 60 cycles after core %0d freed 8 segments", number, filler[3:0]));
+        return;
+      end
+      if (u_scoreboard.launch_log[launches_before][28:13] != tag + 1 || u_scoreboard.launch_log[launches_before][3:0] != filler[3:0]) begin
+        fail($sformatf("parked free %0d: launch %h is not the waiting workgroup on core %0d", number,
+                       u_scoreboard.launch_log[launches_before], filler[3:0]));
+      end
+      record_free(int'(u_scoreboard.launch_cycle[launches_before] - u_scoreboard.last_completion_cycle[filler[3:0]])
+                  - PICK_TO_PORT, $sformatf("parked free %0d step %0d, core %0d completed at cycle %0d", number, step,
+                                            filler[3:0], u_scoreboard.last_completion_cycle[filler[3:0]]));
+      cycles(30);
+    end
+    u_cores.release_all();
+    wait_home(600, "parked free");
+  endtask
+
+  // Queues 1 and 2 wait on core 0, queue 1 parked first; either both fit 8 freed segments or only queue 2's does
+  task automatic parked_free_pair(input int first_level, input int second_level, input bit second_only,
+                                  input int number);
+    logic [15:0] tag;
+    int base;
+    int index;
+    int other;
+    int waited;
+    bit second_first;
+    longint completion;
+    tag = 16'h5000 + 16'(number << 4);
+    $display("tb: parked free %0d: two waiting queues at priorities %0d and %0d, %s, cycle %0d", number, first_level,
+             second_level, second_only ? "only the second parked fits the freed run" : "both fit the freed run",
+             u_scoreboard.cycle);
+    write_register(CORE_ENABLE, 32'h0001);
+    write_register(PRIORITY, 32'((first_level << 3) | (second_level << 6) | (3 << 9)));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(3, tag + 0, 4, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    wait_launches(base + 4, 300, "pair fill");
+    for (int position = 0; position < 4; position++) begin
+      expect_placement(base + position, tag + 0, position, 8 * position, 0);
+    end
+    send(1, tag + 1, 1, 1, 1, 0, 0, 0, second_only ? 16 : 8, 0, 1, 0);
+    cycles(30);
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    cycles(30);
+    if (u_scoreboard.launch_count != base + 4) begin
+      fail("a waiting workgroup launched on a full core");
+    end
+
+    // Free segments 8 to 15
+    complete_launch(base, tag + 0, 1);
+    waited = 0;
+    index = -1;
+    while (index < 0 && waited < 60) begin
+      cycles(1);
+      waited++;
+      index = launch_of(base + 4, tag + 2);
+      if (index < 0 && !second_only) begin
+        index = launch_of(base + 4, tag + 1);
+      end
+    end
+    completion = u_scoreboard.last_completion_cycle[0];
+    if (index < 0) begin
+      fail($sformatf("parked free %0d: no waiting workgroup launched 60 cycles after 8 segments were freed at cycle %0d",
+                     number, completion));
+      return;
+    end
+    second_first = u_scoreboard.launch_log[index][28:13] == tag + 2;
+    record_free(int'(u_scoreboard.launch_cycle[index] - completion) - PICK_TO_PORT,
+                $sformatf("parked free %0d: queue %0d first, completion at cycle %0d", number, second_first ? 2 : 1,
+                          completion));
+
+    // Free more for the other
+    cycles(20);
+    if (second_only) begin
+      complete_launch(base, tag + 0, 2);
+      cycles(3);
+      complete_launch(base, tag + 0, 3);
+    end else begin
+      complete_launch(base, tag + 0, 2);
+    end
+    wait_descriptor(base + 4, second_first ? tag + 1 : tag + 2, 100, other);
+    if (other < 0) begin
+      fail($sformatf("parked free %0d: the other waiting workgroup not launched 100 cycles after its segments were freed",
+                     number));
+      return;
+    end
+    completion = u_scoreboard.last_completion_cycle[0];
+    $display("tb: parked free %0d: queue %0d second, free latency %0d after the last completion, for information",
+             number, second_first ? 1 : 2, int'(u_scoreboard.launch_cycle[other] - completion) - PICK_TO_PORT);
+    u_cores.release_all();
+    wait_home(600, "parked free pair");
+  endtask
+
+  // Earliest completion after which a waiting need fits one of cores 0 to 7, by the bench's own maps
+  bit fit_watch;
+  int fit_reg_need;
+  longint fit_cycle;
+
+  always @(negedge core_clk) begin
+    if (fit_watch && fit_cycle < 0) begin
+      for (int core = 0; core < 8; core++) begin
+        if (u_scoreboard.longest_free(u_scoreboard.reg_used[core], u_scoreboard.total_reg[core]) >= fit_reg_need
+            && u_scoreboard.waves_used[core] < u_scoreboard.total_waves[core]
+            && u_scoreboard.last_completion_cycle[core] > fit_cycle) begin
+          fit_cycle = u_scoreboard.last_completion_cycle[core];
+        end
+      end
+    end
+  end
+
+  // Completion credits of each lane, matched in order to the completions sent
+  localparam int CREDIT_STUCK_CYCLES = 200;
+  bit credit_watch;
+  longint credit_due [2][$];
+  int credit_worst [2];
+  bit credit_stuck;
+
+  always @(posedge core_clk) begin
+    if (credit_watch && core_rst_n) begin
+      if (cmp0_valid) begin
+        credit_due[0].push_back(u_scoreboard.cycle);
+      end
+      if (cmp1_valid) begin
+        credit_due[1].push_back(u_scoreboard.cycle);
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (cmp_credit[lane] && credit_due[lane].size() > 0) begin
+          longint sent;
+          sent = credit_due[lane].pop_front();
+          if (u_scoreboard.cycle - sent > longint'(credit_worst[lane])) begin
+            credit_worst[lane] = int'(u_scoreboard.cycle - sent);
+          end
+        end
+        if (!credit_stuck && credit_due[lane].size() > 0
+            && u_scoreboard.cycle - credit_due[lane][0] > CREDIT_STUCK_CYCLES) begin
+          credit_stuck = 1;
+          fail($sformatf("lane %0d: completion of cycle %0d has had no credit back for %0d cycles", lane,
+                         credit_due[lane][0], CREDIT_STUCK_CYCLES));
+        end
+      end
+    end
+  end
+
+  // Dispatch opens and closes beside a lane 0 completion stream
+  task automatic test_open_close();
+    watchdog_cycles = 12000;
+    free_worst = 0;
+    free_samples = 0;
+    free_over = 0;
+    credit_worst = '{0, 0};
+    credit_stuck = 0;
+
+    // Cores 0 to 7 take no barrier, cores 8 to 15 no workgroup of 8 register segments
+    write_register(CONTROL, 32'h000);
+    write_register(CORE_ENABLE, 32'h0000);
+    for (int core = 0; core < 16; core++) begin
+      write_register(CORE_TOTALS + 8'(4 * core), core < 8 ? totals_word(32, 64, 64, 0) : totals_word(7, 64, 64, 16));
+    end
+    write_register(CORE_ENABLE, 32'hFFFF);
+    write_register(PRIORITY, 32'(7 | (1 << 3) | (0 << 6) | (1 << 9) | (2 << 12) | (3 << 15) | (0 << 18) | (1 << 21)));
+    credit_watch = 1;
+    open_close_round(0, 32, 0, 1);
+    open_close_round(1, 32, 1, 1);
+    open_close_round(2, 8, 1, 1);
+    open_close_round(3, 8, 0, 1);
+    open_close_round(4, 32, 0, 0);
+    credit_watch = 0;
+    $display("tb: open and close: worst free latency %0d over %0d samples, longest credit return %0d cycles on lane 0, %0d on lane 1",
+             free_worst, free_samples, credit_worst[0], credit_worst[1]);
+    if (free_samples < 4 || free_over != 0) begin
+      fail($sformatf("free latency %0d beside opens and closes, %0d of %0d samples over the bound of %0d", free_worst,
+                     free_over, free_samples, FREE_LATENCY_BOUND));
+    end
+
+    // Restore the totals
+    write_register(CORE_ENABLE, 32'h0000);
+    for (int core = 0; core < 16; core++) begin
+      write_register(CORE_TOTALS + 8'(4 * core), totals_word(32, 64, 64, 16));
+    end
+    write_register(CORE_ENABLE, 32'hFFFF);
+    check_no_miss("the open and close rounds");
+  endtask
+
+  // One round: fill cores 0 to 7, park W, start short dispatches, then complete the fillers one per cycle on lane 0
+  // A round without the short dispatches is printed for comparison only
+  task automatic open_close_round(input int round, input int need, input bit interleaved, input bit shorts);
+    logic [15:0] tag;
+    int base;
+    int index;
+    int order [$];
+    tag = 16'h6000 + 16'(round << 8);
+    $display("tb: open and close round %0d: W needs %0d segments, fillers complete %s, %s, cycle %0d", round, need,
+             interleaved ? "across the cores" : "core by core", shorts ? "with short dispatches" : "alone",
+             u_scoreboard.cycle);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(1, tag + 0, 32, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    wait_launches(base + 32, 300, "open and close fill");
+    u_cores.hold = 0;
+    u_cores.run_min = 2;
+    u_cores.run_max = 12;
+    send(0, tag + 1, 1, 1, 1, 0, 0, 0, need, 0, 1, 0);
+    cycles(30);
+    if (launch_of(base, tag + 1) >= 0) begin
+      fail("W launched on full cores");
+    end
+    fit_reg_need = need;
+    fit_cycle = -1;
+    fit_watch = 1;
+
+    // Short dispatches on queues 2 to 7
+    for (int packet = 0; packet < (shorts ? 60 : 0); packet++) begin
+      send(2 + packet % 6, tag + 16 + 16'(packet), 1 + packet % 2, 1, 1, 16'(packet), 0, 0, 1, 0, 1, 1);
+    end
+    cycles(24);
+
+    // Complete the fillers, one per cycle as the lane's credits allow
+    for (int rank = 0; rank < (interleaved ? 4 : 1); rank++) begin
+      for (int core = 0; core < 8; core++) begin
+        int seen;
+        seen = 0;
+        for (int position = base; position < base + 32; position++) begin
+          if (u_scoreboard.launch_log[position][3:0] == 4'(core)) begin
+            if (!interleaved || seen == rank) begin
+              order.push_back(position);
+            end
+            seen++;
+          end
+        end
+      end
+    end
+    if (order.size() != 32) begin
+      fail($sformatf("open and close round %0d: %0d fillers ordered, expected 32", round, order.size()));
+    end
+    foreach (order[position]) begin
+      u_cores.complete(u_scoreboard.launch_log[order[position]][3:0], u_scoreboard.launch_log[order[position]][9:4]);
+    end
+    wait_descriptor(base, tag + 1, 400, index);
+    fit_watch = 0;
+    if (index < 0) begin
+      fail($sformatf("open and close round %0d: W not launched 400 cycles after the fillers' completions began", round));
+      return;
+    end
+    if (fit_cycle < 0) begin
+      fail($sformatf("open and close round %0d: W launched before the bench saw room for it", round));
+      return;
+    end
+    if (shorts) begin
+      record_free(int'(u_scoreboard.launch_cycle[index] - fit_cycle) - PICK_TO_PORT,
+                  $sformatf("open and close round %0d: W fits from the completion at cycle %0d, launched at cycle %0d on core %0d",
+                            round, fit_cycle, u_scoreboard.launch_cycle[index], u_scoreboard.launch_log[index][3:0]));
+    end else begin
+      $display("tb: open and close round %0d: W fits from the completion at cycle %0d, launched at cycle %0d on core %0d, free latency %0d, for comparison",
+               round, fit_cycle, u_scoreboard.launch_cycle[index], u_scoreboard.launch_log[index][3:0],
+               int'(u_scoreboard.launch_cycle[index] - fit_cycle) - PICK_TO_PORT);
+    end
+    wait_drained(3000, "open and close round");
+    $display("tb: open and close round %0d: %0d launches, %0d completions so far", round, u_scoreboard.launch_count,
+             u_scoreboard.completion_count);
+  endtask
+
   // One process per test, so that each builds on its own
   bit started;
   bit done;
@@ -1315,6 +2219,54 @@ module wgd_tb;
 
   initial begin
     wait (started);
+    if (test == "bound_merge") begin
+      test_bound_merge();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "parked_wake") begin
+      test_parked_wake();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "starving_pair") begin
+      test_starving_pair();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "handshake_reset") begin
+      test_handshake_reset();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "parked_free") begin
+      test_parked_free();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "open_close") begin
+      test_open_close();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     known = 0;
     known += test == "workload";
     known += test == "small_dispatches";
@@ -1328,6 +2280,12 @@ module wgd_tb;
     known += test == "reg_reset";
     known += test == "errors";
     known += test == "random";
+    known += test == "bound_merge";
+    known += test == "parked_wake";
+    known += test == "starving_pair";
+    known += test == "handshake_reset";
+    known += test == "parked_free";
+    known += test == "open_close";
     if (known == 0) begin
       fail($sformatf("unknown test %s", test));
       done = 1;

@@ -123,6 +123,16 @@ module wgd_tb_registers (
     end
   endtask
 
+  // Drive address, write and data while no access is open, as a requester may between accesses
+  task automatic drive_idle(input bit write, input logic [7:0] address, input logic [31:0] data);
+    if (phase != IDLE || pending) begin
+      fail("idle pins driven during an access");
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
   // Read and compare
   task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;

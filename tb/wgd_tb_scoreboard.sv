@@ -677,6 +677,13 @@ module wgd_tb_scoreboard (
     end
   end
 
+  // Let reg_ack rise only for a request
+  always @(posedge reg_ack) begin
+    if (!reg_req) begin
+      fail("reg_ack rose while reg_req is low");
+    end
+  end
+
   // Longest run of free positions below a total
   function automatic int longest_free(input logic [127:0] used, input int total);
     int best;
