@@ -39,8 +39,10 @@ handshake, and configuration survives it.
 While a domain is in reset, no port of that domain accepts or offers a transfer.
 ``pkt_ready``, ``pkt_credit``, ``launch_valid`` and ``cmp_credit`` are low from
 the moment ``core_rst_n`` falls until the block has left reset. ``reg_ack`` falls
-within three ``reg_clk`` cycles of either reset pin falling, and stays low while
-either domain is in reset. The block leaves reset within 6 ``core_clk``
+at the first ``reg_clk`` edge after either reset pin falls, and stays low while
+either domain is in reset. It never rises at an edge after a reset pin has
+fallen, so an access acknowledged before a core reset was carried out before
+it. The block leaves reset within 6 ``core_clk``
 cycles of ``core_rst_n`` rising, and then accepts a packet, a completion and a
 register access in the first cycle that its ready or handshake allows.
 

@@ -66,9 +66,14 @@ The core domain takes these held registers once it sees the synchronized
 toggle, performs the access and answers with an echo toggle and a held read
 word. The ``reg_clk`` domain captures the read word once the synchronized
 echo equals its request toggle, and then raises ``reg_ack``. It also receives
-the core domain's reset state through a ``wgd_sync``. While the core domain is
-in reset, the ``reg_clk`` domain forces its request toggle to 0, the echo's reset
-value, and holds ``reg_ack`` low. When the core domain leaves reset with an access
+``core_rst_n`` through a ``wgd_reset_sync`` of its own (``u_north_reset_sync``),
+which is asserted at once by the pin. While the core domain is in reset, the
+``reg_clk`` domain forces its request toggle to 0, the echo's reset value, and
+holds ``reg_ack`` low. Because the pin asserts that synchronizer directly,
+``reg_ack`` cannot rise at any ``reg_clk`` edge after ``core_rst_n`` has fallen,
+even for an echo that the core domain sent just before its reset and that
+arrives after it. The reset then clears the configuration that the access
+wrote, and the access is served again afterwards. When the core domain leaves reset with an access
 pending, it toggles the request again, so the access is served anew rather than
 acknowledged with a stale echo.
 

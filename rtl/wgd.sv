@@ -37,6 +37,7 @@ module wgd
   logic west_reset_n;
   logic east_reset_n;
   logic reg_reset_n;
+  logic north_core_reset_n;
 
   // configuration
   logic policy;
@@ -186,6 +187,15 @@ module wgd
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .rst_sync_n(east_reset_n)
+  );
+
+  // Give the register port the core reset in its own clock, so that it drops the handshake
+  // at the first reg_clk edge of a core reset
+  wgd_reset_sync u_north_reset_sync (
+    .clk(reg_clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(north_core_reset_n)
   );
 
   wgd_reset_sync u_reg_reset_sync (
@@ -450,6 +460,7 @@ module wgd
     .reg_rst_n(reg_reset_n),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .core_ready(north_core_reset_n),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),

@@ -6,6 +6,7 @@ module wgd_regs
   input  logic reg_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic core_ready,
   input  logic scan_en,
   input  logic reg_req,
   input  logic reg_write,
@@ -55,7 +56,6 @@ module wgd_regs
   // register domain handshake
   logic reg_reset;
   logic request;
-  logic core_ready;
   logic echo_seen;
   logic request_toggle;
   logic request_pending;
@@ -123,14 +123,7 @@ module wgd_regs
     end
   end
 
-  // Bring the core domain's reset state and echo into the register domain
-  wgd_sync u_core_ready_sync (
-    .clk(reg_clk),
-    .rst_n(reg_rst_n),
-    .d(core_rst_n),
-    .q(core_ready)
-  );
-
+  // Bring the core domain's echo into the register domain
   wgd_sync u_echo_sync (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
@@ -150,8 +143,11 @@ module wgd_regs
   end
 
   // Acknowledge when the echo matches, and drop the acknowledge after the request falls
+  // Both resets act here from their asynchronously asserted synchronizer outputs. A core reset
+  // seen only after a synchronizer would let an echo sent just before it acknowledge a write that
+  // the reset then clears.
   always_ff @(posedge reg_clk) begin
-    if (reg_reset || !core_ready) begin
+    if (reg_reset || !reg_rst_n || !core_ready) begin
       request_pending <= 1'b0;
       reg_ack <= 1'b0;
     end else if (request_pending) begin

@@ -55,9 +55,9 @@ output_ns = [0.0, 0.444]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_west_reset_sync.stage1", "u_west_reset_sync.stage2",
-      "u_east_reset_sync.stage1", "u_east_reset_sync.stage2"]
+      "u_east_reset_sync.stage1", "u_east_reset_sync.stage2", "u_north_reset_sync.stage1", "u_north_reset_sync.stage2"]
 modes = ["func"]
-reason = "the core reset pin is asserted asynchronously and released through two-stage synchronizers in the core domain"
+reason = "the core reset pin is asserted asynchronously and released through two-stage synchronizers, three in the core domain and one in the reg_clk domain for the register handshake"
 
 [[crossing]]
 scheme = "reset"
@@ -68,8 +68,8 @@ reason = "the register port reset pin is asserted asynchronously and released th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_toggle", "u_regs.echo_toggle", "u_core_reset_sync.stage2"]
-reason = "the register handshake's request and echo toggles, and the core domain's reset state seen by the register domain"
+from = ["u_regs.request_toggle", "u_regs.echo_toggle"]
+reason = "the register handshake's request and echo toggles"
 
 [[crossing]]
 scheme = "qualified"
