@@ -84,11 +84,11 @@ module wgd
   logic picked_valid;
   logic [2:0] picked_queue;
   logic release_pulse;
-  logic wait_valid;
-  logic [2:0] wait_queue;
+  logic [QUEUES-1:0] waiting_queues;
   logic resume_valid;
   logic [2:0] resume_queue;
   logic retry_valid;
+  logic [2:0] retry_queue;
   logic open_valid;
   logic [6:0] open_index;
 
@@ -271,11 +271,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
-    .wait_valid(wait_valid),
-    .wait_queue(wait_queue),
+    .waiting_queues(waiting_queues),
     .resume_valid(resume_valid),
     .resume_queue(resume_queue),
     .retry_valid(retry_valid),
+    .retry_queue(retry_queue),
     .open_valid(open_valid),
     .open_index(open_index),
     .flag_grid(flag_grid),
@@ -290,6 +290,7 @@ module wgd
     .clk(core_clk),
     .rst_n(core_reset_n),
     .policy(policy),
+    .queue_priority(queue_priority),
     .core_enable(core_enable),
     .reg_total(reg_total),
     .shm_total(shm_total),
@@ -309,11 +310,11 @@ module wgd
     .picked_valid(picked_valid),
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
-    .wait_valid(wait_valid),
-    .wait_queue(wait_queue),
+    .waiting_queues(waiting_queues),
     .resume_valid(resume_valid),
     .resume_queue(resume_queue),
     .retry_valid(retry_valid),
+    .retry_queue(retry_queue),
     .pick_valid(pick_valid),
     .pick_onehot(pick_onehot),
     .pick_core(pick_core),

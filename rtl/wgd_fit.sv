@@ -5,6 +5,7 @@ module wgd_fit
   input  logic clk,
   input  logic rst_n,
   input  logic policy,
+  input  logic [QUEUES-1:0][2:0] queue_priority,
   input  logic [CORES-1:0] core_enable,
   input  logic [CORES-1:0][7:0] reg_total,
   input  logic [CORES-1:0][6:0] shm_total,
@@ -24,11 +25,11 @@ module wgd_fit
   output logic picked_valid,
   output logic [2:0] picked_queue,
   output logic release_pulse,
-  output logic wait_valid,
-  output logic [2:0] wait_queue,
+  output logic [QUEUES-1:0] waiting_queues,
   output logic resume_valid,
   output logic [2:0] resume_queue,
   output logic retry_valid,
+  output logic [2:0] retry_queue,
   output logic pick_valid,
   output logic [CORES-1:0] pick_onehot,
   output logic [3:0] pick_core,
@@ -110,10 +111,30 @@ module wgd_fit
   logic park;
   logic close;
 
+  workgroup_t [QUEUES-1:0] slot_workgroup;
+  logic [QUEUES-1:0] slot_valid;
+  logic [QUEUES-1:0] slot_due;
+  logic [QUEUES-1:0] slot_parked;
+  logic [QUEUES-1:0] slot_tested;
+  logic [QUEUES-1:0] slot_freed;
+  logic [QUEUES-1:0] slot_valid_next;
+  logic [QUEUES-1:0] slot_due_next;
+  logic [QUEUES-1:0] stage_candidates;
+  logic [QUEUES-1:0] credit_fit;
+  logic [QUEUES-1:0][3:0] stage_rank;
+  logic [2:0] stage_queue;
+  logic [3:0] stage_best;
+  logic stage_found;
+  logic stage_from_head;
+  logic [1:0][3:0] credit_target_core;
+  logic [1:0][6:0] credit_waves_after;
+  logic [1:0] credit_barrier_free;
+  logic [1:0][7:0] credit_reg_room;
+  logic [1:0][6:0] credit_shm_room;
   workgroup_t waiting;
+  logic [2:0] wait_index;
   logic retry_pending;
   logic retry_pending_next;
-  logic wait_valid_next;
   logic release_now;
   logic [CORES-1:0] wait_fits;
   logic [CORES-1:0] wait_reg_search;
@@ -467,34 +488,129 @@ module wgd_fit
     end
   end
 
-  // Keep the workgroup that parks its queue while the retry slot is free
-  // Any release retries it in the next cycle, against the counts that the release raised. An
-  // abort token of its queue, sent after a configuration write, clears it.
+  // Keep the workgroup that parks its queue in that queue's retry slot
+  // A queue parks only with its slot empty, because the walker keeps a queue with a waiting
+  // workgroup parked and the epoch drops the rest of its stream. An abort token of the queue,
+  // sent after a configuration write, clears the slot.
   assign release_now = (credit_valid != '0) || config_write || report_raised;
-  assign wait_abort = take_abort && wait_valid && (head.queue == waiting.queue);
-  assign wait_valid_next = wait_valid ? !(pick_wait || wait_abort) : park;
-  assign retry_pending_next = wait_valid_next && (release_now || (retry_pending && !pick_wait && !retry_fail));
+  assign wait_abort = take_abort && slot_valid[head.queue];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      slot_parked[q] = park && (head.queue == 3'(q));
+      slot_tested[q] = retry_pending && (wait_index == 3'(q));
+      slot_freed[q] = (slot_tested[q] && pick_wait) || (wait_abort && (head.queue == 3'(q)));
+      slot_valid_next[q] = (slot_valid[q] && !slot_freed[q]) || slot_parked[q];
+    end
+  end
+
+  // Mark every waiting workgroup for one retry after each release
+  // A tested workgroup is done with its retry once the launch buffer had room, whether it was
+  // picked or failed, unless the same cycle releases again.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      slot_due_next[q] = slot_valid_next[q]
+        && (release_now || (slot_due[q] && !(slot_tested[q] && room)));
+    end
+  end
+
+  // Judge which waiting workgroups fit the cores that this cycle credits
+  // This only orders the retries, so that a workgroup that the freed resources can hold is tried
+  // first. A core with nothing left in flight gets its whole totals, as its bound does.
+  for (genvar l = 0; l < 2; l++) begin : g_credit_fit
+    logic [6:0] waves_before;
+    logic [7:0] reg_largest;
+    logic [6:0] shm_largest;
+    logic drained;
+
+    assign credit_target_core[l] = 4'(l * LANE_CORES) | 4'(credit_core[l][2:0]);
+    assign waves_before = free_waves[credit_target_core[l]];
+    assign credit_waves_after[l] = waves_before + 7'(credit_waves[l]);
+    assign credit_barrier_free[l] = (free_barriers[credit_target_core[l]] != '0) || credit_barrier[l];
+    assign drained = credit_waves_after[l] == wave_total[credit_target_core[l]];
+    assign reg_largest = (credit_reg_size[l] > reg_bound[credit_target_core[l]]) ? credit_reg_size[l] : reg_bound[credit_target_core[l]];
+    assign shm_largest = (credit_shm_size[l] > shm_bound[credit_target_core[l]]) ? credit_shm_size[l] : shm_bound[credit_target_core[l]];
+    assign credit_reg_room[l] = drained ? reg_total[credit_target_core[l]] : reg_largest;
+    assign credit_shm_room[l] = drained ? shm_total[credit_target_core[l]] : shm_largest;
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      credit_fit[q] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        if (credit_valid[l]
+            && core_enable[credit_target_core[l]]
+            && (credit_waves_after[l] >= 7'(slot_workgroup[q].waves))
+            && (!slot_workgroup[q].barrier || credit_barrier_free[l])
+            && (credit_reg_room[l] >= slot_workgroup[q].reg_need)
+            && (credit_shm_room[l] >= slot_workgroup[q].shm_need)) begin
+          credit_fit[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Choose the next workgroup to retry
+  // The candidates leave out the workgroup under test once the launch buffer had room for it,
+  // and the queue of an abort token at the head, so the choice waits for no fit result. A
+  // workgroup that parks in a releasing cycle with no other candidate is taken from the head.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      stage_candidates[q] = slot_valid[q]
+        && (slot_due[q] || release_now)
+        && !(slot_tested[q] && room)
+        && !(head_valid && head.abort && (head.queue == 3'(q)));
+      stage_rank[q] = {credit_fit[q], queue_priority[q]};
+    end
+    stage_found = 1'b0;
+    stage_queue = '0;
+    stage_best = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (stage_candidates[q] && (!stage_found || (stage_rank[q] > stage_best))) begin
+        stage_found = 1'b1;
+        stage_queue = 3'(q);
+        stage_best = stage_rank[q];
+      end
+    end
+  end
+
+  assign stage_from_head = park && release_now && !stage_found;
+  assign retry_pending_next = stage_found || stage_from_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wait_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_due <= '0;
       retry_pending <= 1'b0;
     end else begin
-      wait_valid <= wait_valid_next;
+      slot_valid <= slot_valid_next;
+      slot_due <= slot_due_next;
       retry_pending <= retry_pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (park && !wait_valid) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (slot_parked[q]) begin
+        slot_workgroup[q] <= head;
+      end
+    end
+    if (stage_from_head) begin
       waiting <= head;
+      wait_index <= head.queue;
+    end else begin
+      waiting <= slot_workgroup[stage_queue];
+      wait_index <= stage_queue;
     end
     if (pick_wait) begin
-      resume_queue <= waiting.queue;
+      resume_queue <= wait_index;
+    end
+    if (retry_fail) begin
+      retry_queue <= wait_index;
     end
   end
 
-  assign wait_queue = waiting.queue;
+  assign waiting_queues = slot_valid;
 
   // Send a rewind for a parked workgroup
   always_ff @(posedge clk) begin
@@ -636,6 +752,7 @@ module wgd_fit
     logic shm_place;
     logic reg_release;
     logic shm_release;
+    logic drained;
     logic [7:0] reg_unheld;
     logic [6:0] shm_unheld;
 
@@ -647,11 +764,16 @@ module wgd_fit
     assign barrier_plus = free_barriers[c] + 5'(credited && credit_barrier[LANE]);
     assign ignore_reports[c] = ignore_count[c] != '0;
 
+    // Give a core that has nothing left in flight and takes no pick its whole totals
+    // Every freed range of the core is then cleared from its maps by the next edge, before any
+    // search that this bound can admit.
+    assign drained = !picked[c] && (waves_plus == wave_total[c]);
+
     // Hold a freed run while the core holds none of its map
     assign reg_hold_empty = reg_hold_size[c] == '0;
     assign shm_hold_empty = shm_hold_size[c] == '0;
-    assign reg_hold_take = credited && reg_hold_empty;
-    assign shm_hold_take = credited && shm_hold_empty;
+    assign reg_hold_take = credited && reg_hold_empty && !drained;
+    assign shm_hold_take = credited && shm_hold_empty && !drained;
 
     // Place a pick by search or at the held base
     assign reg_debit = picked[c] && reg_search_selected[c];
@@ -703,6 +825,8 @@ module wgd_fit
           reg_bound[c] <= reg_lowered;
         end else if (picked[c]) begin
           reg_bound[c] <= reg_raised;
+        end else if (drained) begin
+          reg_bound[c] <= reg_total[c];
         end else begin
           reg_bound[c] <= reg_unheld;
         end
@@ -710,6 +834,8 @@ module wgd_fit
           shm_bound[c] <= shm_lowered;
         end else if (picked[c]) begin
           shm_bound[c] <= shm_raised;
+        end else if (drained) begin
+          shm_bound[c] <= shm_total[c];
         end else begin
           shm_bound[c] <= shm_unheld;
         end
@@ -778,7 +904,8 @@ module wgd_fit
       assert (!credit_valid[0] || !credit_core[0][3]);
       assert (!credit_valid[1] || credit_core[1][3]);
       assert ((picked & ~(pick_wait ? wait_fits : fits)) == '0);
-      assert (!(pick_wait && !wait_valid));
+      assert (!(pick_wait && !slot_valid[wait_index]));
+      assert (!(park && slot_valid[head.queue]));
       assert (!pick || ((picked != '0) && ((picked & (picked - 1'b1)) == '0)));
     end
   end

@@ -36,11 +36,11 @@ module wgd_walker
   input  logic picked_valid,
   input  logic [2:0] picked_queue,
   input  logic release_pulse,
-  input  logic wait_valid,
-  input  logic [2:0] wait_queue,
+  input  logic [QUEUES-1:0] waiting_queues,
   input  logic resume_valid,
   input  logic [2:0] resume_queue,
   input  logic retry_valid,
+  input  logic [2:0] retry_queue,
   output logic open_valid,
   output logic [6:0] open_index,
   output logic flag_grid,
@@ -236,14 +236,14 @@ module wgd_walker
     end
   end
 
-  // Decode the retry slot's feedback
-  // The queue whose workgroup waits in the fit engine's retry slot stays parked through releases,
+  // Decode the retry slots' feedback
+  // A queue whose workgroup waits in its retry slot in the fit engine stays parked through releases,
   // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       resume_hit[q] = resume_valid && resume_queue == 3'(q);
-      retry_hit[q] = retry_valid && wait_valid && wait_queue == 3'(q);
-      kept[q] = (wait_valid && wait_queue == 3'(q)) || resume_pending[q] || resume_hit[q];
+      retry_hit[q] = retry_valid && retry_queue == 3'(q);
+      kept[q] = waiting_queues[q] || resume_pending[q] || resume_hit[q];
       step_now[q] = step[q] && !rewind_valid;
       step_wanted[q] = resume_pending[q] && cur_valid[q] && !cur_bad[q] && !step_now[q];
       resume_dropped[q] = resume_pending[q] && cur_valid[q] && cur_bad[q];
@@ -648,7 +648,7 @@ module wgd_walker
           end
         end
 
-        // release parked queues, which retry first, but keep the queue of the retry slot
+        // release parked queues, which retry first, but keep the queues with a waiting workgroup
         if (release_pulse && (parked[q] || rewind_hit[q]) && !kept[q]) begin
           parked[q] <= 1'b0;
           just_released[q] <= 1'b1;
