@@ -213,6 +213,7 @@ class Model:
         self.write_slot = [0] * QUEUES
         self.pending = [0] * QUEUES
         self.parked = [False] * QUEUES
+        self.retry_order = []
         self.retries = [0] * QUEUES
         self.just_started = [False] * QUEUES
         self.turn = 0
@@ -263,6 +264,8 @@ class Model:
             self.configuration_changed()
 
     def configuration_changed(self):
+        waiting = [queue for queue in range(QUEUES) if self.parked[queue]]
+        self.retry_order = sorted(waiting, key=lambda queue: (-self.queue_priority(queue), queue))
         for queue in range(QUEUES):
             self.parked[queue] = False
             dispatch = self.active(queue)
@@ -382,6 +385,11 @@ class Model:
         ready = self.candidates()
         if not ready:
             return None
+        # Retry the waiting workgroups once after a release, ahead of the stream
+        while self.retry_order:
+            queue = self.retry_order.pop(0)
+            if queue in ready:
+                return queue
         top = max(self.queue_priority(queue) for queue in ready)
         ready = [queue for queue in ready if self.queue_priority(queue) == top]
         for queue in ready:
@@ -467,6 +475,18 @@ class Model:
 
     # Completion ports
 
+    def release(self, core):
+        """Let the parked queues go, ordered for their one retry: a waiting workgroup
+        that fits the credited core first, then by priority and queue number."""
+        def order(queue):
+            dispatch = self.active(queue)
+            fits = dispatch is not None and self.enabled(core) and self.cores[core].fits(dispatch.packet)
+            return (not fits, -self.queue_priority(queue), queue)
+        waiting = [queue for queue in range(QUEUES) if self.parked[queue]]
+        self.retry_order = sorted(waiting, key=order)
+        for queue in waiting:
+            self.parked[queue] = False
+
     def complete(self, lane, identifier):
         core = lane * LANE_CORES + (identifier & 0x7)
         slot = identifier >> 3
@@ -475,7 +495,6 @@ class Model:
             return "stray"
         dispatch = self.cores[core].free(slot)
         dispatch.completed += 1
-        for queue in range(QUEUES):
-            self.parked[queue] = False
+        self.release(core)
         self.return_credits()
         return "ok"
