@@ -6,8 +6,9 @@ reviewers who had no part in it. Each finding below comes with a concrete case
 that failed on the first plan. The fix is in the specification, and the last
 column names the testbench run (``+test=NAME``) or the run record that covers
 it. Findings DR12 and DR13 came up while the specification was written, and DR14
-and DR15 when the testbench first ran against the RTL. They got the same
-treatment.
+and DR15 when the testbench first ran against the RTL. DR16 to DR21 came from a
+second review of the plan, each run on the design as it then stood. They got
+the same treatment.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,60 @@ treatment.
      - high
      - A raised bound releases parked queues too.
      - ``starvation``, ``latency``
+   * - DR16
+     - Only core 0 has room. A freed run merges with a free neighbour, a pick
+       is placed at the freed run's base, and a report that holds the free but
+       not the pick lets the reloaded bound admit a workgroup that no free run
+       can hold, so its search misses.
+     - high
+     - None needed. A held run and a held placement stay masked in the
+       allocator's report until the placement is in the map, and the report
+       term subtracts every pick not yet applied, so the bound never counts the
+       placed segments. The run passed on the design as it stood.
+     - ``bound_merge``
+   * - DR17
+     - A queue parks on a bound that a later report raises, with nothing left
+       in flight, so no completion or register write ever releases it.
+     - high
+     - Already fixed by DR15. A core with nothing left in flight now also gets
+       its whole totals at the last completion, so the workgroup no longer
+       waits for the report.
+     - ``parked_wake``
+   * - DR18
+     - Two starving queues of equal priority hold each other after the cores
+       drain, so neither is retried again.
+     - high
+     - None needed. A starving queue is never held, so both are retried and
+       launch in turn. The run passed on the design as it stood.
+     - ``starving_pair``
+   * - DR19
+     - A core reset falls just after the core domain served a write and sent its
+       echo. The register domain saw the reset only through a synchronizer and
+       raised ``reg_ack`` 5.8 ns into the reset, for a write that the reset
+       cleared.
+     - medium
+     - The register domain takes ``core_rst_n`` through a reset synchronizer of
+       its own that the pin asserts at once, so the handshake drops at the
+       first ``reg_clk`` edge of a core reset and the write is served again.
+     - ``handshake_reset``
+   * - DR20
+     - Two queues park, and a completion frees room for the one that parked
+       second. The one-entry retry slot held the first, so the one that fitted
+       went back through the walker and launched with a free latency of 7.
+     - medium
+     - Every queue has its own retry slot. After a release each is tried once,
+       one per cycle, those that fit the credited core first. The free latency
+       is 4.
+     - ``parked_free``
+   * - DR21
+     - Dispatch opens and closes delay completions in the in-flight pipeline
+       beyond the free bound. On the design as it stood they did not, but a
+       workgroup that needed the whole core after several frees waited for the
+       report of the merged runs, 20 cycles.
+     - medium
+     - Completions never wait for opens or closes, since the record read and
+       the credits go ahead of the in-flight queue. A core with nothing left in
+       flight gets its whole totals at the last completion, so the free
+       latency is 4 or 5. A merge with a free neighbour on a busy core still
+       counts from the next report, as the Sensillum-WGD interface states.
+     - ``open_close``

@@ -160,13 +160,16 @@ already walked are dropped and its walk resumes later from the parked workgroup,
 so the queue's launches keep their walk order. A parked queue is released when a
 completion returns resources, when the fit bound of a core rises, or when a
 register write changes ``CORE_ENABLE`` or ``CORE_TOTALS``, and it is then
-retried. One parked workgroup at a time is held for its retry, and it is tested
-again in the cycle after each release. If it fits, it is launched ahead of the
-other queues' next workgroup, whatever their priority, and its queue resumes
-after it. Other queues go on while a queue is parked. A queue that has been parked ``RETRY_LIMIT`` times since its last launch
-is starving. While a queue is starving, queues of equal or lower priority that
-are not starving themselves launch nothing. ``RETRY_LIMIT`` of 0 turns this
-hold off.
+retried. The workgroup of every parked queue is held for its retry, and each is
+tested once after each release, one per cycle from the cycle after the release.
+A workgroup that fits the core whose completion caused the release goes first,
+then the others by priority and queue number. A workgroup that fits is launched
+ahead of the other queues' next workgroup, whatever their priority, and its
+queue resumes after it. Other queues go on while a queue is parked. A queue that
+has been parked ``RETRY_LIMIT`` times since its last launch is starving. While a queue is starving, queues of equal or lower priority that
+are not starving themselves launch nothing. Starving queues never hold one
+another, so two starving queues of equal priority are each retried until they
+fit. ``RETRY_LIMIT`` of 0 turns this hold off.
 
 After every write of ``CORE_ENABLE`` or ``CORE_TOTALS``, each active dispatch is
 checked again. One whose needs no enabled core's totals can hold ends its walk
@@ -198,8 +201,11 @@ fits only the held run takes its lowest segments.
 
 The free-run test uses a lower bound of the longest free run, and the held run
 beside it. The bound is exact when the core has had no pick and no completion
-for the last 32 cycles. Right after a completion the freed run counts in full,
-but runs that it merges with may not count yet. Picks that first fit places
+for the last 32 cycles, and when the core has no workgroup in flight, from the
+completion of its last one. Otherwise, right after a completion the freed run
+counts in full, but runs that it merges with count only once the core's report
+includes them, which took up to 25 cycles in the testbench's ``parked_wake``
+run. Picks that first fit places
 elsewhere do not lower the held run. A workgroup that both reject is parked as
 above.
 
@@ -331,7 +337,10 @@ the run.
   ``launch_ready`` high. The bound is 12 and the design gives 11.
 - ``free_latency_cycles`` counts the edges from the one that samples a
   completion to the one that samples the launch of a workgroup that waited for
-  its resources, less the pick-to-port depth of 6. The bound is 5 and the design
-  gives 4.
+  its resources, less the pick-to-port depth of 6. The resources are those that
+  the completion frees, or the whole core when it was the core's last workgroup
+  in flight, and the workgroup is the first waiting one that they can hold. The
+  bound is 5. The testbench measures 4 in its ``latency`` and ``parked_free``
+  runs and up to 5 in ``open_close``.
 - ``launch_rate`` is launches per cycle over the sustained run's measuring
   window, which must be 1.0.

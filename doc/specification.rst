@@ -183,12 +183,15 @@ workgroups can have been picked. A release pulse from the fit engine clears
 every parked flag and marks those queues just released. A picked pulse for a
 queue clears its retry count and its starving flag.
 
-The queue whose workgroup waits in the fit engine's retry slot stays parked
-through releases. When the fit engine picks that workgroup, it sends a resume
-with the queue. The walker then steps the queue's walk one workgroup past it,
+A queue whose workgroup waits in its retry slot in the fit engine stays parked
+through releases, and every parked queue has one, so releases leave the parked
+flags to the resumes. When the fit engine picks a waiting workgroup, it sends a
+resume with the queue. The walker then steps the queue's walk one workgroup past it,
 in a cycle in which it emits nothing, moving to the next dispatch after a last
-workgroup, and clears the parked flag. A failed retry of the slot counts a retry
-for its queue. A parked dispatch that fails a check is let go at once, so that
+workgroup, and clears the parked flag. A failed retry sends its queue, and the
+walker counts a retry for it. Starving queues are never held, not even by a
+starving queue of higher or equal priority, so two starving queues cannot hold
+each other once the cores drain. A parked dispatch that fails a check is let go at once, so that
 its abort token reaches the fit engine.
 
 After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
@@ -225,16 +228,28 @@ and any report visit that raises a bound, one cycle after the bound rises, so
 every parked queue is retried once its workgroup could fit. Each pick sends a
 picked pulse with its queue.
 
-The workgroup that parks its queue is also kept in a one-entry retry slot when
-the slot is free. A park while the slot holds a workgroup works as above. In the
-cycle after every release, the fit engine tests the waiting workgroup against
-all 16 cores alongside the head and makes its own policy choice for it. If it
-fits and the launch buffer has room, it is the cycle's one pick, ahead of the
-head whatever the head's priority, and the head waits for the next cycle. The
-fit engine then sends a resume and, for a last workgroup, the close. If it does
-not fit, the fit engine sends a retry and the head is picked as usual. A
-workgroup that waits for a completion is therefore picked at edge 4. The retry
-slot is cleared by an abort token of its queue.
+The workgroup that parks its queue is kept in that queue's retry slot, one slot
+per queue. The slot is always free when its queue parks, because the walker
+keeps the queue parked while the slot is full and the epoch drops the rest of
+its stream. Every release marks each full slot for one retry. Each cycle the fit
+engine copies one marked slot into a staging register, and in the next cycle it
+tests that workgroup against all 16 cores alongside the head and makes its own
+policy choice for it. The copy is chosen among the marked slots without waiting
+for the cycle's fit results. A workgroup that fits a core credited in that
+cycle, with the credit added, goes first, then the higher priority, then the
+lower queue number. The workgroup under test is left out once the launch buffer
+had room for it, since it is then either picked or done with its retry. A
+workgroup that parks in a releasing cycle with no other slot marked is copied
+straight from the head.
+
+If the workgroup under test fits and the launch buffer has room, it is the
+cycle's one pick, ahead of the head whatever the head's priority, and the head
+waits for the next cycle. The fit engine then sends a resume and, for a last
+workgroup, the close. If it does not fit, the fit engine sends a retry with its
+queue and the head is picked as usual. The first waiting workgroup that a
+completion's resources can hold is therefore picked at edge 4, and a second one
+at edge 5. A slot is cleared by an abort token of its queue, and a slot whose
+queue has an abort token at the head is not copied in that cycle.
 
 For each queue the fit engine counts the launches of its current dispatch on
 each lane (modulo 2^16). When it picks a workgroup with the last flag, or takes
@@ -258,7 +273,11 @@ no run of that map. Otherwise it raises the bound as
 
 ``B_next = max(B, F) - need_if_searched``
 
-where ``F`` is the freed size. ``F`` is taken once per lane, for the core that
+where ``F`` is the freed size. A core that has no workgroup in flight once the
+credit is added, and takes no pick in that cycle, instead gets its whole totals
+as its bounds and holds no run. Its last freed range leaves the maps at edge 4,
+its held ranges leave the allocator's searches from the same edge, and no pick
+is pending, so the totals are exact for the first pick that can follow. ``F`` is taken once per lane, for the core that
 the lane credits. Each cycle the fit engine also visits one core of each lane in
 turn, so each core once every eight cycles. For the visited core the bound
 becomes
