@@ -84,20 +84,6 @@ puts "synth: [dict get $totals cells] cells and [dict get $totals macros] macros
 report_cell_usage > [file join $out_dir cell_usage.txt]
 report_estimate > [file join $out_dir estimate.txt]
 
-# Write the setup slack of the layout estimate in the flow's own form, for the stage margin check
-# The estimate's first line gives the time left unused at the period, from which the clock
-# uncertainty still has to come.
-set estimate [open [file join $out_dir estimate.txt] r]
-set first_line [gets $estimate]
-close $estimate
-if {![regexp {period ([0-9.]+), of which the aim leaves (-?[0-9.]+) unused} $first_line -> period unused]} {
-    error "synth: cannot read the period and unused time from the estimate: $first_line"
-}
-set margin [open [file join $out_dir margin.txt] w]
-puts $margin "stage synthesis"
-puts $margin "period_ps $period"
-puts $margin [format "setup_wns_ps %.2f" [expr {$unused - 30.0}]]
-close $margin
 report_worst_slack -max > [file join $out_dir timing.txt]
 report_tns -max >> [file join $out_dir timing.txt]
 report_checks -path_count 20 >> [file join $out_dir timing.txt]

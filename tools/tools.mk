@@ -11,6 +11,7 @@ SYNTH ?= gatesyn
 SYNTH_EFFORT ?= high
 SYNTH_CMD = $(SYNTH) --run-record $(BUILD)/syn/synth.run.json tools/synth.tcl \
     $(BUILD)/tech $(BUILD)/syn $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
+SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(BUILD)/syn/synth.run.json $(BUILD)/syn/margin.txt
 
 # Place and route, which takes OpenROAD's command line and Tcl
 PNR ?= laypnr
