@@ -31,6 +31,7 @@ synth: $(BUILD)/syn/wgd.v
 $(BUILD)/syn/wgd.v: $(BUILD)/tech/tech.mk tools/synth.tcl $(SYNTH_FILES) $(CONSTRAINTS) $(DESIGN)
 	mkdir -p $(BUILD)/syn
 	$(SYNTH_CMD) $(SYNTH_FILES) 2>&1 | tee $(BUILD)/syn/synth.log
+	$(SYNTH_MARGIN_CMD)
 	@echo "synth: cells by unit in $(BUILD)/syn/cells_by_unit.txt, timing in $(BUILD)/syn/timing.txt"
 
 # Testbench, one run for each entry of the bench's plusargs
