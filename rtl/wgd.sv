@@ -132,6 +132,8 @@ module wgd
 
   // retirement and launch
   logic [1:0] retire_cmp_credit;
+  logic [1:0] record_valid;
+  logic [1:0][2:0] record_core;
   logic [1:0] credit_valid;
   logic [1:0][3:0] credit_core;
   logic [1:0][4:0] credit_waves;
@@ -340,6 +342,8 @@ module wgd
     .reg_run_applied(reg_run_applied),
     .shm_run(shm_run),
     .shm_run_applied(shm_run_applied),
+    .credit_next_valid(record_valid),
+    .credit_next_core(record_core),
     .credit_valid(credit_valid),
     .credit_core(credit_core),
     .credit_waves(credit_waves),
@@ -413,6 +417,8 @@ module wgd
     .read_slot(record_read_slot),
     .slot_busy(slot_busy),
     .read_record(read_record),
+    .record_valid(record_valid),
+    .record_core(record_core),
     .credit_valid(credit_valid),
     .credit_core(credit_core),
     .credit_waves(credit_waves),

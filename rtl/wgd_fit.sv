@@ -55,6 +55,8 @@ module wgd_fit
   input  logic [CORES-1:0][10:0] reg_run_applied,
   input  logic [CORES-1:0][6:0] shm_run,
   input  logic [CORES-1:0][10:0] shm_run_applied,
+  input  logic [1:0] credit_next_valid,
+  input  logic [1:0][2:0] credit_next_core,
   input  logic [1:0] credit_valid,
   input  logic [1:0][3:0] credit_core,
   input  logic [1:0][4:0] credit_waves,
@@ -121,16 +123,25 @@ module wgd_fit
   logic [QUEUES-1:0] slot_due_next;
   logic [QUEUES-1:0] stage_candidates;
   logic [QUEUES-1:0] credit_fit;
-  logic [QUEUES-1:0][3:0] stage_rank;
+  logic [QUEUES-1:0][QUEUES-1:0] stage_ahead;
+  logic [QUEUES-1:0][QUEUES-1:0] stage_beats;
+  logic [QUEUES-1:0] stage_choice;
   logic [2:0] stage_queue;
-  logic [3:0] stage_best;
   logic stage_found;
   logic stage_from_head;
-  logic [1:0][3:0] credit_target_core;
+  logic [1:0] lane_enable;
+  logic [1:0][6:0] lane_free_waves;
+  logic [1:0] lane_free_barrier;
+  logic [1:0][7:0] lane_reg_bound;
+  logic [1:0][6:0] lane_shm_bound;
+  logic [1:0][6:0] lane_wave_total;
+  logic [1:0][7:0] lane_reg_total;
+  logic [1:0][6:0] lane_shm_total;
   logic [1:0][6:0] credit_waves_after;
   logic [1:0] credit_barrier_free;
   logic [1:0][7:0] credit_reg_room;
   logic [1:0][6:0] credit_shm_room;
+  workgroup_t staged;
   workgroup_t waiting;
   logic [2:0] wait_index;
   logic retry_pending;
@@ -514,32 +525,47 @@ module wgd_fit
     end
   end
 
-  // Judge which waiting workgroups fit the cores that this cycle credits
-  // This only orders the retries, so that a workgroup that the freed resources can hold is tried
-  // first. A core with nothing left in flight gets its whole totals, as its bound does.
-  for (genvar l = 0; l < 2; l++) begin : g_credit_fit
-    logic [6:0] waves_before;
+  // Take the counts of the cores that the next cycle credits
+  // The core of each lane's credit is known a cycle ahead, so its counts are registered here,
+  // one cycle old when the credit arrives. They only order the retries, so that a workgroup that
+  // the freed resources can hold is tried first.
+  for (genvar l = 0; l < 2; l++) begin : g_lane_counts
+    localparam int BASE = l * LANE_CORES;
+
+    always_ff @(posedge clk) begin
+      if (credit_next_valid[l]) begin
+        lane_enable[l] <= core_enable[BASE + int'(credit_next_core[l])];
+        lane_free_waves[l] <= free_waves[BASE + int'(credit_next_core[l])];
+        lane_free_barrier[l] <= free_barriers[BASE + int'(credit_next_core[l])] != '0;
+        lane_reg_bound[l] <= reg_bound[BASE + int'(credit_next_core[l])];
+        lane_shm_bound[l] <= shm_bound[BASE + int'(credit_next_core[l])];
+        lane_wave_total[l] <= wave_total[BASE + int'(credit_next_core[l])];
+        lane_reg_total[l] <= reg_total[BASE + int'(credit_next_core[l])];
+        lane_shm_total[l] <= shm_total[BASE + int'(credit_next_core[l])];
+      end
+    end
+
+    // Add the credit, and give a core with nothing left in flight its whole totals
+    logic drained;
     logic [7:0] reg_largest;
     logic [6:0] shm_largest;
-    logic drained;
 
-    assign credit_target_core[l] = 4'(l * LANE_CORES) | 4'(credit_core[l][2:0]);
-    assign waves_before = free_waves[credit_target_core[l]];
-    assign credit_waves_after[l] = waves_before + 7'(credit_waves[l]);
-    assign credit_barrier_free[l] = (free_barriers[credit_target_core[l]] != '0) || credit_barrier[l];
-    assign drained = credit_waves_after[l] == wave_total[credit_target_core[l]];
-    assign reg_largest = (credit_reg_size[l] > reg_bound[credit_target_core[l]]) ? credit_reg_size[l] : reg_bound[credit_target_core[l]];
-    assign shm_largest = (credit_shm_size[l] > shm_bound[credit_target_core[l]]) ? credit_shm_size[l] : shm_bound[credit_target_core[l]];
-    assign credit_reg_room[l] = drained ? reg_total[credit_target_core[l]] : reg_largest;
-    assign credit_shm_room[l] = drained ? shm_total[credit_target_core[l]] : shm_largest;
+    assign credit_waves_after[l] = lane_free_waves[l] + 7'(credit_waves[l]);
+    assign credit_barrier_free[l] = lane_free_barrier[l] || credit_barrier[l];
+    assign drained = credit_waves_after[l] == lane_wave_total[l];
+    assign reg_largest = (credit_reg_size[l] > lane_reg_bound[l]) ? credit_reg_size[l] : lane_reg_bound[l];
+    assign shm_largest = (credit_shm_size[l] > lane_shm_bound[l]) ? credit_shm_size[l] : lane_shm_bound[l];
+    assign credit_reg_room[l] = drained ? lane_reg_total[l] : reg_largest;
+    assign credit_shm_room[l] = drained ? lane_shm_total[l] : shm_largest;
   end
 
+  // Judge which waiting workgroups fit the credited cores
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       credit_fit[q] = 1'b0;
       for (int l = 0; l < 2; l++) begin
         if (credit_valid[l]
-            && core_enable[credit_target_core[l]]
+            && lane_enable[l]
             && (credit_waves_after[l] >= 7'(slot_workgroup[q].waves))
             && (!slot_workgroup[q].barrier || credit_barrier_free[l])
             && (credit_reg_room[l] >= slot_workgroup[q].reg_need)
@@ -552,29 +578,50 @@ module wgd_fit
 
   // Choose the next workgroup to retry
   // The candidates leave out the workgroup under test once the launch buffer had room for it,
-  // and the queue of an abort token at the head, so the choice waits for no fit result. A
-  // workgroup that parks in a releasing cycle with no other candidate is taken from the head.
+  // and the queue of an abort token at the head, so the choice waits for no fit result. The
+  // order by priority and queue number is formed from registers, and a fit to a credited core
+  // decides first. A workgroup that parks in a releasing cycle with no other candidate is taken
+  // from the head.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       stage_candidates[q] = slot_valid[q]
         && (slot_due[q] || release_now)
         && !(slot_tested[q] && room)
         && !(head_valid && head.abort && (head.queue == 3'(q)));
-      stage_rank[q] = {credit_fit[q], queue_priority[q]};
     end
-    stage_found = 1'b0;
-    stage_queue = '0;
-    stage_best = '0;
+    for (int p = 0; p < QUEUES; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        stage_ahead[p][q] = (queue_priority[p] > queue_priority[q]) || ((queue_priority[p] == queue_priority[q]) && (p < q));
+        stage_beats[p][q] = (credit_fit[p] && !credit_fit[q]) || ((credit_fit[p] == credit_fit[q]) && stage_ahead[p][q]);
+      end
+    end
     for (int q = 0; q < QUEUES; q++) begin
-      if (stage_candidates[q] && (!stage_found || (stage_rank[q] > stage_best))) begin
-        stage_found = 1'b1;
-        stage_queue = 3'(q);
-        stage_best = stage_rank[q];
+      stage_choice[q] = stage_candidates[q];
+      for (int p = 0; p < QUEUES; p++) begin
+        if ((p != q) && stage_candidates[p] && stage_beats[p][q]) begin
+          stage_choice[q] = 1'b0;
+        end
+      end
+    end
+    stage_found = stage_candidates != '0;
+    stage_queue = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (stage_choice[q]) begin
+        stage_queue = stage_queue | 3'(q);
       end
     end
   end
 
   assign stage_from_head = park && release_now && !stage_found;
+
+  always_comb begin
+    staged = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (stage_choice[q]) begin
+        staged = staged | slot_workgroup[q];
+      end
+    end
+  end
   assign retry_pending_next = stage_found || stage_from_head;
 
   always_ff @(posedge clk) begin
@@ -599,7 +646,7 @@ module wgd_fit
       waiting <= head;
       wait_index <= head.queue;
     end else begin
-      waiting <= slot_workgroup[stage_queue];
+      waiting <= staged;
       wait_index <= stage_queue;
     end
     if (pick_wait) begin

@@ -13,6 +13,8 @@ module wgd_retire
   output logic [1:0][5:0] read_slot,
   input  logic [CORES-1:0] slot_busy,
   input  logic [CORES-1:0][63:0] read_record,
+  output logic [1:0] record_valid,
+  output logic [1:0][2:0] record_core,
   output logic [1:0] credit_valid,
   output logic [1:0][3:0] credit_core,
   output logic [1:0][4:0] credit_waves,
@@ -49,9 +51,7 @@ module wgd_retire
   logic [LANES-1:0][2:0] completion_core;
   logic [LANES-1:0][5:0] completion_slot;
   logic [LANES-1:0] completion_busy;
-  logic [LANES-1:0] record_valid;
   logic [LANES-1:0] record_stray;
-  logic [LANES-1:0][2:0] record_core;
   logic [LANES-1:0][63:0] record;
   logic [LANES-1:0] push_valid;
   logic [LANES-1:0][6:0] push_dispatch;
