@@ -94,6 +94,16 @@ module wgd_alloc
 
   logic [REG_SEGMENTS-1:0] reg_view;
   logic [SHM_SEGMENTS-1:0] shm_view;
+  logic [REG_SEGMENTS-1:0] reg_search;
+  logic [SHM_SEGMENTS-1:0] shm_search;
+  logic [REG_SEGMENTS-1:0] reg_search_fits;
+  logic [SHM_SEGMENTS-1:0] shm_search_fits;
+  logic reg_taken_open;
+  logic signed [REG_END_BITS:0] reg_taken_low;
+  logic shm_taken_open;
+  logic signed [SHM_END_BITS:0] shm_taken_low;
+  logic [REG_SEGMENTS-1:0] reg_meets;
+  logic [SHM_SEGMENTS-1:0] shm_meets;
   logic [REG_SEGMENTS-1:0] reg_fits;
   logic [SHM_SEGMENTS-1:0] shm_fits;
 
@@ -237,27 +247,51 @@ module wgd_alloc
     end
   end
 
-  // Test every start position against the maps with the last ranges taken and the held ranges
+  // Mark the last ranges taken and the held ranges used for the report
   assign reg_view = reg_map | reg_taken_range | reg_held_range;
   assign shm_view = shm_map | shm_taken_range | shm_held_range;
+
+  // Test every start position against the maps with the held ranges
+  assign reg_search = reg_map | reg_held_range;
+  assign shm_search = shm_map | shm_held_range;
 
   wgd_window_fit #(
     .WIDTH(REG_SEGMENTS),
     .NEED_BITS(REG_NEED_BITS)
   ) u_reg_fit (
-    .used(reg_view),
+    .used(reg_search),
     .need(broadcast_reg_need),
-    .fits(reg_fits)
+    .fits(reg_search_fits)
   );
 
   wgd_window_fit #(
     .WIDTH(SHM_SEGMENTS),
     .NEED_BITS(SHM_NEED_BITS)
   ) u_shm_fit (
-    .used(shm_view),
+    .used(shm_search),
     .need(broadcast_shm_need),
-    .fits(shm_fits)
+    .fits(shm_search_fits)
   );
+
+  // Remove the windows that meet the last range taken
+  // A window [i, i + need) meets the range [base, end) when i < end and base < i + need. These
+  // compares run beside the window test, which keeps the sum and decode of the range off its path.
+  assign reg_taken_open = reg_taken && reg_taken_size != '0 && broadcast_reg_need != '0;
+  assign reg_taken_low = signed'((REG_END_BITS+1)'(reg_taken_base)) - signed'((REG_END_BITS+1)'(broadcast_reg_need));
+  assign shm_taken_open = shm_taken && shm_taken_size != '0 && broadcast_shm_need != '0;
+  assign shm_taken_low = signed'((SHM_END_BITS+1)'(shm_taken_base)) - signed'((SHM_END_BITS+1)'(broadcast_shm_need));
+
+  always_comb begin
+    for (int i = 0; i < REG_SEGMENTS; i++) begin
+      reg_meets[i] = reg_taken_open && (signed'((REG_END_BITS+1)'(i)) > reg_taken_low) && (REG_END_BITS'(i) < reg_taken_end);
+    end
+    for (int i = 0; i < SHM_SEGMENTS; i++) begin
+      shm_meets[i] = shm_taken_open && (signed'((SHM_END_BITS+1)'(i)) > shm_taken_low) && (SHM_END_BITS'(i) < shm_taken_end);
+    end
+  end
+
+  assign reg_fits = reg_search_fits & ~reg_meets;
+  assign shm_fits = shm_search_fits & ~shm_meets;
 
   // Register stage 1
   always_ff @(posedge clk) begin
