@@ -155,9 +155,12 @@ module wgd_walker
   logic [QUEUES-1:0] recheck_wanted;
   logic [QUEUES-1:0] recheck_choice;
   logic recheck_now;
-  needs_t check_needs;
-  logic check_range;
-  logic [CORES-1:0] check_core;
+  logic stage_zero;
+  logic read_zero;
+  needs_t [1:0] source_needs;
+  logic [1:0] source_range;
+  logic [1:0][CORES-1:0] source_core;
+  logic [1:0] source_fail;
   logic check_fail;
 
   // arbitration and walk
@@ -167,8 +170,7 @@ module wgd_walker
   logic [7:0] starving_level;
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0][3:0] score;
-  logic [15:0] score_present;
-  logic [15:0] score_above;
+  logic [QUEUES-1:0][QUEUES-1:0] outranked;
   logic [QUEUES-1:0] candidate;
   logic [QUEUES-1:0] grant;
   logic [QUEUES-1:0] steer;
@@ -179,6 +181,10 @@ module wgd_walker
   logic [3:0] sel_slot;
   logic sel_bad;
   logic sel_epoch;
+  logic [QUEUES-1:0] queue_end_x;
+  logic [QUEUES-1:0] queue_end_y;
+  logic [QUEUES-1:0] queue_end_z;
+  logic [QUEUES-1:0] queue_last;
   logic end_x;
   logic end_y;
   logic end_z;
@@ -273,7 +279,9 @@ module wgd_walker
   assign load_slot = stage_take ? stage_slot : read_slot_out;
   assign load_restore = read_take && cur_restore[read_queue_out];
   assign load_packet = stage_take ? stage_packet : read_packet;
-  assign load_zero = load_packet.size_x == 16'd0 || load_packet.size_y == 16'd0 || load_packet.size_z == 16'd0;
+  assign stage_zero = stage_packet.size_x == 16'd0 || stage_packet.size_y == 16'd0 || stage_packet.size_z == 16'd0;
+  assign read_zero = read_packet.size_x == 16'd0 || read_packet.size_y == 16'd0 || read_packet.size_z == 16'd0;
+  assign load_zero = stage_take ? stage_zero : read_zero;
 
   always_comb begin
     load_dispatch.walk.descriptor = load_packet.descriptor;
@@ -348,27 +356,41 @@ module wgd_walker
   end
 
   // Check needs against the ranges and the totals of every enabled core
+  // The packet read from the buffer has a checker of its own, beside the one for the staged
+  // packet or the recheck, so that the late read data and the choice of the load path only
+  // select a result.
   always_comb begin
-    check_needs = load_dispatch.walk.needs;
-    if (!load_any) begin
-      check_needs = '0;
-      for (int q = 0; q < QUEUES; q++) begin
-        check_needs = check_needs | (recheck_choice[q] ? cur_walk[q].needs : '0);
+    source_needs[0] = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      source_needs[0] = source_needs[0] | (recheck_choice[q] ? cur_walk[q].needs : '0);
+    end
+    if (stage_take) begin
+      source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
+    end
+    source_needs[1] = {read_packet.reg_need, read_packet.shm_need, read_packet.waves, read_packet.barrier};
+    for (int s = 0; s < 2; s++) begin
+      source_range[s] = source_needs[s].reg_need != 8'd0
+                        && source_needs[s].reg_need <= REG_LIMIT
+                        && source_needs[s].shm_need <= SHM_LIMIT
+                        && source_needs[s].waves != 5'd0
+                        && source_needs[s].waves <= WAVE_LIMIT;
+      for (int c = 0; c < CORES; c++) begin
+        source_core[s][c] = core_enable[c]
+                            && source_needs[s].reg_need <= reg_total[c]
+                            && source_needs[s].shm_need <= shm_total[c]
+                            && {2'b00, source_needs[s].waves} <= wave_total[c]
+                            && (!source_needs[s].barrier || barrier_total[c] != 5'd0);
       end
+      source_fail[s] = !source_range[s] || source_core[s] == '0;
     end
-    check_range = check_needs.reg_need != 8'd0
-                  && check_needs.reg_need <= REG_LIMIT
-                  && check_needs.shm_need <= SHM_LIMIT
-                  && check_needs.waves != 5'd0
-                  && check_needs.waves <= WAVE_LIMIT;
-    for (int c = 0; c < CORES; c++) begin
-      check_core[c] = core_enable[c]
-                      && check_needs.reg_need <= reg_total[c]
-                      && check_needs.shm_need <= shm_total[c]
-                      && {2'b00, check_needs.waves} <= wave_total[c]
-                      && (!check_needs.barrier || barrier_total[c] != 5'd0);
+  end
+
+  always_comb begin
+    if (read_take) begin
+      check_fail = source_fail[1] || read_zero;
+    end else begin
+      check_fail = source_fail[0] || (stage_take && stage_zero);
     end
-    check_fail = !check_range || check_core == '0 || (load_any && load_zero);
   end
 
   // Find the checks that fail a current dispatch
@@ -414,15 +436,13 @@ module wgd_walker
       eligible[q] = cur_valid[q] && cur_checked[q] && !parked[q] && !held[q] && ready_seen && !rewind_valid && !step_any;
       score[q] = {queue_priority[q], just_started[q] || just_released[q]};
     end
-    score_present = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      score_present[score[q]] = score_present[score[q]] || eligible[q];
-    end
-    for (int level = 0; level < 16; level++) begin
-      score_above[level] = (score_present >> (level + 1)) != 16'd0;
+      for (int r = 0; r < QUEUES; r++) begin
+        outranked[q][r] = score[r] > score[q];
+      end
     end
     for (int q = 0; q < QUEUES; q++) begin
-      candidate[q] = eligible[q] && !score_above[score[q]];
+      candidate[q] = eligible[q] && ((eligible & outranked[q]) == '0);
     end
     grant = pick_after(candidate, grant_last);
     grant_any = candidate != '0;
@@ -446,10 +466,20 @@ module wgd_walker
     end
   end
 
+  // Compare each queue's coordinates with its ends beside the arbitration
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_end_x[q] = cur_coord[q].x == cur_walk[q].end_x;
+      queue_end_y[q] = cur_coord[q].y == cur_walk[q].end_y;
+      queue_end_z[q] = cur_coord[q].z == cur_walk[q].end_z;
+      queue_last[q] = queue_end_x[q] && queue_end_y[q] && queue_end_z[q];
+    end
+  end
+
   // Step the walk, x fastest, then y, then z
-  assign end_x = sel_coord.x == sel_walk.end_x;
-  assign end_y = sel_coord.y == sel_walk.end_y;
-  assign end_z = sel_coord.z == sel_walk.end_z;
+  assign end_x = (steer & queue_end_x) != '0;
+  assign end_y = (steer & queue_end_y) != '0;
+  assign end_z = (steer & queue_end_z) != '0;
   assign sel_last = end_x && end_y && end_z;
 
   always_comb begin
@@ -509,7 +539,7 @@ module wgd_walker
   // End, advance and step each queue's dispatch
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ending[q] = steer[q] && (sel_bad || sel_last);
+      ending[q] = steer[q] && (cur_bad[q] || queue_last[q]);
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
       coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
