@@ -482,7 +482,7 @@ Pins are on M4 and M5 by interface: the packet port on the west edge in bit
 order from south to north, the launch port in the middle of the east edge with
 completion lane 0 north of it and lane 1 south, the register port on the north
 edge, and ``core_clk``, ``core_rst_n`` and the scan ports on the south edge with
-``core_clk`` at its middle. The fit engine's cells are padded by one site, since
+``core_clk`` at its middle. The fit engine's cells are padded by two sites on each side, since
 the east-west buses of the launch and register paths cross it at the centre.
 
 Timing budgets

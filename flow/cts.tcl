@@ -372,6 +372,12 @@ measure_leaves
 even_port_registers
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair setup once more, keeping the hold buffers
+# Hold repair takes setup slack down to zero where it must, and on the record
+# SRAMs' write data a hold buffer after the allocator's first fit took the
+# worst path from 88 ps to 57 ps, under the stage margin.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement
 

@@ -32,12 +32,13 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_mode] -buffer_name scan_mode_buffer \
     -net_name scan_mode_buffered
 
-# Pad the fit engine's cells by a site on each side
+# Pad the fit engine's cells by two sites on each side
 # The fit engine sits at the centre, where the east-west buses of the launch and
-# register paths cross it, and its horizontal tracks overflowed by one there.
+# register paths cross it. Its horizontal tracks overflowed by one there with a
+# site of padding once its retry slots had grown it to some 18,000 cells.
 set fit_cells [get_cells -hierarchical u_fit.*]
 puts "Place: padding [llength $fit_cells] fit engine cells"
-set_placement_padding -instances $fit_cells -left 1 -right 1
+set_placement_padding -instances $fit_cells -left 2 -right 2
 
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density 0.60
