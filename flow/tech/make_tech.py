@@ -29,8 +29,9 @@ MIN_CLOCK_ROUTING_LAYER = "M4"
 # the top signal layer, which has no routing above). The neighbour spacing of
 # each layer comes from the crowding table, which calibrate_crowding.py derives
 # from the extraction of a routed block, because how close the neighbours run
-# differs from layer to layer. No spacing of the M5 pattern comes down to the
-# routed block's value, so M5 keeps the table's farthest neighbour.
+# differs from layer to layer. A layer whose pattern under the next layer up
+# gives the routed block's value at no spacing takes the pattern under the next
+# signal layer above that does, which the table names as its upper plane.
 CROWDING = PROJECT / "flow/tech/layer_crowding.txt"
 
 
@@ -141,21 +142,22 @@ def total_capacitance(rows, spacing):
 
 
 def read_crowding(path, layers):
-    """Return {layer: neighbour spacing in um} of the crowding table."""
+    """Return {layer: (neighbour spacing in um, upper plane or None)} of the crowding table."""
     if not path.is_file():
         fail(f"{path} is missing")
-    spacing = {}
+    crowding = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = line.split()
-        if len(words) != 2 or not re.fullmatch(r"\d+(\.\d+)?", words[1]):
-            fail(f"{path}:{number}: expected a layer and a spacing in um")
-        spacing[words[0]] = float(words[1])
-    missing = [layer for layer in layers if layer not in spacing]
+        if len(words) not in (2, 3) or not re.fullmatch(r"\d+(\.\d+)?", words[1]) \
+                or (len(words) == 3 and not re.fullmatch(r"M\d+", words[2])):
+            fail(f"{path}:{number}: expected a layer, a spacing in um and an optional upper plane")
+        crowding[words[0]] = (float(words[1]), words[2] if len(words) == 3 else None)
+    missing = [layer for layer in layers if layer not in crowding]
     if missing:
         fail(f"{path} gives no spacing for {missing}")
-    return spacing
+    return crowding
 
 
 def layer_geometry(layer, lef_text):
@@ -172,18 +174,23 @@ def layer_geometry(layer, lef_text):
     return float(pitch.group(2) if horizontal else pitch.group(1)), float(width.group(1))
 
 
-def capacitance_pattern(rules, layer, routing_layers, signal_layers):
+def capacitance_pattern(rules, layer, routing_layers, signal_layers, upper=None):
     """Return the name and rows of the capacitance pattern of a signal wire."""
     number = routing_layers.index(layer) + 1
     above = f"M{number + 1}" in signal_layers
-    pattern = f"OVER {number - 1} UNDER {number + 1}" if above else f"OVER {number - 1}"
+    if upper is not None:
+        pattern = f"OVER {number - 1} UNDER {routing_layers.index(upper) + 1}"
+    elif above:
+        pattern = f"OVER {number - 1} UNDER {number + 1}"
+    else:
+        pattern = f"OVER {number - 1}"
     rows = rules.get((number, pattern))
     if not rows:
         fail(f"rcx_patterns.rules has no {pattern} table of {layer}")
     return pattern, rows
 
 
-def unit_rc(rules, layer, routing_layers, signal_layers, spacing):
+def unit_rc(rules, layer, routing_layers, signal_layers, spacing, upper=None):
     """Return (kohm/um, fF/um) of a minimum-width signal wire with neighbours at the spacing."""
     number = routing_layers.index(layer) + 1
 
@@ -193,7 +200,7 @@ def unit_rc(rules, layer, routing_layers, signal_layers, spacing):
         fail(f"rcx_patterns.rules has no RESOVER table of {layer}")
 
     # Take the capacitance between the routing layers next to it
-    pattern, rows = capacitance_pattern(rules, layer, routing_layers, signal_layers)
+    pattern, rows = capacitance_pattern(rules, layer, routing_layers, signal_layers, upper)
     if spacing < rows[0][0]:
         fail(f"the spacing {spacing} um of {layer} is below the first of its {pattern} table")
     return resistance[0][3], total_capacitance(rows, spacing)
@@ -312,10 +319,12 @@ def main():
     crowding = read_crowding(Path(arguments.crowding), signal_layers)
     layer_rc = {}
     for layer in signal_layers:
-        layer_rc[layer] = unit_rc(rules, layer, routing_layers, signal_layers, crowding[layer])
+        spacing, upper = crowding[layer]
+        layer_rc[layer] = unit_rc(rules, layer, routing_layers, signal_layers, spacing, upper)
         pitch, width = layer_geometry(layer, read_text(tech_lef))
+        plane = f", under {upper}" if upper else ""
         print(f"make_tech: {layer} {1000 * layer_rc[layer][0]:.2f} ohm/um, {layer_rc[layer][1]:.4f} fF/um "
-              f"with neighbours {crowding[layer]:.4f} um away ({(crowding[layer] + width) / pitch:.2f} pitches)")
+              f"with neighbours {spacing:.4f} um away ({(spacing + width) / pitch:.2f} pitches){plane}")
     clock_layers = signal_layers[signal_layers.index(MIN_CLOCK_ROUTING_LAYER):]
     rc_lines = [f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}" for layer, (r, c) in layer_rc.items()]
     for role, layers in (("signal", signal_layers), ("clock", clock_layers)):
