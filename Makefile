@@ -88,7 +88,7 @@ ci-early: ci-flow
 layout: tech
 	$(MAKE) synth
 	$(MAKE) -o $(BUILD)/syn/wgd.v place
-	$(MAKE) -o $(BUILD)/syn/wgd.v cts route finish eco picture
+	$(MAKE) -o $(BUILD)/syn/wgd.v cts route finish eco views picture
 
 signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
