@@ -65,22 +65,15 @@
     "plusargs": [
       "+test=workload",
       "+test=small_dispatches",
-      "+test=latency",
+      "+test=latency,open_close",
       "+test=policy",
-      "+test=priority",
-      "+test=starvation",
+      "+test=priority,starvation,starving_pair",
       "+test=ready",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,reg_reset,handshake_reset",
       "+test=errors",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=bound_merge",
-      "+test=parked_wake",
-      "+test=starving_pair",
-      "+test=handshake_reset",
-      "+test=parked_free",
-      "+test=open_close"
+      "+test=bound_merge,parked_wake,parked_free"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1262,7 +1262,7 @@ module wgd_tb;
   task automatic test_bound_merge();
     int number;
     int gaps [4];
-    watchdog_cycles = 14000;
+    watchdog_cycles = u_scoreboard.cycle + 14000;
     gaps = '{2, 3, 5, 8};
     write_register(CORE_ENABLE, 32'h0001);
     u_cores.hold = 1;
@@ -1400,7 +1400,7 @@ module wgd_tb;
     int offsets [14];
     int pairs [6][2];
     int number;
-    watchdog_cycles = 12000;
+    watchdog_cycles = u_scoreboard.cycle + 12000;
     offsets = '{-6, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 11, 14, 18};
     pairs = '{'{-6, -3}, '{-3, 0}, '{0, 2}, '{2, 5}, '{5, 9}, '{-4, 12}};
     write_register(CORE_ENABLE, 32'h0001);
@@ -1513,7 +1513,7 @@ module wgd_tb;
 
   // Two starving queues of equal priority
   task automatic test_starving_pair();
-    watchdog_cycles = 15000;
+    watchdog_cycles = u_scoreboard.cycle + 15000;
     write_register(CONTROL, 32'h400);
     starving_pair_case(16'hFFFF, 2, 0, 0);
     starving_pair_case(16'hFFFF, 1, 0, 1);
@@ -1656,7 +1656,7 @@ module wgd_tb;
     logic [31:0] data;
     bit abandoned;
     int delays [4];
-    watchdog_cycles = 12000;
+    watchdog_cycles = u_scoreboard.cycle + 12000;
     delays = '{1, 5, 9, 13};
     for (int odd = 1; odd >= 0; odd--) begin
       string parity;
@@ -1779,7 +1779,7 @@ module wgd_tb;
   task automatic test_parked_free();
     int number;
     int priorities [3];
-    watchdog_cycles = 12000;
+    watchdog_cycles = u_scoreboard.cycle + 12000;
     free_worst = 0;
     free_samples = 0;
     free_over = 0;
@@ -2000,7 +2000,7 @@ module wgd_tb;
 
   // Dispatch opens and closes beside a lane 0 completion stream
   task automatic test_open_close();
-    watchdog_cycles = 12000;
+    watchdog_cycles = u_scoreboard.cycle + 12000;
     free_worst = 0;
     free_samples = 0;
     free_over = 0;
@@ -2122,178 +2122,264 @@ module wgd_tb;
   int known;
 
   initial begin
-    wait (started);
-    if (test == "workload") begin
-      test_workload();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "workload") begin
+        test_workload();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "small_dispatches") begin
-      test_small_dispatches();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "small_dispatches") begin
+        test_small_dispatches();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "latency") begin
-      test_latency();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "latency") begin
+        test_latency();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "policy") begin
-      run_cases("tests/cases/policy.hex");
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "policy") begin
+        run_cases("tests/cases/policy.hex");
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "registers") begin
-      run_cases("tests/cases/registers.hex");
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "registers") begin
+        run_cases("tests/cases/registers.hex");
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "priority") begin
-      test_priority();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "priority") begin
+        test_priority();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "starvation") begin
-      test_starvation();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "starvation") begin
+        test_starvation();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "ready") begin
-      test_ready();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "ready") begin
+        test_ready();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "core_reset") begin
-      test_core_reset();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "core_reset") begin
+        test_core_reset();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "reg_reset") begin
-      test_reg_reset();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "reg_reset") begin
+        test_reg_reset();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "errors") begin
-      test_errors();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "errors") begin
+        test_errors();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "random") begin
-      test_random();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "random") begin
+        test_random();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "bound_merge") begin
-      test_bound_merge();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "bound_merge") begin
+        test_bound_merge();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "parked_wake") begin
-      test_parked_wake();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "parked_wake") begin
+        test_parked_wake();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "starving_pair") begin
-      test_starving_pair();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "starving_pair") begin
+        test_starving_pair();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "handshake_reset") begin
-      test_handshake_reset();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "handshake_reset") begin
+        test_handshake_reset();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "parked_free") begin
-      test_parked_free();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "parked_free") begin
+        test_parked_free();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    if (test == "open_close") begin
-      test_open_close();
-      done = 1;
+    forever begin
+      wait (started);
+      if (test == "open_close") begin
+        test_open_close();
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
   initial begin
-    wait (started);
-    known = 0;
-    known += test == "workload";
-    known += test == "small_dispatches";
-    known += test == "latency";
-    known += test == "policy";
-    known += test == "registers";
-    known += test == "priority";
-    known += test == "starvation";
-    known += test == "ready";
-    known += test == "core_reset";
-    known += test == "reg_reset";
-    known += test == "errors";
-    known += test == "random";
-    known += test == "bound_merge";
-    known += test == "parked_wake";
-    known += test == "starving_pair";
-    known += test == "handshake_reset";
-    known += test == "parked_free";
-    known += test == "open_close";
-    if (known == 0) begin
-      fail($sformatf("unknown test %s", test));
-      done = 1;
+    forever begin
+      wait (started);
+      known = 0;
+      known += test == "workload";
+      known += test == "small_dispatches";
+      known += test == "latency";
+      known += test == "policy";
+      known += test == "registers";
+      known += test == "priority";
+      known += test == "starvation";
+      known += test == "ready";
+      known += test == "core_reset";
+      known += test == "reg_reset";
+      known += test == "errors";
+      known += test == "random";
+      known += test == "bound_merge";
+      known += test == "parked_wake";
+      known += test == "starving_pair";
+      known += test == "handshake_reset";
+      known += test == "parked_free";
+      known += test == "open_close";
+      if (known == 0) begin
+        fail($sformatf("unknown test %s", test));
+        done = 1;
+      end
+      wait (!started);
     end
   end
 
-  // Run the chosen test
+  // Run the chosen tests
+  // +test takes one test or several with commas between them. Each test of a list starts
+  // after both domains have been reset, and ends with the common checks.
   logic [31:0] status_word;
+  string test_list;
+  string parts[$];
+
+  task automatic split_tests(input string list);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        parts.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endtask
+
+  task automatic end_checks();
+    wait_drained(20000, "end of test");
+    u_registers.read(STATUS, status_word);
+    if (status_word[FLAG_ALLOC_MISS]) begin
+      fail("STATUS has ALLOC_MISS set");
+    end
+    if (status_word !== {24'h0, u_scoreboard.flags}) begin
+      fail($sformatf("STATUS is 0x%02x at the end, the traffic set 0x%02x", status_word, u_scoreboard.flags));
+    end
+    $display("tb: test %s: %0d cycles, %0d launches, %0d completions, %0d register accesses", test,
+             u_scoreboard.cycle, u_scoreboard.launch_count, u_scoreboard.completion_count, u_registers.accesses);
+  endtask
 
   initial begin
     finishing = 0;
@@ -2307,15 +2393,17 @@ module wgd_tb;
     #0.1;
     core_rst_n = 0;
     reg_rst_n = 0;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
+    split_tests(test_list);
+    test = parts[0];
     watchdog_cycles = 60000;
-    $display("tb: test %s, seed %0d, core_clk period %.3f ns", test, seed, period_ns);
+    $display("tb: tests %s, seed %0d, core_clk period %.3f ns", test_list, seed, period_ns);
 
     // Leave reset
     #20.0;
@@ -2324,24 +2412,25 @@ module wgd_tb;
     core_rst_n = 1;
     cycles(10);
 
-    started = 1;
-    wait (done);
-
-    // Common end checks
-    wait_drained(20000, "end of test");
-    u_registers.read(STATUS, status_word);
-    if (status_word[FLAG_ALLOC_MISS]) begin
-      fail("STATUS has ALLOC_MISS set");
+    // Run each test, resetting both domains before every one after the first
+    foreach (parts[index]) begin
+      if (index > 0) begin
+        reset_both();
+        test = parts[index];
+        watchdog_cycles = u_scoreboard.cycle + 60000;
+      end
+      $display("tb: test %s", test);
+      started = 1;
+      wait (done);
+      end_checks();
+      started = 0;
+      done = 0;
+      #1.0;
     end
-    if (status_word !== {24'h0, u_scoreboard.flags}) begin
-      fail($sformatf("STATUS is 0x%02x at the end, the traffic set 0x%02x", status_word, u_scoreboard.flags));
-    end
-    $display("tb: %0d cycles, %0d launches, %0d completions, %0d register accesses", u_scoreboard.cycle,
-             u_scoreboard.launch_count, u_scoreboard.completion_count, u_registers.accesses);
     cycles(4);
     if (errors != 0) begin
       $display("BENCH FAIL");
-      $fatal(1, "test %s failed", test);
+      $fatal(1, "test %s failed", test_list);
     end
     $display("BENCH PASS");
     $finish;
