@@ -22,14 +22,15 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # Route globally on M2 to M7
-# A quarter of the tracks of M2 and M3 is held back for the detailed router's
-# pin access and vias, as in the kit's own set-up. M4 to M7 carry no cell
-# pins and keep 10%, which gives the east-west buses over the fit engine at
-# the centre the tracks they overflowed by. At 15% they overflowed by one
-# track on two edges once the retry slots had grown the fit engine. The router writes its congestion
+# A fifth of the tracks of M2 and M3 is held back for the detailed router's
+# pin access and vias, and M4 to M7, which carry no cell pins, keep 10%. The
+# kit's own set-up holds back a quarter and the flow first kept 15% of M4 to
+# M7, which left one track of overflow at the fit engine at the centre and
+# over the north record SRAMs once the retry slots had grown the fit engine.
+# The detailed router's markers show whether the rest is enough. The router writes its congestion
 # report only where overflow is left. Overflow stops the stage, unless
 # ROUTE_ALLOW_OVERFLOW is 1 for a trial of the detailed router on it.
-set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
 set congestion_report $report_dir/global_route_congestion.rpt
 file delete $congestion_report
