@@ -71,7 +71,7 @@
       "+test=ready",
       "+test=core_reset,reg_reset,handshake_reset",
       "+test=errors",
-      "+test=registers",
+      "+test=registers,first_fit",
       "+test=random +seed=1",
       "+test=bound_merge,parked_wake,parked_free"
     ],

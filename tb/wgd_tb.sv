@@ -758,6 +758,68 @@ module wgd_tb;
     write_register(CORE_ENABLE, 32'hFFFF);
   endtask
 
+  // Contiguous first fit on every core, from back-to-back picks of mixed needs
+  // With nothing freed, every map is used up to its tip, so each launch's slot and bases follow from the
+  // needs before it, whatever the timing of the picks.
+  int fit_counts [7] = '{6, 4, 3, 2, 1, 1, 2};
+  int fit_reg_needs [7] = '{1, 2, 1, 3, 4, 1, 2};
+  int fit_shm_needs [7] = '{1, 3, 0, 5, 7, 6, 9};
+
+  task automatic test_first_fit();
+    watchdog_cycles = u_scoreboard.cycle + 20000;
+    for (int core = 0; core < 16; core++) begin
+      int base;
+      int slot;
+      int reg_tip;
+      int shm_tip;
+      logic [15:0] tag;
+      tag = 16'h0F00 + 16'(core << 4);
+      $display("tb: first fit on core %0d at cycle %0d", core, u_scoreboard.cycle);
+      write_register(CORE_ENABLE, 32'(1 << core));
+      u_cores.hold = 1;
+
+      // Fill both maps one segment per workgroup, each pick two after the one below it
+      base = u_scoreboard.launch_count;
+      send(0, tag + 15, 32, 1, 1, 0, 0, 0, 1, 1, 1, 0);
+      wait_launches(base + 32, 400, "first fit stream");
+      for (int position = 0; position < 32; position++) begin
+        expect_placement(base + position, tag + 15, position, position, position);
+      end
+      cycles(QUIET_CYCLES + 8);
+      check_core_free(core, "after the stream of single segments");
+      u_cores.release_all();
+      wait_home(600, "first fit stream");
+      base = u_scoreboard.launch_count;
+
+      // Send the needs one dispatch after another on one queue
+      foreach (fit_counts[index]) begin
+        send(0, tag + 16'(index), fit_counts[index], 1, 1, 0, 0, 0, fit_reg_needs[index], fit_shm_needs[index], 1,
+             index % 2);
+      end
+      wait_launches(base + 19, 400, "first fit fill");
+
+      // Check each launch against the tips of both maps
+      slot = 0;
+      reg_tip = 0;
+      shm_tip = 0;
+      foreach (fit_counts[index]) begin
+        for (int position = 0; position < fit_counts[index]; position++) begin
+          expect_placement(base + slot, tag + 16'(index), slot, reg_tip, fit_shm_needs[index] == 0 ? 0 : shm_tip);
+          slot++;
+          reg_tip += fit_reg_needs[index];
+          shm_tip += fit_shm_needs[index];
+        end
+      end
+      cycles(QUIET_CYCLES + 8);
+      check_core_free(core, "after the contiguous fill");
+      u_cores.release_all();
+      wait_home(600, "first fit");
+    end
+    u_cores.hold = 0;
+    write_register(CORE_ENABLE, 32'hFFFF);
+    check_no_miss("the contiguous fills");
+  endtask
+
   // Priority order past a parked low-priority queue
   task automatic test_priority();
     int base;
@@ -1813,6 +1875,12 @@ module wgd_tb;
     number++;
     parked_free_pair(6, 2, 1, number);
     number++;
+
+    // Order the retries by a fit to a drained core, in each lane
+    parked_free_drained(0, 1, number);
+    number++;
+    parked_free_drained(9, 8, number);
+    number++;
     write_register(CORE_ENABLE, 32'hFFFF);
 
     $display("FIGURE free_latency_cycles %0d", free_worst);
@@ -1946,6 +2014,78 @@ module wgd_tb;
              number, second_first ? 1 : 2, int'(u_scoreboard.launch_cycle[other] - completion) - PICK_TO_PORT);
     u_cores.release_all();
     wait_home(600, "parked free pair");
+  endtask
+
+  // Three queues wait, and only the lowest in priority fits the core that its last completion drains
+  // The workgroup that fits the credited core must be tried ahead of the two of higher priority that fit no
+  // core, so it still meets the free bound. The small core is cut to 8 register segments so that the
+  // 16-segment workgroups can wait for the large core alone, and RETRY_LIMIT 0 keeps the starving hold out of
+  // the order.
+  task automatic parked_free_drained(input int small_core, input int large_core, input int number);
+    logic [15:0] tag;
+    logic [31:0] both;
+    int base;
+    int index;
+    longint completion;
+    tag = 16'h5000 + 16'(number << 4);
+    both = 32'((1 << small_core) | (1 << large_core));
+    $display("tb: parked free %0d: the lowest of three waiting queues fits drained core %0d, cycle %0d", number,
+             small_core, u_scoreboard.cycle);
+    write_register(CORE_ENABLE, 32'(1 << large_core));
+    write_register(CORE_TOTALS + 8'(4 * small_core), totals_word(8, 64, 64, 16));
+    write_register(CORE_ENABLE, both);
+    write_register(CONTROL, 32'h0000);
+    write_register(PRIORITY, 32'(3 | (7 << 3) | (6 << 6)));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Fill the large core with one workgroup and the small one with two of 4 segments
+    send(0, tag + 0, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    send(0, tag + 1, 2, 1, 1, 0, 0, 0, 4, 0, 1, 0);
+    wait_launches(base + 3, 300, "drained fill");
+    expect_placement(base, tag + 1, 0, 0, 0);
+    expect_placement(base + 2, tag + 1, 1, 4, 0);
+
+    // Park two queues that only the large core can hold and one that needs all of the small core
+    send(1, tag + 2, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    cycles(30);
+    send(2, tag + 3, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    cycles(30);
+    send(3, tag + 4, 1, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    cycles(30);
+
+    // Free half of the small core, which holds none of them
+    complete_launch(base, tag + 1, 0);
+    cycles(60);
+    if (u_scoreboard.launch_count != base + 3) begin
+      fail($sformatf("parked free %0d: a waiting workgroup launched with half of core %0d free", number, small_core));
+    end
+
+    // Drain the small core
+    complete_launch(base, tag + 1, 1);
+    wait_descriptor(base + 3, tag + 4, 60, index);
+    if (index < 0) begin
+      fail($sformatf("parked free %0d: the workgroup of queue 3 not launched 60 cycles after core %0d drained", number,
+                     small_core));
+      return;
+    end
+    completion = u_scoreboard.last_completion_cycle[small_core];
+    if (u_scoreboard.launch_log[index][3:0] != 4'(small_core)) begin
+      fail($sformatf("parked free %0d: the workgroup of queue 3 launched on core %0d", number,
+                     u_scoreboard.launch_log[index][3:0]));
+    end
+    record_free(int'(u_scoreboard.launch_cycle[index] - completion) - PICK_TO_PORT,
+                $sformatf("parked free %0d: queue 3 behind two queues of higher priority, completion at cycle %0d",
+                          number, completion));
+
+    // Let the other two in on the large core and restore the small one
+    complete_launch(base, tag + 0, 0);
+    wait_launches(base + 6, 100, "the two workgroups of higher priority");
+    u_cores.release_all();
+    wait_home(600, "parked free drained");
+    write_register(CORE_ENABLE, 32'(1 << large_core));
+    write_register(CORE_TOTALS + 8'(4 * small_core), totals_word(32, 64, 64, 16));
+    write_register(CONTROL, 32'h0400);
   endtask
 
   // Earliest completion after which a waiting need fits one of cores 0 to 7, by the bench's own maps
@@ -2322,6 +2462,17 @@ module wgd_tb;
   initial begin
     forever begin
       wait (started);
+      if (test == "first_fit") begin
+        test_first_fit();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
       known = 0;
       known += test == "workload";
       known += test == "small_dispatches";
@@ -2341,6 +2492,7 @@ module wgd_tb;
       known += test == "handshake_reset";
       known += test == "parked_free";
       known += test == "open_close";
+      known += test == "first_fit";
       if (known == 0) begin
         fail($sformatf("unknown test %s", test));
         done = 1;
