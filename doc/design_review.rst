@@ -104,8 +104,9 @@ the same treatment.
      - high
      - The longest-run report is a serial scan, eight bits a cycle, with
        running sums in the fit engine covering its age. ``REG_SEGMENTS`` is 32.
-       The allocators still came to about 4,600 cells each and the block to
-       110,900, which the specification records as its corrected size.
+       The allocators still came to about 4,700 cells each and the block to
+       117,100 with the retry slots of DR20 (run r08), which the specification
+       records as its corrected size.
      - first synthesis record in runs/
    * - DR12
      - One-workgroup dispatches cannot reach one launch per cycle, because a

@@ -100,23 +100,23 @@ A transfer happens on each rising edge of ``core_clk`` at which ``pkt_valid`` an
 first with ``pkt_last`` low and the second with ``pkt_last`` high. Beats of
 different packets are never interleaved.
 
-========  ======  ===============================================================
-Beat      Bits    Field
-========  ======  ===============================================================
-0         15:0    kernel descriptor index
-0         31:16   grid size in workgroups, x
-0         47:32   grid size, y
-0         63:48   grid size, z
-0         79:64   grid origin, x
-0         95:80   grid origin, y
-0         111:96  grid origin, z
-0         127:112 reserved, ignored
-1         7:0     register segments per workgroup, 1 to ``REG_SEGMENTS``
-1         15:8    shared-memory segments per workgroup, 0 to 64
-1         20:16   waves per workgroup, 1 to 16
-1         24      barrier: 1 if the workgroup needs one
-1         others  reserved, ignored
-========  ======  ===============================================================
+========  =======  ===============================================================
+Beat      Bits     Field
+========  =======  ===============================================================
+0         15:0     kernel descriptor index
+0         31:16    grid size in workgroups, x
+0         47:32    grid size, y
+0         63:48    grid size, z
+0         79:64    grid origin, x
+0         95:80    grid origin, y
+0         111:96   grid origin, z
+0         127:112  reserved, ignored
+1         7:0      register segments per workgroup, 1 to ``REG_SEGMENTS``
+1         15:8     shared-memory segments per workgroup, 0 to 64
+1         20:16    waves per workgroup, 1 to 16
+1         24       barrier: 1 if the workgroup needs one
+1         others   reserved, ignored
+========  =======  ===============================================================
 
 The command processor sends a packet only while it holds a credit of its queue.
 Each queue's ring holds ``RING`` packets. A packet's credit returns on
@@ -267,22 +267,22 @@ domain has left reset, on the reset configuration. If ``reg_rst_n`` falls during
 an access, the access is abandoned and you start it again after the reset.
 Reads of unlisted addresses return 0, and writes to them are ignored.
 
-======  ===============  ======  =============================================================
-Offset  Register         Access  Fields
-======  ===============  ======  =============================================================
-0x00    ``CONTROL``      RW      [0] ``POLICY`` (reset 0), [11:8] ``RETRY_LIMIT`` (reset 4)
-0x04    ``PRIORITY``     RW      [3q+2:3q] priority of queue q (reset 0)
-0x08    ``CORE_ENABLE``  RW      [15:0] one bit per core (reset 0xFFFF)
-0x0C    ``STATUS``       RW1C    error flags, below (reset 0)
-0x10    ``CORE_IDLE``    RO      [15:0] core has no workgroup in flight
-0x14    ``BLOCK_INFO``   RO      [7:0] ``REG_SEGMENTS``, [15:8] ``CORES``, [23:16] ``RING``
-0x20+4q ``QUEUE_STATE``  RO      [4:0] packets held, [11:8] oldest ring slot, [16] parked,
-                                 [17] starving
-0x40+4c ``CORE_TOTALS``  RW      [7:0] register segments, [14:8] shared-memory segments,
-                                 [22:16] wave slots, [28:24] barriers
-0x80+4c ``CORE_FREE``    RO      [6:0] free wave slots, [12:8] free barriers,
-                                 [23:16] register fit bound, [30:24] shared-memory fit bound
-======  ===============  ======  =============================================================
+=======  ===============  ======  =============================================================
+Offset   Register         Access  Fields
+=======  ===============  ======  =============================================================
+0x00     ``CONTROL``      RW      [0] ``POLICY`` (reset 0), [11:8] ``RETRY_LIMIT`` (reset 4)
+0x04     ``PRIORITY``     RW      [3q+2:3q] priority of queue q (reset 0)
+0x08     ``CORE_ENABLE``  RW      [15:0] one bit per core (reset 0xFFFF)
+0x0C     ``STATUS``       RW1C    error flags, below (reset 0)
+0x10     ``CORE_IDLE``    RO      [15:0] core has no workgroup in flight
+0x14     ``BLOCK_INFO``   RO      [7:0] ``REG_SEGMENTS``, [15:8] ``CORES``, [23:16] ``RING``
+0x20+4q  ``QUEUE_STATE``  RO      [4:0] packets held, [11:8] oldest ring slot, [16] parked,
+                                  [17] starving
+0x40+4c  ``CORE_TOTALS``  RW      [7:0] register segments, [14:8] shared-memory segments,
+                                  [22:16] wave slots, [28:24] barriers
+0x80+4c  ``CORE_FREE``    RO      [6:0] free wave slots, [12:8] free barriers,
+                                  [23:16] register fit bound, [30:24] shared-memory fit bound
+=======  ===============  ======  =============================================================
 
 ``CORE_TOTALS`` resets to ``REG_SEGMENTS``, 64, 64 and 16. A write to it is taken
 only while the core's ``CORE_ENABLE`` bit is 0 and the core is idle, and only with
@@ -321,7 +321,10 @@ two dispatches of one queue completing together        credits one per cycle in 
 a completion naming a slot already completed           dropped as STRAY, credit returned
 ``CORE_TOTALS`` write to an enabled or busy core         refused, flag REFUSED
 ``CORE_ENABLE`` cleared while picks are in flight      picks already made are launched
-a core reset during a register access                  access repeated after the reset
+a core reset during a register access                  access repeated after the reset, and ``reg_ack``
+                                                       not raised after the pin falls
+a completion that frees room for several parked        the one that fits the credited core first, then
+workgroups                                             by priority and queue number, one per cycle
 a register write and a flag being set in one cycle     the flag stays set
 =====================================================  ===============================================
 

@@ -11,18 +11,18 @@ behind them.
 Units
 -----
 
-=====================  ===============  ===========================================================
-Unit                   Module           Job
-=====================  ===============  ===========================================================
-front end              ``wgd_frontend``  packet input, framing, ring pointers, packet buffer, credits
-walker                 ``wgd_walker``    active dispatches, arbitration, grid walk, parking
-fit engine             ``wgd_fit``       transport stage, fit test, balance policy, debits, bounds
-allocator (16)         ``wgd_alloc``     segment maps, first fit, record slots, record SRAM, reports
-retirement             ``wgd_retire``    completion input, record reads, in-flight counts, credits
-launch pipeline        ``wgd_launch``    merge, output buffer, launch port
-register block         ``wgd_regs``      register port, handshake crossing, configuration, status
-top                    ``wgd``           resets, scan ports, unit wiring
-=====================  ===============  ===========================================================
+=====================  =================  ===========================================================
+Unit                   Module             Job
+=====================  =================  ===========================================================
+front end              ``wgd_frontend``   packet input, framing, ring pointers, packet buffer, credits
+walker                 ``wgd_walker``     active dispatches, arbitration, grid walk, parking
+fit engine             ``wgd_fit``        transport stage, fit test, balance policy, debits, bounds
+allocator (16)         ``wgd_alloc``      segment maps, first fit, record slots, record SRAM, reports
+retirement             ``wgd_retire``     completion input, record reads, in-flight counts, credits
+launch pipeline        ``wgd_launch``     merge, output buffer, launch port
+register block         ``wgd_regs``       register port, handshake crossing, configuration, status
+top                    ``wgd``            resets, scan ports, unit wiring
+=====================  =================  ===========================================================
 
 Memories, clock gates and synchronizers sit behind wrappers: ``wgd_sram_256x64``
 (``fakeram_256x64``), ``wgd_sram_64x64`` (``fakeregfile_64x64``),
@@ -83,29 +83,29 @@ Pipeline
 One workgroup moves through the pipeline each cycle. The edges below count from
 the edge that samples a packet's last beat at an empty queue.
 
-====  ==============================  ==========================================
-Edge  Stage                           Unit
-====  ==============================  ==========================================
-0     last beat in the input register  front end, beside the west pins
-1     beat written, staged packet     front end
+====  ================================  ==========================================
+Edge  Stage                             Unit
+====  ================================  ==========================================
+0     last beat in the input register   front end, beside the west pins
+1     beat written, staged packet       front end
       decoded
-2     descriptor in the walker's      walker
+2     descriptor in the walker's        walker
       queue slot
-3     first workgroup registered      walker output register
-4     transport register              fit engine input, with a skid buffer
-5     pick and debit                  fit engine
-6     broadcast register              each allocator
-7     first-fit stage 1               allocator
-8     first-fit stage 2, record write allocator
-9     result merged                   launch pipeline
-10    launch output register loaded   launch pipeline
-11    launch sampled by the cores      outside
-====  ==============================  ==========================================
+3     first workgroup registered        walker output register
+4     transport register                fit engine input, with a skid buffer
+5     pick and debit                    fit engine
+6     broadcast register                each allocator
+7     first-fit stage 1                 allocator
+8     first-fit stage 2, record write   allocator
+9     result merged                     launch pipeline
+10    launch output register loaded     launch pipeline
+11    launch sampled by the cores       outside
+====  ================================  ==========================================
 
 This leaves one spare cycle against the bound of 12. The pick at edge 5 reaches
 the cores' sampling edge six cycles later, which is the pick-to-port depth.
 
-A completion frees its resources in three edges.
+A completion frees its resources in four edges.
 
 ====  ==========================================================================
 Edge  Stage
@@ -113,7 +113,8 @@ Edge  Stage
 0     completion in the east input register, slot checked
 1     record SRAM of the core latches the read address, slot marked free
 2     record registered in retirement and in the allocator
-3     waves and barrier credited, freed runs held or fit bounds raised
+3     waves and barrier credited, freed runs held or fit bounds raised, or a
+      drained core's bounds set to its totals
 4     segment maps cleared, first pick that can use the freed resources
 ====  ==========================================================================
 
@@ -443,27 +444,28 @@ Sizes
 -----
 
 ``REG_SEGMENTS`` is 32, the low end of the architects' range and the value that
-comes nearest the planned 50,000 cells. The block synthesizes to about 110,900
-cells, so the planned size is corrected here. The locked figure of 100,000
+comes nearest the planned 50,000 cells. The block synthesizes to about 117,100
+cells (run r08 in runs/), so the planned size is corrected here. The locked figure of 100,000
 cells is the specification's planned size, and synthesis may give up to 1.5
-times that. The allocators take two thirds of the block (about 4,600 cells
+times that. The allocators take two thirds of the block (about 4,700 cells
 each). Each holds its two segment maps, a 64-bit record slot map, the
 fits-at-position vectors of stage 1, three priority encoders, range decoders,
 the held-run masks and two serial run scans, and about 800 of its cells are
 registers. Halving ``REG_SEGMENTS`` from 64 saved only 7,000 cells, because the
 shared-memory map and the slot map do not depend on it. The held freed runs that
-keep the free latency within its bound on a shared core cost 11,300 cells. The
+keep the free latency within its bound on a shared core cost 11,300 cells, and
+the retry slots of the eight queues about 3,400 in the fit engine. The
 synthesis records in runs/ give the count by unit.
 
 Floorplan
 ---------
 
 The outline is derived from the synthesized netlist. The standard-cell area,
-with each flip-flop counted at its scan twin, is 16,660 um2, and the macros take
-5,712 um2. At 53% utilization the core needs 42,211 um2. At aspect 1.6,
-rounded to whole rows and sites, it is 260.06 by 162.54 um (602 rows of 4,816
-sites, 52.9% utilization), and the die, 2.16 um larger on each side for the
-pins, is 264.38 by 166.86 um. Data flows west to east.
+with each flip-flop counted at its scan twin, is 17,692 um2 in run r08, and the
+macros take 5,712 um2. At 53% utilization the core needs 44,157 um2. At aspect
+1.6, rounded to whole rows and sites, it is 265.68 by 166.05 um (615 rows of
+4,920 sites, 53.0% utilization), and the die, 2.16 um larger on each side for
+the pins, is 270.00 by 170.37 um. Data flows west to east.
 
 - The two packet SRAMs stand upright a 14 um pin channel in from the west
   edge, the low half in the south and the high half in the north, with their
@@ -539,18 +541,21 @@ minimum width that lies over the routing layer below and under the one above
 set for each layer. These spacings form the layer crowding table, which is
 generated from the extraction of a routed block by taking, for each layer, the
 smallest spacing at which the pattern gives the unit capacitance fitted to that
-extraction. It is the default for the next blocks on this kit. No spacing of the
-M5 pattern comes down to the extracted value, because M6 above it is sparse over
-the signal wires, so M5 keeps the rules' farthest spacing and its capacitance
-stays above extraction. The clock's wire figures are the mean of M4 to M7, the
+extraction. Where no spacing of that pattern gives the fitted value, the layer
+takes the pattern under the next signal layer above that does, and the table
+names that layer as its upper plane. In the table calibrated on run r07 this holds for M3
+(under M5) and M5 (under M7), whose fitted capacitance lay below every spacing
+of the pattern under the next layer up. The table is the default for the next
+blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
 layers that the clock routes on.
 
 Status
 ------
 
-The RTL, unchanged since commit c2273e4, is ready to freeze. The testbench of
-commit 6ca237f passes all twelve runs on it, reaches the coverage bars and
-catches the mutant bars, and its netlists are proved equal to it. The block is not signed off. What is still open stands
-in ``signoff/pending`` with its figure and cause: the setup margins after
-synthesis and after placement, and the slack correlation of one of the 200
-worst paths, besides any sign-off item listed there.
+The RTL, unchanged since commit 2bb8bcf, holds the retry slots, the drained core's totals and
+the register handshake's core reset that the second review of the plan asked
+for (DR16 to DR21), and it is ready to freeze. The testbench of commit 78d51cc
+passes all eleven runs on it and reaches the coverage and mutant bars, and its
+netlists are proved equal to it. The block is not signed off. What is still
+open stands in ``signoff/pending`` with its figure and cause: the setup margin
+after synthesis and the slack correlation of the 200 worst paths.
