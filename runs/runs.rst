@@ -79,3 +79,23 @@ The record of each run says what failed, why, and what changed.
      - 0 (router)
      - 110,927
      - `Sign-off of the fixed layout <r06_signoff.rst>`_
+   * - r07
+     - b613463
+     - routed, GDS, ECO
+     - +72.4
+     - 0
+     - +5.9
+     - 0
+     - 0 (router)
+     - 116,325
+     - `Retry slots and the register handshake <r07_retry_slots.rst>`_
+   * - r08
+     - 6ef853e
+     - whole sign-off
+     - +81.1
+     - 0
+     - +7.6
+     - 0
+     - 0 (router)
+     - 117,146
+     - `Sign-off of the retry slots <r08_signoff.rst>`_
