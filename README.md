@@ -10,26 +10,26 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 ![Layout of the block](runs/layout.png)
 
 **Status: not signed off.** The figures below come from the layout of commit
-`c57ec20` and the sign-off and checks run on it (run r06 in
-[runs/](runs/runs.rst)), with the testbench of commit `6ca237f`. Every open item
-stands in `signoff/pending` with its figure and cause. The RTL, unchanged since
-commit `c2273e4`, is ready to freeze.
+`6ef853e` and the sign-off and checks run on it (run r08 in
+[runs/](runs/runs.rst)), with the testbench of commit `78d51cc`, whose bench,
+coverage and mutant checks pass on the same RTL. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func setup +73.4 ps at SS, hold +6.3 ps at FF; shift setup +854 ps, hold +17 ps at SS; 39 of 39 slack items pass | yes |
+| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func setup +92.2 ps at SS, hold +7.1 ps at FF; shift setup +857 ps at SS, hold +7.1 ps at FF; 39 of 39 slack items pass | yes |
 | Register clock, 250 MHz | met | met in func at every corner | yes |
 | Packet to first launch | at most 12 cycles | 11 | yes |
-| Completion to free | at most 5 cycles | 4 | yes |
+| Completion to free | at most 5 cycles | 4 (5 beside dispatch opens and closes) | yes |
 | Launch rate | 1.0 per cycle | 1.000 | yes |
-| Cells | about 50,000 | 110,927 after synthesis (planned size corrected, DR11) | no |
+| Cells | about 50,000 | 117,146 after synthesis (planned size corrected, DR11) | no |
 | SRAM macros | 20 | 20 | yes |
-| Outline | aspect 1.6, 53% at first placement | core 260.06 x 162.54 um, 52.9% | yes |
-| Static IR drop | 2.5% per rail | about 1% per rail by the flow's estimate; sign-off in r06 | see r06 |
-| SLVT share | at most 28% | 7.1% | yes |
-| Stage margins at SS | 15%, 10%, 6%, 3% | 6.0%, 5.9%, 6.9%, 4.8% | synthesis and placement no |
-| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 3.6% | yes |
-| Slack, 200 worst paths | global route within 4% of sign-off | 199 of 200, worst 49.5 ps (4.5%) | no |
+| Outline | aspect 1.6, 53% at first placement | core 265.68 x 166.05 um, 53.0% | yes |
+| Static IR drop | 2.5% per rail | 1.51% on VDD, 1.17% on VSS | yes |
+| SLVT share | at most 28% | 4.6% | yes |
+| Stage margins at SS | 15%, 10%, 6%, 3% | 6.9%, 11.1%, 7.8%, 5.8% | synthesis no |
+| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 2.3% | yes |
+| Slack, 200 worst paths | global route within 4% of sign-off | 169 of 200, worst 58.7 ps (5.3%) | no |
 | Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
 | DRC, LVS | clean | DRC and LVS pass | yes |
 
@@ -54,7 +54,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command on the sources and the testbench
-(`signoff run signoff/wgd.toml --only lock,design,bench`), synthesizes the
+with its coverage and mutants
+(`signoff run signoff/wgd.toml --only lock,design,bench,coverage,mutants`), synthesizes the
 block, places it, holds the placement to the floorplan and scan targets,
 proves the placed netlist equal to the RTL, and runs the early sign-off on the
 placed design.
