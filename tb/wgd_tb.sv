@@ -266,21 +266,10 @@ module wgd_tb;
     return {3'b0, 5'(barrier_total), 1'b0, 7'(wave_total), 1'b0, 7'(shm_total), 8'(reg_total)};
   endfunction
 
-  // Wait until every packet, workgroup and credit is home
+  // Wait until every packet, workgroup and credit is home, then out the quiet time
+  // The fit bounds are exact after the quiet time.
   task automatic wait_drained(input int limit, input string what);
-    int waited;
-    waited = 0;
-    while (!(u_scoreboard.drained() && u_packets.pending() == 0 && u_packets.all_credits_home()
-             && u_cores.in_flight == 0 && u_cores.credits_home()) && waited < limit) begin
-      cycles(1);
-      waited++;
-    end
-    if (waited >= limit) begin
-      fail($sformatf("%s: not drained after %0d cycles (packets to send %0d, cores running %0d)", what, limit,
-                     u_packets.pending(), u_cores.in_flight));
-    end
-
-    // Wait out the quiet time after which the fit bounds are exact
+    wait_home(limit, what);
     cycles(QUIET_CYCLES);
   endtask
 
