@@ -65,8 +65,22 @@ the fit bound holds, and the other three were judged out of reach by reading
 the RTL: a record slot above 32 on a core of 32 register segments, and two
 bits of the run scan and the window fit whose other inputs are constant there.
 
-The clock, routing, goal, fault and record items were still running their
-constraint audits when this record was written.
+The constraint audits took the rest of the run's 2 hours 11 minutes::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wgd (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's figures are in ``runs/signoff.csv``, which ``signoff run --record``
+wrote. With the testbench of commit 78d51cc every item of the sign-off command
+passes on this layout, but the command has not been run whole with it, and the
+project's own checks still miss the synthesis margin and the slack
+correlation, so the block is not signed off.
 
 The project's own checks on this layout:
 
