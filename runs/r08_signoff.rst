@@ -77,10 +77,11 @@ The constraint audits took the rest of the run's 2 hours 11 minutes::
     SIGNOFF FAIL wgd (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The run's figures are in ``runs/signoff.csv``, which ``signoff run --record``
-wrote. With the testbench of commit 78d51cc every item of the sign-off command
-passes on this layout, but the command has not been run whole with it, and the
-project's own checks still miss the synthesis margin and the slack
-correlation, so the block is not signed off.
+wrote. With the testbench of commit 78d51cc the design, bench, coverage and
+mutant items pass on the same RTL, but the command has not been run whole with
+it, so its gate-level simulations have not run the new tests. The project's
+own checks still miss the synthesis margin and the slack correlation, and the
+block is not signed off.
 
 The project's own checks on this layout:
 
