@@ -5,6 +5,8 @@ Each row is a run that decided something. Times are setup WNS and TNS at SS in
 mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, r08, as
+``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1
