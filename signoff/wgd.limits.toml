@@ -97,3 +97,9 @@ max = 12
 [[goal]]
 figure = "bench_max_free_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 270.00 x 170.37 um die, from the synthesized netlist at 53% utilization and aspect 1.6
+[[goal]]
+figure = "die_area_um2"
+min = 45540
+max = 46000
