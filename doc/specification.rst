@@ -460,12 +460,15 @@ synthesis records in runs/ give the count by unit.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. The standard-cell area,
-with each flip-flop counted at its scan twin, is 17,692 um2 in run r08, and the
-macros take 5,712 um2. At 53% utilization the core needs 44,157 um2. At aspect
-1.6, rounded to whole rows and sites, it is 265.68 by 166.05 um (615 rows of
-4,920 sites, 53.0% utilization), and the die, 2.16 um larger on each side for
-the pins, is 270.00 by 170.37 um. Data flows west to east.
+The outline was derived from the synthesized netlist of run r08. Its
+standard-cell area, with each flip-flop counted at its scan twin, was
+17,692 um2, and the macros take 5,712 um2. At 53% utilization the core needs
+44,157 um2. At aspect 1.6, rounded to whole rows and sites, it is 265.68 by
+166.05 um (615 rows of 4,920 sites, 53.0% utilization), and the die, 2.16 um
+larger on each side for the pins, is 270.00 by 170.37 um (46,000 um2). The
+outline is now fixed for chip integration. The floorplan script sets these
+rows and sites directly, and a later netlist only changes the utilization. Data
+flows west to east.
 
 - The two packet SRAMs stand upright a 14 um pin channel in from the west
   edge, the low half in the south and the high half in the north, with their

@@ -32,16 +32,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Derive the core from the starting utilization and aspect ratio
-set utilization 0.53
-set aspect 1.6
+# Fix the core at the outline that the specification derives
+# The outline was derived once from the synthesized netlist at 53% and
+# aspect 1.6, and is now fixed for chip integration, so a later netlist
+# only changes the utilization printed below.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set row_count [expr {int(round($core_height / $row_height))}]
+set row_count 615
+set site_count 4920
 set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(round($aspect * $core_height / $site_width))}]
 set core_width [expr {$site_count * $site_width}]
 
 # Leave a margin between core and die for the pins
