@@ -14,12 +14,18 @@ BACKEND_ENV = TECH_DIR=$(BUILD)/tech PNR_DIR=$(PNR_DIR) FUNC_SDC=$(PNR_SDC) THRE
 BACKEND_COMMON := flow/corners.tcl flow/reports.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc)
 VIEW_CORNERS := ss tt ff
 
+# Modes and their constraints from the sign-off configuration
+VIEW_CONFIG ?= signoff/wgd.toml
+VIEW_MODES := $(shell $(PYTHON) -c 'import tomllib; print(*(mode["name"] for mode in tomllib.load(open("$(VIEW_CONFIG)", "rb"))["mode"]))')
+mode_sdc = $(shell $(PYTHON) -c 'import tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open("$(VIEW_CONFIG)", "rb"))["mode"] if mode["name"] == "$(1)"))')
+VIEW_FILES := wgd.gds wgd.lef wgd.v $(foreach corner,$(VIEW_CORNERS),wgd_$(corner).lib wgd_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),wgd_$(mode).sdc)
+
 .PHONY: cts route finish eco views picture
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 finish: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/eco.gds
-views: $(PNR_DIR)/views/wgd.lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/wgd_$(corner).lib)
 picture: $(PNR_DIR)/final.png
 
 # Run a back-end stage and time it
@@ -55,13 +61,23 @@ $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds &: $(PNR_DIR)/final.odb
 	$(call run_stage,eco,,eco)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/eco_clock_arrivals.tsv --output $(PNR_DIR)/reports/eco_clocks.txt
 
-# Write the abstract, netlist and constraints, then each corner's views in a session of its own
-$(PNR_DIR)/views/wgd.lef $(PNR_DIR)/views/wgd.v $(PNR_DIR)/views/wgd.sdc &: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl \
-    $(BACKEND_COMMON)
+# Write the hand-off views, each corner and mode in a session of its own, then check that each one stands
+views: $(addprefix $(PNR_DIR)/views/,$(VIEW_FILES))
+	$(PYTHON) flow/check_views.py --views $(PNR_DIR)/views --config $(VIEW_CONFIG) --corners $(VIEW_CORNERS)
+
+# Take the GDS as it was streamed for sign-off, with the SRAMs as the kit's empty black boxes
+$(PNR_DIR)/views/wgd.gds: $(PNR_DIR)/$(VIEWS_FROM).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(PNR_DIR)/views/wgd.lef $(PNR_DIR)/views/wgd.v &: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl
 	$(call run_stage,views,VIEW=abstract VIEWS_FROM=$(VIEWS_FROM),views_abstract)
 
 $(PNR_DIR)/views/wgd_%.lib $(PNR_DIR)/views/wgd_%.spef &: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
 	$(call run_stage,views,VIEW=$* VIEWS_FROM=$(VIEWS_FROM),views_$*)
+
+$(PNR_DIR)/views/wgd_%.sdc: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON) $(VIEW_CONFIG)
+	$(call run_stage,views,VIEW=mode MODE=$* MODE_SDC="$(call mode_sdc,$*)" VIEWS_FROM=$(VIEWS_FROM),views_$*)
 
 # Draw the final layout
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
