@@ -19,10 +19,12 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
 .PHONY: all tech synth bench clean
 all: synth
 
-# Technology set-up from the installed kit
+# Technology set-up from the installed kit, with the flow's stage margins
+STAGE_MARGINS := flow/tech/stage_margins.txt
 tech: $(BUILD)/tech/tech.mk
 
-$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/layer_crowding.txt signoff/wgd.limits.toml
+$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/layer_crowding.txt $(STAGE_MARGINS) \
+    signoff/wgd.limits.toml
 	$(PYTHON) flow/tech/make_tech.py --out $(BUILD)/tech
 
 # Synthesis at the slow corner

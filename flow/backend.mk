@@ -41,12 +41,12 @@ define run_stage
 endef
 
 # Build the clock trees and repair timing
-$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON)
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(STAGE_MARGINS) | $(BUILD)/tech/tech.mk
 	$(call run_stage,cts,,cts)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/cts_clock_arrivals.tsv --output $(PNR_DIR)/reports/cts_clocks.txt
 
 # Route globally and in detail
-$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON)
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON) $(STAGE_MARGINS) | $(BUILD)/tech/tech.mk
 	$(call run_stage,route,,route)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/route_clock_arrivals.tsv --output $(PNR_DIR)/reports/route_clocks.txt
 
@@ -57,7 +57,7 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/rou
 
 # Mend the last timing and router violations on the final design
 $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds &: $(PNR_DIR)/final.odb flow/eco.tcl flow/fill.tcl \
-    flow/stream.tcl flow/gds_merge.py $(BACKEND_COMMON)
+    flow/stream.tcl flow/gds_merge.py $(BACKEND_COMMON) $(STAGE_MARGINS) | $(BUILD)/tech/tech.mk
 	$(call run_stage,eco,,eco)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/eco_clock_arrivals.tsv --output $(PNR_DIR)/reports/eco_clocks.txt
 

@@ -357,11 +357,11 @@ report_clock_latency > $report_dir/cts_latency_before_repair.txt
 write_stage_timing clock_tree_unrepaired $report_dir/cts_timing_before_repair.txt
 
 # Repair setup at the slow corner and hold at the fast one
-# The setup margin is the specification's 6% of the core period after the
-# tree. The hold margin covers the change from estimates to extraction; the
-# SRAM inputs' 50 ps hold is in their Liberty and is repaired like any other.
-set setup_margin 67
-set hold_margin 10
+# The margins are the flow's for the clock tree stage, the setup margin taken
+# to whole ps. The hold margin covers the change from estimates to extraction;
+# the SRAM inputs' 50 ps hold is in their Liberty and is repaired like any other.
+set setup_margin [expr {round([stage_setup_margin clock_tree core_clk])}]
+set hold_margin [stage_hold_margin clock_tree]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Even out the port registers again

@@ -42,10 +42,11 @@ proc read_parasitics {name} {
 
 # Set the aims of the rounds
 # A round runs while setup or hold at any corner misses its margin or the
-# router has left violations. The margins default to zero, as sign-off
-# judges, and can be raised to leave room for extraction differences.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+# router has left violations. The margins are the flow's for the ECO, zero as
+# sign-off judges, and ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) can raise
+# them to leave room for extraction differences.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [stage_setup_margin eco core_clk]}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : [stage_hold_margin eco]}]
 set hold_buffer BUFx2_ASAP7_75t_R
 set rounds 3
 set drc_report $report_dir/eco_drc.rpt

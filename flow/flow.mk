@@ -28,7 +28,8 @@ FORCE:
 $(eval $(call pnr_inputs,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(BUILD)/tech/tech.mk))
 $(eval $(call pnr_inputs,macros,$(PNR_DIR)/floorplan.def flow/macros.tcl))
 $(eval $(call pnr_inputs,pdn,$(PNR_DIR)/macros.def flow/pdn.tcl))
-$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(PNR_SDC) $(CONSTRAINTS)))
+$(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_replace.tcl flow/scan.tcl signoff/wgd.limits.toml $(PNR_SDC) $(CONSTRAINTS) \
+    $(STAGE_MARGINS)))
 
 # Run one stage in the place and route tool
 # Each stage writes its database and DEF, and reads the database before.
@@ -37,7 +38,7 @@ $(eval $(call pnr_inputs,place,$(PNR_DIR)/pdn.def flow/place.tcl flow/scan_repla
 $(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.inputs
 $(PNR_DIR)/macros.odb $(PNR_DIR)/macros.def: $(PNR_DIR)/macros.inputs
 $(PNR_DIR)/pdn.odb $(PNR_DIR)/pdn.def: $(PNR_DIR)/pdn.inputs
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def: $(PNR_DIR)/place.inputs
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def: $(PNR_DIR)/place.inputs | $(BUILD)/tech/tech.mk
 
 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def:
 	@echo "pnr: $* stage, log in $(PNR_DIR)/logs/$*.log"

@@ -53,9 +53,9 @@ repair_design
 global_connect
 
 # Repair setup toward the stage margin
-# The specification asks for a tenth of the core clock period in hand after
-# placement, so repair aims there rather than at zero slack.
-set setup_margin [expr {0.10 * [get_property [get_clocks core_clk] period]}]
+# The flow asks for a share of the core clock period in hand after placement,
+# so repair aims there rather than at zero slack.
+set setup_margin [stage_setup_margin placement core_clk]
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 

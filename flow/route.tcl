@@ -63,10 +63,10 @@ estimate_parasitics -global_routing
 write_stage_timing global_route_unrepaired $report_dir/global_route_timing_before_repair.txt
 
 # Repair on the global routes
-# The setup margin is the specification's 3% of the core period after
-# global routing. Changed nets are routed again at the end of the session.
-set setup_margin 33
-set hold_margin 5
+# The margins are the flow's for global routing, the setup margin taken to
+# whole ps. Changed nets are routed again at the end of the session.
+set setup_margin [expr {round([stage_setup_margin global_route core_clk])}]
+set hold_margin [stage_hold_margin global_route]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

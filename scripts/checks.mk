@@ -25,7 +25,7 @@ checks: stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py --design $(DESIGN) --synthesis $(BUILD)/syn/margin.txt \
 	    --placement $(PNR_DIR)/reports/place_wns.rpt --clock-tree $(PNR_DIR)/reports/cts_timing.txt \
-	    --global-route $(PNR_DIR)/reports/global_route_timing.txt
+	    --global-route $(PNR_DIR)/reports/global_route_timing.txt --margins $(STAGE_MARGINS)
 
 # Layer RC of the flow against extraction of the routed block
 rc-correlation:

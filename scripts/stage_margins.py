@@ -1,11 +1,10 @@
 # Setup margin of each flow stage
 """Hold each stage's worst setup slack at the slow corner to its margin.
 
-The specification asks for a setup WNS of at least 15% of the core clock
-period after synthesis, 10% after placement, 6% after the clock tree and 3%
-after global routing, in the functional mode at SS. Each stage's report is
-read as the flow writes it, in ps. Where a report covers the slow and fast
-corners, only paths of the slow corner count.
+Each stage's setup WNS in the functional mode at SS must reach its margin,
+a fraction of the core clock period, which the flow's margin table gives.
+Each stage's report is read as the flow writes it, in ps. Where a report
+covers the slow and fast corners, only paths of the slow corner count.
 """
 
 import argparse
@@ -14,12 +13,10 @@ import pathlib
 import re
 import sys
 
-STAGES = (
-    ("synthesis", 0.15),
-    ("placement", 0.10),
-    ("clock_tree", 0.06),
-    ("global_route", 0.03),
-)
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow" / "tech"))
+import make_tech  # noqa: E402
+
+STAGES = ("synthesis", "placement", "clock_tree", "global_route")
 
 
 class ReportError(Exception):
@@ -92,6 +89,7 @@ def main():
     parser.add_argument("--placement", required=True, type=pathlib.Path, help="placement WNS report")
     parser.add_argument("--clock-tree", required=True, type=pathlib.Path, help="clock tree stage timing report")
     parser.add_argument("--global-route", required=True, type=pathlib.Path, help="global route stage timing report")
+    parser.add_argument("--margins", default=make_tech.MARGINS, type=pathlib.Path, help="the flow's stage margin table")
     args = parser.parse_args()
 
     # Read the core clock period
@@ -104,6 +102,12 @@ def main():
         print("CHECK stage_margins FAIL error 0")
         sys.exit(1)
     print(f"stage_margins: core_clk period {period_ps:.0f} ps from {args.design}")
+    try:
+        margins = make_tech.read_stage_margins(args.margins)
+    except SystemExit:
+        print("CHECK stage_margins FAIL error 0")
+        sys.exit(1)
+    print(f"stage_margins: margins from {args.margins}")
 
     # Read each stage's WNS and compare it with its margin
     readers = {
@@ -113,7 +117,8 @@ def main():
         "global_route": (slow_corner_wns, args.global_route),
     }
     results = []
-    for stage, fraction in STAGES:
+    for stage in STAGES:
+        fraction = margins[stage][0]
         reader, path = readers[stage]
         print(f"stage_margins: {stage}")
         required = fraction * period_ps

@@ -34,6 +34,10 @@ MIN_CLOCK_ROUTING_LAYER = "M4"
 # signal layer above that does, which the table names as its upper plane.
 CROWDING = PROJECT / "flow/tech/layer_crowding.txt"
 
+# Setup margin of each stage as a fraction of the period, and hold margin in ps
+MARGINS = PROJECT / "flow/tech/stage_margins.txt"
+MARGIN_STAGES = ["synthesis", "placement", "clock_tree", "global_route", "eco"]
+
 
 def fail(message):
     print(f"make_tech: error: {message}", file=sys.stderr)
@@ -160,6 +164,28 @@ def read_crowding(path, layers):
     return crowding
 
 
+def read_stage_margins(path):
+    """Return {stage: (setup fraction of the period, hold ps or None)} of the margin table."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    margins = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3 or words[0] not in MARGIN_STAGES or words[0] in margins \
+                or not re.fullmatch(r"\d+(\.\d+)?", words[1]) or not re.fullmatch(r"\d+(\.\d+)?|-", words[2]):
+            fail(f"{path}:{number}: expected a stage ({', '.join(MARGIN_STAGES)}), a setup fraction and a hold margin in ps or -")
+        setup = float(words[1])
+        if setup >= 1:
+            fail(f"{path}:{number}: the setup margin {words[1]} is not a fraction of the period")
+        margins[words[0]] = (setup, None if words[2] == "-" else float(words[2]))
+    missing = [stage for stage in MARGIN_STAGES if stage not in margins]
+    if missing:
+        fail(f"{path} gives no margin for {missing}")
+    return margins
+
+
 def layer_geometry(layer, lef_text):
     """Return (track pitch, minimum width) in um of a routing layer."""
     lef_layer = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}", lef_text, re.MULTILINE | re.DOTALL)
@@ -212,6 +238,7 @@ def main():
     parser.add_argument("--dont-use", default=str(PROJECT / "flow/tech/dont_use.txt"))
     parser.add_argument("--limits", default=str(PROJECT / "signoff/wgd.limits.toml"))
     parser.add_argument("--crowding", default=str(CROWDING), help="neighbour spacing of each layer")
+    parser.add_argument("--margins", default=str(MARGINS), help="setup and hold margin of each stage")
     arguments = parser.parse_args()
 
     # Find the kit
@@ -228,6 +255,7 @@ def main():
 
     # Read the exclusions and the routing limits
     entries = read_dont_use(Path(arguments.dont_use))
+    margins = read_stage_margins(Path(arguments.margins))
     with open(arguments.limits, "rb") as handle:
         routing = tomllib.load(handle).get("routing", {})
     if "top_layer" not in routing or "top_supply_layer" not in routing:
@@ -391,7 +419,17 @@ def main():
         + f"set cell_verilog_dir {platform / 'verilog' / 'stdcell'}\n"
         + tcl_list("dont_use_cells", layout_barred)
         + tcl_list("synthesis_dont_use_cells", synthesis_barred)
-        + f"set place_site asap7sc7p5t\n")
+        + f"set place_site asap7sc7p5t\n"
+        + f"set stage_setup_margins {{{' '.join(f'{stage} {setup:g}' for stage, (setup, hold) in margins.items())}}}\n"
+        + f"set stage_hold_margins {{{' '.join(f'{stage} {hold:g}' for stage, (setup, hold) in margins.items() if hold is not None)}}}\n"
+        + "proc stage_setup_margin {stage clock} {\n"
+        + "    global stage_setup_margins\n"
+        + "    return [expr {[dict get $stage_setup_margins $stage] * [get_property [get_clocks $clock] period]}]\n"
+        + "}\n"
+        + "proc stage_hold_margin {stage} {\n"
+        + "    global stage_hold_margins\n"
+        + "    return [dict get $stage_hold_margins $stage]\n"
+        + "}\n")
 
     (out / "tech.mk").write_text(
         header
