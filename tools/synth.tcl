@@ -30,8 +30,8 @@ set_keep_hierarchy -all -across
 # Gate register enables with the ICG cell, beside the clock gates that the source places
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
-# Aim at 85% of the period, which leaves the 15% setup margin that the flow needs after synthesis
-set_layout_estimate -figures {aim 0.85}
+# Aim at the period less the flow's setup margin after synthesis
+set_layout_estimate -figures [list aim [expr {1.0 - [dict get $stage_setup_margins synthesis]}]]
 
 # Read the design and the functional constraints
 read_slang -top wgd {*}$rtl_files
