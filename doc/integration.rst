@@ -1,63 +1,410 @@
-Integration notes
+Integration guide
 =================
 
-Sensillum-WGD is placed once in each of the chip's eight shader engines. This
-page tells you what the block needs from the chip around it and what it hands
-over. The ports, registers and their behaviour are in the Sensillum-WGD
-interface.
+Sensillum-WGD is placed once in each of the chip's eight shader engines, between
+the command processor on its west edge and the engine's 16 compute cores on its
+east edge. What its ports and registers do is in the Sensillum-WGD interface,
+and how it was built in the Sensillum-WGD specification and the flow defaults
+page.
 
-Placement and pins
-------------------
+The figures come from the layout of run r08 and the views built from it. Run
+r08 stands in for the final run here, and its figures will be replaced by those
+of the final run once that run is made.
 
-The block is a rectangle of aspect 1.6, long east to west. The packet port sits
-on the west edge in bit order from south to north, facing the command
-processor. The launch port is on the east edge in the middle, with completion
-lane 0 at the north end and lane 1 at the south end, facing the cores. The
-register port is on the north edge. ``core_clk``, ``core_rst_n`` and the scan
-ports are on the south edge, with ``core_clk`` at its middle. Signal pins are on
-M4 and M5, and the block routes signals on M1 to M7. M8 and M9 inside the block
-carry its power grid only, and the supply pins are on M9.
+What the chip provides and what it can rely on
+----------------------------------------------
 
-Clocks and resets
------------------
+You must provide:
 
-Drive ``core_clk`` at 900 MHz and ``reg_clk`` at 250 MHz. The two are
-asynchronous, and the block synchronizes everything that crosses between them.
-Port budgets count from the mean arrival of the clock at the block's
-registers, so balance the chip's tree to that arrival. The hand-off Liberty
-views carry the block's own insertion delay.
+- ``core_clk`` at 900 MHz and ``reg_clk`` at 250 MHz, asynchronous to each other,
+  running whenever a reset is held or released.
+- ``core_rst_n`` and ``reg_rst_n``, each held low for at least three ``reg_clk``
+  cycles, with ``core_rst_n`` also resetting this engine's command processor
+  credit pools and the dispatch interfaces of its 16 cores.
+- A command processor that sends a packet of a queue only while it holds one of
+  that queue's 16 credits, as two beats of one queue that are never
+  interleaved with another packet.
+- Cores that send a completion only while they hold one of their lane's 4
+  credits, and never complete a workgroup twice.
+- ``scan_en`` and ``scan_mode`` held at 0 in functional use.
+- Supply to the 25 ``VDD`` and 25 ``VSS`` straps on M9, with the chip's own drop
+  to them budgeted together with the block's.
 
-``core_rst_n`` must also reset the command processor's credit pools for this
-engine, to 16 packets per queue, and the dispatch interfaces of this engine's 16
-cores, which abandon their workgroups and reset their completion credits to 4
-per lane. The block does not detect a completion of a workgroup launched before
-a core reset, nor a core that completes one workgroup twice, because a
-generation bit per record slot would cost about 1,024 flip-flops. Hold each reset
-low for at least three ``reg_clk`` cycles.
+You can rely on these:
+
+- Every input is sampled by a register beside its pin, and every output leaves
+  from a register, except that ``launch_ready`` also drives the launch output
+  register's enable directly.
+- No port accepts or offers a transfer while the logic behind it is in reset.
+- A packet's first workgroup is launched at most 12 cycles after its last beat
+  arrives at an empty queue (11 measured), and resources freed by a completion
+  are used at most 5 cycles after it (4 measured, 5 beside dispatch opens and
+  closes), with the measures of the Sensillum-WGD interface (run r08).
+- One launch per cycle while a core fits and ``launch_ready`` is high (1.000
+  measured in run r08).
+- Packet credits return in ring order, at most one per queue per cycle, and
+  completion credits one per completion, strays included.
+
+Outline and pins
+----------------
+
+The block is 270.00 by 170.37 um, long east to west, with its core 2.16 um in
+from each edge. The margin holds only pins. Signal pins are 0.4 um deep on the
+die edge, on M4 on the west and east edges and on M5 on the north and south
+edges. Positions below are pin centres in um from the block's south-west corner
+in orientation R0, read from the LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 26 8
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span along the edge
+     - Count
+   * - ``pkt_data[63:0]``
+     - west
+     - M4
+     - y 3.18 to 77.20
+     - 64
+   * - ``pkt_valid``, ``pkt_ready``, ``pkt_queue``, ``pkt_last``, ``pkt_credit``
+     - west
+     - M4
+     - y 79.16 to 91.16
+     - 14
+   * - ``pkt_data[127:64]``
+     - west
+     - M4
+     - y 93.18 to 167.20
+     - 64
+   * - completion lane 1 (``cmp1_*``, ``cmp_credit[1]``)
+     - east
+     - M4
+     - y 39.76 to 42.92
+     - 11
+   * - ``launch_*``
+     - east
+     - M4
+     - y 71.05 to 99.28
+     - 98
+   * - completion lane 0 (``cmp0_*``, ``cmp_credit[0]``)
+     - east
+     - M4
+     - y 127.45 to 130.62
+     - 11
+   * - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
+     - north
+     - M5
+     - x 112.81 to 157.16
+     - 77
+   * - ``core_clk``
+     - south
+     - M5
+     - x 134.99
+     - 1
+   * - ``core_rst_n``, ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - x 137.00 to 138.01
+     - 3
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 6.16 to 263.82
+     - 34
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - whole height
+     - 50
+
+The packet data runs in bit order from south to north. ``scan_in[n]`` and
+``scan_out[n]`` sit side by side, chain 0 at the west end. Every pin centre lies
+0.012 um plus a multiple of 0.048 um from the south-west corner along its edge.
+
+Clocks and port budgets
+-----------------------
+
+============  ======  ========  =======  ===================  ===================
+Clock         Edge    func      shift    Uncertainty, setup   Mean insertion at
+                                         and hold             SS and FF
+============  ======  ========  =======  ===================  ===================
+``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       291.6 and 172.1 ps
+``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      103.8 and 58.9 ps
+============  ======  ========  =======  ===================  ===================
+
+The two clocks are asynchronous, and the block synchronizes everything that
+crosses between them. The block was timed with the uncertainties above on every
+path, its ports included. The insertion delays are the mean clock arrival at
+the registers from the clock pin, after the ECO, in run r08. The ``core_clk``
+tree reaches 20,826 registers with 42.2 ps of skew at SS, and its port
+registers lie within 21.0 ps of the mean.
+
+Every port budget counts from that mean arrival at the block's registers, not
+from the clock pin. An input budget is the part of the cycle that the chip may
+take, from the clock edge at the block's mean arrival to the data at the pin.
+An output budget is the part that the chip needs, from the data at the pin to
+the next edge. The minimum input and output delays are 0, so the chip must not
+change an input before that edge, and the block holds an output only until it.
+To use the
+budgets as given, balance each chip register that talks to the block to the
+block's mean arrival, that is, to the chip's arrival at the block's clock pin
+plus the insertion above. The Liberty views carry the insertion in their arcs
+and time the boundary against the clock pin, so a chip timed with them needs
+no further allowance.
+
+==================  ============  ==========  ===========  ======================
+Ports               Clock         Input       Output       What the chip gets
+                                  budget      budget
+==================  ============  ==========  ===========  ======================
+packet              core_clk      560 ps      560 ps       the command processor
+                                                           across the die
+launch, completion  core_clk      440 ps      440 ps       the cores
+register            reg_clk       1.8 ns      1.8 ns       the register requester
+scan, in func       own domain    444 ps      444 ps       nothing, unused
+all, in shift       own domain    4.0 ns      4.0 ns       the test controller
+==================  ============  ==========  ===========  ======================
+
+``launch_ready`` is the one input with a path beyond its pin register. It drives
+the launch output register's enable and the launch buffer's read pointer
+directly, and has 641 ps of the cycle after its budget and the uncertainty.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous. Inside the block each is
+bounded from its pin to its synchronizers by one core clock period, and
+``scan_out`` carries no functional timing. Sign-off drove every input with a
+``BUFx4_ASAP7_75t_R`` and loaded every output with 4 fF. The Liberty views take
+your own drivers and loads.
+
+The Liberty views give this boundary timing, against the edge at the block's
+clock pin, for the smallest transitions and load, worst case of each interface
+(views of run r08). A negative setup time lets the data arrive after that edge.
+
+==========  ==================  ==================  ============  ===========
+Interface   Clock to output,    Clock to output,    Setup at SS   Hold at FF
+            late at SS          early at FF
+==========  ==================  ==================  ============  ===========
+packet      535.8 ps            237.6 ps            -52.1 ps      131.3 ps
+launch      622.3 ps            222.0 ps            202.6 ps      129.4 ps
+completion  603.6 ps            230.0 ps            -79.6 ps      140.7 ps
+register    349.4 ps            126.9 ps            39.7 ps       35.6 ps
+==========  ==================  ==================  ============  ===========
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously by its pin and released through
+a two-stage synchronizer in its own domain. Past the synchronizer, state is reset
+synchronously, so the clocks must run while a reset is held. In ``scan_mode``
+the synchronizers are bypassed and the pins drive the resets.
+
+Reset the block as follows:
+
+1. With both clocks running, pull ``core_rst_n`` and ``reg_rst_n`` low, in either
+   order. ``pkt_ready``, ``pkt_credit``, ``launch_valid`` and ``cmp_credit`` fall at
+   once, and ``reg_ack`` falls at the next ``reg_clk`` edge.
+2. Hold both low for at least three ``reg_clk`` cycles. ``core_rst_n`` must also
+   reset the command processor's credit pools of this engine, to 16 credits per
+   queue, and the dispatch interfaces of its 16 cores, which abandon their
+   workgroups and return to 4 completion credits per lane.
+3. Release both. The core domain leaves reset within 6 ``core_clk`` cycles of
+   ``core_rst_n`` rising, and then takes a packet, a completion and a register
+   access in the first cycle that its ready or handshake allows.
+
+Either domain can also be reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset alone
+     - Cleared
+     - Register port
+   * - ``core_rst_n``
+     - queues, dispatches, counts, segment maps, error flags and configuration
+     - ``reg_ack`` falls at the first ``reg_clk`` edge, because the register
+       domain takes ``core_rst_n`` through a synchronizer of its own that the pin
+       asserts at once. An access in flight is carried out again once the core
+       domain has left reset, on the reset configuration, and then
+       acknowledged.
+   * - ``reg_rst_n``
+     - the register port's handshake alone, and configuration survives
+     - An access in flight is abandoned without an acknowledge. Start it again
+       after the reset. The core domain may already have carried it out, which
+       is harmless, since no register has a read side effect.
+
+Note that a write of ones to ``STATUS`` that is repeated after a reset of the
+register port also clears a flag that was set again in between.
 
 Credits and flow control
 ------------------------
 
-The command processor sends a packet of a queue only while it holds one of that
-queue's 16 credits, and each core sends a completion only while it holds one of
-its lane's 4 credits. A packet is two beats, so one port feeds at most one
-dispatch every two cycles. Launches need ``launch_ready`` high to leave at one
-per cycle.
+===================  =================  ========  ======================================
+Pool                 Held by            Size      Returned
+===================  =================  ========  ======================================
+packet credits       command processor  16 per    on ``pkt_credit[q]`` once every
+                                        queue     workgroup of the packet's dispatch has
+                                                  completed, or at once for a packet in
+                                                  error, in ring order, at most one per
+                                                  queue per cycle
+completion credits   cores              4 per     on ``cmp_credit[l]``, one per
+                                        lane      completion, within 16 cycles when no
+                                                  other traffic uses the lane's in-flight
+                                                  memory
+===================  =================  ========  ======================================
+
+The pools match what the block can hold, the 16-packet ring of each queue and
+the in-flight queue of each completion lane, so the block takes every transfer
+that a credit covers. Only ``pkt_ready`` may fall for a cycle at any time, for
+example when the packet buffer is read. Neither latency bound depends on the
+pools. The packet bound counts from a packet that arrives at an empty queue, and
+the free bound from the cycle in which the completion arrives. A queue whose 16
+credits are all out waits for its oldest dispatch to complete before it sends
+again, and a core without a completion credit delays its completion, and with
+it the free, by the wait.
+
+A lane takes at most one completion per cycle, and only while its cores hold a
+credit. With 4 credits and a round trip of T cycles from a completion to its
+credit back at the core, a lane carries at most 4/T completions per cycle. At
+one launch per cycle spread evenly over both lanes, each lane needs half a
+completion per cycle, so keep the round trip, the block's part and the chip's
+wires included, within 8 cycles.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The chip's grid joins the
-block's M9 pins. The static IR-drop limit of 2.5% per rail is shared between
-the block and the chip, since their drops add. The block's figure is reported
-from its own sign-off run with the macro powers of the specification (1.2 mW per
-64x64 register file, 3.5 mW per 256x64 SRAM and 2.0 mW per 128x64 register
-file).
+The block has one supply pair, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2,
+straps on M5 to M7 and a mesh on M8 and M9 carry the supply, and M8 and M9 carry
+nothing else. The supply pins are the 25 ``VDD`` and 25 ``VSS`` straps on M9,
+1.2 um wide, from y 2.15 to 168.22 um. In orientation R0 the ``VSS`` straps are
+centred 4.01 um and the ``VDD`` straps 6.21 um from the west edge, and both
+repeat every 10.8 um. Connect the chip's grid to every strap.
+
+The static drop limit of 2.5% per rail is the block's share. The block's
+sign-off measures it with the supply fed at the M9 straps, and the chip's drop
+to those straps adds to it. Run r08 gave 1.51% on ``VDD`` and 1.17% on
+``VSS``, with the macros at the specification's powers (1.2 mW for each 64x64
+register file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register
+file, 30.2 mW in all). The SRAMs' share is therefore an estimate. The block
+drew 146.9 mW in run r08's sign-off.
+
+Placing the copies
+------------------
+
+Place each copy with its packet port facing the command processor and its
+launch and completion ports facing its cores. Every edge carries pins, so
+copies never abut. Leave a channel on each side for the wires to its pins. The
+densest edge is the east one, with the 98 launch pins in 28.2 um. The abstract
+obstructs M1 to M8 over the whole outline, so chip wires pass over a copy only
+above M8, where M9 holds its supply straps.
+
+===========  ========  ============  ========  ==============  ====================
+Orientation  Packet    Launch and    Register  Clock, reset    Supply straps from
+             port      completion    port      and scan        the copy's west edge
+===========  ========  ============  ========  ==============  ====================
+R0           west      east          north     south           VSS 4.01, VDD 6.21
+MX           west      east          south     north           VSS 4.01, VDD 6.21
+MY           east      west          north     south           VDD 4.59, VSS 6.79
+R180         east      west          south     north           VDD 4.59, VSS 6.79
+===========  ========  ============  ========  ==============  ====================
+
+The strap positions are in um and repeat every 10.8 um. A mirrored copy
+reverses the order of its pins along the mirrored axis, so in MX the packet
+data runs from north to south and completion lane 0 lies at the south end.
+Choose each copy's origin so that its pins land on the chip's M4 and M5 tracks
+and its straps on the chip's grid in the orientation you use.
+
+Test
+----
+
+The block has full scan with 17 chains. ``scan_en`` selects shift and
+``scan_mode`` bypasses the reset synchronizers, and the integrated clock gates
+take their test enable from ``scan_en``. In mode ``shift`` both clocks run at
+10 ns, ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``reg_rst_n`` are held at 1, and
+every port has 4.0 ns of the period. The scan flip-flops have only an inverted
+output, so a chain inverts its data when its flip-flops and inverters together
+are odd in number.
+
+====================================  ==========  ==========  ========
+Chains                                Clock       Flip-flops  Output
+====================================  ==========  ==========  ========
+0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,301 each  inverted
+3, 7, 11, 15                          core_clk    1,302 each  true
+16                                    reg_clk     75          inverted
+====================================  ==========  ==========  ========
+
+Every chain shifts a pattern through in as many cycles as it has flip-flops, in
+a simulation of the netlist view of run r08 (``make scan-shift``), and no chain
+ends on a synchronizer's first stage.
+
+Known limits
+------------
+
+- A completion that names a record slot already reused by a later workgroup is
+  not detected, and frees the later workgroup's resources (DR6). A core reset
+  alone is safe only because ``core_rst_n`` also resets the cores' dispatch
+  interfaces, so no completion of a workgroup launched before the reset arrives
+  after it. A core must never complete a workgroup twice. A generation bit per
+  record slot would have cost about 1,024 flip-flops.
+- A packet is two beats, so one can arrive every two cycles, and a stream of
+  dispatches of one workgroup each reaches at most half a launch per cycle
+  (DR12). Dispatches of two or more workgroups reach one launch per cycle.
+- On a busy core, a freed run counts in full at once, but a free run that it
+  merges with counts only once the core's longest-run report includes it, up
+  to 25 cycles later in the testbench's ``parked_wake`` run. A workgroup that
+  needs the merged run waits that long (DR21). A core with nothing left in
+  flight gets its whole totals at once.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty for the SS, TT and FF
-corners, the netlist, SPEF for each corner and the SDC of each mode. Timing on
-paths through the macros rests on their typical-only Liberty, derated by 10%,
-and is an estimate.
+``make views`` writes the views to ``build/pnr/views`` from the ECO'd layout,
+each corner and each mode in a session of its own, and fails naming any view
+that is missing or empty. The views below are those of run r08's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Files
+     - Contents
+   * - ``wgd.gds``
+     - the layout as streamed for sign-off, top cell ``wgd``, with the 20 SRAMs
+       as the kit's empty cells
+   * - ``wgd.lef``
+     - the abstract: outline, the signal pins on their edges and layers, the
+       supply pins on M9, and an obstruction over the whole outline on M1 to M8
+   * - ``wgd_ss.lib``, ``wgd_tt.lib``, ``wgd_ff.lib``
+     - timing models of mode ``func`` at SS, TT and FF: setup and hold of every
+       input, clock to output of every output and the clock tree paths, against
+       the clock pins, from the extracted wires, each written with that corner
+       alone and without the ports' driving cells
+   * - ``wgd_ss.spef``, ``wgd_tt.spef``, ``wgd_ff.spef``
+     - the extracted wires of the routed block. The kit has one set of
+       extraction rules, so the three hold the same wires.
+   * - ``wgd.v``
+     - the flat netlist of the final layout, with the 20 SRAM instances and the
+       tap cells, without fill
+   * - ``wgd_func.sdc``, ``wgd_shift.sdc``
+     - the constraints of modes ``func`` and ``shift`` as sign-off reads them, in
+       ps, each port budget tied to a register near the layout's mean clock
+       arrival at SS and FF
+
+The FF view carries the fast corner's own clock to output: ``launch_valid``
+leaves 254 ps after ``core_clk`` at FF against 469 ps at SS, early arc, smallest
+transition and load.
+
+The kit gives the SRAMs one typical timing view (0.7 V, 25 C), which serves
+every corner with a 10% derate, and no layout. These rest on those models:
+
+- The block's own setup and hold on paths into and out of the SRAMs, such as
+  the allocators' record writes and the record reads of the free path, are
+  estimates. The block's sign-off covers them (+92.2 ps of setup at SS and
+  +7.1 ps of hold at FF over all paths in run r08).
+- The SRAMs' share of the IR drop is an estimate, taken from the
+  specification's powers.
+- The GDS holds the SRAMs as empty cells, so DRC and LVS of the chip see them
+  as black boxes, as the block's own sign-off did.
+
+The boundary arcs of the Liberty views start and end at registers beside the
+pins, so none of them passes through an SRAM, and the LEF and SPEF do not
+depend on the SRAMs' timing.
