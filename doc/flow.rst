@@ -44,9 +44,10 @@ gives a name pattern, the stages it applies to (``all``, or ``synthesis`` for th
 scan flip-flops that the scan step puts in later) and the written reason. The
 set-up fails when a pattern matches no cell of the kit, and when a cell that
 stays has fractional drive, a drive of 16x or more, or is a flip-flop without a
-scan twin (the reset synchronizers' ``DFFASRHQNx1`` excepted). Of the kit's 633 cells, 405 stay and 381 of them are open to
-synthesis (``make tech`` on this branch). To change the list, add or remove a
-line with its reason and run ``make tech``.
+scan twin (the reset synchronizers' ``DFFASRHQNx1`` excepted). Of the kit's
+633 cells, 405 stay and 381 of them are open to synthesis, as ``make tech``
+prints them. To change the list, add or remove a line with its reason and run
+``make tech``.
 
 Layer crowding table
 --------------------
@@ -56,7 +57,7 @@ neighbour wires at which the kit's capacitance pattern matches the extraction
 of a routed block, and where needed the upper plane that the pattern runs
 under. It is generated, and its first line names the command and the routed
 design behind it. The table in use was calibrated on the routed block of run
-r07 and holds for run r08 within the specification's 5% on M2 to M7 (run r08).
+r07, and run r08 agrees with it within the specification's 5% on M2 to M7.
 
 Calibrate it again once a new block has routed, and whenever the layer RC check
 misses 5% on any layer:
@@ -93,7 +94,7 @@ ECO           0             0 ps                0 ps
 ``stage_hold_margin STAGE`` for the hold margin. The clock tree and global route
 stages take the setup margin to whole ps, and placement takes it unrounded, as
 they did when this block was laid out. Note that the placement is sensitive to
-that difference: repaired to 111 ps in place of 111.1 ps, it came out
+that difference, and repaired to 111 ps in place of 111.1 ps it came out
 differently. Synthesis aims at the period less its margin. ``make
 stage-margins`` judges each stage against the same table. A change to the table
 runs synthesis and the stages from placement on again. ``ECO_SETUP_MARGIN`` and
