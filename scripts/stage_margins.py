@@ -13,6 +13,8 @@ import pathlib
 import re
 import sys
 
+# Read the margin table with the technology set-up's own reader, leaving no byte code in the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow" / "tech"))
 import make_tech  # noqa: E402
 
