@@ -82,7 +82,7 @@ puts "synth: [dict get $totals cells] cells and [dict get $totals macros] macros
 
 # Write the reports
 report_cell_usage > [file join $out_dir cell_usage.txt]
-report_estimate > [file join $out_dir estimate.txt]
+report_estimate -path_count 4 > [file join $out_dir estimate.txt]
 
 report_worst_slack -max > [file join $out_dir timing.txt]
 report_tns -max >> [file join $out_dir timing.txt]

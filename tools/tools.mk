@@ -8,7 +8,7 @@ EQUIV_THREADS ?= 4
 
 # Synthesis
 SYNTH ?= gatesyn
-SYNTH_EFFORT ?= high
+SYNTH_EFFORT ?= max
 SYNTH_CMD = $(SYNTH) --run-record $(BUILD)/syn/synth.run.json tools/synth.tcl \
     $(BUILD)/tech $(BUILD)/syn $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
 SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(BUILD)/syn/synth.run.json $(BUILD)/syn/margin.txt
