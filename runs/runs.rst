@@ -8,6 +8,12 @@ The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, r08, as
 ``signoff run --record`` wrote them.
 
+Areas are in um2. The core area is the product of the core outline that the
+run's record gives. The cell area counts the standard cells alone, without
+macros, taps and fill, and only r08 has one: the sign-off's ``cell_area_um2``
+of the routed block in ``runs/signoff.csv``. The other records give no cell
+area, and r02 gives only the utilization (52.9% at the floorplan).
+
 .. list-table::
    :header-rows: 1
 
@@ -20,6 +26,8 @@ The record of each run says what failed, why, and what changed.
      - Overflow
      - DRC
      - Cells
+     - Core area
+     - Cell area
      - Record
    * - r01
      - 59da7e4
@@ -30,6 +38,8 @@ The record of each run says what failed, why, and what changed.
      - n/a
      - n/a
      - 107,240
+     - n/a
+     - not recorded
      - `First synthesis <r01_first_synthesis.rst>`_
    * - r02
      - 025613f
@@ -40,6 +50,8 @@ The record of each run says what failed, why, and what changed.
      - n/a
      - n/a
      - 97,013
+     - 39,091 (250.1 x 156.3 um)
+     - not recorded
      - `First placements <r02_first_placement.rst>`_
    * - r03
      - 724e94c
@@ -50,6 +62,8 @@ The record of each run says what failed, why, and what changed.
      - 3 edges
      - 18
      - 99,486
+     - not recorded
+     - not recorded
      - `First back end <r03_first_back_end.rst>`_
    * - r04
      - 5e0d365
@@ -60,6 +74,8 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 0
      - 99,636
+     - not recorded
+     - not recorded
      - `Bench fixes and held runs <r04_fixes_and_held_runs.rst>`_
    * - r05
      - e76788d
@@ -70,6 +86,8 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 0 (router), 1,109 (deck)
      - 110,927
+     - 42,270 (260.06 x 162.54 um)
+     - not recorded
      - `First whole sign-off run <r05_first_signoff.rst>`_
    * - r06
      - c57ec20
@@ -80,6 +98,8 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 0 (router)
      - 110,927
+     - not recorded
+     - not recorded
      - `Sign-off of the fixed layout <r06_signoff.rst>`_
    * - r07
      - b613463
@@ -90,6 +110,8 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 0 (router)
      - 116,325
+     - not recorded
+     - not recorded
      - `Retry slots and the register handshake <r07_retry_slots.rst>`_
    * - r08
      - 6ef853e
@@ -100,4 +122,6 @@ The record of each run says what failed, why, and what changed.
      - 0
      - 0 (router)
      - 117,146
+     - 44,116 (265.68 x 166.05 um)
+     - 18,875 (routed)
      - `Sign-off of the retry slots <r08_signoff.rst>`_
