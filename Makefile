@@ -62,26 +62,70 @@ clean::
 -include tools/equiv.mk
 
 # Continuous integration: sign-off of the sources and bench, the flow through placement,
-# equivalence of its netlist, early sign-off of the placed design, and the floorplan check
+# equivalence of its netlists, early sign-off of the placed design, and the floorplan check
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/wgd.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_DIR ?= $(BUILD)/ci
+CI_STEPS := function synthesis placement floorplan early equivalence
 
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
-	@echo "ci: sources, bench, coverage and mutants, synthesis, placement, floorplan check, equivalence, early sign-off"
-	@echo "ci: 6 passed, 0 failed"
+# Split the CI machine's 15 cores between the two branches
+# The sign-off items and the flow run side by side. The flow's tools take 4
+# threads each (tools.mk) and its steps run one at a time while the sign-off
+# items run, so the sign-off command gets the other 11 in place of every core.
+CI_FUNCTION_CORES ?= 11
+CI_FLOW_CORES ?= 4
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+CI_COMMAND_function = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_CHECKS) \
+    --out $(BUILD)/signoff/ci_function
+CI_COMMAND_synthesis = $(MAKE) --no-print-directory synth
+CI_COMMAND_placement = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v place
+CI_COMMAND_floorplan = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v check-floorplan
+CI_COMMAND_early = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FLOW_CORES) --early $(BUILD)/pnr/place.def \
+    --out $(BUILD)/signoff/ci_early
+CI_COMMAND_equivalence = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v equiv
 
-ci-flow: tech
-	$(MAKE) synth
-	$(MAKE) -o $(BUILD)/syn/wgd.v place check-floorplan
-	$(MAKE) equiv
+# Run the steps two at a time and count their results
+# A step that never ran leaves no result and counts as failed, as does a
+# make that failed with every step passed.
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: sign-off items and the flow side by side, each step logged in $(CI_DIR)"
+	@status=0; $(MAKE) --no-print-directory -k -j2 ci-steps || status=$$?; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    result=$$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "not run"); \
+	    echo "ci: $$step $$result"; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$failed -eq 0 ]; then echo "ci: make exited $$status"; failed=1; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
-ci-early: ci-flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci_early
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+ci-placement: ci-synthesis
+ci-floorplan ci-early ci-equivalence: ci-placement
+
+# Run one step with its output in its own log, and keep its result
+# Only the tail of a failing step's log is printed, so that the branches'
+# output does not interleave.
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); status=0; \
+	( $(CI_COMMAND_$*) ) > $(CI_DIR)/$*.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	    echo passed > $(CI_DIR)/$*.result; \
+	    echo "ci: $* passed after $$seconds s"; \
+	else \
+	    echo "failed with exit $$status" > $(CI_DIR)/$*.result; \
+	    tail -n 30 $(CI_DIR)/$*.log | sed 's/^/ci: $*: /'; \
+	    echo "ci: $* FAILED with exit $$status after $$seconds s, log in $(CI_DIR)/$*.log"; \
+	    exit 1; \
+	fi
 
 # Whole sign-off: every stage to the ECO'd GDS, the sign-off command, then the project's own checks
 .PHONY: signoff layout
