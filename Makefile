@@ -136,8 +136,12 @@ layout: tech
 	$(MAKE) -o $(BUILD)/syn/wgd.v place
 	$(MAKE) -o $(BUILD)/syn/wgd.v cts route finish eco views picture
 
+# The whole run takes some 36 GB at 6 cores, so it keeps to 6 and the checks follow it.
+# SIGNOFF_FLAGS takes --release or --record for a release or a run to record.
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 signoff: layout
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
