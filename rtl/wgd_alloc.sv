@@ -50,6 +50,11 @@ module wgd_alloc
   localparam int REG_END_BITS = REG_NEED_BITS + 1;
   localparam int SHM_END_BITS = SHM_NEED_BITS + 1;
 
+  // Every workgroup holds at least one register segment, so a core never has more records in
+  // flight than REG_SEGMENTS. Slots from there up are never taken and read as free.
+  localparam int SLOTS = (REG_SEGMENTS < RECORDS) ? REG_SEGMENTS : RECORDS;
+  localparam int SLOT_INDEX_BITS = $clog2(SLOTS);
+
   logic reset;
 
   logic broadcast_valid;
@@ -79,7 +84,7 @@ module wgd_alloc
 
   logic [REG_SEGMENTS-1:0] reg_map;
   logic [SHM_SEGMENTS-1:0] shm_map;
-  logic [RECORDS-1:0] slot_map;
+  logic [SLOTS-1:0] slot_map;
 
   logic reg_taken;
   logic [REG_BITS-1:0] reg_taken_base;
@@ -129,6 +134,7 @@ module wgd_alloc
   logic shm_found;
   logic [SHM_BITS-1:0] shm_position;
   logic slot_found;
+  logic [SLOT_INDEX_BITS-1:0] slot_index;
   logic [SLOT_BITS-1:0] slot_position;
   logic shm_none;
   logic reg_hit;
@@ -144,8 +150,9 @@ module wgd_alloc
   logic [SHM_NEED_BITS-1:0] shm_size;
   logic [63:0] record;
   logic record_write;
-  logic [RECORDS-1:0] slot_set;
-  logic [RECORDS-1:0] slot_clear;
+  logic [SLOTS-1:0] read_hit;
+  logic [SLOTS-1:0] slot_set;
+  logic [SLOTS-1:0] slot_clear;
 
   logic free_read;
   logic free_pending;
@@ -357,13 +364,15 @@ module wgd_alloc
   );
 
   wgd_lowest_index #(
-    .WIDTH(RECORDS),
-    .INDEX_BITS(SLOT_BITS)
+    .WIDTH(SLOTS),
+    .INDEX_BITS(SLOT_INDEX_BITS)
   ) u_slot_lowest (
     .request(~slot_map),
     .found(slot_found),
-    .index(slot_position)
+    .index(slot_index)
   );
+
+  assign slot_position = SLOT_BITS'(slot_index);
 
   // Place a held placement at its base, and fall back to base 0 and take nothing on a miss
   assign shm_none = (stage_shm_need == '0);
@@ -442,20 +451,18 @@ module wgd_alloc
     end
   end
 
-  // Free the slot that retirement reads
-  assign slot_busy = slot_map[read_slot];
-  assign free_read = read_enable && slot_busy;
-
+  // Decode the slot that retirement reads and the slot taken
   always_comb begin
-    slot_set = '0;
-    slot_clear = '0;
-    if (record_write) begin
-      slot_set[slot_position] = 1'b1;
-    end
-    if (free_read) begin
-      slot_clear[read_slot] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      read_hit[s] = read_slot == SLOT_BITS'(s);
+      slot_set[s] = record_write && slot_index == SLOT_INDEX_BITS'(s);
     end
   end
+
+  // Free the slot that retirement reads
+  assign slot_busy = (slot_map & read_hit) != '0;
+  assign free_read = read_enable && slot_busy;
+  assign slot_clear = free_read ? read_hit : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
