@@ -329,8 +329,16 @@ Allocators
 ----------
 
 Allocator ``c`` holds a register segment map of ``REG_SEGMENTS`` bits, a
-shared-memory map of 64 bits, a record slot map of 64 bits, and its record SRAM
+shared-memory map of 64 bits, a record slot map, and its record SRAM
 ``u_records`` (``fakeregfile_64x64``). Bits above the core's totals are held used.
+
+Every workgroup takes at least one register segment, and no two records share
+one, so a core never holds more than ``REG_SEGMENTS`` records. The record slot
+map therefore has the smaller of ``RECORDS`` and ``REG_SEGMENTS`` bits, 32 at the
+present size, and a pick always finds a free slot in it. Slot numbers stay six
+bits in the launch and completion IDs and on the record SRAM, whose words from
+32 up are never written. A completion that names a slot beyond the map finds it
+free and is dropped as a stray.
 
 Stage 1 computes, for every start position, whether the workgroup's need fits
 there in each map as the map stood at the previous edge, with the held range
@@ -448,14 +456,17 @@ comes nearest the planned 50,000 cells. The block synthesizes to about 117,100
 cells (run r08 in runs/), so the planned size is corrected here. The locked figure of 100,000
 cells is the specification's planned size, and synthesis may give up to 1.5
 times that. The allocators take two thirds of the block (about 4,700 cells
-each). Each holds its two segment maps, a 64-bit record slot map, the
+each). Each holds its two segment maps, a 32-bit record slot map, the
 fits-at-position vectors of stage 1, three priority encoders, range decoders,
 the held-run masks and two serial run scans, and about 800 of its cells are
-registers. Halving ``REG_SEGMENTS`` from 64 saved only 7,000 cells, because the
-shared-memory map and the slot map do not depend on it. The held freed runs that
-keep the free latency within its bound on a shared core cost 11,300 cells, and
-the retry slots of the eight queues about 3,400 in the fit engine. The
-synthesis records in runs/ give the count by unit.
+registers. The counts of run r08 were taken with a 64-bit slot map. The
+smaller map takes 32 flip-flops and half a priority encoder out of each
+allocator, and the next synthesis run will give the new counts. Halving
+``REG_SEGMENTS`` from 64 saved only 7,000 cells, because the shared-memory map
+does not depend on it and the slot map then kept its 64 bits. The held freed
+runs that keep the free latency within its bound on a shared core cost 11,300
+cells, and the retry slots of the eight queues about 3,400 in the fit engine.
+The synthesis records in runs/ give the count by unit.
 
 Floorplan
 ---------
@@ -555,10 +566,13 @@ layers that the clock routes on.
 Status
 ------
 
-The RTL, unchanged since commit 2bb8bcf, holds the retry slots, the drained core's totals and
-the register handshake's core reset that the second review of the plan asked
-for (DR16 to DR21), and it is ready to freeze. The testbench of commit 78d51cc
+The RTL holds the retry slots, the drained core's totals and the register
+handshake's core reset that the second review of the plan asked for (DR16 to
+DR21). Since commit 2bb8bcf it has changed only in the allocators' record slot
+map, which now has 32 bits (commit a01649d). The testbench of commit 78d51cc
 passes all eleven runs on it and reaches the coverage and mutant bars, and its
-netlists are proved equal to it. The block is not signed off. What is still
-open stands in ``signoff/pending`` with its figure and cause: the setup margin
-after synthesis and the slack correlation of the 200 worst paths.
+synthesized netlist is proved equal to it. No placement or layout has been run
+on it yet, so the layout figures of run r08 come from the RTL of commit 2bb8bcf.
+The block is not signed off. What is still open stands in ``signoff/pending``
+with its figure and cause: the setup margin after synthesis and the slack
+correlation of the 200 worst paths.
