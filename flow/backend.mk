@@ -37,7 +37,7 @@ define run_stage
 	$(BACKEND_ENV) $(2) $(PNR_CMD) flow/$(1).tcl > $(PNR_DIR)/logs/$(3).log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }; \
 	echo "pnr: $(3) stage took $$(( $$(date +%s) - start )) s"
-	@grep -E '^(Clock tree|Timing|Routing|Fill|Stream|ECO|Views):' $(PNR_DIR)/logs/$(3).log || true
+	@grep -E '^(Clock tree|Clock arrivals|Timing|Routing|Fill|Stream|ECO|Views):' $(PNR_DIR)/logs/$(3).log || true
 endef
 
 # Build the clock trees and repair timing
@@ -55,10 +55,11 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/rou
     flow/stream.tcl flow/gds_merge.py
 	$(call run_stage,finish,,finish)
 
-# Mend the last timing and router violations on the final design
+# Mend the last timing and router violations on the final design, then measure its clocks at every corner
 $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds &: $(PNR_DIR)/final.odb flow/eco.tcl flow/fill.tcl \
-    flow/stream.tcl flow/gds_merge.py $(BACKEND_COMMON) $(STAGE_MARGINS) | $(BUILD)/tech/tech.mk
+    flow/stream.tcl flow/gds_merge.py flow/clock_arrivals.tcl $(BACKEND_COMMON) $(STAGE_MARGINS) | $(BUILD)/tech/tech.mk
 	$(call run_stage,eco,,eco)
+	$(call run_stage,clock_arrivals,ARRIVALS_FROM=eco,eco_clock_arrivals)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/eco_clock_arrivals.tsv --output $(PNR_DIR)/reports/eco_clocks.txt
 
 # Write the hand-off views, each corner and mode in a session of its own, then check that each one stands

@@ -178,7 +178,6 @@ puts $stream "router_violations $violations"
 close $stream
 puts "ECO: $violations violations left by the router"
 write_stage_timing eco $report_dir/eco_timing.txt
-write_clock_arrivals $report_dir/eco_clock_arrivals.tsv $stage_corners
 
 # Stream the GDS of the last saved design
 source $flow_dir/stream.tcl
