@@ -490,6 +490,37 @@ edge, and ``core_clk``, ``core_rst_n`` and the scan ports on the south edge with
 ``core_clk`` at its middle. The fit engine's cells are padded by two sites on each side, since
 the east-west buses of the launch and register paths cross it at the centre.
 
+Final utilization
+~~~~~~~~~~~~~~~~~
+
+Utilization is the area of the standard cells, taps and SRAMs over the
+floorplan's core of 265.68 by 166.05 um (44,116 um2), as for the 53% at the
+start. Fillers and decaps are not counted. The macro stage drops the rows above
+the north SRAMs, but the core stays that of the floorplan. Because the outline
+is fixed, every cell that the flow adds after the floorplan raises the
+utilization. The table gives the growth in the layout of run r08, read from
+each stage's DEF.
+
+=============  =========  ===========  ==============================================
+Stage          Added um2  Utilization  Added cells
+=============  =========  ===========  ==============================================
+floorplan      23,403     53.0%        netlist at the scan flip-flops' size, SRAMs
+placement      +738       54.7%        taps 182 um2, port buffers and repair 557 um2
+clock tree     +480       55.8%        1,018 tree buffers 159 um2, 2,860 hold buffers
+                                       231 um2, setup repair 90 um2
+global route   +147       56.1%        1,754 hold buffers 145 um2
+ECO            0          56.1%        none
+=============  =========  ===========  ==============================================
+
+The final utilization must not exceed 58%. No layout of this outline above
+56.1% has been routed, and the router cleared its last overflow here only once
+the fit engine was padded and a fifth of M2 and M3 was held back (run r07), so
+little room is left for more cells. The pin channels must also keep room for
+the hold buffers of the SRAM inputs. The 1.9 points up to the bound are about
+820 um2, twice the 376 um2 of hold buffers in the final layout of run r08. A
+netlist that needs more takes a new outline, which chip integration must agree
+to. ``make utilization`` holds the DEF that sign-off reads to this bound.
+
 Timing budgets
 --------------
 
@@ -519,6 +550,69 @@ the same branch, before and after the tree's timing repair, because the port
 budgets count from the mean. ``reg_clk`` drives 79 registers at the north edge
 on a tree of its own. Timing is then repaired at SS and FF with the SDC read
 again and the clocks propagated.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The final layout's trees are held to the bounds below at every corner. The
+insertion delay is the registers' mean clock arrival, the skew is the spread of
+the registers' arrivals, and the port skew is the largest distance of a
+register on a port path from the mean. Each sink counts midway between its
+early and late arrival on the routed wires as the ECO stage extracts them. The
+measured figures are those of the final layout of run r08. Its typical corner
+was measured later on the same database, when the flow's clock arrivals took in
+that corner, and the slow and fast figures came out unchanged.
+
+============  ======  =========  =========  ========  ========  =========  =========
+Clock         Corner  Insertion  Insertion  Skew      Skew      Port skew  Port skew
+                      r08 (ps)   bound      r08 (ps)  bound     r08 (ps)   bound
+============  ======  =========  =========  ========  ========  =========  =========
+``core_clk``  SS      291.6      330        42.2      50        21.0       25
+``core_clk``  TT      215.0      245        27.1      33        12.1       18
+``core_clk``  FF      172.1      195        18.7      23        7.7        15
+``reg_clk``   SS      103.8      125        4.4       10        2.2        10
+``reg_clk``   TT      74.7       90         3.6       10        2.1        10
+``reg_clk``   FF      58.9       70         4.0       10        2.5        10
+============  ======  =========  =========  ========  ========  =========  =========
+
+The insertion delay is bounded because the port budgets count from the mean
+arrival. On the chip, the tree must bring the registers of the command
+processor and the cores that face each of the eight instances to that same
+arrival, so every picosecond here is delay that the chip's tree adds on those
+branches. Hold and on-chip variation also grow with it. Sign-off derates cells
+and nets by 5% early and late, so a path whose launch and capture branches part
+at the root loses up to a tenth of the insertion delay, to setup at SS and to
+hold at FF. The bound of 330 ps at SS keeps that loss within 33 ps, the 3%
+stage margin after global route. The bounds lie about 13%
+above the final figures and 29 ps above the 300.9 ps that the clock tree stage
+reached at SS before routing. The TT and FF bounds keep the measured ratio of
+each corner to SS.
+
+The skew bound covers every register, so it also bounds what any one path can
+lose to the tree. At SS, 50 ps is 4.5% of the period. At FF the spread adds to
+what hold repair must cover on the shortest paths beyond the 8 ps uncertainty,
+and the final layout of run r08 already holds 4,614 hold buffers, so a wider
+spread shows first as more of them. The skew bounds lie about 20% above the
+final figures.
+
+The port skew is bounded because a port register away from the mean takes its
+distance out of its port's budget. The tree aims at 20 ps at SS, as described
+above. Sign-off's clocks item holds the same registers within 5% of the period
+or 30 ps of the mean at every corner, on its own extraction and with its
+derates. The bounds here are tighter than either figure and are read from the
+flow's own arrivals, so a tree that drifts toward sign-off's limit fails here
+first. They do not replace sign-off's item. The TT and FF bounds scale with
+the insertion delay.
+
+``reg_clk`` reaches 79 registers at the north edge, 74 of them on port paths,
+and its figures are small. Its insertion bounds lie about 20% above the final
+figures, because the register port's 1.8 ns budgets count from its mean in the
+same way. Its skew and port skew bounds of 10 ps catch a register that has
+left the north edge or a branch that repair has rebuilt.
+
+The bounds stand in ``scripts/clock_targets.txt``. ``make clock-tree`` holds
+the ECO stage's arrivals to them, and fails on a clock or corner that is
+missing from either.
 
 Power grid
 ----------
