@@ -18,8 +18,8 @@ FINAL_NETLIST ?= $(PNR_DIR)/views/wgd.v
 # The checks read the flow's results as they stand and never name them as
 # prerequisites, so that a check does not start the flow again. Use make -k
 # to run the rest after a failing one.
-.PHONY: checks stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
-checks: stage-margins rc-correlation slack-correlation vt-share scan-shift xprop
+.PHONY: checks stage-margins rc-correlation slack-correlation vt-share clock-tree scan-shift xprop
+checks: stage-margins rc-correlation slack-correlation vt-share clock-tree scan-shift xprop
 
 # Setup margin of each stage at the slow corner
 stage-margins:
@@ -45,6 +45,13 @@ slack-correlation:
 # Share of SLVT cells
 vt-share:
 	$(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
+
+# Clock trees of the final layout against the specification's targets
+# The targets stand in scripts/clock_targets.txt. The arrivals are those
+# that the stage of the final DEF wrote.
+FINAL_ARRIVALS ?= $(PNR_DIR)/reports/$(basename $(notdir $(FINAL_DEF)))_clock_arrivals.tsv
+clock-tree:
+	$(PYTHON) scripts/clock_report.py $(FINAL_ARRIVALS) --targets scripts/clock_targets.txt
 
 # Scan shift through every chain of the final netlist
 scan-shift:
