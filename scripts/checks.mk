@@ -18,8 +18,8 @@ FINAL_NETLIST ?= $(PNR_DIR)/views/wgd.v
 # The checks read the flow's results as they stand and never name them as
 # prerequisites, so that a check does not start the flow again. Use make -k
 # to run the rest after a failing one.
-.PHONY: checks stage-margins rc-correlation slack-correlation vt-share clock-tree scan-shift xprop
-checks: stage-margins rc-correlation slack-correlation vt-share clock-tree scan-shift xprop
+.PHONY: checks stage-margins rc-correlation slack-correlation vt-share clock-tree utilization scan-shift xprop
+checks: stage-margins rc-correlation slack-correlation vt-share clock-tree utilization scan-shift xprop
 
 # Setup margin of each stage at the slow corner
 stage-margins:
@@ -52,6 +52,13 @@ vt-share:
 FINAL_ARRIVALS ?= $(PNR_DIR)/reports/$(basename $(notdir $(FINAL_DEF)))_clock_arrivals.tsv
 clock-tree:
 	$(PYTHON) scripts/clock_report.py $(FINAL_ARRIVALS) --targets scripts/clock_targets.txt
+
+# Utilization of the final layout over the floorplan's core
+# The limit in percent is the specification's, from its Floorplan section.
+UTILIZATION_LIMIT ?= 58
+utilization:
+	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) --floorplan $(PNR_DIR)/floorplan.def --tech $(BUILD)/tech \
+	    --limit $(UTILIZATION_LIMIT)
 
 # Scan shift through every chain of the final netlist
 scan-shift:
