@@ -558,10 +558,10 @@ The final layout's trees are held to the bounds below at every corner. The
 insertion delay is the registers' mean clock arrival, the skew is the spread of
 the registers' arrivals, and the port skew is the largest distance of a
 register on a port path from the mean. Each sink counts midway between its
-early and late arrival on the routed wires as the ECO stage extracts them. The
-measured figures are those of the final layout of run r08. Its typical corner
-was measured later on the same database, when the flow's clock arrivals took in
-that corner, and the slow and fast figures came out unchanged.
+early and late arrival, on the final layout's routed wires as extracted after
+the ECO. The measured figures are those of the final layout of run r08. Its
+typical corner was measured later on the same database, when the flow's clock
+arrivals took in that corner, and the slow and fast figures came out unchanged.
 
 ============  ======  =========  =========  ========  ========  =========  =========
 Clock         Corner  Insertion  Insertion  Skew      Skew      Port skew  Port skew
