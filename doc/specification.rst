@@ -578,9 +578,9 @@ arrivals took in that corner, and the slow and fast figures came out unchanged.
 Clock         Corner  Insertion  Insertion  Skew      Skew      Port skew  Port skew
                       r08 (ps)   bound      r08 (ps)  bound     r08 (ps)   bound
 ============  ======  =========  =========  ========  ========  =========  =========
-``core_clk``  SS      291.6      330        42.2      50        21.0       25
-``core_clk``  TT      215.0      245        27.1      33        12.1       18
-``core_clk``  FF      172.1      195        18.7      23        7.7        15
+``core_clk``  SS      291.6      330        42.2      55        21.0       25
+``core_clk``  TT      215.0      245        27.1      41        12.1       18
+``core_clk``  FF      172.1      195        18.7      33        7.7        15
 ``reg_clk``   SS      103.8      125        4.4       10        2.2        10
 ``reg_clk``   TT      74.7       90         3.6       10        2.1        10
 ``reg_clk``   FF      58.9       70         4.0       10        2.5        10
@@ -600,11 +600,11 @@ reached at SS before routing. The TT and FF bounds keep the measured ratio of
 each corner to SS.
 
 The skew bound covers every register, so it also bounds what any one path can
-lose to the tree. At SS, 50 ps is 4.5% of the period. At FF the spread adds to
-what hold repair must cover on the shortest paths beyond the 8 ps uncertainty,
-and the final layout of run r08 already holds 4,614 hold buffers, so a wider
-spread shows first as more of them. The skew bounds lie about 20% above the
-final figures.
+lose to the tree. At SS it is 5% of the period, 55 ps. At TT and FF it scales
+with the insertion delay, as the spread of one tree does, to 41 and 33 ps. At
+FF the spread adds to what hold repair must cover on the shortest paths beyond
+the 8 ps uncertainty, and the final layout of run r08 already holds 4,614 hold
+buffers, so a wider spread shows first as more of them.
 
 The port skew is bounded because a port register away from the mean takes its
 distance out of its port's budget. The tree aims at 20 ps at SS, as described
