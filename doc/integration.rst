@@ -7,9 +7,9 @@ east edge. What its ports and registers do is in the Sensillum-WGD interface,
 and how it was built in the Sensillum-WGD specification and the flow defaults
 page.
 
-The figures come from the layout of run r08 and the views built from it. Run
-r08 stands in for the final run here, and its figures will be replaced by those
-of the final run once that run is made.
+The figures come from run r11, the final run, which built the block from
+commit 1be5416: its layout, the views written from it, its sign-off and the
+checks that followed.
 
 What the chip provides and what it can rely on
 ----------------------------------------------
@@ -39,9 +39,9 @@ You can rely on these:
 - A packet's first workgroup is launched at most 12 cycles after its last beat
   arrives at an empty queue (11 measured), and resources freed by a completion
   are used at most 5 cycles after it (4 measured, 5 beside dispatch opens and
-  closes), with the measures of the Sensillum-WGD interface (run r08).
+  closes), with the measures of the Sensillum-WGD interface (run r11).
 - One launch per cycle while a core fits and ``launch_ready`` is high (1.000
-  measured in run r08).
+  measured in run r11).
 - Packet credits return in ring order, at most one per queue per cycle, and
   completion credits one per completion, strays included.
 
@@ -52,7 +52,7 @@ The block is 270.00 by 170.37 um, long east to west, with its core 2.16 um in
 from each edge. The margin holds only pins. Signal pins are 0.4 um deep on the
 die edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Positions below are pin centres in um from the block's south-west corner
-in orientation R0, read from the LEF view.
+in orientation R0, read from the LEF view of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +130,16 @@ Clocks and port budgets
 Clock         Edge    func      shift    Uncertainty, setup   Mean insertion at
                                          and hold             SS and FF
 ============  ======  ========  =======  ===================  ===================
-``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       291.6 and 172.1 ps
-``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      103.8 and 58.9 ps
+``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       281.3 and 164.3 ps
+``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      84.6 and 48.3 ps
 ============  ======  ========  =======  ===================  ===================
 
 The two clocks are asynchronous, and the block synchronizes everything that
 crosses between them. The block was timed with the uncertainties above on every
 path, its ports included. The insertion delays are the mean clock arrival at
-the registers from the clock pin, after the ECO, in run r08. The ``core_clk``
-tree reaches 20,826 registers with 42.2 ps of skew at SS, and its port
-registers lie within 21.0 ps of the mean.
+the registers from the clock pin, after the ECO, in run r11. The ``core_clk``
+tree reaches 20,314 registers with 45.3 ps of skew at SS, and its port
+registers lie within 12.5 ps of the mean.
 
 Every port budget counts from that mean arrival at the block's registers, not
 from the clock pin. An input budget is the part of the cycle that the chip may
@@ -177,16 +177,16 @@ your own drivers and loads.
 
 The Liberty views give this boundary timing, against the edge at the block's
 clock pin, for the smallest transitions and load, worst case of each interface
-(views of run r08). A negative setup time lets the data arrive after that edge.
+(views of run r11). A negative setup time lets the data arrive after that edge.
 
 ==========  ==================  ==================  ============  ===========
 Interface   Clock to output,    Clock to output,    Setup at SS   Hold at FF
             late at SS          early at FF
 ==========  ==================  ==================  ============  ===========
-packet      535.8 ps            237.6 ps            -52.1 ps      131.3 ps
-launch      622.3 ps            222.0 ps            202.6 ps      129.4 ps
-completion  603.6 ps            230.0 ps            -79.6 ps      140.7 ps
-register    349.4 ps            126.9 ps            39.7 ps       35.6 ps
+packet      505.1 ps            224.4 ps            -61.8 ps      128.9 ps
+launch      605.1 ps            223.3 ps            214.1 ps      110.7 ps
+completion  571.2 ps            218.3 ps            -51.9 ps      128.2 ps
+register    334.8 ps            120.0 ps            51.9 ps       26.9 ps
 ==========  ==================  ==================  ============  ===========
 
 Resets
@@ -275,17 +275,18 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2,
 straps on M5 to M7 and a mesh on M8 and M9 carry the supply, and M8 and M9 carry
 nothing else. The supply pins are the 25 ``VDD`` and 25 ``VSS`` straps on M9,
-1.2 um wide, from y 2.15 to 168.22 um. In orientation R0 the ``VSS`` straps are
-centred 4.01 um and the ``VDD`` straps 6.21 um from the west edge, and both
-repeat every 10.8 um. Connect the chip's grid to every strap.
+1.2 um wide, from y 2.15 to 168.22 um in the LEF view of run r11. In
+orientation R0 the ``VSS`` straps are centred 4.01 um and the ``VDD`` straps
+6.21 um from the west edge, and both repeat every 10.8 um. Connect the chip's
+grid to every strap.
 
 The static drop limit of 2.5% per rail is the block's share. The block's
 sign-off measures it with the supply fed at the M9 straps, and the chip's drop
-to those straps adds to it. Run r08 gave 1.51% on ``VDD`` and 1.17% on
+to those straps adds to it. Run r11 gave 1.52% on ``VDD`` and 1.18% on
 ``VSS``, with the macros at the specification's powers (1.2 mW for each 64x64
 register file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register
 file, 30.2 mW in all). The SRAMs' share is therefore an estimate. The block
-drew 146.9 mW in run r08's sign-off.
+drew 145.7 mW in run r11's sign-off.
 
 Placing the copies
 ------------------
@@ -327,13 +328,13 @@ are odd in number.
 ====================================  ==========  ==========  ========
 Chains                                Clock       Flip-flops  Output
 ====================================  ==========  ==========  ========
-0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,301 each  inverted
-3, 7, 11, 15                          core_clk    1,302 each  true
+0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,269 each  inverted
+3, 7, 11, 15                          core_clk    1,270 each  true
 16                                    reg_clk     75          inverted
 ====================================  ==========  ==========  ========
 
 Every chain shifts a pattern through in as many cycles as it has flip-flops, in
-a simulation of the netlist view of run r08 (``make scan-shift``), and no chain
+a simulation of the netlist view of run r11 (``make scan-shift``), and no chain
 ends on a synchronizer's first stage.
 
 Known limits
@@ -350,16 +351,17 @@ Known limits
   (DR12). Dispatches of two or more workgroups reach one launch per cycle.
 - On a busy core, a freed run counts in full at once, but a free run that it
   merges with counts only once the core's longest-run report includes it, up
-  to 25 cycles later in the testbench's ``parked_wake`` run. A workgroup that
-  needs the merged run waits that long (DR21). A core with nothing left in
-  flight gets its whole totals at once.
+  to 25 cycles later in the testbench's ``parked_wake`` run as the
+  Sensillum-WGD interface gives it, a figure that run r11 did not report. A
+  workgroup that needs the merged run waits that long (DR21). A core with
+  nothing left in flight gets its whole totals at once.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views to ``build/pnr/views`` from the ECO'd layout,
 each corner and each mode in a session of its own, and fails naming any view
-that is missing or empty. The views below are those of run r08's layout.
+that is missing or empty. The views below are those of run r11's layout.
 
 .. list-table::
    :header-rows: 1
@@ -390,16 +392,16 @@ that is missing or empty. The views below are those of run r08's layout.
        arrival at SS and FF
 
 The FF view carries the fast corner's own clock to output: ``launch_valid``
-leaves 254 ps after ``core_clk`` at FF against 469 ps at SS, early arc, smallest
-transition and load.
+leaves 246 ps after ``core_clk`` at FF against 454 ps at SS, early arc, smallest
+transition and load (run r11).
 
 The kit gives the SRAMs one typical timing view (0.7 V, 25 C), which serves
 every corner with a 10% derate, and no layout. These rest on those models:
 
 - The block's own setup and hold on paths into and out of the SRAMs, such as
   the allocators' record writes and the record reads of the free path, are
-  estimates. The block's sign-off covers them (+92.2 ps of setup at SS and
-  +7.1 ps of hold at FF over all paths in run r08).
+  estimates. The block's sign-off covers them (+93.8 ps of setup at SS and
+  +8.25 ps of hold at FF over all paths in run r11).
 - The SRAMs' share of the IR drop is an estimate, taken from the
   specification's powers.
 - The GDS holds the SRAMs as empty cells, so DRC and LVS of the chip see them
