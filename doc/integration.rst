@@ -283,10 +283,11 @@ grid to every strap.
 The static drop limit of 2.5% per rail is the block's share. The block's
 sign-off measures it with the supply fed at the M9 straps, and the chip's drop
 to those straps adds to it. Run r11 gave 1.52% on ``VDD`` and 1.18% on
-``VSS``, with the macros at the specification's powers (1.2 mW for each 64x64
-register file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register
-file, 30.2 mW in all). The SRAMs' share is therefore an estimate. The block
-drew 145.7 mW in run r11's sign-off.
+``VSS``. The block drew 145.7 mW on the ``workload`` run at TT in run r11's
+sign-off, 124.7 mW of it in the SRAMs, whose power is what their Liberty views
+give plus the specification's added powers (1.2 mW for each 64x64 register
+file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register file).
+The SRAMs' share, and with it the drop, is therefore an estimate.
 
 Placing the copies
 ------------------
@@ -345,16 +346,18 @@ Known limits
   alone is safe only because ``core_rst_n`` also resets the cores' dispatch
   interfaces, so no completion of a workgroup launched before the reset arrives
   after it. A core must never complete a workgroup twice. A generation bit per
-  record slot would have cost about 1,024 flip-flops.
+  record slot would cost 512 flip-flops, one for each of the 32 usable slots
+  of the 16 cores.
 - A packet is two beats, so one can arrive every two cycles, and a stream of
   dispatches of one workgroup each reaches at most half a launch per cycle
   (DR12). Dispatches of two or more workgroups reach one launch per cycle.
 - On a busy core, a freed run counts in full at once, but a free run that it
-  merges with counts only once the core's longest-run report includes it, up
-  to 25 cycles later in the testbench's ``parked_wake`` run as the
-  Sensillum-WGD interface gives it, a figure that run r11 did not report. A
-  workgroup that needs the merged run waits that long (DR21). A core with
-  nothing left in flight gets its whole totals at once.
+  merges with counts only once the core's longest-run report includes it. A
+  workgroup that needs the merged run waits for that report (DR21), and in the
+  testbench's ``bound_merge`` run (run r11) it launched up to 31 cycles after
+  the completion on the register map and 39 on the shared-memory map, against
+  10 to 13 for one that fitted the freed run alone. A core with nothing left in
+  flight gets its whole totals at once.
 
 Hand-off views
 --------------

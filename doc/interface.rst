@@ -204,8 +204,10 @@ beside it. The bound is exact when the core has had no pick and no completion
 for the last 32 cycles, and when the core has no workgroup in flight, from the
 completion of its last one. Otherwise, right after a completion the freed run
 counts in full, but runs that it merges with count only once the core's report
-includes them, which took up to 25 cycles in the testbench's ``parked_wake``
-run. Picks that first fit places
+includes them. In the testbench's ``bound_merge`` run (run r11), a workgroup
+that needed the merged run launched up to 31 cycles after the completion on
+the register map and up to 39 on the shared-memory map, against 10 to 13 for
+one that fitted the freed run alone. Picks that first fit places
 elsewhere do not lower the held run. A workgroup that both reject is parked as
 above.
 
