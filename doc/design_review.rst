@@ -8,7 +8,8 @@ column names the testbench run (``+test=NAME``) or the run record that covers
 it. Findings DR12 and DR13 came up while the specification was written, and DR14
 and DR15 when the testbench first ran against the RTL. DR16 to DR21 came from a
 second review of the plan, each run on the design as it then stood. They got
-the same treatment.
+the same treatment. DR22 to DR26 came from a review of the repository and of
+sign-off run r08, and the last column names the run that shows each fixed.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,8 @@ the same treatment.
      - high
      - The core reset also resets the cores' dispatch interfaces, which abandon
        their workgroups. A duplicate completion after reuse is not detected,
-       because a generation bit would cost about 1,024 flip-flops. This is an
+       because a generation bit would cost 512 flip-flops, one for each of the
+       32 usable slots of the 16 cores (DR22). This is an
        integration requirement.
      - ``core_reset``; integration notes
    * - DR7
@@ -196,3 +198,42 @@ the same treatment.
        latency is 4 or 5. A merge with a free neighbour on a busy core still
        counts from the next report, as the Sensillum-WGD interface states.
      - ``open_close``
+   * - DR22
+     - At ``REG_SEGMENTS`` 32 every workgroup holds at least one register
+       segment, so at most 32 of a core's 64 record slots are ever busy. The
+       upper half of each allocator's slot map and of its lowest-index encoder
+       could never change, 512 flip-flops and 16 half encoders in all.
+     - low
+     - The slot map has the smaller of ``RECORDS`` and ``REG_SEGMENTS`` bits.
+       Slot numbers stay six bits at the ports and on the record SRAM, and a
+       completion that names a slot beyond the map is a stray, as before. At the
+       same synthesis settings the block has 5,484 fewer cells.
+     - every run, through the scoreboard's slot checks; ``first_fit``;
+       ``errors`` (stray completions); run r09
+   * - DR23
+     - Sign-off run r08 failed its mutant item, because it ran the testbench
+       from before the tests that were written for its survivors.
+     - medium
+     - The closure run takes the testbench of its own commit.
+     - run r09 (mutant item)
+   * - DR24
+     - ``make ci`` ended by printing a fixed "6 passed, 0 failed", whatever
+       its steps did, and took 26 minutes against the 20 it aims at, with the
+       sign-off items and the flow one after the other.
+     - medium
+     - Each step writes its own result and the count is made from those. The
+       sign-off items and the flow through placement run side by side.
+     - the CI run of the closure commit (``ci:`` lines)
+   * - DR25
+     - The equivalence settings still took an unknown value of the reference
+       as free (``golden_x``), for a read past the end of the launch buffer
+       that had been fixed.
+     - low
+     - The setting is gone, and both proofs pass without it.
+     - ``make equiv`` in CI
+   * - DR26
+     - The runs table gave cells but no area.
+     - low
+     - It gives the core and standard-cell area of each run where its record
+       holds them.
+     - runs table
