@@ -57,7 +57,10 @@ neighbour wires at which the kit's capacitance pattern matches the extraction
 of a routed block, and where needed the upper plane that the pattern runs
 under. It is generated, and its first line names the command and the routed
 design behind it. The table in use was calibrated on the routed block of run
-r07, and run r08 agrees with it within the specification's 5% on M2 to M7.
+r10, and run r11 agrees with it within 1.9% on M2 to M7, inside the
+specification's 5%. The table of run r07 had drifted to 7.1% on M7 by run r10,
+after the netlist changed, so calibrate it again after any change that moves
+long nets between layers.
 
 Calibrate it again once a new block has routed, and whenever the layer RC check
 misses 5% on any layer:
@@ -104,24 +107,26 @@ Figures of this block
 ---------------------
 
 The flow reached these figures on this block, at SS for setup and FF for hold,
-in mode ``func`` (run r08):
+in mode ``func`` (run r11, the closure run):
 
 ============  ============  ============  ============
 Stage         Setup WNS     Share         Hold WNS
 ============  ============  ============  ============
-synthesis     +77.0 ps      6.9%          n/a
-placement     +123.3 ps     11.1%         n/a
-clock tree    +87.1 ps      7.8%          +9.95 ps
-global route  +64.4 ps      5.8%          +7.21 ps
-routed, ECO   +81.1 ps      7.3%          +7.64 ps
+synthesis     +59.0 ps      5.3%          n/a
+placement     +134.0 ps     12.1%         n/a
+clock tree    +90.8 ps      8.2%          +9.98 ps
+global route  +72.1 ps      6.5%          +6.65 ps
+routed, ECO   +81.9 ps      7.4%          +8.24 ps
 ============  ============  ============  ============
 
 Synthesis missed its margin, and the other stages met theirs. Sign-off gave
-+92.2 ps of setup at SS and +7.1 ps of hold at FF on the same layout. The unit R
-of M2 to M7 agreed with extraction within 0.1% and the unit C within 2.3%. The
-global route slack of 31 of the 200 worst endpoints lay more than 4% of the
-period from the extracted slack, which the run's record traces to global routes
-that run longer than the routed wires (run r08).
++93.8 ps of setup at SS and +8.25 ps of hold at FF on the same layout.
+The unit R of M2 to M7 agreed with extraction within 0.1% and the unit C within
+1.9%. The global route slack of the 200 worst endpoints lay within 44.3 ps of
+the extracted slack, against the 44.4 ps allowed, with a mean of +25.3 ps. The
+global-route estimate prices each net 4 to 19% longer than its routed wire,
+most on short nets, so expect it to read some 25 ps pessimistic on a block of
+this size (runs r09 to r11).
 
 What a new block sets for itself
 --------------------------------
@@ -135,5 +140,6 @@ worth a first look on the next one:
 - The hold margins, chosen so that hold after extraction stays positive. On
   this block the ECO had no hold to repair and sign-off found +7.1 ps at FF.
 - The synthesis margin, which depends on the logic depth of the design's
-  one-cycle loops more than on the flow. This block's fit engine and first-fit
-  search kept it at 6.9% after three restructures (run r08).
+  one-cycle loops more than on the flow. This block's fit engine kept it
+  between 4.0% and 7.7% after three restructures and four synthesis settings
+  (runs r08 to r11). Synthesis runs at effort ``max`` here.

@@ -452,20 +452,19 @@ Sizes
 -----
 
 ``REG_SEGMENTS`` is 32, the low end of the architects' range and the value that
-comes nearest the planned 50,000 cells. The block synthesizes to about 117,100
-cells (run r08 in runs/), so the planned size is corrected here. The locked figure of 100,000
-cells is the specification's planned size, and synthesis may give up to 1.5
-times that. The allocators take two thirds of the block (about 4,700 cells
+comes nearest the planned 50,000 cells. The block synthesizes to 110,447 cells
+(run r11 in runs/), so the planned size is corrected here. The locked figure of
+100,000 cells is the specification's planned size, and synthesis may give up to
+1.5 times that. The allocators take two thirds of the block (about 4,370 cells
 each). Each holds its two segment maps, a 32-bit record slot map, the
 fits-at-position vectors of stage 1, three priority encoders, range decoders,
-the held-run masks and two serial run scans, and about 800 of its cells are
-registers. The counts of run r08 were taken with a 64-bit slot map. The
-smaller map takes 32 flip-flops and half a priority encoder out of each
-allocator, and the next synthesis run will give the new counts. Halving
-``REG_SEGMENTS`` from 64 saved only 7,000 cells, because the shared-memory map
-does not depend on it and the slot map then kept its 64 bits. The held freed
-runs that keep the free latency within its bound on a shared core cost 11,300
-cells, and the retry slots of the eight queues about 3,400 in the fit engine.
+the held-run masks and two serial run scans, and 654 of its cells are
+registers. The 32-bit slot map took 5,503 cells out of the block against the
+64-bit map of run r09 at the same settings. Halving ``REG_SEGMENTS`` from 64
+saved only 7,000 cells, because the shared-memory map does not depend on it
+and the slot map then kept its 64 bits. The held freed runs that keep the free
+latency within its bound on a shared core cost 11,300 cells, and the retry
+slots of the eight queues about 3,400 in the fit engine (18,000 cells in all).
 The synthesis records in runs/ give the count by unit.
 
 Floorplan
@@ -532,6 +531,10 @@ the hold buffers of the SRAM inputs. The 1.9 points up to the bound are about
 netlist that needs more takes a new outline, which chip integration must agree
 to. ``make utilization`` holds the DEF that sign-off reads to this bound.
 
+The 32-bit record slot map made the netlist smaller after the outline was
+fixed. The netlist of the closure run r11 fills 51.5% of the core at the
+floorplan and 54.4% after the ECO.
+
 Timing budgets
 --------------
 
@@ -570,20 +573,19 @@ insertion delay is the registers' mean clock arrival, the skew is the spread of
 the registers' arrivals, and the port skew is the largest distance of a
 register on a port path from the mean. Each sink counts midway between its
 early and late arrival, on the final layout's routed wires as extracted after
-the ECO. The measured figures are those of the final layout of run r08. Its
-typical corner was measured later on the same database, when the flow's clock
-arrivals took in that corner, and the slow and fast figures came out unchanged.
+the ECO. The bounds were set from the final layout of run r08, and the table
+gives the figures of the closure run r11.
 
 ============  ======  =========  =========  ========  ========  =========  =========
 Clock         Corner  Insertion  Insertion  Skew      Skew      Port skew  Port skew
-                      r08 (ps)   bound      r08 (ps)  bound     r08 (ps)   bound
+                      r11 (ps)   bound      r11 (ps)  bound     r11 (ps)   bound
 ============  ======  =========  =========  ========  ========  =========  =========
-``core_clk``  SS      291.6      330        42.2      55        21.0       25
-``core_clk``  TT      215.0      245        27.1      41        12.1       18
-``core_clk``  FF      172.1      195        18.7      33        7.7        15
-``reg_clk``   SS      103.8      125        4.4       10        2.2        10
-``reg_clk``   TT      74.7       90         3.6       10        2.1        10
-``reg_clk``   FF      58.9       70         4.0       10        2.5        10
+``core_clk``  SS      281.3      330        45.3      55        12.5       25
+``core_clk``  TT      206.1      245        33.0      41        9.1        18
+``core_clk``  FF      164.3      195        26.5      33        8.3        15
+``reg_clk``   SS      84.6       125        3.2       10        1.9        10
+``reg_clk``   TT      60.9       90         3.0       10        1.8        10
+``reg_clk``   FF      48.3       70         3.2       10        2.1        10
 ============  ======  =========  =========  ========  ========  =========  =========
 
 The insertion delay is bounded because the port budgets count from the mean
@@ -594,10 +596,10 @@ branches. Hold and on-chip variation also grow with it. Sign-off derates cells
 and nets by 5% early and late, so a path whose launch and capture branches part
 at the root loses up to a tenth of the insertion delay, to setup at SS and to
 hold at FF. The bound of 330 ps at SS keeps that loss within 33 ps, the 3%
-stage margin after global route. The bounds lie about 13%
-above the final figures and 29 ps above the 300.9 ps that the clock tree stage
-reached at SS before routing. The TT and FF bounds keep the measured ratio of
-each corner to SS.
+stage margin after global route. The bounds lay about 13% above the figures
+of run r08 and 29 ps above the 300.9 ps that its clock tree stage reached at SS
+before routing. The TT and FF bounds keep the measured ratio of each corner to
+SS.
 
 The skew bound covers every register, so it also bounds what any one path can
 lose to the tree. At SS it is 5% of the period, 55 ps. At TT and FF it scales
@@ -616,8 +618,8 @@ first. They do not replace sign-off's item. The TT and FF bounds scale with
 the insertion delay.
 
 ``reg_clk`` reaches 79 registers at the north edge, 74 of them on port paths,
-and its figures are small. Its insertion bounds lie about 20% above the final
-figures, because the register port's 1.8 ns budgets count from its mean in the
+and its figures are small. Its insertion bounds lay about 20% above the
+figures of run r08, because the register port's 1.8 ns budgets count from its mean in the
 same way. Its skew and port skew bounds of 10 ps catch a register that has
 left the north edge or a branch that repair has rebuilt.
 
@@ -662,11 +664,9 @@ Status
 
 The RTL holds the retry slots, the drained core's totals and the register
 handshake's core reset that the second review of the plan asked for (DR16 to
-DR21). Since commit 2bb8bcf it has changed only in the allocators' record slot
-map, which now has 32 bits (commit a01649d). The testbench of commit 78d51cc
-passes all eleven runs on it and reaches the coverage and mutant bars, and its
-synthesized netlist is proved equal to it. No placement or layout has been run
-on it yet, so the layout figures of run r08 come from the RTL of commit 2bb8bcf.
-The block is not signed off. What is still open stands in ``signoff/pending``
-with its figure and cause: the setup margin after synthesis and the slack
-correlation of the 200 worst paths.
+DR21), and the record slot map of 32 bits (DR22). The closure run r11 of
+commit 1be5416 was made from a clean checkout and ended in ``SIGNOFF PASS`` in
+both modes and at every corner. The project's own checks on the same layout
+met every target but the setup margin after synthesis, 5.3% against 15%, which
+stands in ``signoff/pending`` with its figure and cause. The release run has
+not been made yet.

@@ -5,14 +5,15 @@ Each row is a run that decided something. Times are setup WNS and TNS at SS in
 mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
-``runs/signoff.csv`` holds the figures of the last whole sign-off run, r08, as
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, r11, as
 ``signoff run --record`` wrote them.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
-macros, taps and fill, and only r08 has one: the sign-off's ``cell_area_um2``
-of the routed block in ``runs/signoff.csv``. The other records give no cell
-area, and r02 gives only the utilization (52.9% at the floorplan).
+macros, taps and fill. For r08 it is the sign-off's ``cell_area_um2`` of the
+routed block, and for r09 to r11 the routed block's logic cells as
+``make utilization`` counts them. The earlier records give no cell area, and
+r02 gives only the utilization (52.9% at the floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,39 @@ area, and r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,875 (routed)
      - `Sign-off of the retry slots <r08_signoff.rst>`_
+   * - r09
+     - 9f83f2a
+     - routed, GDS, ECO
+     - +118.8
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 116,126
+     - 44,116 (265.68 x 166.05 um)
+     - 18,720 (routed)
+     - `Closure <r09_closure.rst>`_
+   * - r10
+     - c473a65
+     - routed, GDS, ECO, checks
+     - +47.6
+     - 0
+     - +7.2
+     - 0
+     - 0 (router)
+     - 110,623
+     - 44,116 (265.68 x 166.05 um)
+     - 18,222 (routed)
+     - `Closure <r09_closure.rst>`_
+   * - r11
+     - 1be5416
+     - whole sign-off
+     - +81.9
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 110,447
+     - 44,116 (265.68 x 166.05 um)
+     - 18,111 (routed)
+     - `Closure <r09_closure.rst>`_

@@ -9,28 +9,36 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: not signed off.** The figures below come from the layout of commit
-`6ef853e` and the sign-off and checks run on it (run r08 in
-[runs/](runs/runs.rst)), with the testbench of commit `78d51cc`, whose bench,
-coverage and mutant checks pass on the same RTL. Every open item stands in
-`signoff/pending` with its figure and cause.
+**Status: signed off, with one project target open.** The figures below come
+from the closure run r11 of commit `1be5416` in [runs/](runs/runs.rst): one
+`make signoff` from a clean checkout with an empty build folder, whose
+sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the project's own checks
+on the same layout. All pass but the setup margin after synthesis, 5.3%
+against 15%, which stands in `signoff/pending` with its cause: the fit
+engine's one-cycle pick, debit and bound loop, whose synthesis estimate stays
+under the target after three restructures and four synthesis settings. The
+block is not yet released: the release run of `signoff run --release` is
+still to be made.
 
-| Target | Specification | Measured | Met |
+| Target | Specification | Measured (run r11) | Met |
 |---|---|---|---|
-| Core clock, 900 MHz at SS | setup and hold met in every mode and corner | func setup +92.2 ps at SS, hold +7.1 ps at FF; shift setup +857 ps at SS, hold +7.1 ps at FF; 39 of 39 slack items pass | yes |
-| Register clock, 250 MHz | met | met in func at every corner | yes |
+| Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +93.8 ps at SS, hold +8.25 ps at FF; shift setup +908.5 ps at SS, hold +8.25 ps at FF; 39 of 39 slack items pass | yes |
+| Register clock, 250 MHz | met | met in func and shift at every corner | yes |
 | Packet to first launch | at most 12 cycles | 11 | yes |
-| Completion to free | at most 5 cycles | 4 (5 beside dispatch opens and closes) | yes |
+| Completion to free | at most 5 cycles | 4 | yes |
 | Launch rate | 1.0 per cycle | 1.000 | yes |
-| Cells | about 50,000 | 117,146 after synthesis (planned size corrected, DR11) | no |
+| Cells | about 50,000 | 110,447 after synthesis (planned size corrected, DR11) | no |
 | SRAM macros | 20 | 20 | yes |
-| Outline | aspect 1.6, 53% at first placement | core 265.68 x 166.05 um, 53.0% | yes |
-| Static IR drop | 2.5% per rail | 1.51% on VDD, 1.17% on VSS | yes |
-| SLVT share | at most 28% | 4.6% | yes |
-| Stage margins at SS | 15%, 10%, 6%, 3% | 6.9%, 11.1%, 7.8%, 5.8% | synthesis no |
-| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 2.3% | yes |
-| Slack, 200 worst paths | global route within 4% of sign-off | 169 of 200, worst 58.7 ps (5.3%) | no |
+| Outline | aspect 1.6, 53% at first placement | die 270.00 x 170.37 um (46,000 um2), core 265.68 x 166.05 um, 51.5% at the floorplan | yes |
+| Final utilization | at most 58% | 54.4% | yes |
+| Static IR drop | 2.5% per rail | 1.52% on VDD, 1.18% on VSS | yes |
+| SLVT share | at most 28% | 5.3% | yes |
+| Stage margins at SS | 15%, 10%, 6%, 3% | 5.3%, 12.1%, 8.2%, 6.5% | synthesis no |
+| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 1.9% | yes |
+| Slack, 200 worst paths | global route within 4% of sign-off | all 200, worst 44.3 ps of the 44.4 ps allowed | yes |
+| Clock trees | insertion, skew and port skew within the specification's bounds | core_clk at SS: 281.3 ps, 45.3 ps, 12.5 ps | yes |
 | Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
+| Unknown control outputs after reset | none | none on RTL or netlist | yes |
 | DRC, LVS | clean | DRC and LVS pass | yes |
 
 ## Documents
@@ -39,7 +47,11 @@ coverage and mutant checks pass on the same RTL. Every open item stands in
   floorplan and the derivation of the main sizes and margins.
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/design_review.rst`: the review of the plan and the runs that cover it.
-- `doc/integration.rst`: what the chip must provide, and the hand-off views.
+- `doc/integration.rst`: the guide for chip integration: pins, clocks and port
+  budgets, resets, credits, power, placing the copies, scan, known limits and
+  the hand-off views.
+- `doc/flow.rst`: the flow defaults for the next blocks on this kit: technology
+  set-up, cell list, layer crowding table and stage margins.
 - `runs/runs.rst`: every run that decided something, with its record.
 
 ## Building and testing
@@ -53,12 +65,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the sources and the testbench
-with its coverage and mutants
-(`signoff run signoff/wgd.toml --only lock,design,bench,coverage,mutants`), synthesizes the
-block, places it, holds the placement to the floorplan and scan targets,
-proves the placed netlist equal to the RTL, and runs the early sign-off on the
-placed design.
+It runs two branches side by side. One runs the sign-off command on the
+sources and the testbench with its coverage and mutants
+(`signoff run signoff/wgd.toml -j 11 --only lock,design,bench,coverage,mutants`).
+The other synthesizes the block, places it, holds the placement to the
+floorplan and scan targets, runs the early sign-off on the placed design, and
+proves the synthesized and placed netlists equal to the RTL. Each step writes
+its log to `build/ci`, and only a failing step's tail is printed. The last line
+counts the steps that passed and failed, and `make ci` fails when any step
+fails or does not run. The branches take 15 cores. On a smaller machine, set
+`CI_FUNCTION_CORES`, `CI_FLOW_CORES` and the thread counts in `tools/tools.mk`.
 
 Other targets:
 
@@ -67,9 +83,9 @@ Other targets:
 | `make synth` | the netlist and cell counts by unit in `build/syn` |
 | `make place` | floorplan, macros, power grid, placement and scan chains in `build/pnr` |
 | `make layout` | every stage to the ECO'd layout and GDS |
-| `make signoff` | `make layout`, the whole sign-off command, then the project's own checks |
-| `make checks` | the project's own checks: stage margins, layer RC and slack correlation, Vt share, scan shift, unknown outputs |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks |
+| `make checks` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift, unknown outputs |
+| `make views` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
 | `make bench` | every testbench run in the simulator |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
