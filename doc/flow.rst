@@ -142,4 +142,4 @@ worth a first look on the next one:
 - The synthesis margin, which depends on the logic depth of the design's
   one-cycle loops more than on the flow. This block's fit engine kept it
   between 4.0% and 7.7% after three restructures and four synthesis settings
-  (runs r08 to r11). Synthesis runs at effort ``max`` here.
+  (runs r08 to r11). Synthesis runs at its highest effort here.

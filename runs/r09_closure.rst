@@ -11,7 +11,7 @@ pinned thread counts, and the project's checks were run on each.
 Run       Commit    Change                                         Layout
 ========  ========  =============================================  ===========
 r08       6ef853e   (before)                                       rebuilt
-r09       9f83f2a   synthesis at effort max                        full
+r09       9f83f2a   synthesis at the highest effort                full
 r10       c473a65   record slot map of 32 bits (DR22)              full
 r11       1be5416   crowding table recalibrated on r10             sign-off
 ========  ========  =============================================  ===========
@@ -47,18 +47,18 @@ Four settings of synthesis were tried on the RTL of r08, each called for by
 those paths. Asking for more time (an aim of 0.78 of the period, or 167 ps of
 extra setup uncertainty) and building the buffers of wide nets in synthesis
 each moved the latest path out of the fit engine to the walker's checks, whose
-long wires the estimate times in full, and lowered the slack. Effort ``max``,
-which searches longer over the sizes and flavours of the mapped cells, raised
-it and was kept:
+long wires the estimate times in full, and lowered the slack. The highest
+synthesis effort, which searches longer over the sizes and flavours of the
+mapped cells, raised it and was kept:
 
 =========================================  ==========  =========  ===================================
 Setting                                    Slack (ps)  Cells      Latest path
 =========================================  ==========  =========  ===================================
-effort high, aim 0.85 (r08)                +77         117,146    ``u_fit.pick_reg_need`` to ``reg_bound``
+lower effort, aim 0.85 (r08)               +77         117,146    ``u_fit.pick_reg_need`` to ``reg_bound``
 aim 0.78                                   +17         118,013    ``u_frontend.stage_queue`` to ``u_walker.cur_walk``
 extra setup uncertainty of 167 ps          +39         117,706    ``u_frontend.stage_queue`` to ``u_walker.parked``
 wide nets buffered in synthesis            +37         118,402    ``u_frontend.stage_queue`` to ``u_walker.cur_checked``
-effort max (r09)                           +85         116,126    ``u_fit.pick_reg_need`` to ``reg_bound``
+highest effort (r09)                       +85         116,126    ``u_fit.pick_reg_need`` to ``reg_bound``
 =========================================  ==========  =========  ===================================
 
 The narrower slot map of r10 took 5,503 cells out of the allocators and left
@@ -108,8 +108,8 @@ pessimistic, and their extracted slack is 50 to 60 ps better.
 
 Three other estimates were tried, the first two on r08's layout and the third on r11's flow:
 
-- The estimate from the kit's extraction rules in place of the unit values
-  (``set_extraction_rules_file``): mean +29.2 ps, 8 endpoints outside.
+- The estimate from the kit's extraction rules in place of the unit values:
+  mean +29.2 ps, 8 endpoints outside.
 - The estimate from gcell centres: estimated C 18% over extraction, mean
   +47.0 ps, 133 outside.
 - A fifth more of M4 held back from the global router, to move long
