@@ -668,5 +668,6 @@ DR21), and the record slot map of 32 bits (DR22). The closure run r11 of
 commit 1be5416 was made from a clean checkout and ended in ``SIGNOFF PASS`` in
 both modes and at every corner. The project's own checks on the same layout
 met every target but the setup margin after synthesis, 5.3% against 15%, which
-stands in ``signoff/pending`` with its figure and cause. The release run has
-not been made yet.
+stands in ``signoff/pending`` with its figure and cause. The release run r12
+on the same build ended in ``SIGNOFF PASS`` too, and the block is released as
+1.0.

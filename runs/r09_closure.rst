@@ -1,11 +1,12 @@
 Closure
 =======
 
-Runs r09 to r11 took the block from run r08 to the closure run. The RTL
-changed once, to size the record slot map (DR22). The flow changed in
-synthesis effort, in the extraction that the project's own checks read, and
-in the layer crowding table. Every layout was built by ``make layout`` at the
-pinned thread counts, and the project's checks were run on each.
+Runs r09 to r12 took the block from run r08 to the closure run and the
+release. The RTL changed once, to size the record slot map (DR22). The flow
+changed in synthesis effort, in the extraction that the project's own checks
+read, and in the layer crowding table. Every layout was built by
+``make layout`` at the pinned thread counts. The correlation checks were run
+on each, and all of the project's checks on r11.
 
 ========  ========  =============================================  ===========
 Run       Commit    Change                                         Layout
@@ -14,6 +15,7 @@ r08       6ef853e   (before)                                       rebuilt
 r09       9f83f2a   synthesis at the highest effort                full
 r10       c473a65   record slot map of 32 bits (DR22)              full
 r11       1be5416   crowding table recalibrated on r10             sign-off
+r12       a2ee745   r11's recorded figures                         release
 ========  ========  =============================================  ===========
 
 Synthesis margin
@@ -207,6 +209,18 @@ slack correlation passed with 0.1 ps to spare, and its estimate still reads
 The figures went to ``runs/signoff.csv`` by ``--record``, and the layout
 picture in ``runs/layout.png`` is this run's.
 
-Not run: the release run (``signoff run --release``) was started on the same
-build after this record was committed and is reported in the runs table once
-it ends.
+Release run
+-----------
+
+Run r12 was ``signoff run signoff/wgd.toml -j 6 --release`` on the build of
+run r11, from the same clone at commit a2ee745, which adds the recorded
+figures and changes no design or flow file. It took 71 minutes. Its lines
+differ from r11's in the times and in the record item, which a release
+compares::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is released as 1.0 (tag ``v1.0``). The setup margin after synthesis
+is the project's own target and stays open in ``signoff/pending``; the release
+bars of the sign-off command do not cover it.

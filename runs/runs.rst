@@ -162,3 +162,15 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,111 (routed)
      - `Closure <r09_closure.rst>`_
+   * - r12
+     - a2ee745
+     - release sign-off of r11's build
+     - +81.9
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 110,447
+     - 44,116 (265.68 x 166.05 um)
+     - 18,111 (routed)
+     - `Closure <r09_closure.rst>`_

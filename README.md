@@ -9,16 +9,19 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: signed off, with one project target open.** The figures below come
-from the closure run r11 of commit `1be5416` in [runs/](runs/runs.rst): one
-`make signoff` from a clean checkout with an empty build folder, whose
-sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the project's own checks
-on the same layout. All pass but the setup margin after synthesis, 5.3%
-against 15%, which stands in `signoff/pending` with its cause: the fit
-engine's one-cycle pick, debit and bound loop, whose synthesis estimate stays
-under the target after three restructures and four synthesis settings. The
-block is not yet released: the release run of `signoff run --release` is
-still to be made.
+**Status: signed off and released as 1.0, with one project target open.** The
+figures below come from the closure run r11 of commit `1be5416` in
+[runs/](runs/runs.rst): one `make signoff` from a clean checkout with an empty
+build folder, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the
+project's own checks on the same layout. The release run
+`signoff run --release` on the same build, at commit `a2ee745` with the
+recorded figures, ended in `SIGNOFF PASS wgd: 29 passed` (run r12), and release
+1.0 is tag `v1.0`. The commits after `1be5416` change documents and records
+only. Every target is met but the setup margin after synthesis, 5.3% against
+15%, which stands in `signoff/pending` with its cause: the fit engine's
+one-cycle pick, debit and bound loop, whose synthesis estimate stays under the
+target after three restructures and four synthesis settings. The tools are
+listed in [tools/README.rst](tools/README.rst).
 
 | Target | Specification | Measured (run r11) | Met |
 |---|---|---|---|
