@@ -5,8 +5,9 @@ Runs r09 to r12 took the block from run r08 to the closure run and the
 release. The RTL changed once, to size the record slot map (DR22). The flow
 changed in synthesis effort, in the extraction that the project's own checks
 read, and in the layer crowding table. Every layout was built by
-``make layout`` at the pinned thread counts. The correlation checks were run
-on each, and all of the project's checks on r11.
+``make layout`` at the pinned thread counts. The slack correlation was run on
+each, the layer RC check on r10 and r11, and all of the project's checks on
+r11.
 
 ========  ========  =============================================  ===========
 Run       Commit    Change                                         Layout
