@@ -17,8 +17,9 @@ project's own checks on the same layout. The release run
 `signoff run --release` on the same build, at commit `a2ee745` with the
 recorded figures, ended in `SIGNOFF PASS wgd: 29 passed` (run r12), and release
 1.0 is tag `v1.0`. The commits after `1be5416` change documents and records
-only. Every target is met but the setup margin after synthesis, 5.3% against
-15%, which stands in `signoff/pending` with its cause: the fit engine's
+only. Every target is met but the planned cell count, which DR11 corrected,
+and the setup margin after synthesis, 5.3% against 15%, which stands in
+`signoff/pending` with its cause: the fit engine's
 one-cycle pick, debit and bound loop, whose synthesis estimate stays under the
 target after three restructures and four synthesis settings. The tools are
 listed in [tools/README.rst](tools/README.rst).
@@ -32,7 +33,7 @@ listed in [tools/README.rst](tools/README.rst).
 | Launch rate | 1.0 per cycle | 1.000 | yes |
 | Cells | about 50,000 | 110,447 after synthesis (planned size corrected, DR11) | no |
 | SRAM macros | 20 | 20 | yes |
-| Outline | aspect 1.6, 53% at first placement | die 270.00 x 170.37 um (46,000 um2), core 265.68 x 166.05 um, 51.5% at the floorplan | yes |
+| Outline | aspect 1.6, 53% at first placement | die 270.00 x 170.37 um (46,000 um2), core 265.68 x 166.05 um, derived at 53% in run r08; 51.5% at the floorplan with the 32-bit slot map | yes |
 | Final utilization | at most 58% | 54.4% | yes |
 | Static IR drop | 2.5% per rail | 1.52% on VDD, 1.18% on VSS | yes |
 | SLVT share | at most 28% | 5.3% | yes |
