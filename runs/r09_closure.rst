@@ -225,3 +225,7 @@ compares::
 The block is released as 1.0 (tag ``v1.0``). The setup margin after synthesis
 is the project's own target and stays open in ``signoff/pending``; the release
 bars of the sign-off command do not cover it.
+
+``.ci/run`` on a clean clone of commit 11653fc, with an empty ``HOME``, ran the
+sign-off items beside the flow and ended in ``ci: 6 passed, 0 failed`` after
+686 s, against the 26 minutes of the serial CI of run r08 (DR24).
