@@ -653,10 +653,11 @@ generated from the extraction of a routed block by taking, for each layer, the
 smallest spacing at which the pattern gives the unit capacitance fitted to that
 extraction. Where no spacing of that pattern gives the fitted value, the layer
 takes the pattern under the next signal layer above that does, and the table
-names that layer as its upper plane. In the table calibrated on run r07 this holds for M3
-(under M5) and M5 (under M7), whose fitted capacitance lay below every spacing
-of the pattern under the next layer up. The table is the default for the next
-blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
+names that layer as its upper plane. In the table calibrated on run r10 this
+holds for M3 (under M5) and M5 (under M7), whose fitted capacitance lay below
+every spacing of the pattern under the next layer up. The closure run r11
+agrees with that table within 0.1% in R and 1.9% in C on M2 to M7. The table is
+the default for the next blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
 layers that the clock routes on.
 
 Status
