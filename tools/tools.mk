@@ -9,9 +9,10 @@ EQUIV_THREADS ?= 4
 # Synthesis
 SYNTH ?= gatesyn
 SYNTH_EFFORT ?= max
-SYNTH_CMD = $(SYNTH) --run-record $(BUILD)/syn/synth.run.json tools/synth.tcl \
-    $(BUILD)/tech $(BUILD)/syn $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
-SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(BUILD)/syn/synth.run.json $(BUILD)/syn/margin.txt
+SYNTH_DIR ?= $(BUILD)/syn
+SYNTH_CMD = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
+    $(BUILD)/tech $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
+SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(SYNTH_DIR)/synth.run.json $(SYNTH_DIR)/margin.txt
 
 # Place and route, which takes OpenROAD's command line and Tcl
 PNR ?= laypnr
