@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # Sources from the design description
-DESIGN := design.json
+DESIGN ?= design.json
 DESIGN_FILES := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) files)
 SYNTH_FILES := $(filter-out rtl/macros/%,$(DESIGN_FILES))
 BENCH_TOP := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) bench.top)
@@ -28,13 +28,13 @@ $(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/l
 	$(PYTHON) flow/tech/make_tech.py --out $(BUILD)/tech
 
 # Synthesis at the slow corner
-synth: $(BUILD)/syn/wgd.v
+synth: $(SYNTH_DIR)/wgd.v
 
-$(BUILD)/syn/wgd.v: $(BUILD)/tech/tech.mk tools/synth.tcl $(SYNTH_FILES) $(CONSTRAINTS) $(DESIGN)
-	mkdir -p $(BUILD)/syn
-	$(SYNTH_CMD) $(SYNTH_FILES) 2>&1 | tee $(BUILD)/syn/synth.log
+$(SYNTH_DIR)/wgd.v: $(BUILD)/tech/tech.mk tools/synth.tcl $(SYNTH_FILES) $(CONSTRAINTS) $(DESIGN)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	$(SYNTH_MARGIN_CMD)
-	@echo "synth: cells by unit in $(BUILD)/syn/cells_by_unit.txt, timing in $(BUILD)/syn/timing.txt"
+	@echo "synth: cells by unit in $(SYNTH_DIR)/cells_by_unit.txt, timing in $(SYNTH_DIR)/timing.txt"
 
 # Testbench, one run for each entry of the bench's plusargs
 # The clock gate is the kit's cell, so the simulation reads the kit's sequential models.
@@ -62,14 +62,16 @@ clean::
 -include flow/backend.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
+-include eco/eco.mk
 
 # Continuous integration: sign-off of the sources and bench, the flow through placement,
-# equivalence of its netlists, early sign-off of the placed design, and the floorplan check
+# equivalence of its netlists, early sign-off of the placed design, the floorplan check,
+# and the release 1.1 patch's lint, sources and bench
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/wgd.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR ?= $(BUILD)/ci
-CI_STEPS := function synthesis placement floorplan early equivalence
+CI_STEPS := function synthesis placement floorplan early equivalence eco
 
 # Split the CI machine's 15 cores between the two branches
 # The sign-off items and the flow run side by side. The flow's tools take 4
@@ -86,6 +88,8 @@ CI_COMMAND_floorplan = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v check-
 CI_COMMAND_early = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FLOW_CORES) --early $(BUILD)/pnr/place.def \
     --out $(BUILD)/signoff/ci_early
 CI_COMMAND_equivalence = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v equiv
+CI_COMMAND_eco = $(MAKE) --no-print-directory eco1-source eco1-lint \
+    && $(SIGNOFF) run $(ECO_CONFIG) -j $(CI_FLOW_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 # Run the steps two at a time and count their results
 # A step that never ran leaves no result and counts as failed, as does a
@@ -111,6 +115,9 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 ci-placement: ci-synthesis
 ci-floorplan ci-early ci-equivalence: ci-placement
 
+# The release 1.1 sources and bench follow the flow on its cores
+ci-eco: ci-equivalence
+
 # Run one step with its output in its own log, and keep its result
 # Only the tail of a failing step's log is printed, so that the branches'
 # output does not interleave.
@@ -129,7 +136,8 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 	    exit 1; \
 	fi
 
-# Whole sign-off: every stage to the ECO'd GDS, the sign-off command, then the project's own checks
+# Whole sign-off: every stage to the ECO'd GDS, the sign-off command, then the project's own checks,
+# first for release 1.0 and then for the functional ECO of release 1.1 on its routed database
 .PHONY: signoff layout
 layout: tech
 	$(MAKE) synth
@@ -143,6 +151,12 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
+	if $(MAKE) eco1-layout; then \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	else \
+	    echo "signoff: the ECO's layout failed, so release 1.1 is not signed off"; status=1; \
+	fi; \
+	$(MAKE) -k eco1-checks eco1-lint || status=1; \
 	exit $$status
 
 # Small copy of the final layout picture for the README

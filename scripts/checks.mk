@@ -13,6 +13,7 @@ RC_TECH_DIR ?= $(BUILD)/tech
 # The final layout and netlist are the ones that sign-off reads
 FINAL_DEF ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/wgd.toml", "rb"))["files"]["def"])')
 FINAL_NETLIST ?= $(PNR_DIR)/views/wgd.v
+MACRO_MODELS = $(foreach file,$(DESIGN_FILES),$(if $(findstring rtl/macros/,$(file)),$(file)))
 
 # Run every check
 # The checks read the flow's results as they stand and never name them as
@@ -56,18 +57,19 @@ clock-tree:
 # Utilization of the final layout over the floorplan's core
 # The limit in percent is the specification's, from its Floorplan section.
 UTILIZATION_LIMIT ?= 58
+UTILIZATION_FLOORPLAN ?= $(PNR_DIR)/floorplan.def
 utilization:
-	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) --floorplan $(PNR_DIR)/floorplan.def --tech $(BUILD)/tech \
+	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) --floorplan $(UTILIZATION_FLOORPLAN) --tech $(BUILD)/tech \
 	    --limit $(UTILIZATION_LIMIT)
 
 # Scan shift through every chain of the final netlist
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --macro-models $(filter rtl/macros/%,$(DESIGN_FILES)) \
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --macro-models $(MACRO_MODELS) \
 	    --cell-models $(CELL_MODELS) --work $(CHECKS_DIR)/scan --sim "$(BENCH_CMD)"
 
 # Unknown values on the control outputs of the RTL and the synthesized netlist
 xprop:
 	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(DESIGN_FILES) \
 	    --cell-models $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) --work $(CHECKS_DIR)/xprop
-	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(filter rtl/macros/%,$(DESIGN_FILES)) \
-	    --netlist $(BUILD)/syn/wgd.v --kit-models $(CELL_MODELS) --work $(CHECKS_DIR)/xprop_netlist --name xprop_netlist
+	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(MACRO_MODELS) \
+	    --netlist $(SYNTH_DIR)/wgd.v --kit-models $(CELL_MODELS) --work $(CHECKS_DIR)/xprop_netlist --name xprop_netlist
