@@ -151,12 +151,13 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco1-start-check || status=1; \
 	if $(MAKE) eco1-layout; then \
 	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	else \
 	    echo "signoff: the ECO's layout failed, so release 1.1 is not signed off"; status=1; \
 	fi; \
-	$(MAKE) -k eco1-checks eco1-lint || status=1; \
+	$(MAKE) -k eco1-checks eco1-lint eco1-settings || status=1; \
 	exit $$status
 
 # Small copy of the final layout picture for the README

@@ -73,9 +73,8 @@ endif
 
 # Run the flow's timing ECO, clock measurement and views on the patched database
 eco1-layout: $(ECO_PNR_DIR)/final.odb
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.def eco
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) VIEW_CONFIG=$(ECO_CONFIG) -o $(ECO_PNR_DIR)/final.odb \
-	    -o $(ECO_PNR_DIR)/eco.odb views
+	    -o $(ECO_PNR_DIR)/final.def eco views
 
 # Run the patched bench in the project's simulator
 eco1-bench: $(ECO_DESIGN)

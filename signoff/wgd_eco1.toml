@@ -84,3 +84,21 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word aligned, so the byte address bits are ignored, and no register has bits 31 to 29"
 
+
+# The ECO's own targets on the frozen check's figures, derived in the
+# specification (Release 1.1, ECO targets)
+[[goal]]
+figure = "cells_added"
+max = 6000
+
+[[goal]]
+figure = "cells_removed"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10000
