@@ -110,11 +110,15 @@ eco1-settings: $(ECO_DESIGN)
 # The project's own checks on the ECO'd layout
 # Stage margins and the two correlations judge the full flow's stages and
 # estimates, which the ECO does not run: they stand for the 1.0 layout only.
+# The floorplan and scan check reads the final layout, whose fill has taken
+# the pin channels' placement blockages.
 eco1-checks:
 	@echo "eco1: stage margins, layer RC and slack correlation belong to the full flow, and are run on the 1.0 layout only"
 	$(MAKE) --no-print-directory -k PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks DESIGN=$(ECO_DESIGN) \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) FINAL_DEF=$(ECO_PNR_DIR)/eco.def UTILIZATION_FLOORPLAN=$(PNR_DIR)/floorplan.def \
 	    vt-share clock-tree utilization scan-shift xprop
+	$(PYTHON) scripts/check_floorplan.py --tech $(BUILD)/tech --floorplan $(PNR_DIR)/floorplan.def \
+	    --placed $(ECO_PNR_DIR)/eco.def --flow flow --final
 
 clean::
 	rm -rf $(ECO_DIR) $(ECO_SRC)

@@ -353,13 +353,83 @@ proc unit_flops {name} {
     return [expr {[dict exists $flops_by_unit $unit] ? [dict get $flops_by_unit $unit] : $all_flops}]
 }
 
-# Stitch each new flip-flop into the scan chain ahead of its nearest neighbour
-# The neighbour is a core_clk flip-flop of the same unit, whose scan enable
-# the new one shares. Every register that the patch adds is in the core
-# clock domain.
-foreach inst $added_flops {
+# Trace the scan chains of 1.0 from their inputs
+# Each stage's scan input is found from the net before it, through the
+# buffers that hold repair put on the shift paths.
+proc next_scan_input {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 40 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+                if {[llength [$inst getITerms]] <= 4 && [llength $outputs] == 1 && [[$inst getMaster] getName] ne ""
+                    && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[lindex $outputs 0] getNet] != "NULL"} {
+                    lappend next [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return "NULL"
+}
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {[set flop [next_scan_input $net]] != "NULL"} {
+        dict set chain_of [$flop getName] $chain
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    dict set chain_length $chain $length
+}
+puts "ECO: 1.0 scan chains of [join [dict values $chain_length] {, }] flip-flops"
+
+# Stitch each new flip-flop into a core chain ahead of a neighbour
+# The neighbour is the nearest core_clk flip-flop of the same unit whose chain
+# has not yet taken its share of the new flip-flops, so the 16 core chains
+# grow alike and stay balanced. The new flip-flop shares its scan enable.
+set core_chains 16
+set share [expr {([llength $added_flops] + $core_chains - 1) / $core_chains}]
+set chain_added {}
+proc chain_neighbour {inst candidates} {
+    global chain_of chain_added share
     lassign [$inst getLocation] x y
-    set neighbour [nearest_of $x $y [unit_flops [$inst getName]]]
+    set ranked {}
+    foreach other $candidates {
+        lassign [$other getLocation] ox oy
+        lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set other [lindex $entry 1]
+        if {![dict exists $chain_of [$other getName]]} {
+            continue
+        }
+        set chain [dict get $chain_of [$other getName]]
+        if {$chain < 16 && (![dict exists $chain_added $chain] || [dict get $chain_added $chain] < $share)} {
+            dict incr chain_added $chain
+            return $other
+        }
+    }
+    return "NULL"
+}
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $added_flops] {
+    set neighbour [chain_neighbour $inst [unit_flops [$inst getName]]]
+    if {$neighbour == "NULL"} {
+        set neighbour [chain_neighbour $inst $all_flops]
+    }
+    if {$neighbour == "NULL"} {
+        error "ECO: no core chain has room for [$inst getName]"
+    }
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
     set chain_net [[$neighbour findITerm SI] getNet]
     [$inst findITerm SI] connect $chain_net
@@ -367,6 +437,7 @@ foreach inst $added_flops {
     [$neighbour findITerm SI] disconnect
     [$neighbour findITerm SI] connect $output
 }
+puts "ECO: new flip-flops by core chain: [join [lmap chain [lsort -integer [dict keys $chain_added]] {dict get $chain_added $chain}] {, }]"
 
 # Give the new flip-flops leaves of their own on the clock tree
 # Each unit's new flip-flops are split by place into groups of at most 16.

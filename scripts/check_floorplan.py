@@ -195,7 +195,7 @@ def check_pins(checks, placed):
     checks.expect(abs(clock_x - middle_x) < 0.05 * (die_right - die_left), f"core_clk at {clock_x:.1f} um, edge middle {middle_x:.1f} um")
 
 
-def check_macros(checks, placed, masters):
+def check_macros(checks, placed, masters, final):
     die_left, die_bottom, die_right, die_top = placed.die
     middle_y = (die_bottom + die_top) / 2
     found = defaultdict(dict)
@@ -232,7 +232,10 @@ def check_macros(checks, placed, masters):
             and partner[5] != side and (partner[1] > x) == (core % 2 == 0)
         checks.expect(north == (core < 8) and facing,
                       f"record SRAM {core} {'north' if core < 8 else 'south'}, pins {side} facing core {core ^ 1} across its channel")
-    checks.expect(placed.soft_blockages >= 10, f"{placed.soft_blockages} soft placement blockages reserve the pin channels")
+    if final:
+        print("check_floorplan: n/a  pin channel blockages, which the fill of a final layout removes")
+    else:
+        checks.expect(placed.soft_blockages >= 10, f"{placed.soft_blockages} soft placement blockages reserve the pin channels")
 
 
 def check_scan(checks, placed, masters):
@@ -361,6 +364,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    parser.add_argument("--final", action="store_true", help="the placed DEF is a final layout, after fill")
     arguments = parser.parse_args()
 
     print("check_floorplan: reading LEF and DEF")
@@ -374,7 +378,7 @@ def main():
     print("check_floorplan: pins")
     check_pins(checks, placed)
     print("check_floorplan: macros")
-    check_macros(checks, placed, masters)
+    check_macros(checks, placed, masters, arguments.final)
     print("check_floorplan: scan")
     check_scan(checks, placed, masters)
     print("check_floorplan: layers")
