@@ -10,7 +10,7 @@ include tools/tools.mk
 # Sources from the design description
 DESIGN ?= design.json
 DESIGN_FILES := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) files)
-SYNTH_FILES := $(filter-out rtl/macros/%,$(DESIGN_FILES))
+SYNTH_FILES := $(foreach file,$(DESIGN_FILES),$(if $(findstring rtl/macros/,$(file)),,$(file)))
 BENCH_TOP := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) bench.top)
 BENCH_FILES := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) bench.files)
 PERIOD_NS := $(shell $(PYTHON) flow/design_files.py --design $(DESIGN) clocks.0.period_ns)

@@ -539,6 +539,9 @@ def main():
             return {"pin": [old_registers[key], pin]}
         if master.startswith("ICG"):
             return {"new": net}
+        # A net that a new register reaches is part of the change, whatever its word
+        if net in tainted:
+            return None
         word = new_value[net]
         candidates = reusable.get(word)
         if candidates:

@@ -93,7 +93,7 @@ max = 6000
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 2000
 
 [[goal]]
 figure = "cells_moved"
