@@ -24,7 +24,11 @@ import re
 import sys
 from collections import defaultdict
 
-WORD_BITS = 4096
+WORD_BITS = 16384
+BLOCK_BITS = 512
+
+# Probability of a one in each block: an OR of n draws gives 1 - 2^-n, an AND 2^-n
+DENSITIES = [(True, 1), (True, 3), (False, 3), (True, 5), (False, 5), (True, 2), (False, 2), (True, 4)]
 MASK = (1 << WORD_BITS) - 1
 
 
@@ -194,8 +198,9 @@ def register_key(name):
 
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, physical=()):
         self.ports, self.instances = read_netlist(path)
+        self.instances = [entry for entry in self.instances if not entry[0].startswith(tuple(physical))]
         self.cells = cells
         self.driver = {}
         self.loads = defaultdict(list)
@@ -233,13 +238,29 @@ class Netlist:
 # Simulation
 
 class Words:
+    """Random words for the sources, the same for a name in every netlist.
+
+    Each word is cut into blocks of BLOCK_BITS vectors, and the sources are
+    set with one probability of a one throughout a block. Dense and sparse
+    blocks reach the cases that even odds almost never give, such as a lowest
+    free slot above ten busy ones or a decode of every bit of a field.
+    """
+
     def __init__(self, seed):
         self.seed = seed
         self.cache = {}
 
     def source(self, key):
         if key not in self.cache:
-            self.cache[key] = random.Random(f"{self.seed}:{key}").getrandbits(WORD_BITS)
+            generator = random.Random(f"{self.seed}:{key}")
+            word = 0
+            for block in range(WORD_BITS // BLOCK_BITS):
+                ones, draws = DENSITIES[block % len(DENSITIES)]
+                bits = generator.getrandbits(BLOCK_BITS)
+                for _ in range(draws - 1):
+                    bits = bits | generator.getrandbits(BLOCK_BITS) if ones else bits & generator.getrandbits(BLOCK_BITS)
+                word |= bits << (block * BLOCK_BITS)
+            self.cache[key] = word
         return self.cache[key]
 
 
@@ -480,12 +501,18 @@ def main():
         raise SystemExit(f"changed_cones: endpoints differ in kind between the netlists: {(missing + structure)[:5]}")
     print(f"changed_cones: {len(changed)} endpoints changed, {len(added_registers)} registers added")
 
-    # Read which cells stand in the database
-    # Repair may have removed or renamed a cell of the old netlist, whose nets
-    # then can't be found by their driver.
-    database_text = read_text(args.database_netlist)
-    standing = {unescape(name) for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", database_text, re.M)}
-    print(f"changed_cones: {len(standing)} cells in the database netlist")
+    # Simulate the database's own netlist on the same words
+    # Repair may have removed, renamed or rebuilt a cell of the old netlist. A
+    # net of the old netlist is taken from the database only where the
+    # database's cell of that name drives the same word on that pin.
+    database = Netlist(args.database_netlist, cells, physical=("TAPCELL", "FILLER", "DECAP"))
+    database_value = simulate(database, words)
+    standing = {}
+    for master, name, connections in database.instances:
+        for pin in cells[master]["outputs"]:
+            for net in connections.get(pin, []):
+                standing[(name, pin)] = database_value.get(net)
+    print(f"changed_cones: {len(database.instances)} cells in the database netlist")
 
     # Index the old nets by word, for reuse
     # A net is taken only where a cell of the old netlist drives it, so that
@@ -493,7 +520,7 @@ def main():
     depth = logic_depth(old)
     reusable = defaultdict(list)
     for net, (driver, pin) in old.driver.items():
-        if driver == "port" or net not in old_value or driver not in standing:
+        if driver == "port" or net not in old_value or standing.get((driver, pin)) != old_value[net]:
             continue
         word = old_value[net]
         if word in (0, MASK):
@@ -534,8 +561,8 @@ def main():
             key = register_key(name)
             if key in added_registers:
                 return {"new": net}
-            if old_registers[key] not in standing:
-                raise SystemExit(f"changed_cones: register {old_registers[key]} is not in the database")
+            if standing.get((old_registers[key], pin)) != new_value[net]:
+                raise SystemExit(f"changed_cones: register {old_registers[key]} does not drive its state on {pin} in the database")
             return {"pin": [old_registers[key], pin]}
         if master.startswith("ICG"):
             return {"new": net}

@@ -77,9 +77,10 @@ eco1-layout: $(ECO_PNR_DIR)/final.odb
 	    -o $(ECO_PNR_DIR)/final.def eco views
 
 # Prove the ECO'd netlist equal to the patched RTL, as the flow proves its placed netlist
+# The clock gates are those of 1.0, so the hints on them are the 1.0 synthesis's.
 eco1-equiv: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
-	    EQUIV_SYN_DIR=$(ECO_SYNTH_DIR) EQUIV_PLACED=$(ECO_PNR_DIR)/eco.v equiv-place
+	    EQUIV_SYN_DIR=$(BUILD)/syn EQUIV_PLACED=$(ECO_PNR_DIR)/eco.v equiv-place
 
 # Run the patched bench in the project's simulator
 eco1-bench: $(ECO_DESIGN)
