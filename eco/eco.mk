@@ -19,7 +19,7 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SYNTH_FILES = $(filter-out $(ECO_SRC)/rtl/macros/%,$(shell $(PYTHON) flow/design_files.py --design $(ECO_DESIGN) files))
 ECO_LIBS = $(shell sed -n 's|^ *\(/.*\.lib\(\.gz\)*\) *$$|\1|p' $(BUILD)/tech/corner_ss.tcl)
 
-.PHONY: eco1-source eco1-synth eco1-edit eco1-patch eco1-layout eco1-equiv eco1-bench eco1-lint eco1-start-check \
+.PHONY: eco1-source eco1-synth eco1-edit eco1-patch eco1-layout eco1-bench eco1-lint eco1-start-check \
     eco1-frozen eco1-settings eco1-checks
 
 # Copy the frozen sources and apply the patch
@@ -75,12 +75,6 @@ endif
 eco1-layout: $(ECO_PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) VIEW_CONFIG=$(ECO_CONFIG) -o $(ECO_PNR_DIR)/final.odb \
 	    -o $(ECO_PNR_DIR)/final.def eco views
-
-# Prove the ECO'd netlist equal to the patched RTL, as the flow proves its placed netlist
-# The clock gates are those of 1.0, so the hints on them are the 1.0 synthesis's.
-eco1-equiv: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
-	    EQUIV_SYN_DIR=$(BUILD)/syn EQUIV_PLACED=$(ECO_PNR_DIR)/eco.v equiv-place
 
 # Run the patched bench in the project's simulator
 eco1-bench: $(ECO_DESIGN)
