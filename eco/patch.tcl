@@ -397,7 +397,7 @@ puts "ECO: 1.0 scan chains of [join [dict values $chain_length] {, }] flip-flops
 # Stitch each new flip-flop into a core chain ahead of a neighbour
 # The neighbour is the nearest core_clk flip-flop of the same unit whose chain
 # has not yet taken its share of the new flip-flops, so the 16 core chains
-# grow alike and stay balanced. The new flip-flop shares its scan enable.
+# grow alike and stay balanced.
 set core_chains 16
 set share [expr {([llength $added_flops] + $core_chains - 1) / $core_chains}]
 set chain_added {}
@@ -430,7 +430,6 @@ foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - 
     if {$neighbour == "NULL"} {
         error "ECO: no core chain has room for [$inst getName]"
     }
-    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
     set chain_net [[$neighbour findITerm SI] getNet]
     [$inst findITerm SI] connect $chain_net
     set output [[$inst findITerm QN] getNet]
@@ -496,6 +495,7 @@ proc earliest_near {x y candidates} {
 # The new leaves are one size up from the tree's usual leaf, since they reach
 # their groups from the edge of the unit's leaves
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
 
 proc leaf_driver {flop} {
     lindex [lmap iterm [[[$flop findITerm CLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0
@@ -526,21 +526,38 @@ dict for {unit flops} $flops_of_unit {
             [[lindex $point 0] findITerm CLK] connect $net
         }
         lappend new_leaves $buffer
+
+        # Give the group a scan enable buffer of its own on the same plan
+        # It hangs on the enable net of the nearest flip-flop of 1.0, whose
+        # eight loads then gain only this one.
+        set enable_source [[[nearest_of $x $y [unit_flops $unit]] findITerm SE] getNet]
+        set enable_buffer [odb::dbInst_create $block $enable_master "eco1.scan_en_buffer_$leaf_count"]
+        set enable_net [odb::dbNet_create $block "eco1.scan_en_net_$leaf_count"]
+        [$enable_buffer findITerm A] connect $enable_source
+        [$enable_buffer findITerm Y] connect $enable_net
+        $enable_buffer setLocation $x $y
+        $enable_buffer setPlacementStatus PLACED
+        foreach point $members {
+            [[lindex $point 0] findITerm SE] connect $enable_net
+        }
+        lappend new_leaves $enable_buffer
         incr leaf_count
     }
 }
-puts "ECO: [llength $added_flops] flip-flops in the scan chains and on $leaf_count new clock leaves"
+puts "ECO: [llength $added_flops] flip-flops in the scan chains, on $leaf_count new clock leaves and as many scan enable buffers"
 
 # Buffer and size the patch before routing
 # Its cones come from an unplaced netlist and hang on the registers' own
 # outputs, so wide decodes start from one pin with hundreds of loads. Every
 # cell of 1.0 is held as it is, so that repair buffers the new loads and sizes
 # only the patch, and timing repair then sizes and buffers the patch alone.
+# The new clock leaves and scan enable buffers are held too, so that repair
+# does not take them out as buffers it can do without.
 # The patch is timed on placement estimates with the clock tree built, as at
 # the flow's clock tree stage, so it aims at that stage's margin. The flow's
 # timing ECO repairs again on extracted wires once routed.
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] || $inst in $new_leaves} {
         $inst setDoNotTouch 1
     }
 }
@@ -572,7 +589,8 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 set added_cells [lmap name $added_names {expr {[set inst [$block findInst $name]] == "NULL" ? [continue] : $inst}}]
-set repair_cells [expr {[llength [$block getInsts]] - [dict size $before] + [llength $removed] - [llength $added_cells] - $tie_count}]
+set repair_cells [expr {[llength [$block getInsts]] - [dict size $before] + [llength $removed] - [llength $added_cells]
+    - [llength $new_leaves] - $tie_count}]
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
