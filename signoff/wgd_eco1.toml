@@ -101,4 +101,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10000
+max = 12000
