@@ -10,6 +10,9 @@ and DR15 when the testbench first ran against the RTL. DR16 to DR21 came from a
 second review of the plan, each run on the design as it then stood. They got
 the same treatment. DR22 to DR26 came from a review of the repository and of
 sign-off run r08, and the last column names the run that shows each fixed.
+The plan for the generation bit of release 1.1 was reviewed in the same way.
+DR27 to DR30 came from a first review of it, and DR31 to DR36 from a second
+one by a reviewer who had only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +69,15 @@ sign-off run r08, and the last column names the run that shows each fixed.
        that were reused.
      - high
      - The core reset also resets the cores' dispatch interfaces, which abandon
-       their workgroups. A duplicate completion after reuse is not detected,
-       because a generation bit would cost 512 flip-flops, one for each of the
-       32 usable slots of the 16 cores (DR22). This is an
-       integration requirement.
-     - ``core_reset``; integration notes
+       their workgroups, and a core never completes a workgroup twice. Both
+       stay integration requirements. Release 1.0 did not detect a duplicate
+       completion after reuse, because a generation bit costs 512 flip-flops,
+       one for each of the 32 usable slots of the 16 cores (DR22). Release 1.1
+       narrows the finding with that bit at ``REG_SEGMENTS`` 32, made as an
+       ECO. The protection is bounded to one reuse. A duplicate after its
+       slot's first reuse and before its second is a stray (DR27, DR28).
+     - ``core_reset``; bench run for a duplicate after one reuse; integration
+       notes
    * - DR7
      - A short core reset after an acknowledge left the register port one
        access behind.
@@ -237,3 +244,100 @@ sign-off run r08, and the last column names the run that shows each fixed.
      - It gives the core and standard-cell area of each run where its record
        holds them.
      - runs table
+   * - DR27
+     - One generation bit repeats after two reuses. With one core enabled and
+       workgroups that fill it, W1, W2 and W3 take slot 0 in turn, and a
+       duplicate completion of W1 matches W3 and frees its resources without
+       STRAY.
+     - high
+     - The protection is stated as bounded, from the slot's first reuse to its
+       second. DR6 stays open as narrowed, and the rule that a core never
+       completes a workgroup twice stays.
+     - bench run for a duplicate after two reuses, checked against the
+       interface's stated outcome
+   * - DR28
+     - The bits reset with the core domain, so after a reset of that domain
+       alone the completions of the old workgroups carry generation 1 and
+       match the new occupants of the lowest slots.
+     - high
+     - The reset value 0 is stated, and the reset case stays with the
+       integration requirement that the cores' dispatch interfaces reset with
+       ``core_rst_n``.
+     - bench runs for a completion in the first cycle after each reset;
+       ``core_reset``
+   * - DR29
+     - A check in retirement alone fails, because each allocator frees a slot
+       on ``read_enable`` and its own ``slot_busy`` and decodes all six slot
+       bits. A stale completion then clears a busy slot and its segments, and
+       a genuine completion of generation 1 names slot 32 and frees nothing.
+     - high
+     - The generation match is part of each allocator's ``slot_busy``, the slot
+       is decoded on bits 4 to 0, and the record SRAM is addressed alike on
+       write and read. The ECO script compares macro inputs as well as
+       registers.
+     - bench run for a genuine completion of generation 1 and bench run for a
+       stale completion; equivalence of the ECO'd netlist
+   * - DR30
+     - From ``REG_SEGMENTS`` 33 to 63, bit 5 of the slot field already numbers
+       slots, so a generation bit would alias slot 32 onto slot 0.
+     - medium
+     - The check is built only at 32, and the specification lists the settings
+       without protection, 64 among them.
+     - lint and elaboration at ``REG_SEGMENTS`` 32, 48, 64 and 128; the
+       specification's table of protection by setting
+   * - DR31
+     - The plan proves the resynthesized netlist, which is never placed. Sign-off
+       of that netlist says nothing about the patched layout, and LVS of the
+       layout against it cannot match.
+     - high
+     - No change to the flow. Sign-off reads the netlist of the ECO'd layout
+       from its DEF. Its equivalence check compares that netlist with the
+       resynthesized one, its RTL check with the patched RTL, and LVS compares
+       the ECO'd GDS with the ECO'd database. The specification words it so.
+     - ``wgd_eco1`` sign-off: equiv, rtl and lvs
+   * - DR32
+     - A primary output is neither a register nor a macro input. If
+       ``launch_data[9]`` were tied low in 1.0, a patch of registers alone
+       would leave it tied, and every first completion would be a stray.
+     - high
+     - The cone script compares output ports and clock gate enables as
+       endpoints too, and stops on a changed output port. ``launch_data[9]``
+       comes from a register of the launch buffer in both netlists, and its
+       next state is unchanged.
+     - the cone script's endpoint list; gate-level bench runs of ``wgd_eco1``
+   * - DR33
+     - The patch places cones from an unplaced netlist, with nothing to size
+       or buffer them. The new loads on the completion slot registers and the
+       slot decode have no repair.
+     - medium
+     - The patch script buffers and sizes the patch before routing, with every
+       cell and net of 1.0 held, and the flow's timing ECO stage then repairs
+       slew, capacitance and fanout, setup at SS and hold at FF on extracted
+       wires, and routes again. Their buffers count among the added cells.
+     - ``wgd_eco1`` sign-off: slack and electrical
+   * - DR34
+     - ``make signoff`` rebuilds 1.0 and starts the ECO from that rebuild.
+       Nothing compares the rebuild with the database that run r11 signed off.
+     - medium
+     - The start database is held to a digest of run r11's placement, and
+       ``make signoff`` reports a rebuild that differs.
+     - start digest check of ``make signoff``
+   * - DR35
+     - At ``REG_SEGMENTS`` 48, 64 and 128 the patched RTL must equal 1.0, but
+       lint and elaboration would pass a decode placed outside the generate
+       branch for 32.
+     - medium
+     - The patched RTL is proved equal to the 1.0 RTL at 64 and 128, and a
+       decode placed outside the generate branch fails the proof at 64. At 48
+       the proof ends without an answer, which stands in ``signoff/pending``.
+     - ``make eco1-settings``
+   * - DR36
+     - The ECO adds 512 scan flip-flops to the chains, and only the scan shift
+       simulation looks at the chains afterwards.
+     - low
+     - The patch stitches each new flip-flop into a core chain with room, so
+       that each of the 16 core chains takes 32 and they stay balanced. The
+       floorplan and scan check runs on the ECO'd layout, and the run's record
+       gives the chain lengths before and after.
+     - ``make eco1-checks``; release 1.1 run record
+

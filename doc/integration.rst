@@ -342,12 +342,18 @@ Known limits
 ------------
 
 - A completion that names a record slot already reused by a later workgroup is
-  not detected, and frees the later workgroup's resources (DR6). A core reset
-  alone is safe only because ``core_rst_n`` also resets the cores' dispatch
-  interfaces, so no completion of a workgroup launched before the reset arrives
-  after it. A core must never complete a workgroup twice. A generation bit per
-  record slot would cost 512 flip-flops, one for each of the 32 usable slots
-  of the 16 cores.
+  caught only in part (DR6). In release 1.1, at ``REG_SEGMENTS`` 32, each slot
+  carries a generation bit in the top bit of the slot field, and a completion
+  of another generation is dropped as a stray. The bit catches a duplicate
+  after its slot's first reuse and before its second. After two reuses the
+  duplicate frees the third occupant's resources (DR27), and after a core reset
+  a completion of a workgroup launched before it can free a new occupant
+  (DR28). Other settings have no check, and release 1.0 had none, so there the
+  later workgroup's resources are freed. A core reset alone is therefore safe
+  only because ``core_rst_n`` also resets the cores' dispatch interfaces, so no
+  completion of a workgroup launched before the reset arrives after it, and a
+  core must never complete a workgroup twice. The cores return the slot field
+  as they received it and need no change for 1.1.
 - A packet is two beats, so one can arrive every two cycles, and a stream of
   dispatches of one workgroup each reaches at most half a launch per cycle
   (DR12). Dispatches of two or more workgroups reach one launch per cycle.
@@ -365,6 +371,12 @@ Hand-off views
 ``make views`` writes the views to ``build/pnr/views`` from the ECO'd layout,
 each corner and each mode in a session of its own, and fails naming any view
 that is missing or empty. The views below are those of run r11's layout.
+
+Release 1.1's views come from its functional ECO on that layout. ``make
+eco1-layout`` writes the same files to ``build/eco1/pnr/views`` in the same
+way. Its LEF is byte for byte that of 1.0, since pins and outline are frozen,
+and its boundary arcs move by a few picoseconds: ``launch_valid`` leaves
+247.7 ps after ``core_clk`` at FF against 246.2 ps in 1.0 (run r13).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,8 @@ workgroups, fits every workgroup onto one of 16 compute cores and launches it on
 its east edge. When a core reports a workgroup complete, the block returns the
 core's resources and, once every workgroup of a dispatch has completed, returns
 the packet's queue credit. This page states everything that can be seen at the
-ports and registers. You can verify the block from it alone.
+ports and registers of release 1.1, and where release 1.0 differed. You can
+verify the block from it alone.
 
 Parameters
 ----------
@@ -223,7 +224,7 @@ high and ``launch_ready`` is low. Launches leave in pick order. With
 Bits     Field
 =======  ===============================================
 3:0      core
-9:4      record slot
+9:4      record slot field (below)
 12:10    queue
 28:13    kernel descriptor index
 44:29    workgroup x
@@ -244,13 +245,44 @@ Completion ports
 A completion transfers on each rising edge at which ``cmpL_valid`` is high. The
 cores send one only while they hold a credit of its lane. Lane 0 carries cores 0
 to 7 and lane 1 cores 8 to 15. ``cmpL_id[2:0]`` is the core within the lane and
-``cmpL_id[8:3]`` the record slot from the launch. Each completion returns one
-credit on ``cmp_credit[L]``, within 16 cycles when no other traffic uses the
-lane's in-flight memory.
+``cmpL_id[8:3]`` the record slot field from the launch, returned as the core
+received it. Each completion returns one credit on ``cmp_credit[L]``, within 16
+cycles when no other traffic uses the lane's in-flight memory.
 
-A completion returns the workgroup's waves, barrier and segments to its core and
-counts the workgroup off its dispatch. A completion for a free record slot is
-dropped, sets flag STRAY and still returns its credit.
+A completion that matches the workgroup in its slot returns that workgroup's
+waves, barrier and segments to its core and counts the workgroup off its
+dispatch. Any other completion is a stray. A stray frees nothing, is counted off
+no dispatch, sets flag STRAY and still returns its credit.
+
+At ``REG_SEGMENTS`` 32 a core uses only record slots 0 to 31, and the slot field
+carries the slot's generation on its top bit:
+
+===================  ====================  ====================
+Slot field           ``launch_data``       ``cmpL_id``
+===================  ====================  ====================
+generation           9                     8
+slot                 8:4                   7:3
+===================  ====================  ====================
+
+Each slot's generation is 0 after a core reset and changes at every allocation
+of the slot, and the launch carries the new value, so the first workgroup
+placed in a slot after a core reset carries generation 1. A completion matches
+when its slot holds a workgroup and its generation equals the slot's. At every
+other setting the whole field is the slot, and a completion matches whenever
+its slot holds a workgroup.
+
+Release 1.0 had no generation at any setting. At ``REG_SEGMENTS`` 32 the top bit
+of the field was always 0, and a completion that named a slot already reused by
+a later workgroup freed that workgroup's resources while its core still ran it.
+
+One bit covers one reuse. A duplicate completion is a stray while its slot is
+free, as in 1.0, and after the slot's first reuse. After the second reuse its
+generation equals the slot's again, and it frees the third occupant. The
+generations also restart at a core reset, so a completion of a workgroup
+launched before the reset can match a new occupant of its slot. The bit
+narrows the hazard and does not remove it. The cores must still reset their
+dispatch interfaces with ``core_rst_n``, and must never complete a workgroup
+twice.
 
 Register port
 -------------
@@ -300,7 +332,7 @@ Bit     Flag        Set when
 2       GRID        a packet had a grid size of zero
 3       NEEDS       a packet's needs were out of range or fit no enabled core's totals
 4       ABORTED     an active dispatch ended after a configuration write
-5       STRAY       a completion named a free record slot
+5       STRAY       a completion was a stray (a free slot, or another generation)
 6       ALLOC_MISS  an allocator found no run where the fit bound promised one
 7       REFUSED     a ``CORE_TOTALS`` write was refused
 ======  ==========  ===============================================================
@@ -320,7 +352,27 @@ a completion and a pick of one core in one cycle       the pick sees the counts 
 a packet buffer read and a beat write in one cycle     the read goes first and ``pkt_ready`` is low
                                                        for that cycle
 two dispatches of one queue completing together        credits one per cycle in ring order
-a completion naming a slot already completed           dropped as STRAY, credit returned
+a duplicate completion before its slot is reused       stray, as in 1.0, because the slot is free
+a duplicate completion after one reuse of its slot     stray, and the new occupant keeps its
+                                                       resources (1.0 freed them)
+a duplicate completion after two reuses of its slot    matches the third occupant, frees it and
+                                                       counts it off its dispatch, as after any even
+                                                       number of reuses, so the protection is bounded
+a completion and its slot's reuse in adjacent cycles   the reuse takes the slot in the cycle after
+                                                       the free at the earliest, with the other
+                                                       generation, and a duplicate of the completion
+                                                       is a stray in every cycle around the reuse
+completions on both lanes in one cycle                 each is checked against its own core's slot
+                                                       and generation, and each returns its own
+                                                       lane's credit
+a completion in the first cycle after a core reset     stray, because every slot is free. The
+                                                       generations restart at 0, so a later completion
+                                                       of generation 1 from a workgroup launched
+                                                       before the reset matches its slot's first new
+                                                       occupant and frees it (design review DR28)
+a completion in the first cycle after ``reg_rst_n``    taken as in any other cycle, since a register
+                                                       reset alone leaves slots and generations as
+                                                       they were
 ``CORE_TOTALS`` write to an enabled or busy core         refused, flag REFUSED
 ``CORE_ENABLE`` cleared while picks are in flight      picks already made are launched
 a core reset during a register access                  access repeated after the reset, and ``reg_ack``
@@ -329,6 +381,10 @@ a completion that frees room for several parked        the one that fits the cre
 workgroups                                             by priority and queue number, one per cycle
 a register write and a flag being set in one cycle     the flag stays set
 =====================================================  ===============================================
+
+The rows on a reused slot hold at ``REG_SEGMENTS`` 32. At other settings, and in
+release 1.0, a duplicate completion after any reuse frees the slot's current
+occupant.
 
 Measured figures
 ----------------

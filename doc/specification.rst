@@ -675,6 +675,10 @@ stands in ``signoff/pending`` with its figure and cause. The release run r12
 on the same build ended in ``SIGNOFF PASS`` too, and the block is released as
 1.0.
 
+Release 1.1 is the functional ECO of run r13 on r11's routed database (Release
+1.1 below). Its release run r14 and the release run r15 of level ``wgd`` on the
+same build are recorded in ``runs/``.
+
 Release 1.1
 -----------
 
