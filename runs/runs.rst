@@ -5,8 +5,10 @@ Each row is a run that decided something. Times are setup WNS and TNS at SS in
 mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
-``runs/signoff.csv`` holds the figures of the last whole sign-off run, r11, as
-``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of the last whole sign-off runs, r11
+for level ``wgd`` and r13a for ``wgd_eco1``, as ``signoff run --record`` wrote
+them. Runs r13 to r15 are release 1.1, the functional ECO on r11's routed
+database, and their WNS is the flow's own after the timing ECO.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -174,3 +176,39 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,111 (routed)
      - `Closure <r09_closure.rst>`_
+   * - r13
+     - 697b8f4
+     - functional ECO, routed, GDS
+     - +1.0
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 114,734
+     - 44,116 (265.68 x 166.05 um)
+     - 18,646 (routed)
+     - `Release 1.1 ECO <r13_release_1_1.rst>`_
+   * - r14
+     - 92ee7a5
+     - release sign-off of r13's layout
+     - +1.0
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 114,734
+     - 44,116 (265.68 x 166.05 um)
+     - 18,646 (routed)
+     - `Release 1.1 ECO <r13_release_1_1.rst>`_
+   * - r15
+     - 5774ff2
+     - release sign-off of level wgd on r11's build
+     - +81.9
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 110,447
+     - 44,116 (265.68 x 166.05 um)
+     - 18,111 (routed)
+     - `Release 1.1 ECO <r13_release_1_1.rst>`_

@@ -9,20 +9,57 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: signed off and released as 1.0, with one project target open.** The
-figures below come from the closure run r11 of commit `1be5416` in
-[runs/](runs/runs.rst): one `make signoff` from a clean checkout with an empty
-build folder, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the
-project's own checks on the same layout. The release run
-`signoff run --release` on the same build, at commit `a2ee745` with the
-recorded figures, ended in `SIGNOFF PASS wgd: 29 passed` (run r12), and release
-1.0 is tag `v1.0`. The commits after `1be5416` change documents and records
-only. Every target is met but the planned cell count, which DR11 corrected,
-and the setup margin after synthesis, 5.3% against 15%, which stands in
-`signoff/pending` with its cause: the fit engine's
-one-cycle pick, debit and bound loop, whose synthesis estimate stays under the
-target after three restructures and four synthesis settings. The tools are
-listed in [tools/README.rst](tools/README.rst).
+**Status: release 1.1 signed off as a functional ECO of release 1.0, with
+project targets open as listed below.** Release 1.1 adds a generation bit to
+each record slot, so that a duplicate completion after its slot's first reuse
+is dropped as a stray instead of freeing the later workgroup (design review
+DR6, narrowed to one reuse). It is made as a functional ECO on the routed
+database of release 1.0: the RTL and testbench change stands as a patch in
+`eco/`, the frozen 1.0 sources and scripts still rebuild and sign off 1.0, and
+`eco/patch.tcl` takes that database to the ECO'd one. The 1.1 figures come from
+the release run r14 on the layout of run r13, made by the scripts of commit
+`697b8f4`, which ended in `SIGNOFF PASS wgd_eco1: 30 passed`, and the
+project's checks on the same layout, as [runs/](runs/runs.rst) records them.
+Run r13 started from the routed database of run r11, whose digest it matched;
+a whole `make signoff` from a clean checkout, which rebuilds 1.0 before the
+ECO, was not run for 1.1. The release run r15 of level `wgd` on the same build
+is recorded there too. Release 1.1 is tag `v1.1`. The 1.0 figures below come from
+the closure run r11 of commit `1be5416`: one `make signoff` from a clean
+checkout, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the
+release run r12 on the same build, and release 1.0 is tag `v1.0`. The tools
+are listed in [tools/README.rst](tools/README.rst).
+
+### Release 1.1
+
+| Target | Specification | Measured (runs r13 and r14) | Met |
+|---|---|---|---|
+| Function | a stray for a duplicate after one reuse; ports, registers, latency bounds and launch rate as in 1.0 | 12 bench runs pass on the patched RTL and on the ECO'd netlist; latencies 11 and 4 cycles, 1.000 launches a cycle | yes |
+| Equivalence | the ECO'd netlist equals the resynthesized patched RTL | proved, and equal to the patched RTL | yes |
+| Frozen layout | pins, pin order, outline, placement and clock tree of 1.0 kept but for the listed cells | no other change | yes |
+| Cells added | at most 6,000 | 5,314 | yes |
+| Cells removed | at most 2,000 | 1,150 | yes |
+| Cells moved | at most 50 | 3 | yes |
+| Nets rerouted | at most 12,000 (10,000 before run r13a showed the router's moves of neighbouring wires) | 10,726 | yes |
+| Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +22.6 ps at SS, hold +8.32 ps at FF; shift setup +900.1 ps at SS | yes |
+| Final utilization | at most 58% | 55.6% | yes |
+| Clock trees | core_clk at SS: insertion 330 ps, skew 55 ps, port skew 25 ps | 285.4 ps, 46.4 ps, 20.6 ps | yes |
+| Scan | 17 chains, balanced, shift through every one | 17 of 17 shift; core chains 1,301 and 1,302 flops | yes |
+| SLVT share | at most 28% | 6.1% | yes |
+| Unknown control outputs after reset | none | none on the patched RTL or its netlist | yes |
+| Static IR drop | 2.5% per rail | 1.52% on VDD, 1.18% on VSS | yes |
+| DRC, LVS | clean | DRC and LVS pass | yes |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30 and 18 of 20; 99.4% and 99.3% | yes |
+| Other settings | lint at `REG_SEGMENTS` 32, 48, 64, 128; equal to 1.0 where no bit is built | lint at all four; proved at 64 and 128, no answer at 48 | 48 no |
+
+Stage margins and the layer RC and slack correlations judge the full flow,
+which the ECO does not run, and stand for 1.0 only. The proof at 48 segments
+stands in `signoff/pending`. The ECO's worst setup path runs from a generation
+bit to a slot map bit of core 6. The fit engine path that was 1.0's worst,
+`u_fit.visit[0]` to `u_fit.shm_bound[8]`, is unchanged by the ECO: timed with
+each layout's sign-off parasitics at SS and without sign-off's derates, it
+has +93.1 ps on 1.0 and +92.8 ps on 1.1.
+
+### Release 1.0
 
 | Target | Specification | Measured (run r11) | Met |
 |---|---|---|---|
@@ -44,6 +81,12 @@ listed in [tools/README.rst](tools/README.rst).
 | Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
 | Unknown control outputs after reset | none | none on RTL or netlist | yes |
 | DRC, LVS | clean | DRC and LVS pass | yes |
+
+Release 1.0 met every target but the planned cell count, which DR11
+corrected, and the setup margin after synthesis, 5.3% against 15%, which
+stands in `signoff/pending` with its cause: the fit engine's one-cycle pick,
+debit and bound loop, whose synthesis estimate stays under the target after
+three restructures and four synthesis settings.
 
 ## Documents
 
@@ -74,7 +117,10 @@ sources and the testbench with its coverage and mutants
 (`signoff run signoff/wgd.toml -j 11 --only lock,design,bench,coverage,mutants`).
 The other synthesizes the block, places it, holds the placement to the
 floorplan and scan targets, runs the early sign-off on the placed design, and
-proves the synthesized and placed netlists equal to the RTL. Each step writes
+proves the synthesized and placed netlists equal to the RTL. It then applies
+the release 1.1 patch to a copy, lints it at four register segment counts, and
+runs the sign-off command on the patched sources and testbench
+(`signoff run signoff/wgd_eco1.toml --only lock,design,bench`). Each step writes
 its log to `build/ci`, and only a failing step's tail is printed. The last line
 counts the steps that passed and failed, and `make ci` fails when any step
 fails or does not run. The branches take 15 cores. On a smaller machine, set
@@ -87,7 +133,10 @@ Other targets:
 | `make synth` | the netlist and cell counts by unit in `build/syn` |
 | `make place` | floorplan, macros, power grid, placement and scan chains in `build/pnr` |
 | `make layout` | every stage to the ECO'd layout and GDS |
-| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks |
+| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks, then the same for release 1.1: the start digest, `make eco1-layout`, sign-off of `signoff/wgd_eco1.toml` and the ECO's own checks |
+| `make eco1-layout` | the release 1.1 patch applied to `build/eco1/src`, its synthesis, the changed cones, the patched and rerouted 1.0 database, the timing ECO and the views in `build/eco1/pnr` |
+| `make eco1-checks eco1-lint eco1-settings` | the own checks on the ECO'd layout, lint of the patched RTL at 32, 48, 64 and 128 register segments, and its proof against 1.0 at 48, 64 and 128 |
+| `make eco1-frozen ECO_RUN=rNN` | the frozen table `signoff/wgd_eco1.frozen.toml` from the start and ECO'd layouts |
 | `make checks` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift, unknown outputs |
 | `make views` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
 | `make bench` | every testbench run in the simulator |
