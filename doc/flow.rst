@@ -62,6 +62,16 @@ specification's 5%. The table of run r07 had drifted to 7.1% on M7 by run r10,
 after the netlist changed, so calibrate it again after any change that moves
 long nets between layers.
 
+With this table the slack correlation of run r11 passed by 0.1 ps: the largest
+gap between global route and sign-off was 44.3 ps, at
+``u_fit.g_lane[0].shm_report_term[2]``, against 44.4 ps allowed. The global
+route estimate reads some 25 ps pessimistic on the mean over the 200 worst
+paths. It prices each net 4 to 19% longer than the routed wire, short nets
+most, and it puts long nets of the fit engine on M4 and M2 where the router
+takes them to M6. A block that starts from this table should expect its
+global route slack to read that much low, and a small change of its layout
+can take the correlation over its bound.
+
 Calibrate it again once a new block has routed, and whenever the layer RC check
 misses 5% on any layer:
 
