@@ -676,8 +676,9 @@ on the same build ended in ``SIGNOFF PASS`` too, and the block is released as
 1.0.
 
 Release 1.1 is the functional ECO of run r13 on r11's routed database (Release
-1.1 below). Its release run r14 and the release run r15 of level ``wgd`` on the
-same build are recorded in ``runs/``.
+1.1 below). Its release run r14 ended in ``SIGNOFF PASS wgd_eco1`` with 30
+checks passed, and the release run r15 of level ``wgd`` on the same build in
+``SIGNOFF PASS wgd`` with 29. The block is released as 1.1.
 
 Release 1.1
 -----------

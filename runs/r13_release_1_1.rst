@@ -182,7 +182,14 @@ the bench's README gives the reason for each of the other five, which change
 no port or register value. Coverage: 99.4% of lines and 99.3% of branches.
 
 Run r15, ``signoff run signoff/wgd.toml -j 6 --release`` on r11's build:
-R15_LINES
+::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS wgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are r11's: func setup +93.8 ps at SS and hold +8.25 ps at FF.
 
 The project's checks on r13's layout (``make eco1-checks eco1-lint``)::
 

@@ -23,7 +23,7 @@ project's checks on the same layout, as [runs/](runs/runs.rst) records them.
 Run r13 started from the routed database of run r11, whose digest it matched;
 a whole `make signoff` from a clean checkout, which rebuilds 1.0 before the
 ECO, was not run for 1.1. The release run r15 of level `wgd` on the same build
-is recorded there too. Release 1.1 is tag `v1.1`. The 1.0 figures below come from
+ended in `SIGNOFF PASS wgd: 29 passed`. Release 1.1 is tag `v1.1`. The 1.0 figures below come from
 the closure run r11 of commit `1be5416`: one `make signoff` from a clean
 checkout, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the
 release run r12 on the same build, and release 1.0 is tag `v1.0`. The tools
