@@ -62,16 +62,15 @@ clean::
 -include flow/backend.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
--include eco/eco.mk
 
 # Continuous integration: sign-off of the sources and bench, the flow through placement,
 # equivalence of its netlists, early sign-off of the placed design, the floorplan check,
-# and the release 1.1 patch's lint, sources and bench
+# and lint at every register segment count
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/wgd.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR ?= $(BUILD)/ci
-CI_STEPS := function synthesis placement floorplan early equivalence eco
+CI_STEPS := function synthesis placement floorplan early equivalence lint
 
 # Split the CI machine's 15 cores between the two branches
 # The sign-off items and the flow run side by side. The flow's tools take 4
@@ -88,8 +87,7 @@ CI_COMMAND_floorplan = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v check-
 CI_COMMAND_early = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FLOW_CORES) --early $(BUILD)/pnr/place.def \
     --out $(BUILD)/signoff/ci_early
 CI_COMMAND_equivalence = $(MAKE) --no-print-directory -o $(BUILD)/syn/wgd.v equiv
-CI_COMMAND_eco = $(MAKE) --no-print-directory eco1-source eco1-lint \
-    && $(SIGNOFF) run $(ECO_CONFIG) -j $(CI_FLOW_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+CI_COMMAND_lint = $(MAKE) --no-print-directory lint-settings
 
 # Run the steps two at a time and count their results
 # A step that never ran leaves no result and counts as failed, as does a
@@ -115,8 +113,8 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 ci-placement: ci-synthesis
 ci-floorplan ci-early ci-equivalence: ci-placement
 
-# The release 1.1 sources and bench follow the flow on its cores
-ci-eco: ci-equivalence
+# Lint follows the flow on its cores
+ci-lint: ci-equivalence
 
 # Run one step with its output in its own log, and keep its result
 # Only the tail of a failing step's log is printed, so that the branches'
@@ -136,8 +134,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 	    exit 1; \
 	fi
 
-# Whole sign-off: every stage to the ECO'd GDS, the sign-off command, then the project's own checks,
-# first for release 1.0 and then for the functional ECO of release 1.1 on its routed database
+# Whole sign-off: every stage to the final GDS, the sign-off command, then the project's own checks
 .PHONY: signoff layout
 layout: tech
 	$(MAKE) synth
@@ -150,14 +147,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco1-start-check || status=1; \
-	if $(MAKE) eco1-layout; then \
-	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	else \
-	    echo "signoff: the ECO's layout failed, so release 1.1 is not signed off"; status=1; \
-	fi; \
-	$(MAKE) -k eco1-checks eco1-lint eco1-settings || status=1; \
+	$(MAKE) -k checks lint-settings || status=1; \
 	exit $$status
 
 # Small copy of the final layout picture for the README

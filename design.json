@@ -66,14 +66,15 @@
       "+test=workload",
       "+test=small_dispatches",
       "+test=latency,open_close",
-      "+test=policy",
-      "+test=priority,starvation,starving_pair",
+      "+test=policy,round_robin_gaps",
+      "+test=priority,starvation,starving_pair,starving_after_launch,idle_starving",
       "+test=ready",
       "+test=core_reset,reg_reset,handshake_reset",
       "+test=errors",
       "+test=registers,first_fit",
       "+test=random +seed=1",
-      "+test=bound_merge,parked_wake,parked_free"
+      "+test=bound_merge,parked_wake,parked_free,top_run",
+      "+test=stale_completion,generation_one,two_reuses,both_lanes,generation_reset,neighbour_reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -368,15 +368,15 @@ Known limits
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/pnr/views`` from the ECO'd layout,
-each corner and each mode in a session of its own, and fails naming any view
-that is missing or empty. The views below are those of run r11's layout.
+``make views`` writes the views to ``build/pnr/views`` from the final layout
+after the timing ECO stage, each corner and each mode in a session of its own,
+and fails naming any view that is missing or empty. The views below are those
+of run r11's layout, release 1.0.
 
-Release 1.1's views come from its functional ECO on that layout. ``make
-eco1-layout`` writes the same files to ``build/eco1/pnr/views`` in the same
-way. Its LEF is byte for byte that of 1.0, since pins and outline are frozen,
-and its boundary arcs move by a few picoseconds: ``launch_valid`` leaves
-247.7 ps after ``core_clk`` at FF against 246.2 ps in 1.0 (run r13).
+Release 1.1's views came from its functional ECO on that layout (commit
+3ea16e7). Its LEF is byte for byte that of 1.0, since pins and outline were
+frozen, and its boundary arcs moved by a few picoseconds: ``launch_valid``
+leaves 247.7 ps after ``core_clk`` at FF against 246.2 ps in 1.0 (run r13).
 
 .. list-table::
    :header-rows: 1

@@ -338,7 +338,7 @@ map therefore has the smaller of ``RECORDS`` and ``REG_SEGMENTS`` bits, 32 at th
 present size, and a pick always finds a free slot in it. Slot fields stay six
 bits in the launch and completion IDs and on the record SRAM, whose words from
 32 up are never written. At 32 slots, release 1.1 uses the top bit of the field
-for the slot's generation (Release 1.1 below). At other sizes, and in release
+for the slot's generation (Record slot generation below). At other sizes, and in release
 1.0, a completion that names a slot beyond the map finds it free and is dropped
 as a stray.
 
@@ -675,13 +675,15 @@ stands in ``signoff/pending`` with its figure and cause. The release run r12
 on the same build ended in ``SIGNOFF PASS`` too, and the block is released as
 1.0.
 
-Release 1.1 is the functional ECO of run r13 on r11's routed database (Release
-1.1 below). Its release run r14 ended in ``SIGNOFF PASS wgd_eco1`` with 30
+Release 1.1 is the functional ECO of run r13 on r11's routed database, at
+commit 3ea16e7. Its release run r14 ended in ``SIGNOFF PASS wgd_eco1`` with 30
 checks passed, and the release run r15 of level ``wgd`` on the same build in
-``SIGNOFF PASS wgd`` with 29. The block is released as 1.1.
+``SIGNOFF PASS wgd`` with 29. The block is released as 1.1. Release 1.0 is
+commit 402557c. The sources now hold the generation bit of 1.1 (Record slot
+generation below), built by the full flow, and release 1.2 is in progress.
 
-Release 1.1
------------
+Record slot generation
+----------------------
 
 Release 1.1 narrows DR6. In release 1.0 a completion freed whatever workgroup
 held the slot that it named, so a duplicate completion that arrived after the
@@ -746,94 +748,13 @@ below 32                below 32      always 0          none, the check is not b
 65 to 128               64            slot number       none
 ======================  ============  ================  ===========================================
 
-ECO
-~~~
+Build history
+~~~~~~~~~~~~~
 
-The change is made as a functional ECO on the routed 1.0 database, apart from
-the flow's own ECO stage of timing repair. The frozen design stays as it is,
-and its RTL and scripts still rebuild the 1.0 database and sign it off
-unchanged. The RTL and testbench change stands as a patch in ``eco/``, which
-make applies to a copy in ``build/eco1/src``. The copy is synthesized with the
-same script and settings as 1.0.
-
-No tool computes a functional patch, so ``eco/changed_cones.py`` finds it. It
-simulates both netlists on the same random words, one for each register, input
-port and macro output by name, and marks as changed every register, clock gate
-enable, macro input and output port whose word differs, and every endpoint that
-a new register reaches. The changed endpoints are the 512 slot map bits and
-result slot bit 5 of the allocators with their freed-record flags, the two
-record flags of retirement (``record_valid`` and ``record_stray``), which read
-``slot_busy``, and bit 5 of the record SRAMs' read address. No output port
-changes: ``launch_data[9]`` comes from a register of the launch buffer in both
-netlists. Each changed endpoint's cone is taken from the new netlist back to
-signals that the routed database already carries, the copy nearest its source
-of any net with the same word included, so that the registers downstream keep
-their logic.
-
-``eco/patch.tcl`` then works on the routed 1.0 database:
-
-#. It adds the cone cells and the 512 generation flip-flops, as scan
-   flip-flops, reconnects the changed endpoints and removes the 1.0 logic that
-   nothing reads any more.
-#. It places each new cell at the middle of the pins it connects to, stitches
-   each new flip-flop into the scan chain ahead of its nearest flip-flop of the
-   same allocator, and gives each group of up to 16 new flip-flops a leaf buffer
-   of its own, driven from the same net as the leaf of the earliest clocked of
-   the five flip-flops of 1.0 nearest the group.
-#. With every cell and net of 1.0 held, it buffers and sizes the patch on
-   placement estimates, legalizes the new cells with the rest locked, drops the
-   wires of the nets whose pins changed, and routes them globally and in detail.
-
-The flow's own timing ECO, clock measurement and views then run on the patched
-database unchanged, as they do on 1.0's final stage. The ECO has its own
-sign-off configuration, ``signoff/wgd_eco1.toml``, with the same locked limits,
-the patched sources, the resynthesized netlist and the ECO'd layout, and a
-frozen table whose start is the routed 1.0 database. Pins, pin order and outline
-are kept, and so are the placement and the clock tree, except the cells that the
-ECO adds, removes or moves. ``eco/frozen_except.py`` writes that table from the
-two layouts, each cell under its cause, and it is committed with the run that
-made it, so a later run that moves any other cell fails the check.
-``eco/start_digest.py`` holds the rebuilt 1.0 database to a digest of the one
-that run r11 signed off.
-
-The ECO's cells count against the final utilization bound of 58%, as every cell
-added after the floorplan does. On the ECO'd layout the project's own checks
-cover scan shift through every chain at its new length, unknown control outputs
-after reset, the SLVT share, utilization and the clock tree targets. The stage
-margins and the layer RC and slack correlations judge the full flow's stages
-and estimates, which the ECO does not run, so they are checked on the 1.0
-layout only.
-
-ECO targets
-~~~~~~~~~~~
-
-The ECO's own targets bound the frozen check's figures, and stand as goals in
-``signoff/wgd_eco1.toml``. They follow from the size of the change.
-
-* Cells added, at most 6,000. The generation bits are 512 flip-flops, 32 in
-  each of the 16 allocators. Each allocator's cones hold, for each of its 32
-  slots, the generation compare, the busy term and the next state of the slot
-  map and generation bits, together with the busy OR and the launch slot's
-  32-to-1 generation multiplexer, about 230 cells, so 3,700 for the block. Their
-  buffering adds at most one buffer for every five new cells, about 850, and the
-  new flip-flops take 32 clock leaves and the record SRAMs' address bits 16 tie
-  cells. That is 5,100, and the rest is left to the timing ECO.
-* Cells removed, at most 2,000. Every changed register's cone is rebuilt as
-  far back as a new register reaches it, so in each allocator the 1.0 slot
-  decode, 32 compares of six bits and the busy OR, goes once nothing reads it,
-  about 40 cells, and so do the next-state gates of the 32 slot map bits, two
-  or three each. That is about 120 cells, or 1,900 for the block. A first
-  count left out the next-state gates and gave 1,000, which was corrected
-  before the ECO's first sign-off run.
-* Cells moved, at most 50. The patch locks every cell of 1.0, so only a cell
-  that the timing ECO resizes can move.
-* Nets rerouted, at most 12,000. Each new cell brings about one new net, and
-  the reconnected endpoints, the rewired scan chains, the new clock leaves' nets
-  and the nets that repair buffers split add to them, some 7,200 nets whose
-  wires the patch drops. The detailed router also moves the wires of
-  neighbouring nets to make room, which a first count of 10,000 left out. The
-  frozen check counted 10,836 rerouted nets on run r13's first layout, 1.5
-  times the dropped ones, and the bound allows 1.65 times.
-
-The final utilization stays within the 58% that the floorplan allows, which
-the project's own check measures on the ECO'd layout.
+Release 1.1 was built as a functional ECO on the routed database of release
+1.0, with the RTL and testbench change as a patch applied to a copy, its own
+sign-off configuration with a frozen table, and its own targets for cells
+added, removed and moved and nets rerouted. That flow, its targets and its
+record stand at commit 3ea16e7 (run r13's record). From release 1.2 the change
+is part of the sources, and the full flow builds the generation bit like any
+other register.

@@ -109,8 +109,9 @@ def copy_model(model):
 
 
 def launch_text(launch):
-    names = ("core", "slot", "queue", "descriptor", "x", "y", "z", "reg_base", "shm_base", "waves", "barrier")
-    widths = (4, 6, 3, 16, 16, 16, 16, 7, 6, 5, 1)
+    names = ("core", "slot", "generation", "queue", "descriptor", "x", "y", "z", "reg_base", "shm_base", "waves",
+             "barrier")
+    widths = (4, wgd.SLOT_INDEX_BITS, wgd.SLOT_BITS - wgd.SLOT_INDEX_BITS, 3, 16, 16, 16, 16, 7, 6, 5, 1)
     values = []
     low = 0
     for name, width in zip(names, widths):

@@ -9,6 +9,12 @@ REG_SEGMENTS = 32
 SHM_SEGMENTS = 64
 CMP_CREDITS = 4
 
+# Record slots in use, and the slot field's spare top bit that carries each slot's generation
+SLOTS = min(REG_SEGMENTS, RECORDS)
+SLOT_BITS = 6
+SLOT_INDEX_BITS = (SLOTS - 1).bit_length()
+GENERATIONS = SLOT_INDEX_BITS == SLOT_BITS - 1
+
 ADDR_CONTROL = 0x00
 ADDR_PRIORITY = 0x04
 ADDR_CORE_ENABLE = 0x08
@@ -110,6 +116,7 @@ class Core:
     """Resources and allocation records of one compute core."""
 
     def __init__(self, totals):
+        self.generations = [0] * SLOTS
         self.set_totals(totals)
 
     def set_totals(self, totals):
@@ -117,7 +124,7 @@ class Core:
         reg_total, shm_total, wave_total, barrier_total = totals
         self.reg_map = [position >= reg_total for position in range(REG_SEGMENTS)]
         self.shm_map = [position >= shm_total for position in range(SHM_SEGMENTS)]
-        self.slots = [False] * RECORDS
+        self.slots = [False] * SLOTS
         self.free_waves = wave_total
         self.free_barriers = barrier_total
         self.records = {}
@@ -137,8 +144,22 @@ class Core:
             return False
         return packet.shm_need == 0 or longest_run(self.shm_map) >= packet.shm_need
 
+    def slot_field(self, slot):
+        if not GENERATIONS:
+            return slot
+        return (self.generations[slot] << SLOT_INDEX_BITS) | slot
+
+    def current(self, field):
+        """Slot of the workgroup that a completion's slot field names, or None for a stray."""
+        slot = field & (SLOTS - 1) if GENERATIONS else field
+        if slot not in self.records or self.slot_field(slot) != field:
+            return None
+        return slot
+
     def allocate(self, packet, dispatch):
         slot = self.slots.index(False)
+        if GENERATIONS:
+            self.generations[slot] ^= 1
         reg_base = first_fit(self.reg_map, packet.reg_need)
         shm_base = 0
         for position in range(reg_base, reg_base + packet.reg_need):
@@ -151,7 +172,7 @@ class Core:
         self.free_waves -= packet.waves
         self.free_barriers -= packet.barrier
         self.records[slot] = (reg_base, shm_base, packet, dispatch)
-        return slot, reg_base, shm_base
+        return self.slot_field(slot), reg_base, shm_base
 
     def free(self, slot):
         reg_base, shm_base, packet, dispatch = self.records.pop(slot)
@@ -459,7 +480,8 @@ class Model:
             previous = dispatch
 
     def in_flight(self):
-        return [(core, slot) for core in range(CORES) for slot in sorted(self.cores[core].records)]
+        return [(core, self.cores[core].slot_field(slot)) for core in range(CORES)
+                for slot in sorted(self.cores[core].records)]
 
     def drain(self):
         """Complete every workgroup and walk on until nothing is left."""
@@ -489,8 +511,8 @@ class Model:
 
     def complete(self, lane, identifier):
         core = lane * LANE_CORES + (identifier & 0x7)
-        slot = identifier >> 3
-        if slot not in self.cores[core].records:
+        slot = self.cores[core].current(identifier >> 3)
+        if slot is None:
             self.status |= FLAG_STRAY
             return "stray"
         dispatch = self.cores[core].free(slot)

@@ -55,6 +55,10 @@ module wgd_alloc
   localparam int SLOTS = (REG_SEGMENTS < RECORDS) ? REG_SEGMENTS : RECORDS;
   localparam int SLOT_INDEX_BITS = $clog2(SLOTS);
 
+  // Only with 32 slots of 64 does the slot field have a spare top bit, which then carries
+  // each slot's generation. Other settings decode the whole field as before.
+  localparam bit GENERATIONS = (SLOT_INDEX_BITS == SLOT_BITS - 1);
+
   logic reset;
 
   logic broadcast_valid;
@@ -151,6 +155,9 @@ module wgd_alloc
   logic [63:0] record;
   logic record_write;
   logic [SLOTS-1:0] read_hit;
+  logic [SLOTS-1:0] slot_current;
+  logic [SLOT_BITS-1:0] record_read_address;
+  logic [SLOT_BITS-1:0] slot_launched;
   logic [SLOTS-1:0] slot_set;
   logic [SLOTS-1:0] slot_clear;
 
@@ -221,7 +228,8 @@ module wgd_alloc
     held_shm_end <= (SHM_BITS+1)'(hold_shm_base) + (SHM_BITS+1)'(hold_shm_size);
   end
 
-  assign unused_held = ^{pick_reg_base[7:REG_BITS], hold_reg_base[7:REG_BITS+1], hold_reg_size[7:REG_BITS+1]};
+  // Shift the unused high bits down, since a slice of them is empty at 128 segments
+  assign unused_held = ^{pick_reg_base >> REG_BITS, hold_reg_base >> (REG_BITS + 1), hold_reg_size >> (REG_BITS + 1)};
 
   // Decode the held ranges, with a held placement in the broadcast
   // The fit engine moves the held base past a placement one edge before the placement reaches
@@ -402,7 +410,7 @@ module wgd_alloc
   wgd_sram_64x64 u_records (
     .clk(clk),
     .read_enable(read_enable),
-    .read_address(read_slot),
+    .read_address(record_read_address),
     .read_data(record_data),
     .write_enable(record_write),
     .write_address(slot_position),
@@ -428,7 +436,7 @@ module wgd_alloc
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      result_slot <= slot_position;
+      result_slot <= slot_launched;
       reg_taken_base <= reg_base;
       reg_taken_size <= stage_reg_need;
       shm_taken_base <= shm_base;
@@ -454,13 +462,42 @@ module wgd_alloc
   // Decode the slot that retirement reads and the slot taken
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      read_hit[s] = read_slot == SLOT_BITS'(s);
+      if (GENERATIONS) begin
+        read_hit[s] = read_slot[SLOT_INDEX_BITS-1:0] == SLOT_INDEX_BITS'(s);
+      end else begin
+        read_hit[s] = read_slot == SLOT_BITS'(s);
+      end
       slot_set[s] = record_write && slot_index == SLOT_INDEX_BITS'(s);
     end
   end
 
+  // Keep each slot's generation, which changes at every allocation
+  // A completion frees its slot only while the slot's generation equals the top bit that
+  // the completion returns, so a completion of an earlier occupant is a stray.
+  generate
+    if (GENERATIONS) begin : g_generation
+      logic [SLOTS-1:0] slot_generation;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          slot_generation <= '0;
+        end else begin
+          slot_generation <= slot_generation ^ slot_set;
+        end
+      end
+
+      assign slot_current = ~(slot_generation ^ {SLOTS{read_slot[SLOT_BITS-1]}});
+      assign slot_launched = {!slot_generation[slot_index], slot_index};
+      assign record_read_address = {1'b0, read_slot[SLOT_INDEX_BITS-1:0]};
+    end else begin : g_no_generation
+      assign slot_current = '1;
+      assign slot_launched = slot_position;
+      assign record_read_address = read_slot;
+    end
+  endgenerate
+
   // Free the slot that retirement reads
-  assign slot_busy = (slot_map & read_hit) != '0;
+  assign slot_busy = (slot_map & read_hit & slot_current) != '0;
   assign free_read = read_enable && slot_busy;
   assign slot_clear = free_read ? read_hit : '0;
 

@@ -223,3 +223,31 @@ Not run or not met
 - The goals on removed cells and rerouted nets were first counted too low and
   set again from their causes (Release 1.1, ECO targets, in the
   specification), the second after r13a had missed it.
+
+Found after the release
+-----------------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 3ea16e7 took 5 h 21
+min and reproduced both releases: ``SIGNOFF PASS wgd`` with 28 passed and its
+rows of ``runs/signoff.csv`` unchanged, the start digest, ``SIGNOFF PASS
+wgd_eco1`` with 29 passed, setup +22.6 ps at SS and hold +8.32 ps at FF, the
+frozen check, the project's checks on both layouts, and the two listed misses
+(the synthesis margin of 5.3% and no answer from the proof at 48 segments).
+It also showed the following, which the ECO flow keeps at that commit.
+
+- The ``wgd_eco1`` rows of ``runs/signoff.csv`` hold run r13a's figures, not
+  those of the released layout (setup +34.6 ps against +22.6 ps, hold +8.39 ps
+  against +8.32 ps), so the 1.1 record was never written from the layout that
+  it releases. The rows leave main with the ECO flow.
+- ``eco/frozen_except.py`` wrote into the ``[frozen]`` table every cell that
+  the same run moved, and every removed cell that the patch's sweep did not
+  name. The frozen check therefore could not fail on those cells for the run
+  that the table was written from. Its reason line also says that the new
+  flip-flops sit on existing clock leaves, while the patch gave them 32 leaves
+  of their own.
+- The rerouted-net target was set after the run that it bounds had measured it
+  (10,836 against 10,000, then 12,000). The targets of any later ECO are
+  derived and fixed before its first layout.
+- The README's completion-to-free row gave 4 cycles, the figure of the
+  ``latency`` and ``parked_free`` runs. The worst case of all runs is 5, in
+  ``open_close``, as the interface states it.

@@ -5,10 +5,11 @@ Each row is a run that decided something. Times are setup WNS and TNS at SS in
 mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
-``runs/signoff.csv`` holds the figures of the last whole sign-off runs, r11
-for level ``wgd`` and r13a for ``wgd_eco1``, as ``signoff run --record`` wrote
-them. Runs r13 to r15 are release 1.1, the functional ECO on r11's routed
-database, and their WNS is the flow's own after the timing ECO.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
+``wgd``, r11, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+release 1.1, the functional ECO on r11's routed database, and their WNS is the
+flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
+commit 3ea16e7.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without

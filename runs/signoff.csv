@@ -15,19 +15,3 @@ wgd,setup_slack_ns,0.093786
 wgd,synth_cells,110447
 wgd,timed_endpoints,89068
 wgd,wire_length_um,908802
-wgd_eco1,bench_free_latency_cycles,4
-wgd_eco1,bench_launch_rate,1
-wgd_eco1,bench_packet_latency_cycles,11
-wgd_eco1,cell_area_um2,18642.6
-wgd_eco1,core_area_um2,43542.3
-wgd_eco1,die_area_um2,45999.9
-wgd_eco1,excepted_endpoints,325
-wgd_eco1,exceptions,12
-wgd_eco1,hold_slack_ns,0.008385
-wgd_eco1,max_delays_ns,1.111
-wgd_eco1,period_ns,1.111
-wgd_eco1,power_mw,146.662
-wgd_eco1,setup_slack_ns,0.034639
-wgd_eco1,synth_cells,114734
-wgd_eco1,timed_endpoints,91116
-wgd_eco1,wire_length_um,1.14837e+06

@@ -73,3 +73,12 @@ xprop:
 	    --cell-models $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) --work $(CHECKS_DIR)/xprop
 	$(PYTHON) scripts/xprop_check.py --sim "$(BENCH_CMD)" --sources $(MACRO_MODELS) \
 	    --netlist $(SYNTH_DIR)/wgd.v --kit-models $(CELL_MODELS) --work $(CHECKS_DIR)/xprop_netlist --name xprop_netlist
+
+# Lint of the RTL at every register segment count that the specification allows
+# Only 32 builds the generation bit; the others must still elaborate and lint
+# clean, since from 33 up bit 5 of the slot field numbers slots.
+LINT_SEGMENTS ?= 32 48 64 128
+.PHONY: lint-settings
+lint-settings:
+	$(PYTHON) scripts/lint_settings.py --design $(DESIGN) --work $(CHECKS_DIR)/lint --segments $(LINT_SEGMENTS) \
+	    --cell-models $(KIT_CELL_MODELS)

@@ -57,6 +57,7 @@ module wgd_tb;
   real period_ns;
   realtime fall_time;
   string test;
+  string cases;
   int seed;
   longint watchdog_cycles;
   bit finishing;
@@ -306,9 +307,18 @@ module wgd_tb;
     logic [95:0] expected [$];
     logic [7:0] operation;
     logic [127:0] item;
+    int handle;
     for (int index = 0; index < CASE_WORDS; index++) begin
       case_words[index] = '0;
     end
+
+    // Fail on a missing file, which would otherwise read as an empty case list
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s (+cases=%s)", path, cases));
+      return;
+    end
+    $fclose(handle);
     $readmemh(path, case_words);
     position = 0;
     base = u_scoreboard.launch_count;
@@ -524,7 +534,7 @@ module wgd_tb;
         slot = 1;
       end
       launches_before = u_scoreboard.launch_count;
-      u_cores.complete(5, slot);
+      u_cores.complete_slot(5, slot);
       wait_launches(launches_before + 1, 200, "waiting workgroup");
       latency = int'(u_scoreboard.launch_cycle[launches_before] - u_scoreboard.last_completion_cycle[5]) - PICK_TO_PORT;
       $display("tb: completion of core 5 slot %0d at cycle %0d, waiting workgroup launched at cycle %0d, free latency %0d",
@@ -636,6 +646,7 @@ module wgd_tb;
   endfunction
 
   // Check the record slot and the first-fit bases of a launch
+  // The scoreboard checks the slot's generation in every launch, so only the slot number is compared here.
   task automatic expect_placement(input int first, input logic [15:0] descriptor, input int slot, input int reg_base,
                                   input int shm_base);
     int index;
@@ -646,9 +657,9 @@ module wgd_tb;
       return;
     end
     data = u_scoreboard.launch_log[index];
-    if (data[9:4] != 6'(slot) || data[83:77] != 7'(reg_base) || data[89:84] != 6'(shm_base)) begin
+    if (data[8:4] != 5'(slot) || data[83:77] != 7'(reg_base) || data[89:84] != 6'(shm_base)) begin
       fail($sformatf("descriptor 0x%04x on core %0d took slot %0d, register base %0d, shared-memory base %0d, %s",
-                     descriptor, data[3:0], data[9:4], data[83:77], data[89:84],
+                     descriptor, data[3:0], data[8:4], data[83:77], data[89:84],
                      $sformatf("expected %0d, %0d, %0d", slot, reg_base, shm_base)));
     end
   endtask
@@ -875,7 +886,7 @@ module wgd_tb;
     // Free the filler: the parked queue must follow
     base = u_scoreboard.launch_count;
     for (int core = 0; core < 4; core++) begin
-      u_cores.complete(core, 0);
+      u_cores.complete_slot(core, 0);
       cycles(5);
     end
     wait_launches(base + 3, 300, "released queue");
@@ -1153,7 +1164,7 @@ module wgd_tb;
   task automatic test_errors();
     int base;
     int held_slot;
-    run_cases("tests/cases/errors.hex");
+    run_cases({cases, "/errors.hex"});
     wait_drained(2000, "error cases");
     check_status("after the error cases");
 
@@ -2245,6 +2256,729 @@ module wgd_tb;
              u_scoreboard.completion_count);
   endtask
 
+  // Slot field of a logged launch
+  function automatic logic [5:0] launch_field(input int index);
+    return u_scoreboard.launch_log[index][9:4];
+  endfunction
+
+  // Wait for a descriptor's launch and check its core, record slot and register base
+  task automatic expect_launch(input int first, input logic [15:0] descriptor, input int core, input int slot,
+                               input int reg_base, output int index);
+    wait_descriptor(first, descriptor, 300, index);
+    if (index < 0) begin
+      fail($sformatf("descriptor 0x%04x was not launched within 300 cycles", descriptor));
+      return;
+    end
+    if (u_scoreboard.launch_log[index][3:0] != 4'(core)) begin
+      fail($sformatf("descriptor 0x%04x launched on core %0d, expected core %0d", descriptor,
+                     u_scoreboard.launch_log[index][3:0], core));
+    end
+    expect_placement(index, descriptor, slot, reg_base, 0);
+  endtask
+
+  // Check that a descriptor stays waiting
+  task automatic expect_waiting(input int first, input logic [15:0] descriptor, input int count, input string what);
+    cycles(count);
+    if (launch_of(first, descriptor) >= 0) begin
+      fail($sformatf("descriptor 0x%04x launched while %s", descriptor, what));
+    end
+  endtask
+
+  // Check the strays of the completions just sent, their credits and STATUS
+  task automatic expect_strays(input int strays_before, input int strays, input string what);
+    cycles(20);
+    if (!u_cores.credits_home()) begin
+      fail($sformatf("%s: completion credits not home 20 cycles later (lane 0 %0d, lane 1 %0d)", what,
+                     u_cores.credits[0], u_cores.credits[1]));
+    end
+    if (u_scoreboard.stray_count != strays_before + strays) begin
+      fail($sformatf("%s: %0d strays, the test expects %0d", what, u_scoreboard.stray_count - strays_before, strays));
+    end
+    u_scoreboard.strays_allowed = 0;
+    check_status(what);
+  endtask
+
+  // Send one completion, a stray or not, from a clean STATUS
+  task automatic complete_expecting(input int core, input logic [5:0] field, input int strays, input string what);
+    int strays_before;
+    clear_status();
+    strays_before = u_scoreboard.stray_count;
+    u_scoreboard.strays_allowed = strays;
+    $display("tb: core %0d slot field %0d: %s", core, field, what);
+    u_cores.complete(core, field);
+    expect_strays(strays_before, strays, what);
+  endtask
+
+  // Send a completion on each lane in one cycle
+  task automatic pair_expecting(input int core0, input logic [5:0] field0, input int core1, input logic [5:0] field1,
+                                input int strays, input string what);
+    int strays_before;
+    longint before0;
+    longint before1;
+    clear_status();
+    strays_before = u_scoreboard.stray_count;
+    u_scoreboard.strays_allowed = strays;
+    before0 = u_scoreboard.last_completion_cycle[core0];
+    before1 = u_scoreboard.last_completion_cycle[core1];
+    $display("tb: core %0d slot field %0d and core %0d slot field %0d in one cycle: %s", core0, field0, core1, field1,
+             what);
+    u_cores.complete_pair(core0, field0, core1, field1);
+    expect_strays(strays_before, strays, what);
+    if (u_scoreboard.last_completion_cycle[core0] == before0 || u_scoreboard.last_completion_cycle[core1] == before1
+        || u_scoreboard.last_completion_cycle[core0] != u_scoreboard.last_completion_cycle[core1]) begin
+      fail($sformatf("%s: completions sampled at cycles %0d and %0d, not in one cycle", what,
+                     u_scoreboard.last_completion_cycle[core0], u_scoreboard.last_completion_cycle[core1]));
+    end
+  endtask
+
+  // A completion repeated after its slot's first reuse
+  task automatic test_stale_completion();
+    watchdog_cycles = u_scoreboard.cycle + 4000;
+    stale_completion_case(0);
+    stale_completion_case(13);
+    check_no_miss("the stale completions");
+  endtask
+
+  task automatic stale_completion_case(input int core);
+    int base;
+    int index;
+    logic [15:0] tag;
+    logic [5:0] first_field;
+    logic [5:0] second_field;
+    tag = 16'h2100 + 16'(core << 4);
+    $display("tb: stale completion on core %0d at cycle %0d", core, u_scoreboard.cycle);
+    write_register(CORE_ENABLE, 32'(1 << core));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Take slot 0 with A, complete A, and take the slot again with B
+    send(0, tag + 0, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    expect_launch(base, tag + 0, core, 0, 0, index);
+    first_field = launch_field(index);
+    complete_expecting(core, first_field, 0, "A completes");
+    send(1, tag + 1, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    expect_launch(base, tag + 1, core, 0, 0, index);
+    second_field = launch_field(index);
+
+    // Repeat A's completion, which must leave B booked and its dispatch open
+    complete_expecting(core, first_field, 1, "A's completion repeated after B took its slot");
+
+    // Take slot 1 above B with C, and hold D, which fits only in B's segments
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 8, 0, 1, 0);
+    expect_launch(base, tag + 2, core, 1, 16, index);
+    send(3, tag + 3, 1, 1, 1, 0, 0, 0, 16, 0, 1, 0);
+    expect_waiting(base, tag + 3, 60, "B holds the only free run of 16");
+    cycles(QUIET_CYCLES);
+    check_core_free(core, "with B booked after the stray");
+
+    // Free B by its own completion, and D takes its slot and segments
+    complete_expecting(core, second_field, 0, "B completes");
+    expect_launch(base, tag + 3, core, 0, 0, index);
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "stale completion");
+  endtask
+
+  // Completions of generation 1 free their slots
+  int generation_one_slots [3] = '{31, 0, 17};
+
+  task automatic test_generation_one();
+    watchdog_cycles = u_scoreboard.cycle + 4000;
+    generation_one_case(6);
+    generation_one_case(9);
+  endtask
+
+  task automatic generation_one_case(input int core);
+    int base;
+    int index;
+    int latency;
+    logic [15:0] tag;
+    tag = 16'h2200 + 16'(core << 4);
+    $display("tb: generation 1 completions on core %0d at cycle %0d", core, u_scoreboard.cycle);
+    write_register(CORE_ENABLE, 32'(1 << core));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Fill every slot for the first time since the reset
+    send(0, tag + 0, 32, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    wait_launches(base + 32, 400, "generation 1 fill");
+    for (int position = 0; position < 32; position++) begin
+      expect_placement(base + position, tag + 0, position, position, 0);
+      if (launch_field(base + position) != 6'(32 + position)) begin
+        fail($sformatf("first launch into core %0d slot %0d has slot field %0d", core, position,
+                       launch_field(base + position)));
+      end
+    end
+
+    // Free single slots under a waiting queue, each taken by the next waiting workgroup
+    send(1, tag + 1, 3, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    expect_waiting(base, tag + 1, 40, "every slot is in flight");
+    foreach (generation_one_slots[step]) begin
+      int first;
+      first = u_scoreboard.launch_count;
+      complete_expecting(core, 6'(32 + generation_one_slots[step]), 0, "generation 1 completes");
+      expect_launch(first, tag + 1, core, generation_one_slots[step], generation_one_slots[step], index);
+      latency = int'(u_scoreboard.launch_cycle[index] - u_scoreboard.last_completion_cycle[core]) - PICK_TO_PORT;
+      $display("tb: slot %0d freed at cycle %0d, taken again at cycle %0d with slot field %0d, free latency %0d",
+               generation_one_slots[step], u_scoreboard.last_completion_cycle[core], u_scoreboard.launch_cycle[index],
+               launch_field(index), latency);
+      if (latency > FREE_LATENCY_BOUND) begin
+        fail($sformatf("free latency %0d after a generation 1 completion, bound %0d", latency, FREE_LATENCY_BOUND));
+      end
+    end
+    cycles(QUIET_CYCLES);
+    check_core_free(core, "with three slots taken again");
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "generation 1");
+    check_core_free(core, "idle");
+  endtask
+
+  // A completion repeated after two reuses of its slot
+  task automatic test_two_reuses();
+    int base;
+    int index;
+    logic [15:0] tag;
+    logic [5:0] first_field;
+    logic [5:0] third_field;
+    watchdog_cycles = u_scoreboard.cycle + 3000;
+    tag = 16'h2330;
+    $display("tb: slot 0 of core 3 taken three times");
+    write_register(CORE_ENABLE, 32'h0008);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Take slot 0 with W1, W2 and W3 in turn, each on the whole register map
+    send(0, tag + 0, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 0, 3, 0, 0, index);
+    first_field = launch_field(index);
+    complete_expecting(3, first_field, 0, "W1 completes");
+    send(1, tag + 1, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 1, 3, 0, 0, index);
+    complete_expecting(3, launch_field(index), 0, "W2 completes");
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 2, 3, 0, 0, index);
+    third_field = launch_field(index);
+    if (third_field != first_field) begin
+      fail($sformatf("W3 has slot field %0d after two reuses, W1 had %0d", third_field, first_field));
+    end
+
+    // Repeat W1's completion, which names W3's generation, so W3 is freed and its dispatch counted off
+    send(3, tag + 3, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_waiting(base, tag + 3, 40, "W3 holds the whole map");
+    complete_expecting(3, first_field, 0, "W1's completion repeated after two reuses");
+    expect_launch(base, tag + 3, 3, 0, 0, index);
+    if (u_scoreboard.ring[2].size() != 0) begin
+      fail("W3's dispatch credit did not return after the repeated completion freed it");
+    end
+
+    // Send W3's own completion, now a stray because P holds the slot
+    complete_expecting(3, third_field, 1, "W3's own completion after P took the slot");
+    send(4, tag + 4, 1, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    expect_waiting(base, tag + 4, 40, "P holds the whole map");
+    cycles(QUIET_CYCLES);
+    check_core_free(3, "with P booked");
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "two reuses");
+    check_no_miss("the two reuses");
+  endtask
+
+  // Completions on both lanes in one cycle, genuine and stale, on slot 0 of cores 2 and 10
+  task automatic test_both_lanes();
+    int base;
+    int index;
+    logic [15:0] tag;
+    logic [5:0] field_a;
+    logic [5:0] field_b;
+    logic [5:0] field_c;
+    logic [5:0] field_d;
+    logic [5:0] field_e;
+    logic [5:0] field_f;
+    watchdog_cycles = u_scoreboard.cycle + 4000;
+    tag = 16'h2400;
+    write_register(CORE_ENABLE, 32'h0404);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Take both cores with A and B of one dispatch, and free both in one cycle
+    send(0, tag + 0, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 0, 2, 0, 0, index);
+    field_a = launch_field(index);
+    expect_launch(index + 1, tag + 0, 10, 0, 0, index);
+    field_b = launch_field(index);
+    pair_expecting(2, field_a, 10, field_b, 0, "A and B of one dispatch complete");
+    if (u_scoreboard.ring[0].size() != 0) begin
+      fail("credit of the dispatch of A and B not returned");
+    end
+
+    // Take both again with C and D, then complete C with B's completion repeated
+    send(1, tag + 1, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 1, 2, 0, 0, index);
+    field_c = launch_field(index);
+    expect_launch(index + 1, tag + 1, 10, 0, 0, index);
+    field_d = launch_field(index);
+    pair_expecting(2, field_c, 10, field_b, 1, "C completes, B's completion repeated over D");
+
+    // Take core 2 with E, and hold F until D completes
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 2, 2, 0, 0, index);
+    field_e = launch_field(index);
+    send(3, tag + 3, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_waiting(base, tag + 3, 40, "D and E hold both cores");
+    if (u_scoreboard.ring[1].size() != 1) begin
+      fail("credit of the dispatch of C and D returned while D runs");
+    end
+    pair_expecting(2, field_c, 10, field_d, 1, "C's completion repeated over E, D completes");
+    expect_launch(base, tag + 3, 10, 0, 0, index);
+    field_f = launch_field(index);
+    cycles(10);
+    if (u_scoreboard.ring[1].size() != 0) begin
+      fail("credit of the dispatch of C and D not returned");
+    end
+
+    // Repeat both stale completions in one cycle, then free E and F in one cycle
+    pair_expecting(2, field_c, 10, field_d, 2, "C's and D's completions repeated over E and F");
+    send(4, tag + 4, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_waiting(base, tag + 4, 40, "E and F hold both cores");
+    cycles(QUIET_CYCLES);
+    check_core_free(2, "with E booked");
+    check_core_free(10, "with F booked");
+    pair_expecting(2, field_e, 10, field_f, 0, "E and F complete");
+    expect_launch(base, tag + 4, 2, 0, 0, index);
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "both lanes");
+    check_no_miss("the completions on both lanes");
+  endtask
+
+  // Completions at each reset's end, and a completion repeated before its slot is reused
+  task automatic test_generation_reset();
+    int base;
+    int index;
+    int strays_before;
+    longint rise_cycle;
+    logic [15:0] tag;
+    logic [5:0] field;
+    logic [5:0] stale_field;
+    logic [5:0] genuine_field;
+    watchdog_cycles = u_scoreboard.cycle + 4000;
+    tag = 16'h2500;
+    write_register(CORE_ENABLE, 32'h0101);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+
+    // Leave generation 1 in slot 0 of cores 0 and 8 with workgroups in flight
+    send(0, tag + 0, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    wait_launches(base + 2, 300, "workgroups before the core reset");
+
+    // Complete on both lanes at the first edge that takes a completion after the core reset
+    $display("tb: completions at the end of a core reset at cycle %0d", u_scoreboard.cycle);
+    core_reset(14.0);
+    cycles(1);
+    rise_cycle = u_scoreboard.cycle - 1;
+    cycles(4);
+    strays_before = u_scoreboard.stray_count;
+    u_scoreboard.strays_allowed = 2;
+    u_cores.complete_pair(0, 32, 8, 0);
+    expect_strays(strays_before, 2, "completions of either generation after the core reset");
+    if (u_scoreboard.last_completion_cycle[0] - rise_cycle != 7 || u_scoreboard.last_completion_cycle[8] - rise_cycle != 7) begin
+      fail($sformatf("completions sampled at edges %0d and %0d after the core reset, expected 7",
+                     u_scoreboard.last_completion_cycle[0] - rise_cycle, u_scoreboard.last_completion_cycle[8] - rise_cycle));
+    end
+
+    // Launch into the same slots, which start again from generation 0
+    write_register(CORE_ENABLE, 32'h0101);
+    base = u_scoreboard.launch_count;
+    send(1, tag + 1, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 1, 0, 0, 0, index);
+    field = launch_field(index);
+    expect_launch(index + 1, tag + 1, 8, 0, 0, index);
+    if (field != 6'd32 || launch_field(index) != 6'd32) begin
+      fail($sformatf("first launches after the core reset have slot fields %0d and %0d", field, launch_field(index)));
+    end
+    pair_expecting(0, 32, 8, 32, 0, "first workgroups after the core reset complete");
+
+    // Reuse slot 0 of core 0 and leave B on core 8, with W waiting for a whole core
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 2, 0, 0, 0, index);
+    stale_field = launch_field(index);
+    complete_expecting(0, stale_field, 0, "first occupant of core 0 completes");
+    send(3, tag + 3, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 3, 0, 0, 0, index);
+    expect_launch(index + 1, tag + 3, 8, 0, 0, index);
+    genuine_field = launch_field(index);
+    send(4, tag + 4, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_waiting(base, tag + 4, 40, "both cores are full");
+
+    // Complete on both lanes at the first core_clk edge after a register port reset
+    $display("tb: completions at the end of a register port reset at cycle %0d", u_scoreboard.cycle);
+    clear_status();
+    strays_before = u_scoreboard.stray_count;
+    u_scoreboard.strays_allowed = 1;
+    @(posedge core_clk);
+    #0.3;
+    reg_rst_n = 0;
+    cycles(11);
+    u_cores.complete_pair(0, stale_field, 8, genuine_field);
+    @(posedge core_clk);
+    #0.3;
+    reg_rst_n = 1;
+
+    // Number the next edge, as the scoreboard counts cycles at the falling edges
+    rise_cycle = u_scoreboard.cycle + 1;
+    expect_strays(strays_before, 1, "stale and genuine completions after the register port reset");
+    if (u_scoreboard.last_completion_cycle[0] != rise_cycle || u_scoreboard.last_completion_cycle[8] != rise_cycle) begin
+      fail($sformatf("completions sampled at cycles %0d and %0d, expected the first edge after the register port reset at cycle %0d",
+                     u_scoreboard.last_completion_cycle[0], u_scoreboard.last_completion_cycle[8], rise_cycle));
+    end
+
+    // W takes core 8 with the next generation, which the register port reset left alone
+    expect_launch(base, tag + 4, 8, 0, 0, index);
+    if (launch_field(index) != (genuine_field ^ 6'd32)) begin
+      fail($sformatf("slot field %0d after the register port reset, expected %0d", launch_field(index),
+                     genuine_field ^ 6'd32));
+    end
+    cycles(QUIET_CYCLES);
+    check_core_free(0, "booked after the stale completion");
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "register port reset");
+
+    // Repeat a completion while its slot is still free, in either generation
+    $display("tb: completions repeated before the slot is reused");
+    write_register(CORE_ENABLE, 32'h0001);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(5, tag + 5, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 5, 0, 0, 0, index);
+    field = launch_field(index);
+    complete_expecting(0, field, 0, "completes");
+    complete_expecting(0, field, 1, "repeated while the slot is free");
+    complete_expecting(0, field ^ 6'd32, 1, "other generation while the slot is free");
+    send(6, tag + 6, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 6, 0, 0, 0, index);
+    if (launch_field(index) != (field ^ 6'd32)) begin
+      fail($sformatf("slot field %0d after two strays, expected %0d", launch_field(index), field ^ 6'd32));
+    end
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_drained(1000, "repeated before reuse");
+    check_no_miss("the completions at each reset");
+  endtask
+
+  // A completion and a reuse of one slot in neighbouring cycles
+  task automatic test_neighbour_reuse();
+    int earliest;
+    int latest;
+    int nearest;
+    int positions;
+    watchdog_cycles = u_scoreboard.cycle + 20000;
+    earliest = 1000;
+    latest = -1000;
+    for (int delay = 1; delay <= 14; delay++) begin
+      repeat_around_reuse(4, delay, earliest, latest);
+      repeat_around_reuse(12, delay, earliest, latest);
+    end
+    $display("tb: repeated completions sampled from %0d to %0d cycles from the reuse's launch", earliest, latest);
+    if (earliest > -8 || latest < 2) begin
+      fail($sformatf("repeated completions cover %0d to %0d cycles around the reuse's launch, not -8 to 2",
+                     earliest, latest));
+    end
+    nearest = 1000;
+    positions = 0;
+    for (int delay = 5; delay <= 16; delay++) begin
+      free_into_stream(delay, nearest, positions);
+    end
+    $display("tb: slot 0 launched again %0d cycles after its completion at the nearest, %0d times within the stream",
+             nearest, positions);
+    if (positions < 4) begin
+      fail($sformatf("slot 0 freed within the stream %0d times, expected 4 or more", positions));
+    end
+    check_no_miss("the reuses in neighbouring cycles");
+  endtask
+
+  // Repeat A's completion some cycles after its first, while B waits to reuse the slot
+  task automatic repeat_around_reuse(input int core, input int delay, inout int earliest, inout int latest);
+    int base;
+    int index;
+    int strays_before;
+    int offset;
+    logic [15:0] tag;
+    logic [5:0] field;
+    tag = 16'h2600 + 16'(core << 4);
+    write_register(CORE_ENABLE, 32'(1 << core));
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(0, tag + 0, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_launch(base, tag + 0, core, 0, 0, index);
+    field = launch_field(index);
+    send(1, tag + 1, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+    expect_waiting(base, tag + 1, 30, "A holds the whole map");
+
+    // Send A's completion, and again after the delay
+    clear_status();
+    strays_before = u_scoreboard.stray_count;
+    u_scoreboard.strays_allowed = 1;
+    u_cores.complete(core, field);
+    cycles(delay);
+    u_cores.complete(core, field);
+    expect_launch(base, tag + 1, core, 0, 0, index);
+    expect_strays(strays_before, 1, $sformatf("A's completion repeated %0d cycles later", delay));
+    offset = int'(u_scoreboard.last_stray_cycle - u_scoreboard.launch_cycle[index]);
+    $display("tb: core %0d: A completed at cycle %0d and again at cycle %0d, B launched into its slot at cycle %0d",
+             core, u_scoreboard.last_free_cycle[core], u_scoreboard.last_stray_cycle, u_scoreboard.launch_cycle[index]);
+    earliest = offset < earliest ? offset : earliest;
+    latest = offset > latest ? offset : latest;
+
+    // Check that B stays booked
+    send(2, tag + 2, 1, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    expect_waiting(base, tag + 2, 30, "B holds the whole map");
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_home(1000, "repeat around a reuse");
+  endtask
+
+  // Free slot 0 while a stream of picks takes the slots above it
+  task automatic free_into_stream(input int delay, inout int nearest, inout int positions);
+    int base;
+    int index;
+    int taker;
+    int distance;
+    longint freed;
+    logic [15:0] tag;
+    logic [5:0] field;
+    tag = 16'h2750;
+    write_register(CORE_ENABLE, 32'h0020);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(0, tag + 0, 1, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    expect_launch(base, tag + 0, 5, 0, 0, index);
+    field = launch_field(index);
+
+    // Send a stream of 12 and complete A some cycles later
+    send(1, tag + 1, 12, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+    cycles(delay);
+    u_cores.complete(5, field);
+    wait_launches(base + 13, 300, "stream");
+    cycles(4);
+    freed = u_scoreboard.last_free_cycle[5];
+
+    // Find the stream pick that took slot 0 with the other generation
+    taker = -1;
+    for (int position = base + 1; position < base + 13; position++) begin
+      if (u_scoreboard.launch_log[position][8:4] == 5'd0) begin
+        taker = position;
+      end
+    end
+    if (taker >= 0) begin
+      distance = int'(u_scoreboard.launch_cycle[taker] - freed);
+      $display("tb: A completed at cycle %0d, stream workgroup %0d launched into slot 0 with slot field %0d %0d cycles later",
+               freed, taker - base - 1, launch_field(taker), distance);
+      if (launch_field(taker) != (field ^ 6'd32)) begin
+        fail($sformatf("stream pick took slot 0 with slot field %0d, expected %0d", launch_field(taker),
+                       field ^ 6'd32));
+      end
+      if (taker < base + 12) begin
+        positions++;
+      end
+      nearest = distance < nearest ? distance : nearest;
+    end else begin
+      $display("tb: A completed at cycle %0d, after the stream's picks", freed);
+    end
+
+    // Repeat A's completion, a stray whether or not the slot was taken
+    complete_expecting(5, field, 1, "A's completion repeated after the stream");
+    cycles(QUIET_CYCLES);
+    check_core_free(5, "after the stream and the repeated completion");
+    u_cores.hold = 0;
+    u_cores.release_all();
+    wait_home(1000, "stream");
+  endtask
+
+  // Round-robin picks that come apart in time
+  // Each pick must go to the core after the last one picked, however many cycles passed without a pick.
+  int round_robin_gaps [8] = '{0, 1, 4, 7, 16, 23, 37, 60};
+
+  task automatic test_round_robin_gaps();
+    int base;
+    int previous;
+    int core;
+    logic [15:0] tag;
+    watchdog_cycles = u_scoreboard.cycle + 6000;
+    tag = 16'h7000;
+    write_register(CONTROL, 32'h401);
+    u_cores.hold = 1;
+    base = u_scoreboard.launch_count;
+    send(0, tag, 1, 1, 1, 0, 0, 0, 1, 1, 1, 0);
+    wait_launches(base + 1, 200, "first round-robin pick");
+    previous = u_scoreboard.launch_log[base][3:0];
+    $display("tb: round-robin: first pick on core %0d at cycle %0d", previous, u_scoreboard.launch_cycle[base]);
+
+    // Send one workgroup after each gap
+    foreach (round_robin_gaps[index]) begin
+      cycles(round_robin_gaps[index]);
+      send(index % 2, tag + 16'(index + 1), 1, 1, 1, 0, 0, 0, 1 + index % 3, index % 4, 1, 0);
+      wait_launches(base + index + 2, 200, "round-robin pick");
+      core = u_scoreboard.launch_log[base + index + 1][3:0];
+      $display("tb: round-robin: workgroup sent %0d cycles after the last launch went to core %0d at cycle %0d",
+               round_robin_gaps[index], core, u_scoreboard.launch_cycle[base + index + 1]);
+      if (core != (previous + 1) % 16) begin
+        fail($sformatf("round-robin pick after a gap of %0d cycles went to core %0d, expected core %0d",
+                       round_robin_gaps[index], core, (previous + 1) % 16));
+      end
+      previous = core;
+    end
+    u_cores.release_all();
+    wait_home(600, "round-robin gaps");
+    u_cores.hold = 0;
+    write_register(CONTROL, 32'h400);
+  endtask
+
+  // Starving flag of queues that launched and never parked, at small retry limits
+  task automatic test_starving_after_launch();
+    int base;
+    logic [31:0] state;
+    logic [15:0] tag;
+    watchdog_cycles = u_scoreboard.cycle + 6000;
+    for (int limit = 1; limit <= 3; limit++) begin
+      tag = 16'h8000 + 16'(limit << 4);
+      $display("tb: starving after launch: RETRY_LIMIT %0d at cycle %0d", limit, u_scoreboard.cycle);
+      write_register(CONTROL, 32'(limit << 8));
+      u_cores.hold = 1;
+      base = u_scoreboard.launch_count;
+
+      // Launch on queue 0, then read its state
+      send(0, tag + 0, 2, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+      wait_launches(base + 2, 200, "queue 0 launches");
+      cycles(8);
+      u_registers.read(QUEUE_STATE, state);
+      if (state[17:16] != 2'b00) begin
+        fail($sformatf("QUEUE_STATE of queue 0 is 0x%08x after two launches and no park at RETRY_LIMIT %0d, starving %b parked %b",
+                       state, limit, state[17], state[16]));
+      end
+
+      // Check that queue 1 at equal priority goes on
+      send(1, tag + 1, 2, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+      wait_launches(base + 4, 200, "queue 1 beside a queue that never parked");
+      u_registers.read(QUEUE_STATE + 8'h4, state);
+      if (state[17:16] != 2'b00) begin
+        fail($sformatf("QUEUE_STATE of queue 1 is 0x%08x after two launches and no park at RETRY_LIMIT %0d", state,
+                       limit));
+      end
+      u_cores.release_all();
+      wait_home(600, "starving after launch");
+    end
+    u_cores.hold = 0;
+    write_register(CONTROL, 32'h400);
+  endtask
+
+  // Retry counts of queues that never park, at small retry limits
+  // Keep every queue at priority 0, where a starving queue would hold all the others.
+  task automatic test_idle_starving();
+    int base;
+    longint span;
+    logic [31:0] state;
+    watchdog_cycles = u_scoreboard.cycle + 6000;
+    write_register(PRIORITY, 32'h0);
+    for (int limit = 1; limit <= 2; limit++) begin
+      $display("tb: idle starving: RETRY_LIMIT %0d at cycle %0d", limit, u_scoreboard.cycle);
+      write_register(CONTROL, 32'(limit << 8));
+
+      // Read every queue's state before any traffic
+      for (int queue = 0; queue < 8; queue++) begin
+        u_registers.read(QUEUE_STATE + 8'(4 * queue), state);
+        if (state[17:16] != 2'b00) begin
+          fail($sformatf("QUEUE_STATE of idle queue %0d is 0x%08x at RETRY_LIMIT %0d, starving %b parked %b", queue,
+                         state, limit, state[17], state[16]));
+        end
+      end
+
+      // Send a burst on queue 3 that must launch one workgroup per cycle
+      u_cores.hold = 1;
+      base = u_scoreboard.launch_count;
+      for (int index = 0; index < 16; index++) begin
+        send(3, 16'(16'h9000 + 16'(limit << 8) + index), 2, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+      end
+      wait_launches(base + 32, 1000, "burst beside idle queues");
+      span = u_scoreboard.launch_cycle[base + 31] - u_scoreboard.launch_cycle[base];
+      $display("tb: idle starving: 32 launches in cycles %0d to %0d", u_scoreboard.launch_cycle[base],
+               u_scoreboard.launch_cycle[base + 31]);
+      if (span != 31) begin
+        fail($sformatf("32 launches of queue 3 took %0d cycles at RETRY_LIMIT %0d with every other queue idle",
+                       span + 1, limit));
+      end
+
+      // Read every queue's state again once the burst has launched
+      for (int queue = 0; queue < 8; queue++) begin
+        u_registers.read(QUEUE_STATE + 8'(4 * queue), state);
+        if (state[17:16] != 2'b00) begin
+          fail($sformatf("QUEUE_STATE of queue %0d is 0x%08x after the burst at RETRY_LIMIT %0d, starving %b parked %b",
+                         queue, state, limit, state[17], state[16]));
+        end
+      end
+      u_cores.release_all();
+      u_cores.hold = 0;
+      wait_home(1000, "idle starving");
+    end
+    write_register(CONTROL, 32'h400);
+  endtask
+
+  // Register fit bound of a free run that ends at the top of the map
+  // A pick placed in a lower run lowers the bound for a while. After the quiet time the bound must hold the top
+  // run again, and a workgroup that needs all of it must launch there.
+  int top_run_lengths [3] = '{3, 4, 5};
+
+  task automatic test_top_run();
+    int base;
+    int index;
+    logic [15:0] tag;
+    watchdog_cycles = u_scoreboard.cycle + 20000;
+    u_cores.hold = 1;
+    for (int core = 0; core < 16; core++) begin
+      write_register(CORE_ENABLE, 32'(1 << core));
+      foreach (top_run_lengths[length_index]) begin
+        int length;
+        length = top_run_lengths[length_index];
+        tag = 16'hC000 + 16'(core << 8) + 16'(length << 4);
+        $display("tb: top run of %0d register segments on core %0d at cycle %0d", length, core, u_scoreboard.cycle);
+        base = u_scoreboard.launch_count;
+
+        // Fill the map with runs of 3, the middle and the top run
+        send(0, tag + 0, 1, 1, 1, 0, 0, 0, 3, 0, 1, 0);
+        send(0, tag + 1, 1, 1, 1, 0, 0, 0, 29 - length, 0, 1, 0);
+        send(0, tag + 2, 1, 1, 1, 0, 0, 0, length, 0, 1, 0);
+        wait_launches(base + 3, 200, "top run fill");
+
+        // Free 0-2 and the top run, then take 0-2 again
+        complete_launch(base, tag + 0, 0);
+        complete_launch(base, tag + 2, 0);
+        cycles(QUIET_CYCLES + 8);
+        check_core_free(core, $sformatf("with runs of 3 and %0d free", length));
+        send(0, tag + 3, 1, 1, 1, 0, 0, 0, 3, 0, 1, 0);
+        wait_launches(base + 4, 200, "pick below the top run");
+        cycles(QUIET_CYCLES + 8);
+        check_core_free(core, $sformatf("with the top run of %0d free", length));
+
+        // Send a workgroup that needs the whole top run
+        send(0, tag + 4, 1, 1, 1, 0, 0, 0, length, 0, 1, 0);
+        wait_descriptor(base, tag + 4, 200, index);
+        if (index < 0) begin
+          fail($sformatf("core %0d: a workgroup of %0d register segments did not launch into the free top run", core,
+                         length));
+        end else if (u_scoreboard.launch_log[index][83:77] != 7'(32 - length)) begin
+          fail($sformatf("core %0d: a workgroup of %0d register segments took base %0d, expected %0d", core, length,
+                         u_scoreboard.launch_log[index][83:77], 32 - length));
+        end
+        u_cores.release_all();
+        wait_home(600, "top run");
+      end
+    end
+    u_cores.hold = 0;
+    write_register(CORE_ENABLE, 32'hFFFF);
+    check_no_miss("the top runs");
+  endtask
+
   // One process per test, so that each builds on its own
   bit started;
   bit done;
@@ -2287,7 +3021,7 @@ module wgd_tb;
     forever begin
       wait (started);
       if (test == "policy") begin
-        run_cases("tests/cases/policy.hex");
+        run_cases({cases, "/policy.hex"});
         done = 1;
       end
       wait (!started);
@@ -2298,7 +3032,7 @@ module wgd_tb;
     forever begin
       wait (started);
       if (test == "registers") begin
-        run_cases("tests/cases/registers.hex");
+        run_cases({cases, "/registers.hex"});
         done = 1;
       end
       wait (!started);
@@ -2462,6 +3196,116 @@ module wgd_tb;
   initial begin
     forever begin
       wait (started);
+      if (test == "stale_completion") begin
+        test_stale_completion();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "generation_one") begin
+        test_generation_one();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "two_reuses") begin
+        test_two_reuses();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "both_lanes") begin
+        test_both_lanes();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "generation_reset") begin
+        test_generation_reset();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "neighbour_reuse") begin
+        test_neighbour_reuse();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "round_robin_gaps") begin
+        test_round_robin_gaps();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "starving_after_launch") begin
+        test_starving_after_launch();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "idle_starving") begin
+        test_idle_starving();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
+      if (test == "top_run") begin
+        test_top_run();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
       known = 0;
       known += test == "workload";
       known += test == "small_dispatches";
@@ -2482,6 +3326,16 @@ module wgd_tb;
       known += test == "parked_free";
       known += test == "open_close";
       known += test == "first_fit";
+      known += test == "stale_completion";
+      known += test == "generation_one";
+      known += test == "two_reuses";
+      known += test == "both_lanes";
+      known += test == "generation_reset";
+      known += test == "neighbour_reuse";
+      known += test == "round_robin_gaps";
+      known += test == "starving_after_launch";
+      known += test == "top_run";
+      known += test == "idle_starving";
       if (known == 0) begin
         fail($sformatf("unknown test %s", test));
         done = 1;
@@ -2540,11 +3394,14 @@ module wgd_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
     void'($urandom(seed));
     split_tests(test_list);
     test = parts[0];
     watchdog_cycles = 60000;
-    $display("tb: tests %s, seed %0d, core_clk period %.3f ns", test_list, seed, period_ns);
+    $display("tb: tests %s, seed %0d, core_clk period %.3f ns, cases in %s", test_list, seed, period_ns, cases);
 
     // Leave reset
     #20.0;

@@ -16,7 +16,8 @@ module wgd_tb_cores (
 
   localparam int CMP_CREDITS = 4;
 
-  // Workgroups running, by core and record slot
+  // Workgroups running, by core and the slot field as launched
+  // The field's top bit is the slot's generation, so one record slot has two entries.
   bit running [1024];
   longint due [1024];
   longint cycle;
@@ -65,9 +66,23 @@ module wgd_tb_cores (
     errors++;
   endtask
 
-  // Complete one workgroup or a made-up slot at the next chance
+  // Complete one workgroup or a made-up slot field at the next chance
   task automatic complete(input int core, input int slot);
     forced_id[core / 8].push_back(((slot & 63) << 3) | (core % 8));
+  endtask
+
+  // Complete the workgroup that runs in a record slot, with the field it was launched with
+  task automatic complete_slot(input int core, input int slot);
+    complete(core, running[core * 64 + 32 + (slot & 31)] ? 32 + (slot & 31) : slot & 31);
+  endtask
+
+  // Send one completion on each lane in the same cycle
+  task automatic complete_pair(input int core0, input int slot0, input int core1, input int slot1);
+    if (credits[0] == 0 || credits[1] == 0 || forced_id[0].size() != 0 || forced_id[1].size() != 0) begin
+      fail("completion pair asked for while a lane has no credit or other completions wait");
+    end
+    forced_id[0].push_back(((slot0 & 63) << 3) | (core0 % 8));
+    forced_id[1].push_back(((slot1 & 63) << 3) | (core1 % 8));
   endtask
 
   // Let every held workgroup run out
@@ -111,8 +126,8 @@ module wgd_tb_cores (
         int slot;
         core = launch_data[3:0];
         slot = launch_data[9:4];
-        if (running[core * 64 + slot]) begin
-          fail($sformatf("launch to core %0d slot %0d, which still runs a workgroup", core, slot));
+        if (running[core * 64 + slot] || running[core * 64 + (slot ^ 32)]) begin
+          fail($sformatf("launch to core %0d slot field %0d, whose record slot still runs a workgroup", core, slot));
         end
         running[core * 64 + slot] = 1;
         if (hold) begin

@@ -31,6 +31,7 @@ module wgd_tb_scoreboard (
   localparam int SERIALS = 8192;
   localparam int LOG = 65536;
   localparam int REG_SEGMENTS = 32;
+  localparam int SLOT_INDEX_BITS = 5;
   localparam int ENABLE_GRACE = 12;
   localparam int ACK_FALL_EDGES = 3;
 
@@ -65,8 +66,11 @@ module wgd_tb_scoreboard (
   int ring [8][$];
   int pending_framing [8];
 
-  // Workgroups in flight, by core and record slot
+  // Workgroups in flight, by core and record slot, and each slot's generation
+  // The generation sits in the slot field's top bit, which 32 slots leave spare. It changes at every
+  // launch into the slot and is 0 after a core reset.
   bit busy [1024];
+  bit generation [1024];
   int flight_serial [1024];
   int flight_reg_base [1024];
   int flight_shm_base [1024];
@@ -101,8 +105,10 @@ module wgd_tb_scoreboard (
   int launch_count;
   int completion_count;
   longint last_completion_cycle [16];
+  longint last_free_cycle [16];
   int stray_count;
   int strays_allowed;
+  longint last_stray_cycle;
   int overflow_count;
   int framing_count;
   int grid_count;
@@ -133,6 +139,7 @@ module wgd_tb_scoreboard (
     completion_count = 0;
     stray_count = 0;
     strays_allowed = 0;
+    last_stray_cycle = -1;
     overflow_count = 0;
     framing_count = 0;
     grid_count = 0;
@@ -167,6 +174,7 @@ module wgd_tb_scoreboard (
     end
     for (int index = 0; index < 1024; index++) begin
       busy[index] = 0;
+      generation[index] = 0;
     end
     for (int core = 0; core < 16; core++) begin
       reg_used[core] = 0;
@@ -179,6 +187,7 @@ module wgd_tb_scoreboard (
       total_waves[core] = 64;
       total_barriers[core] = 16;
       last_completion_cycle[core] = -1;
+      last_free_cycle[core] = -1;
     end
     flight_total = 0;
     enable = 16'hFFFF;
@@ -342,6 +351,7 @@ module wgd_tb_scoreboard (
   task automatic check_launch(input logic [95:0] data);
     int core;
     int slot;
+    bit slot_generation;
     int queue;
     int serial;
     int found;
@@ -354,13 +364,15 @@ module wgd_tb_scoreboard (
       return;
     end
     core = data[3:0];
-    slot = data[9:4];
+    slot = data[SLOT_INDEX_BITS+3:4];
+    slot_generation = data[9];
     queue = data[12:10];
     reg_base = data[83:77];
     shm_base = data[89:84];
     if (trace) begin
-      $display("trace: cycle %0d launch core %0d slot %0d queue %0d descriptor 0x%04x x %0d y %0d z %0d reg %0d shm %0d",
-               cycle, core, slot, queue, data[28:13], data[44:29], data[60:45], data[76:61], reg_base, shm_base);
+      $display("trace: cycle %0d launch core %0d slot %0d generation %0d queue %0d descriptor 0x%04x x %0d y %0d z %0d reg %0d shm %0d",
+               cycle, core, slot, slot_generation, queue, data[28:13], data[44:29], data[60:45], data[76:61], reg_base,
+               shm_base);
     end
     launch_log[launch_count % LOG] = data;
     launch_cycle[launch_count % LOG] = cycle;
@@ -420,11 +432,18 @@ module wgd_tb_scoreboard (
       end
     end
 
-    // Resources of the core
+    // Record slot and its generation
     if (busy[core * 64 + slot]) begin
       fail($sformatf("launch to core %0d record slot %0d, which is in flight", core, slot));
       return;
     end
+    if (slot_generation == generation[core * 64 + slot]) begin
+      fail($sformatf("launch to core %0d record slot %0d carries generation %0d, expected %0d", core, slot,
+                     slot_generation, !generation[core * 64 + slot]));
+      return;
+    end
+
+    // Resources of the core
     if (reg_base + dispatches[found].reg_need > total_reg[core]) begin
       fail($sformatf("core %0d register range %0d+%0d beyond its total %0d", core, reg_base,
                      dispatches[found].reg_need, total_reg[core]));
@@ -458,6 +477,7 @@ module wgd_tb_scoreboard (
       fail($sformatf("core %0d barriers in flight beyond its total %0d", core, total_barriers[core]));
     end
     busy[core * 64 + slot] = 1;
+    generation[core * 64 + slot] = slot_generation;
     flight_serial[core * 64 + slot] = found;
     flight_reg_base[core * 64 + slot] = reg_base;
     flight_shm_base[core * 64 + slot] = shm_base;
@@ -481,25 +501,36 @@ module wgd_tb_scoreboard (
     end
   end
 
-  task automatic retire(input int core, input int slot);
+  // A completion frees its slot only while the slot holds a workgroup of the generation it names
+  task automatic retire(input int core, input logic [5:0] field);
+    int slot;
+    bit slot_generation;
     int serial;
     int reg_need;
     int shm_need;
+    slot = field[SLOT_INDEX_BITS-1:0];
+    slot_generation = field[5];
     completion_count++;
     last_completion_cycle[core] = cycle;
     if (trace) begin
-      $display("trace: cycle %0d completion core %0d slot %0d", cycle, core, slot);
+      $display("trace: cycle %0d completion core %0d slot %0d generation %0d", cycle, core, slot, slot_generation);
     end
-    if (!busy[core * 64 + slot]) begin
+    if (!busy[core * 64 + slot] || generation[core * 64 + slot] != slot_generation) begin
       stray_count++;
+      last_stray_cycle = cycle;
       flags[5] = 1;
       if (strays_allowed > 0) begin
         strays_allowed--;
+      end else if (!busy[core * 64 + slot]) begin
+        fail($sformatf("completion for core %0d slot %0d generation %0d, which holds no workgroup", core, slot,
+                       slot_generation));
       end else begin
-        fail($sformatf("completion for core %0d slot %0d, which holds no workgroup", core, slot));
+        fail($sformatf("completion for core %0d slot %0d generation %0d, which holds a workgroup of generation %0d",
+                       core, slot, slot_generation, generation[core * 64 + slot]));
       end
       return;
     end
+    last_free_cycle[core] = cycle;
     serial = flight_serial[core * 64 + slot];
     reg_need = dispatches[serial].reg_need;
     shm_need = dispatches[serial].shm_need;

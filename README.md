@@ -9,31 +9,35 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.1 signed off as a functional ECO of release 1.0, with
-project targets open as listed below.** Release 1.1 adds a generation bit to
-each record slot, so that a duplicate completion after its slot's first reuse
-is dropped as a stray instead of freeing the later workgroup (design review
-DR6, narrowed to one reuse). It is made as a functional ECO on the routed
-database of release 1.0: the RTL and testbench change stands as a patch in
-`eco/`, the frozen 1.0 sources and scripts still rebuild and sign off 1.0, and
-`eco/patch.tcl` takes that database to the ECO'd one. The 1.1 figures come from
-the release run r14 on the layout of run r13, made by the scripts of commit
-`697b8f4`, which ended in `SIGNOFF PASS wgd_eco1: 30 passed`, and the
-project's checks on the same layout, as [runs/](runs/runs.rst) records them.
-Run r13 started from the routed database of run r11, whose digest it matched;
-a whole `make signoff` from a clean checkout, which rebuilds 1.0 before the
-ECO, was not run for 1.1. The release run r15 of level `wgd` on the same build
-ended in `SIGNOFF PASS wgd: 29 passed`. Release 1.1 is tag `v1.1`. The 1.0 figures below come from
-the closure run r11 of commit `1be5416`: one `make signoff` from a clean
-checkout, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`, and the
-release run r12 on the same build, and release 1.0 is tag `v1.0`. The tools
-are listed in [tools/README.rst](tools/README.rst).
+**Status: release 1.2 in progress on main, not signed off.** Main holds the
+function of release 1.1 in its sources, and release 1.2 is the timing work
+that closes the setup margin after synthesis on a full flow. Until its run
+lands, the signed-off releases are those below, each at its own commit. The
+tools are listed in [tools/README.rst](tools/README.rst).
+
+### Releases
+
+| Release | Commit | Contents | Rebuild and sign-off |
+|---|---|---|---|
+| 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
+| 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
+| 1.2 | main | 1.1's function built by the full flow, with the fit engine's next-state logic taken off its one-cycle loops | in progress |
+
+The 1.1 figures come from the release run r14 on the layout of run r13, made
+by the scripts of commit `697b8f4`, which ended in
+`SIGNOFF PASS wgd_eco1: 30 passed`, and the project's checks on the same
+layout, as [runs/](runs/runs.rst) records them. Run r13 started from the
+routed database of run r11, whose digest it matched. The release run r15 of
+level `wgd` on the same build ended in `SIGNOFF PASS wgd: 29 passed`. The 1.0
+figures come from the closure run r11 of commit `1be5416`: one `make signoff`
+from a clean checkout, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`,
+and the release run r12 on the same build.
 
 ### Release 1.1
 
 | Target | Specification | Measured (runs r13 and r14) | Met |
 |---|---|---|---|
-| Function | a stray for a duplicate after one reuse; ports, registers, latency bounds and launch rate as in 1.0 | 12 bench runs pass on the patched RTL and on the ECO'd netlist; latencies 11 and 4 cycles, 1.000 launches a cycle | yes |
+| Function | a stray for a duplicate after one reuse; ports, registers, latency bounds and launch rate as in 1.0 | 12 bench runs pass on the patched RTL and on the ECO'd netlist; latencies 11 and 5 cycles (the worst of all runs, in `open_close`), 1.000 launches a cycle | yes |
 | Equivalence | the ECO'd netlist equals the resynthesized patched RTL | proved, and equal to the patched RTL | yes |
 | Frozen layout | pins, pin order, outline, placement and clock tree of 1.0 kept but for the listed cells | no other change | yes |
 | Cells added | at most 6,000 | 5,314 | yes |
@@ -53,7 +57,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 Stage margins and the layer RC and slack correlations judge the full flow,
 which the ECO does not run, and stand for 1.0 only. The proof at 48 segments
-stands in `signoff/pending`. The ECO's worst setup path runs from a generation
+had no answer and was listed as pending at commit `3ea16e7`. The ECO's worst setup path runs from a generation
 bit to a slot map bit of core 6. The fit engine path that was 1.0's worst,
 `u_fit.visit[0]` to `u_fit.shm_bound[8]`, is unchanged by the ECO: timed with
 each layout's sign-off parasitics at SS and without sign-off's derates, it
@@ -66,7 +70,7 @@ has +93.1 ps on 1.0 and +92.8 ps on 1.1.
 | Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +93.8 ps at SS, hold +8.25 ps at FF; shift setup +908.5 ps at SS, hold +8.25 ps at FF; 39 of 39 slack items pass | yes |
 | Register clock, 250 MHz | met | met in func and shift at every corner | yes |
 | Packet to first launch | at most 12 cycles | 11 | yes |
-| Completion to free | at most 5 cycles | 4 | yes |
+| Completion to free | at most 5 cycles | 5, the worst of all runs, in `open_close` (4 in `latency` and `parked_free`) | yes |
 | Launch rate | 1.0 per cycle | 1.000 | yes |
 | Cells | about 50,000 | 110,447 after synthesis (planned size corrected, DR11) | no |
 | SRAM macros | 20 | 20 | yes |
@@ -117,10 +121,8 @@ sources and the testbench with its coverage and mutants
 (`signoff run signoff/wgd.toml -j 11 --only lock,design,bench,coverage,mutants`).
 The other synthesizes the block, places it, holds the placement to the
 floorplan and scan targets, runs the early sign-off on the placed design, and
-proves the synthesized and placed netlists equal to the RTL. It then applies
-the release 1.1 patch to a copy, lints it at four register segment counts, and
-runs the sign-off command on the patched sources and testbench
-(`signoff run signoff/wgd_eco1.toml --only lock,design,bench`). Each step writes
+proves the synthesized and placed netlists equal to the RTL. It then lints the
+RTL at four register segment counts (`make lint-settings`). Each step writes
 its log to `build/ci`, and only a failing step's tail is printed. The last line
 counts the steps that passed and failed, and `make ci` fails when any step
 fails or does not run. The branches take 15 cores. On a smaller machine, set
@@ -132,14 +134,12 @@ Other targets:
 |---|---|
 | `make synth` | the netlist and cell counts by unit in `build/syn` |
 | `make place` | floorplan, macros, power grid, placement and scan chains in `build/pnr` |
-| `make layout` | every stage to the ECO'd layout and GDS |
-| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks, then the same for release 1.1: the start digest, `make eco1-layout`, sign-off of `signoff/wgd_eco1.toml` and the ECO's own checks |
-| `make eco1-layout` | the release 1.1 patch applied to `build/eco1/src`, its synthesis, the changed cones, the patched and rerouted 1.0 database, the timing ECO and the views in `build/eco1/pnr` |
-| `make eco1-checks eco1-lint eco1-settings` | the own checks on the ECO'd layout, lint of the patched RTL at 32, 48, 64 and 128 register segments, and its proof against 1.0 at 48, 64 and 128 |
-| `make eco1-frozen ECO_RUN=rNN` | the frozen table `signoff/wgd_eco1.frozen.toml` from the start and ECO'd layouts |
+| `make layout` | every stage to the final layout after the timing ECO, and its GDS |
+| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks and the lint at every register segment count |
 | `make checks` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift, unknown outputs |
 | `make views` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
 | `make bench` | every testbench run in the simulator |
+| `make lint-settings` | lint of the RTL at `REG_SEGMENTS` 32, 48, 64 and 128 |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
