@@ -52,3 +52,7 @@ endef
 
 clean::
 	rm -rf $(EQUIV_DIR)
+
+# One unit's netlist or reference, and its proof job, for the proofs against release 1.1
+UNIT_SYNTH_CMD = $(SYNTH) tools/unit_equiv.tcl
+UNIT_JOB_CMD = $(PYTHON) tools/unit_equiv_job.py --template tools/equiv.yaml.in
