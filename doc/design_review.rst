@@ -13,6 +13,13 @@ sign-off run r08, and the last column names the run that shows each fixed.
 The plan for the generation bit of release 1.1 was reviewed in the same way.
 DR27 to DR30 came from a first review of it, and DR31 to DR36 from a second
 one by a reviewer who had only the requirements and the plan.
+The plan of release 1.2, which takes the fit engine's next-state logic off its
+one-cycle loops, was reviewed by a reader who had the requirements, the plan,
+and the specification, interface, fit engine RTL and run records of 1.1
+(DR37 to DR41). The detailed fit engine design was then reviewed by a reader
+who had only the requirements, the specification and the restructured RTL,
+and who checked it against a one-step model of the specification's rules in
+random simulation (DR42 to DR44).
 
 .. list-table::
    :header-rows: 1
@@ -340,4 +347,69 @@ one by a reviewer who had only the requirements and the plan.
        floorplan and scan check runs on the ECO'd layout, and the run's record
        gives the chain lengths before and after.
      - ``make eco1-checks``; release 1.1 run record
-
+   * - DR37
+     - The lookahead listed no fit bits for the workgroup that most often
+       becomes head. In a sustained stream each head is loaded from the
+       walker's output on ``take_wire``, so bits taken from a stale
+       ``skid[0]`` that needed 1 wave would pick a 16-wave workgroup for a
+       core with 4 free waves.
+     - high
+     - The candidates are those that the RTL loads. No fit-bit lookahead is
+       built, because the path list does not name the compares.
+     - ``workload`` rate; ``make fit-assertions`` in all 12 runs
+   * - DR38
+     - A credit entering the fit a cycle late gives 6 cycles of free latency
+       in ``open_close``, and in ``parked_wake`` a single credit tested
+       before it applies clears the retry with nothing left to release it.
+     - high
+     - Credits and drained totals enter the cycle in which they arrive. Only
+       the report bound is formed a cycle ahead. The free latency is stated
+       as 5 of 5 in ``open_close``.
+     - ``latency,open_close`` and ``parked_wake``; ``make trace-compare``
+   * - DR39
+     - Taking the compares and pick off the loop leaves the raise chain and
+       the running-sum adders after the pick whole.
+     - high
+     - Sums, debits and counts are formed for each candidate, and the raise
+       is formed per lane before the pick, in that order.
+     - the path list by endpoint class, run r16
+   * - DR40
+     - A full fit-bit lookahead needs some 800 to 1,100 um2 against 1,059 um2
+       of headroom to the 58% bound.
+     - medium
+     - Lookahead only for listed compares, and a stop at 700 um2 of added
+       cells at the first synthesis.
+     - area by unit, run r16
+   * - DR41
+     - An in-order trace comparison cannot tell a lookahead error from an
+       allowed late entry, and the self-checking bench passes both.
+     - medium
+     - No source lags, so the launch and completion traces are compared with
+       1.1 cycle for cycle, and every candidate has an assertion against the
+       1.1 expression.
+     - ``make trace-compare``; ``make fit-assertions``
+   * - DR42
+     - A ``CORE_TOTALS`` write in the cycle just before one of the core's
+       visits makes it ignore five reports, not four, and the first report
+       is used 41 cycles after the write, where the specification said 32 to
+       39. The ignore count falls in the cycle before a visit, and a term
+       formed while it is 1 is dropped. Release 1.1 behaves the same.
+     - medium
+     - The specification states the behaviour (four or five visits, 34 to 41
+       cycles). The RTL keeps it, because release 1.2 keeps every next value
+       of 1.1. Ignoring is conservative and books no core twice.
+     - ``make fit-assertions`` (``ignore_count`` and the report bounds)
+   * - DR43
+     - The duplicated arithmetic of the candidates was built with no stated
+       area.
+     - medium
+     - The specification gives the fit engine's area before and after.
+     - area by unit, run r16
+   * - DR44
+     - The specification said that the fit engine takes no clock gates,
+       against the requirement of clock gating throughout, and nothing in the
+       flow kept synthesis from gating it.
+     - low
+     - The statement is removed, and the fit engine is gated like every
+       unit. A synthesis without its gates estimated worse (run r16).
+     - run r16 record
