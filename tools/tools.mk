@@ -21,7 +21,7 @@ PNR_CMD = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Simulation
 SIM ?= poppy
-BENCH_CMD = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
+BENCH_CMD = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
 
 # Equivalence
 EQUIV ?= eqcheck
