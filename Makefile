@@ -62,6 +62,7 @@ clean::
 -include flow/backend.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
+-include verif/verif.mk
 
 # Continuous integration: sign-off of the sources and bench, the flow through placement,
 # equivalence of its netlists, early sign-off of the placed design, the floorplan check,
