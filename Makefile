@@ -148,7 +148,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k checks lint-settings trace-compare fit-assertions equiv-units || status=1; \
+	$(MAKE) -k checks lint-settings trace-compare equiv-units || status=1; \
 	exit $$status
 
 # Small copy of the final layout picture for the README

@@ -16,10 +16,11 @@ one by a reviewer who had only the requirements and the plan.
 The plan of release 1.2, which takes the fit engine's next-state logic off its
 one-cycle loops, was reviewed by a reader who had the requirements, the plan,
 and the specification, interface, fit engine RTL and run records of 1.1
-(DR37 to DR41). The detailed fit engine design was then reviewed by a reader
-who had only the requirements, the specification and the restructured RTL,
-and who checked it against a one-step model of the specification's rules in
-random simulation (DR42 to DR44).
+(DR37 to DR41). The detailed design of the restructured fit engine was then
+reviewed by a reader who had only the requirements, the specification and its
+RTL, and who checked it against a one-step model of the specification's rules
+in random simulation (DR42 to DR44). The restructure was not taken into the
+release, for the reasons in run r16's record.
 
 .. list-table::
    :header-rows: 1
@@ -354,40 +355,41 @@ random simulation (DR42 to DR44).
        ``skid[0]`` that needed 1 wave would pick a 16-wave workgroup for a
        core with 4 free waves.
      - high
-     - The candidates are those that the RTL loads. No fit-bit lookahead is
-       built, because the path list does not name the compares.
-     - ``workload`` rate; ``make fit-assertions`` in all 12 runs
+     - The candidates of the restructure were those that the RTL loads, and
+       no fit-bit lookahead was built. The restructure was not taken (run
+       r16), so the pick is that of 1.1.
+     - ``workload`` rate; run r16's candidate assertions in all 12 runs
    * - DR38
      - A credit entering the fit a cycle late gives 6 cycles of free latency
        in ``open_close``, and in ``parked_wake`` a single credit tested
        before it applies clears the retry with nothing left to release it.
      - high
-     - Credits and drained totals enter the cycle in which they arrive. Only
-       the report bound is formed a cycle ahead. The free latency is stated
-       as 5 of 5 in ``open_close``.
+     - Credits and drained totals enter the cycle in which they arrive. The
+       free latency is stated as 5 of 5 in ``open_close``.
      - ``latency,open_close`` and ``parked_wake``; ``make trace-compare``
    * - DR39
      - Taking the compares and pick off the loop leaves the raise chain and
        the running-sum adders after the pick whole.
      - high
-     - Sums, debits and counts are formed for each candidate, and the raise
-       is formed per lane before the pick, in that order.
-     - the path list by endpoint class, run r16
+     - The restructure of run r16 formed sums, debits and counts for each
+       candidate and the raise per lane before the pick, in that order. Its
+       path list by class is in the run's record.
+     - run r16
    * - DR40
      - A full fit-bit lookahead needs some 800 to 1,100 um2 against 1,059 um2
        of headroom to the 58% bound.
      - medium
      - Lookahead only for listed compares, and a stop at 700 um2 of added
-       cells at the first synthesis.
+       cells at the first synthesis. None was built.
      - area by unit, run r16
    * - DR41
      - An in-order trace comparison cannot tell a lookahead error from an
        allowed late entry, and the self-checking bench passes both.
      - medium
      - No source lags, so the launch and completion traces are compared with
-       1.1 cycle for cycle, and every candidate has an assertion against the
-       1.1 expression.
-     - ``make trace-compare``; ``make fit-assertions``
+       1.1 cycle for cycle, and run r16's restructure had an assertion for
+       every candidate against the 1.1 expression.
+     - ``make trace-compare``; run r16
    * - DR42
      - A ``CORE_TOTALS`` write in the cycle just before one of the core's
        visits makes it ignore five reports, not four, and the first report
@@ -398,12 +400,13 @@ random simulation (DR42 to DR44).
      - The specification states the behaviour (four or five visits, 34 to 41
        cycles). The RTL keeps it, because release 1.2 keeps every next value
        of 1.1. Ignoring is conservative and books no core twice.
-     - ``make fit-assertions`` (``ignore_count`` and the report bounds)
+     - ``make trace-compare``; run r16's assertions on ``ignore_count``
    * - DR43
      - The duplicated arithmetic of the candidates was built with no stated
        area.
      - medium
-     - The specification gives the fit engine's area before and after.
+     - Run r16 measured it, 490 um2 in the fit engine and 624 um2 for the
+       block with the walker's change, and the restructure was not taken.
      - area by unit, run r16
    * - DR44
      - The specification said that the fit engine takes no clock gates,

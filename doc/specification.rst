@@ -179,12 +179,6 @@ It emits one workgroup with its dispatch index, queue, parking epoch,
 descriptor, coordinates, needs, and a last flag on the final workgroup of the
 grid.
 
-The staged packet, the packet read from the buffer and a recheck of a current
-dispatch each have a checker and a grid-end adder of their own, and each queue
-steps its own coordinates beside the arbitration. The choice of the load path
-and the grant then only select results, so the long wires from the front end
-and the priority compare are not followed by arithmetic in the same cycle.
-
 A rewind from the fit engine names the queue, the dispatch and the coordinates of
 the parked workgroup. The walker toggles the queue's epoch, sets the queue
 parked, counts a retry, and restores the named dispatch as current at those
@@ -298,9 +292,9 @@ becomes
 where ``R`` is the longest free run that the allocator reported, ``A_report``
 the applied sum at the moment of its snapshot, and ``F`` the freed size of a
 credit to the core in the same cycle while it holds a run, or 0. The report
-term ``R - (C - A_report)`` is formed in the cycle before the visit, less the
-need of a pick made for the core in that same cycle, and registered, so the
-term is never stale.
+term ``R - (C - A_report)`` is computed in the cycle before the visit and
+registered, and the visit subtracts the need of a pick made for the core in
+that cycle, so the term is never stale.
 
 A held run is released when its size reaches 0, when ``B >= H``, and in any
 cycle without a pick for the core. A release in a cycle without a pick raises
@@ -338,38 +332,6 @@ the core's visits, and a report term formed while it is not 0 is dropped. The
 first report used is therefore that of the fifth visit after the write, 34 to
 40 cycles after it, or of the sixth, 41 cycles after it, when the write comes
 in the cycle just before a visit of the core.
-
-Next-state structure
-~~~~~~~~~~~~~~~~~~~~
-
-The pick, the debit and the bound update stay in one cycle, because a split
-would book a core twice. Each cycle's pick is exactly the one that the tests
-and the policy above give, and only the logic that does not depend on it is
-moved off the path from the state registers back to themselves.
-
-- Every value that a pick changes is formed for both candidates, the head and
-  the waiting workgroup, beside the fit tests: free waves and barriers less each
-  candidate's need, running sums plus each need, held sizes and bases moved by
-  each need, and each queue's launch counts plus one on each lane. The pick then
-  only selects among them.
-- The bound raise is formed before the pick. The report bound of the core that
-  the next cycle visits is registered one cycle ahead, with each candidate's
-  need subtracted and the pick of that cycle selecting one. In the cycle of the
-  visit, each lane forms the raised bound of its visited core and of its
-  credited core, ``max(B, R_term, F)``, and each candidate's need is subtracted
-  from it. Credits and drained totals enter the cycle in which they arrive, and
-  never a cycle late, because the free path has no spare cycle in ``open_close``
-  (below).
-- The fit tests themselves, 5 compares for each core and candidate, stay on the
-  path. Fit bits for the next cycle would need every pick outcome of every core
-  and every workgroup that can be tested next (the head that stays, ``skid[0]``
-  and the walker's output for the head, ``staged`` or the head for the waiting
-  slot), some 800 to 1,100 um2, and are not built while the path list does not
-  name the compares.
-
-The candidates cost area. Each core forms some ten more sums and differences
-of 7 to 11 bits, and the fit engine's synthesis estimate grew from 2,751 um2 to
-about 3,240 um2 of the block's 22,100 um2 (run r16).
 
 Allocators
 ----------

@@ -152,6 +152,8 @@ module wgd_fit
   logic [CORES-1:0] wait_reg_held;
   logic [CORES-1:0] wait_shm_search;
   logic [CORES-1:0] wait_shm_held;
+  logic [CORES-1:0] reg_search_selected;
+  logic [CORES-1:0] shm_search_selected;
   logic [7:0] chosen_reg_base;
   logic [5:0] chosen_shm_base;
   logic wait_any_fit;
@@ -179,48 +181,26 @@ module wgd_fit
   logic [CORES-1:0] wait_chosen;
   logic [CORES-1:0] chosen;
   logic [CORES-1:0] picked;
-  logic [CORES-1:0] picked_head;
-  logic [CORES-1:0] picked_wait;
-  logic [3:0] head_core;
-  logic [3:0] wait_core;
   logic [3:0] chosen_core;
-  logic head_lane;
-  logic wait_lane;
-  logic [CORES-1:0] head_above;
-  logic [CORES-1:0] wait_above;
-  logic [7:0] head_reg_base;
-  logic [5:0] head_shm_base;
-  logic [7:0] wait_reg_base;
-  logic [5:0] wait_shm_base;
+  logic chosen_lane;
+  logic [CORES-1:0] chosen_above;
 
   logic [QUEUES-1:0][1:0][15:0] lane_count;
-  logic [1:0][15:0] head_count;
-  logic [1:0][15:0] wait_count;
-  logic [1:0][15:0] head_count_next;
-  logic [1:0][15:0] wait_count_next;
+  logic [1:0][15:0] queue_count;
   logic [1:0][15:0] queue_count_next;
 
   logic [CORES-1:0][SUM_BITS-1:0] reg_sum;
   logic [CORES-1:0][SUM_BITS-1:0] shm_sum;
   logic [CORES-1:0][2:0] ignore_count;
-  logic [CORES-1:0][2:0] ignore_count_next;
   logic [CORES-1:0] ignore_reports;
   logic [2:0] visit;
   logic [2:0] visit_next;
-  logic [1:0][7:0] reg_report_bound;
-  logic [1:0][6:0] shm_report_bound;
   logic [1:0][7:0] reg_visit_raised;
   logic [1:0][6:0] shm_visit_raised;
-  logic [1:0][7:0] reg_credit_raised;
-  logic [1:0][6:0] shm_credit_raised;
-  logic [1:0][7:0] reg_visit_head;
-  logic [1:0][7:0] reg_visit_wait;
-  logic [1:0][6:0] shm_visit_head;
-  logic [1:0][6:0] shm_visit_wait;
-  logic [1:0][7:0] reg_credit_head;
-  logic [1:0][7:0] reg_credit_wait;
-  logic [1:0][6:0] shm_credit_head;
-  logic [1:0][6:0] shm_credit_wait;
+  logic [1:0][7:0] reg_credit_bound;
+  logic [1:0][6:0] shm_credit_bound;
+  logic [1:0][7:0] reg_credit_kept;
+  logic [1:0][6:0] shm_credit_kept;
   logic [1:0] visit_raise;
   logic report_raised;
 
@@ -317,6 +297,10 @@ module wgd_fit
     end
   end
 
+  // Select the search tests of the picked workgroup
+  assign reg_search_selected = pick_wait ? wait_reg_search : reg_search;
+  assign shm_search_selected = pick_wait ? wait_shm_search : shm_search;
+
   // Pick the waiting workgroup ahead of the head in a retry cycle
   // A retry that finds no room in the launch buffer stays pending, and one that fails counts a retry.
   assign any_fit = |fits;
@@ -408,50 +392,41 @@ module wgd_fit
   assign wait_chosen = policy ? wait_round_robin : wait_least_loaded;
   assign chosen = pick_wait ? wait_chosen : head_chosen;
   assign picked = pick ? chosen : '0;
-  assign picked_head = pick_head ? head_chosen : '0;
-  assign picked_wait = pick_wait ? wait_chosen : '0;
 
-  // Encode each candidate's choice apart, so that the pick only selects
   always_comb begin
-    head_core = '0;
-    wait_core = '0;
-    head_reg_base = '0;
-    head_shm_base = '0;
-    wait_reg_base = '0;
-    wait_shm_base = '0;
+    chosen_core = '0;
     for (int c = 0; c < CORES; c++) begin
-      if (head_chosen[c]) begin
-        head_core = head_core | 4'(c);
-        head_reg_base = head_reg_base | reg_hold_base[c];
-        head_shm_base = head_shm_base | shm_hold_base[c][5:0];
-      end
-      if (wait_chosen[c]) begin
-        wait_core = wait_core | 4'(c);
-        wait_reg_base = wait_reg_base | reg_hold_base[c];
-        wait_shm_base = wait_shm_base | shm_hold_base[c][5:0];
+      if (chosen[c]) begin
+        chosen_core = chosen_core | 4'(c);
       end
     end
   end
 
-  assign chosen_core = pick_wait ? wait_core : head_core;
-  assign chosen_reg_base = pick_wait ? wait_reg_base : head_reg_base;
-  assign chosen_shm_base = pick_wait ? wait_shm_base : head_shm_base;
-  assign head_lane = |head_chosen[CORES-1:LANE_CORES];
-  assign wait_lane = |wait_chosen[CORES-1:LANE_CORES];
+  assign chosen_lane = |chosen[CORES-1:LANE_CORES];
 
-  assign head_above[0] = 1'b0;
-  assign wait_above[0] = 1'b0;
+  // Take the held bases of the chosen core
+  always_comb begin
+    chosen_reg_base = '0;
+    chosen_shm_base = '0;
+    for (int c = 0; c < CORES; c++) begin
+      if (chosen[c]) begin
+        chosen_reg_base = chosen_reg_base | reg_hold_base[c];
+        chosen_shm_base = chosen_shm_base | shm_hold_base[c][5:0];
+      end
+    end
+  end
+
+  assign chosen_above[0] = 1'b0;
 
   for (genvar c = 1; c < CORES; c++) begin : g_above
-    assign head_above[c] = head_above[c-1] || head_chosen[c-1];
-    assign wait_above[c] = wait_above[c-1] || wait_chosen[c-1];
+    assign chosen_above[c] = chosen_above[c-1] || chosen[c-1];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       after_last <= '0;
     end else if (pick) begin
-      after_last <= pick_wait ? wait_above : head_above;
+      after_last <= chosen_above;
     end
   end
 
@@ -516,9 +491,9 @@ module wgd_fit
       pick_shm_need <= selected.shm_need;
       pick_waves <= selected.waves;
       pick_barrier <= selected.barrier;
-      pick_reg_held <= pick_wait ? ((wait_chosen & ~wait_reg_search) != '0) : ((head_chosen & ~reg_search) != '0);
+      pick_reg_held <= (chosen & ~reg_search_selected) != '0;
       pick_reg_base <= chosen_reg_base;
-      pick_shm_held <= pick_wait ? ((wait_chosen & ~wait_shm_search) != '0) : ((head_chosen & ~shm_search) != '0);
+      pick_shm_held <= (chosen & ~shm_search_selected) != '0;
       pick_shm_base <= chosen_shm_base;
       picked_queue <= selected.queue;
     end
@@ -695,14 +670,10 @@ module wgd_fit
     end
   end
 
-  // Count the launches of each queue's dispatch on each lane, for both candidates
-  assign head_count = lane_count[head.queue];
-  assign wait_count = lane_count[waiting.queue];
-  assign head_count_next[0] = (pick_head && !head_lane) ? head_count[0] + 1'b1 : head_count[0];
-  assign head_count_next[1] = (pick_head && head_lane) ? head_count[1] + 1'b1 : head_count[1];
-  assign wait_count_next[0] = !wait_lane ? wait_count[0] + 1'b1 : wait_count[0];
-  assign wait_count_next[1] = wait_lane ? wait_count[1] + 1'b1 : wait_count[1];
-  assign queue_count_next = pick_wait ? wait_count_next : head_count_next;
+  // Count the launches of each queue's dispatch on each lane
+  assign queue_count = lane_count[selected.queue];
+  assign queue_count_next[0] = (pick && !chosen_lane) ? queue_count[0] + 1'b1 : queue_count[0];
+  assign queue_count_next[1] = (pick && chosen_lane) ? queue_count[1] + 1'b1 : queue_count[1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -734,7 +705,7 @@ module wgd_fit
     end
   end
 
-  // Take the report and the credit once per lane
+  // Take the report term and the free term once per lane
   for (genvar l = 0; l < 2; l++) begin : g_lane
     localparam int BASE = l * LANE_CORES;
 
@@ -747,127 +718,63 @@ module wgd_fit
     logic [SUM_BITS:0] shm_report_difference;
     logic [7:0] reg_report_term;
     logic [6:0] shm_report_term;
-    logic [8:0] reg_run_head;
-    logic [8:0] reg_run_wait;
-    logic [7:0] shm_run_head;
-    logic [7:0] shm_run_wait;
-    logic [SUM_BITS+1:0] reg_term_head;
-    logic [SUM_BITS+1:0] reg_term_wait;
-    logic [SUM_BITS+1:0] shm_term_head;
-    logic [SUM_BITS+1:0] shm_term_wait;
-    logic next_open;
-    logic credit_on_visit;
-    logic [7:0] reg_visit_base;
-    logic [6:0] shm_visit_base;
+    logic [8:0] reg_report_corrected;
+    logic [7:0] shm_report_corrected;
+    logic visit_picked;
+    logic visit_open;
+    logic [7:0] reg_report_bound;
+    logic [6:0] shm_report_bound;
+    logic [7:0] reg_visit_bound;
+    logic [6:0] shm_visit_bound;
+    logic [7:0] reg_free_bound;
+    logic [6:0] shm_free_bound;
     logic [7:0] reg_credit_base;
     logic [6:0] shm_credit_base;
-    logic [7:0] reg_visit_free;
-    logic [6:0] shm_visit_free;
-    logic [7:0] reg_credit_free;
-    logic [6:0] shm_credit_free;
-    logic [7:0] reg_visit_largest;
-    logic [6:0] shm_visit_largest;
-    logic [8:0] reg_visit_head_difference;
-    logic [8:0] reg_visit_wait_difference;
-    logic [7:0] shm_visit_head_difference;
-    logic [7:0] shm_visit_wait_difference;
-    logic [8:0] reg_credit_head_difference;
-    logic [8:0] reg_credit_wait_difference;
-    logic [7:0] shm_credit_head_difference;
-    logic [7:0] shm_credit_wait_difference;
 
     assign next_core = 4'(BASE) | 4'(visit_next);
     assign visit_core = 4'(BASE) | 4'(visit);
     assign credit_target = 4'(BASE) | 4'(credit_core[l][2:0]);
 
-    // Take the reported run less the segments picked since its snapshot
+    // Take the reported run less the segments picked since its snapshot, one cycle ahead
     assign reg_report_pending = reg_sum[next_core] - reg_run_applied[next_core];
     assign shm_report_pending = shm_sum[next_core] - shm_run_applied[next_core];
     assign reg_report_difference = (SUM_BITS+1)'(reg_run[next_core]) - (SUM_BITS+1)'(reg_report_pending);
     assign shm_report_difference = (SUM_BITS+1)'(shm_run[next_core]) - (SUM_BITS+1)'(shm_report_pending);
-    assign reg_report_term = (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
-    assign shm_report_term = (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
 
-    // Debit this cycle's pick of the next visited core, for each candidate
-    // The need comes off the reported run beside the pending sum, which is exact because
-    // the run is below 256, so the term less the need is the run less both, clamped at 0.
-    assign reg_run_head = 9'(reg_run[next_core]) - 9'(head.reg_need);
-    assign reg_run_wait = 9'(reg_run[next_core]) - 9'(waiting.reg_need);
-    assign shm_run_head = 8'(shm_run[next_core]) - 8'(head.shm_need);
-    assign shm_run_wait = 8'(shm_run[next_core]) - 8'(waiting.shm_need);
-    assign reg_term_head = (SUM_BITS+2)'($signed(reg_run_head)) - (SUM_BITS+2)'(reg_report_pending);
-    assign reg_term_wait = (SUM_BITS+2)'($signed(reg_run_wait)) - (SUM_BITS+2)'(reg_report_pending);
-    assign shm_term_head = (SUM_BITS+2)'($signed(shm_run_head)) - (SUM_BITS+2)'(shm_report_pending);
-    assign shm_term_wait = (SUM_BITS+2)'($signed(shm_run_wait)) - (SUM_BITS+2)'(shm_report_pending);
-    assign next_open = ignore_count_next[next_core] == '0;
-
-    // Register the report bound of the next visited core
-    // The pick of this cycle is known only late, so each candidate's debit is formed
-    // beside the pick and the pick selects one at the register.
     always_ff @(posedge clk) begin
-      if (reset || !next_open || ignore_reports[next_core]) begin
-        reg_report_bound[l] <= '0;
-        shm_report_bound[l] <= '0;
-      end else if (picked_head[next_core]) begin
-        reg_report_bound[l] <= reg_term_head[SUM_BITS+1] ? '0 : reg_term_head[7:0];
-        shm_report_bound[l] <= shm_term_head[SUM_BITS+1] ? '0 : shm_term_head[6:0];
-      end else if (picked_wait[next_core]) begin
-        reg_report_bound[l] <= reg_term_wait[SUM_BITS+1] ? '0 : reg_term_wait[7:0];
-        shm_report_bound[l] <= shm_term_wait[SUM_BITS+1] ? '0 : shm_term_wait[6:0];
-      end else begin
-        reg_report_bound[l] <= reg_report_term;
-        shm_report_bound[l] <= shm_report_term;
-      end
+      reg_report_term <= (ignore_reports[next_core] || reg_report_difference[SUM_BITS]) ? '0 : reg_report_difference[7:0];
+      shm_report_term <= (ignore_reports[next_core] || shm_report_difference[SUM_BITS]) ? '0 : shm_report_difference[6:0];
     end
 
-    // Raise the visited core's bound to the report
-    assign visit_raise[l] = (reg_report_bound[l] > reg_bound[visit_core]) || (shm_report_bound[l] > shm_bound[visit_core]);
-    assign reg_visit_base = (reg_report_bound[l] > reg_bound[visit_core]) ? reg_report_bound[l] : reg_bound[visit_core];
-    assign shm_visit_base = (shm_report_bound[l] > shm_bound[visit_core]) ? shm_report_bound[l] : shm_bound[visit_core];
+    // Debit the pick made since, then raise the visited core's bound
+    assign visit_picked = pick_valid && (pick_core == visit_core);
+    assign visit_open = !ignore_reports[visit_core];
+    assign reg_report_corrected = 9'(reg_report_term) - (visit_picked ? 9'(pick_reg_need) : 9'd0);
+    assign shm_report_corrected = 8'(shm_report_term) - (visit_picked ? 8'(pick_shm_need) : 8'd0);
+    assign reg_report_bound = (!visit_open || reg_report_corrected[8]) ? '0 : reg_report_corrected[7:0];
+    assign shm_report_bound = (!visit_open || shm_report_corrected[7]) ? '0 : shm_report_corrected[6:0];
+    assign reg_visit_bound = (reg_report_bound > reg_bound[visit_core]) ? reg_report_bound : reg_bound[visit_core];
+    assign shm_visit_bound = (shm_report_bound > shm_bound[visit_core]) ? shm_report_bound : shm_bound[visit_core];
+    assign visit_raise[l] = (reg_report_bound > reg_bound[visit_core]) || (shm_report_bound > shm_bound[visit_core]);
 
     // Take the freed run whole when the core already holds a run
     // The allocator clears the run from its maps one edge after this bound rises, so only
     // picks debited from this bound can be placed in it.
-    assign credit_on_visit = credit_valid[l] && (credit_target == visit_core);
-    assign reg_visit_free = (credit_on_visit && (reg_hold_size[visit_core] != '0)) ? credit_reg_size[l] : '0;
-    assign shm_visit_free = (credit_on_visit && (shm_hold_size[visit_core] != '0)) ? credit_shm_size[l] : '0;
-    assign reg_credit_free = (reg_hold_size[credit_target] != '0) ? credit_reg_size[l] : '0;
-    assign shm_credit_free = (shm_hold_size[credit_target] != '0) ? credit_shm_size[l] : '0;
+    assign reg_free_bound = credit_reg_size[l];
+    assign shm_free_bound = credit_shm_size[l];
 
-    // Raise the visited and the credited core's bounds
-    // A core that is both visited and credited takes the visited value, so the credited
-    // value starts from the bound alone.
-    assign reg_visit_largest = (reg_visit_free > reg_visit_base) ? reg_visit_free : reg_visit_base;
-    assign shm_visit_largest = (shm_visit_free > shm_visit_base) ? shm_visit_free : shm_visit_base;
-    assign reg_credit_base = reg_bound[credit_target];
-    assign shm_credit_base = shm_bound[credit_target];
-    assign reg_visit_raised[l] = reg_visit_largest;
-    assign shm_visit_raised[l] = shm_visit_largest;
-    assign reg_credit_raised[l] = (reg_credit_free > reg_credit_base) ? reg_credit_free : reg_credit_base;
-    assign shm_credit_raised[l] = (shm_credit_free > shm_credit_base) ? shm_credit_free : shm_credit_base;
-
-    // Debit each candidate's need from the raised bounds
-    assign reg_visit_head_difference = 9'(reg_visit_raised[l]) - 9'(head.reg_need);
-    assign reg_visit_wait_difference = 9'(reg_visit_raised[l]) - 9'(waiting.reg_need);
-    assign shm_visit_head_difference = 8'(shm_visit_raised[l]) - 8'(head.shm_need);
-    assign shm_visit_wait_difference = 8'(shm_visit_raised[l]) - 8'(waiting.shm_need);
-    assign reg_credit_head_difference = 9'(reg_credit_raised[l]) - 9'(head.reg_need);
-    assign reg_credit_wait_difference = 9'(reg_credit_raised[l]) - 9'(waiting.reg_need);
-    assign shm_credit_head_difference = 8'(shm_credit_raised[l]) - 8'(head.shm_need);
-    assign shm_credit_wait_difference = 8'(shm_credit_raised[l]) - 8'(waiting.shm_need);
-    assign reg_visit_head[l] = reg_visit_head_difference[8] ? '0 : reg_visit_head_difference[7:0];
-    assign reg_visit_wait[l] = reg_visit_wait_difference[8] ? '0 : reg_visit_wait_difference[7:0];
-    assign shm_visit_head[l] = shm_visit_head_difference[7] ? '0 : shm_visit_head_difference[6:0];
-    assign shm_visit_wait[l] = shm_visit_wait_difference[7] ? '0 : shm_visit_wait_difference[6:0];
-    assign reg_credit_head[l] = reg_credit_head_difference[8] ? '0 : reg_credit_head_difference[7:0];
-    assign reg_credit_wait[l] = reg_credit_wait_difference[8] ? '0 : reg_credit_wait_difference[7:0];
-    assign shm_credit_head[l] = shm_credit_head_difference[7] ? '0 : shm_credit_head_difference[6:0];
-    assign shm_credit_wait[l] = shm_credit_wait_difference[7] ? '0 : shm_credit_wait_difference[6:0];
+    // Raise the credited core's bound
+    assign reg_credit_base = (credit_target == visit_core) ? reg_visit_bound : reg_bound[credit_target];
+    assign shm_credit_base = (credit_target == visit_core) ? shm_visit_bound : shm_bound[credit_target];
+    assign reg_credit_bound[l] = (reg_free_bound > reg_credit_base) ? reg_free_bound : reg_credit_base;
+    assign shm_credit_bound[l] = (shm_free_bound > shm_credit_base) ? shm_free_bound : shm_credit_base;
+    assign reg_credit_kept[l] = reg_credit_base;
+    assign shm_credit_kept[l] = shm_credit_base;
+    assign reg_visit_raised[l] = reg_visit_bound;
+    assign shm_visit_raised[l] = shm_visit_bound;
   end
 
   // Keep the counts and bounds of each core
-  // Every value that a pick debits is formed for the head and for the waiting workgroup
-  // beside the pick, which then only selects.
   for (genvar c = 0; c < CORES; c++) begin : g_core
     localparam int LANE = c / LANE_CORES;
 
@@ -876,28 +783,20 @@ module wgd_fit
     logic [6:0] waves_credit;
     logic [6:0] waves_plus;
     logic [4:0] barrier_plus;
-    logic [8:0] reg_head_difference;
-    logic [8:0] reg_wait_difference;
-    logic [7:0] shm_head_difference;
-    logic [7:0] shm_wait_difference;
+    logic [8:0] reg_lowered_difference;
+    logic [7:0] shm_lowered_difference;
     logic [7:0] reg_raised;
     logic [6:0] shm_raised;
-    logic [7:0] reg_lowered_head;
-    logic [7:0] reg_lowered_wait;
-    logic [6:0] shm_lowered_head;
-    logic [6:0] shm_lowered_wait;
+    logic [7:0] reg_lowered;
+    logic [6:0] shm_lowered;
     logic reg_hold_empty;
     logic shm_hold_empty;
     logic reg_hold_take;
     logic shm_hold_take;
-    logic reg_debit_head;
-    logic reg_debit_wait;
-    logic shm_debit_head;
-    logic shm_debit_wait;
-    logic reg_place_head;
-    logic reg_place_wait;
-    logic shm_place_head;
-    logic shm_place_wait;
+    logic reg_debit;
+    logic shm_debit;
+    logic reg_place;
+    logic shm_place;
     logic reg_release;
     logic shm_release;
     logic drained;
@@ -924,86 +823,53 @@ module wgd_fit
     assign shm_hold_take = credited && shm_hold_empty && !drained;
 
     // Place a pick by search or at the held base
-    assign reg_debit_head = picked_head[c] && reg_search[c];
-    assign reg_debit_wait = picked_wait[c] && wait_reg_search[c];
-    assign shm_debit_head = picked_head[c] && shm_search[c];
-    assign shm_debit_wait = picked_wait[c] && wait_shm_search[c];
-    assign reg_place_head = picked_head[c] && !reg_search[c];
-    assign reg_place_wait = picked_wait[c] && !wait_reg_search[c];
-    assign shm_place_head = picked_head[c] && !shm_search[c];
-    assign shm_place_wait = picked_wait[c] && !wait_shm_search[c];
+    assign reg_debit = picked[c] && reg_search_selected[c];
+    assign shm_debit = picked[c] && shm_search_selected[c];
+    assign reg_place = picked[c] && !reg_search_selected[c];
+    assign shm_place = picked[c] && !shm_search_selected[c];
 
     // Release a held run that the bound covers, or any in a cycle without a pick for the core
     assign reg_release = (reg_bound[c] >= reg_hold_size[c]) || !picked[c];
     assign shm_release = (shm_bound[c] >= shm_hold_size[c]) || !picked[c];
 
-    // Raise each bound to the best lower bound, and debit each candidate's need
-    assign reg_head_difference = 9'(reg_bound[c]) - 9'(head.reg_need);
-    assign reg_wait_difference = 9'(reg_bound[c]) - 9'(waiting.reg_need);
-    assign shm_head_difference = 8'(shm_bound[c]) - 8'(head.shm_need);
-    assign shm_wait_difference = 8'(shm_bound[c]) - 8'(waiting.shm_need);
-
+    // Raise each bound to the best lower bound, then debit a pick
     always_comb begin
-      if (visited) begin
+      if (credited) begin
+        reg_raised = reg_hold_empty ? reg_credit_kept[LANE] : reg_credit_bound[LANE];
+        shm_raised = shm_hold_empty ? shm_credit_kept[LANE] : shm_credit_bound[LANE];
+      end else if (visited) begin
         reg_raised = reg_visit_raised[LANE];
         shm_raised = shm_visit_raised[LANE];
-        reg_lowered_head = reg_visit_head[LANE];
-        reg_lowered_wait = reg_visit_wait[LANE];
-        shm_lowered_head = shm_visit_head[LANE];
-        shm_lowered_wait = shm_visit_wait[LANE];
-      end else if (credited) begin
-        reg_raised = reg_credit_raised[LANE];
-        shm_raised = shm_credit_raised[LANE];
-        reg_lowered_head = reg_credit_head[LANE];
-        reg_lowered_wait = reg_credit_wait[LANE];
-        shm_lowered_head = shm_credit_head[LANE];
-        shm_lowered_wait = shm_credit_wait[LANE];
       end else begin
         reg_raised = reg_bound[c];
         shm_raised = shm_bound[c];
-        reg_lowered_head = reg_head_difference[8] ? '0 : reg_head_difference[7:0];
-        reg_lowered_wait = reg_wait_difference[8] ? '0 : reg_wait_difference[7:0];
-        shm_lowered_head = shm_head_difference[7] ? '0 : shm_head_difference[6:0];
-        shm_lowered_wait = shm_wait_difference[7] ? '0 : shm_wait_difference[6:0];
       end
+      reg_lowered_difference = 9'(reg_raised) - 9'(selected.reg_need);
+      shm_lowered_difference = 8'(shm_raised) - 8'(selected.shm_need);
+      reg_lowered = reg_lowered_difference[8] ? '0 : reg_lowered_difference[7:0];
+      shm_lowered = shm_lowered_difference[7] ? '0 : shm_lowered_difference[6:0];
       reg_unheld = (reg_hold_size[c] > reg_raised) ? reg_hold_size[c] : reg_raised;
       shm_unheld = (shm_hold_size[c] > shm_raised) ? shm_hold_size[c] : shm_raised;
     end
 
-    // Count down the reports to ignore after a change of totals
-    always_comb begin
-      if (reset || totals_write[c]) begin
-        ignore_count_next[c] = 3'(IGNORE_VISITS);
-      end else if (ignore_reports[c] && (visit_next == 3'(c % LANE_CORES))) begin
-        ignore_count_next[c] = ignore_count[c] - 1'b1;
-      end else begin
-        ignore_count_next[c] = ignore_count[c];
-      end
-    end
-
     always_ff @(posedge clk) begin
-      ignore_count[c] <= ignore_count_next[c];
       if (reset || totals_write[c]) begin
         free_waves[c] <= wave_total[c];
         free_barriers[c] <= barrier_total[c];
         reg_bound[c] <= reg_total[c];
         shm_bound[c] <= shm_total[c];
+        ignore_count[c] <= 3'(IGNORE_VISITS);
       end else begin
-        if (picked_head[c]) begin
-          free_waves[c] <= waves_plus - 7'(head.waves);
-          free_barriers[c] <= barrier_plus - 5'(head.barrier);
-        end else if (picked_wait[c]) begin
-          free_waves[c] <= waves_plus - 7'(waiting.waves);
-          free_barriers[c] <= barrier_plus - 5'(waiting.barrier);
+        if (picked[c]) begin
+          free_waves[c] <= waves_plus - 7'(selected.waves);
+          free_barriers[c] <= barrier_plus - 5'(selected.barrier);
         end else begin
           free_waves[c] <= waves_plus;
           free_barriers[c] <= barrier_plus;
         end
         // Raise the bound to the held run that a cycle without a pick releases
-        if (reg_debit_head) begin
-          reg_bound[c] <= reg_lowered_head;
-        end else if (reg_debit_wait) begin
-          reg_bound[c] <= reg_lowered_wait;
+        if (reg_debit) begin
+          reg_bound[c] <= reg_lowered;
         end else if (picked[c]) begin
           reg_bound[c] <= reg_raised;
         end else if (drained) begin
@@ -1011,16 +877,17 @@ module wgd_fit
         end else begin
           reg_bound[c] <= reg_unheld;
         end
-        if (shm_debit_head) begin
-          shm_bound[c] <= shm_lowered_head;
-        end else if (shm_debit_wait) begin
-          shm_bound[c] <= shm_lowered_wait;
+        if (shm_debit) begin
+          shm_bound[c] <= shm_lowered;
         end else if (picked[c]) begin
           shm_bound[c] <= shm_raised;
         end else if (drained) begin
           shm_bound[c] <= shm_total[c];
         end else begin
           shm_bound[c] <= shm_unheld;
+        end
+        if (ignore_reports[c] && (visit_next == 3'(c % LANE_CORES))) begin
+          ignore_count[c] <= ignore_count[c] - 1'b1;
         end
       end
     end
@@ -1036,19 +903,15 @@ module wgd_fit
       end else begin
         if (reg_hold_take) begin
           reg_hold_size[c] <= credit_reg_size[LANE];
-        end else if (reg_place_head) begin
-          reg_hold_size[c] <= reg_hold_size[c] - head.reg_need;
-        end else if (reg_place_wait) begin
-          reg_hold_size[c] <= reg_hold_size[c] - waiting.reg_need;
+        end else if (reg_place) begin
+          reg_hold_size[c] <= reg_hold_size[c] - selected.reg_need;
         end else if (reg_release) begin
           reg_hold_size[c] <= '0;
         end
         if (shm_hold_take) begin
           shm_hold_size[c] <= credit_shm_size[LANE];
-        end else if (shm_place_head) begin
-          shm_hold_size[c] <= shm_hold_size[c] - head.shm_need;
-        end else if (shm_place_wait) begin
-          shm_hold_size[c] <= shm_hold_size[c] - waiting.shm_need;
+        end else if (shm_place) begin
+          shm_hold_size[c] <= shm_hold_size[c] - selected.shm_need;
         end else if (shm_release) begin
           shm_hold_size[c] <= '0;
         end
@@ -1058,17 +921,13 @@ module wgd_fit
     always_ff @(posedge clk) begin
       if (reg_hold_take) begin
         reg_hold_base[c] <= credit_reg_base[LANE];
-      end else if (reg_place_head) begin
-        reg_hold_base[c] <= reg_hold_base[c] + head.reg_need;
-      end else if (reg_place_wait) begin
-        reg_hold_base[c] <= reg_hold_base[c] + waiting.reg_need;
+      end else if (reg_place) begin
+        reg_hold_base[c] <= reg_hold_base[c] + selected.reg_need;
       end
       if (shm_hold_take) begin
         shm_hold_base[c] <= 7'(credit_shm_base[LANE]);
-      end else if (shm_place_head) begin
-        shm_hold_base[c] <= shm_hold_base[c] + head.shm_need;
-      end else if (shm_place_wait) begin
-        shm_hold_base[c] <= shm_hold_base[c] + waiting.shm_need;
+      end else if (shm_place) begin
+        shm_hold_base[c] <= shm_hold_base[c] + selected.shm_need;
       end
     end
 
@@ -1077,12 +936,9 @@ module wgd_fit
       if (reset) begin
         reg_sum[c] <= '0;
         shm_sum[c] <= '0;
-      end else if (picked_head[c]) begin
-        reg_sum[c] <= reg_sum[c] + SUM_BITS'(head.reg_need);
-        shm_sum[c] <= shm_sum[c] + SUM_BITS'(head.shm_need);
-      end else if (picked_wait[c]) begin
-        reg_sum[c] <= reg_sum[c] + SUM_BITS'(waiting.reg_need);
-        shm_sum[c] <= shm_sum[c] + SUM_BITS'(waiting.shm_need);
+      end else if (picked[c]) begin
+        reg_sum[c] <= reg_sum[c] + SUM_BITS'(selected.reg_need);
+        shm_sum[c] <= shm_sum[c] + SUM_BITS'(selected.shm_need);
       end
     end
 

@@ -137,6 +137,7 @@ module wgd_walker
   logic [2:0] load_queue;
   logic [3:0] load_slot;
   logic load_restore;
+  packet_t load_packet;
   dispatch_t load_dispatch;
   logic load_zero;
   logic [QUEUES-1:0] load_to_cur;
@@ -156,12 +157,10 @@ module wgd_walker
   logic recheck_now;
   logic stage_zero;
   logic read_zero;
-  dispatch_t stage_dispatch;
-  dispatch_t read_dispatch;
-  needs_t [2:0] source_needs;
-  logic [2:0] source_range;
-  logic [2:0][CORES-1:0] source_core;
-  logic [2:0] source_fail;
+  needs_t [1:0] source_needs;
+  logic [1:0] source_range;
+  logic [1:0][CORES-1:0] source_core;
+  logic [1:0] source_fail;
   logic check_fail;
 
   // arbitration and walk
@@ -190,7 +189,8 @@ module wgd_walker
   logic end_y;
   logic end_z;
   logic sel_last;
-  coord_t queue_step [QUEUES];
+  coord_t step_coord;
+  coord_t coord_bus;
   logic [QUEUES-1:0] ending;
   logic [QUEUES-1:0] advance;
   logic [QUEUES-1:0] cur_walk_load;
@@ -278,37 +278,24 @@ module wgd_walker
   assign load_queue = stage_take ? stage_queue : read_queue_out;
   assign load_slot = stage_take ? stage_slot : read_slot_out;
   assign load_restore = read_take && cur_restore[read_queue_out];
+  assign load_packet = stage_take ? stage_packet : read_packet;
   assign stage_zero = stage_packet.size_x == 16'd0 || stage_packet.size_y == 16'd0 || stage_packet.size_z == 16'd0;
   assign read_zero = read_packet.size_x == 16'd0 || read_packet.size_y == 16'd0 || read_packet.size_z == 16'd0;
   assign load_zero = stage_take ? stage_zero : read_zero;
 
-  // Form the staged and the read dispatch apart, so that the load path only selects
   always_comb begin
-    stage_dispatch.walk.descriptor = stage_packet.descriptor;
-    stage_dispatch.walk.origin_x = stage_packet.origin_x;
-    stage_dispatch.walk.origin_y = stage_packet.origin_y;
-    stage_dispatch.walk.end_x = stage_packet.origin_x + stage_packet.size_x - 16'd1;
-    stage_dispatch.walk.end_y = stage_packet.origin_y + stage_packet.size_y - 16'd1;
-    stage_dispatch.walk.end_z = stage_packet.origin_z + stage_packet.size_z - 16'd1;
-    stage_dispatch.walk.needs.reg_need = stage_packet.reg_need;
-    stage_dispatch.walk.needs.shm_need = stage_packet.shm_need;
-    stage_dispatch.walk.needs.waves = stage_packet.waves;
-    stage_dispatch.walk.needs.barrier = stage_packet.barrier;
-    stage_dispatch.origin_z = stage_packet.origin_z;
-    read_dispatch.walk.descriptor = read_packet.descriptor;
-    read_dispatch.walk.origin_x = read_packet.origin_x;
-    read_dispatch.walk.origin_y = read_packet.origin_y;
-    read_dispatch.walk.end_x = read_packet.origin_x + read_packet.size_x - 16'd1;
-    read_dispatch.walk.end_y = read_packet.origin_y + read_packet.size_y - 16'd1;
-    read_dispatch.walk.end_z = read_packet.origin_z + read_packet.size_z - 16'd1;
-    read_dispatch.walk.needs.reg_need = read_packet.reg_need;
-    read_dispatch.walk.needs.shm_need = read_packet.shm_need;
-    read_dispatch.walk.needs.waves = read_packet.waves;
-    read_dispatch.walk.needs.barrier = read_packet.barrier;
-    read_dispatch.origin_z = read_packet.origin_z;
+    load_dispatch.walk.descriptor = load_packet.descriptor;
+    load_dispatch.walk.origin_x = load_packet.origin_x;
+    load_dispatch.walk.origin_y = load_packet.origin_y;
+    load_dispatch.walk.end_x = load_packet.origin_x + load_packet.size_x - 16'd1;
+    load_dispatch.walk.end_y = load_packet.origin_y + load_packet.size_y - 16'd1;
+    load_dispatch.walk.end_z = load_packet.origin_z + load_packet.size_z - 16'd1;
+    load_dispatch.walk.needs.reg_need = load_packet.reg_need;
+    load_dispatch.walk.needs.shm_need = load_packet.shm_need;
+    load_dispatch.walk.needs.waves = load_packet.waves;
+    load_dispatch.walk.needs.barrier = load_packet.barrier;
+    load_dispatch.origin_z = load_packet.origin_z;
   end
-
-  assign load_dispatch = stage_take ? stage_dispatch : read_dispatch;
 
   // Place a load in the current slot when both are free, else in the prefetch slot
   // A load that meets the current dispatch's last workgroup takes the current slot at once, so
@@ -369,17 +356,19 @@ module wgd_walker
   end
 
   // Check needs against the ranges and the totals of every enabled core
-  // The recheck, the packet read from the buffer and the staged packet each have a checker
-  // of their own, so that the late read data and the choice of the load path only select
-  // a result.
+  // The packet read from the buffer has a checker of its own, beside the one for the staged
+  // packet or the recheck, so that the late read data and the choice of the load path only
+  // select a result.
   always_comb begin
     source_needs[0] = '0;
     for (int q = 0; q < QUEUES; q++) begin
       source_needs[0] = source_needs[0] | (recheck_choice[q] ? cur_walk[q].needs : '0);
     end
+    if (stage_take) begin
+      source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
+    end
     source_needs[1] = {read_packet.reg_need, read_packet.shm_need, read_packet.waves, read_packet.barrier};
-    source_needs[2] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       source_range[s] = source_needs[s].reg_need != 8'd0
                         && source_needs[s].reg_need <= REG_LIMIT
                         && source_needs[s].shm_need <= SHM_LIMIT
@@ -399,10 +388,8 @@ module wgd_walker
   always_comb begin
     if (read_take) begin
       check_fail = source_fail[1] || read_zero;
-    end else if (stage_take) begin
-      check_fail = source_fail[2] || stage_zero;
     end else begin
-      check_fail = source_fail[0];
+      check_fail = source_fail[0] || (stage_take && stage_zero);
     end
   end
 
@@ -495,14 +482,13 @@ module wgd_walker
   assign end_z = (steer & queue_end_z) != '0;
   assign sel_last = end_x && end_y && end_z;
 
-  // Step every queue's coordinates beside the arbitration, so that the grant only loads them
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      queue_step[q].x = queue_end_x[q] ? cur_walk[q].origin_x : cur_coord[q].x + 16'd1;
-      queue_step[q].y = queue_end_x[q] ? (queue_end_y[q] ? cur_walk[q].origin_y : cur_coord[q].y + 16'd1) : cur_coord[q].y;
-      queue_step[q].z = (queue_end_x[q] && queue_end_y[q]) ? cur_coord[q].z + 16'd1 : cur_coord[q].z;
-    end
+    step_coord.x = end_x ? sel_walk.origin_x : sel_coord.x + 16'd1;
+    step_coord.y = end_x ? (end_y ? sel_walk.origin_y : sel_coord.y + 16'd1) : sel_coord.y;
+    step_coord.z = (end_x && end_y) ? sel_coord.z + 16'd1 : sel_coord.z;
   end
+
+  assign coord_bus = rewind_valid ? {rewind_x, rewind_y, rewind_z} : step_coord;
 
   // Register the workgroup or abort token
   // A workgroup is loaded only while the registered wg_ready is high, and every cycle with wg_valid
@@ -572,7 +558,7 @@ module wgd_walker
     always_ff @(posedge clk) begin
       if (coord_load[q]) begin
         if (coord_from_bus[q]) begin
-          cur_coord[q] <= rewind_valid ? {rewind_x, rewind_y, rewind_z} : queue_step[q];
+          cur_coord[q] <= coord_bus;
         end else if (advance[q]) begin
           cur_coord[q] <= {pre_dispatch[q].walk.origin_x, pre_dispatch[q].walk.origin_y, pre_dispatch[q].origin_z};
         end else begin
