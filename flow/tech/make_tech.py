@@ -257,7 +257,17 @@ def main():
     entries = read_dont_use(Path(arguments.dont_use))
     margins = read_stage_margins(Path(arguments.margins))
     with open(arguments.limits, "rb") as handle:
-        routing = tomllib.load(handle).get("routing", {})
+        limits = tomllib.load(handle)
+    routing = limits.get("routing", {})
+
+    # Take each functional clock's setup uncertainty from the limits, in ps
+    setup_uncertainty = {}
+    for clock in limits.get("timing", {}).get("clock", []):
+        if "func" in clock.get("modes", []):
+            for name in clock["name"]:
+                setup_uncertainty[name] = round(clock["uncertainty_ns"][1] * 1000, 3)
+    if not setup_uncertainty:
+        fail(f"{arguments.limits} gives no functional clock with an uncertainty")
     if "top_layer" not in routing or "top_supply_layer" not in routing:
         fail(f"{arguments.limits} has no [routing] top_layer and top_supply_layer")
     top_layer = routing["top_layer"]
@@ -422,6 +432,7 @@ def main():
         + f"set place_site asap7sc7p5t\n"
         + f"set stage_setup_margins {{{' '.join(f'{stage} {setup:g}' for stage, (setup, hold) in margins.items())}}}\n"
         + f"set stage_hold_margins {{{' '.join(f'{stage} {hold:g}' for stage, (setup, hold) in margins.items() if hold is not None)}}}\n"
+        + f"set clock_setup_uncertainty {{{' '.join(f'{name} {value:g}' for name, value in setup_uncertainty.items())}}}\n"
         + "proc stage_setup_margin {stage clock} {\n"
         + "    global stage_setup_margins\n"
         + "    return [expr {[dict get $stage_setup_margins $stage] * [get_property [get_clocks $clock] period]}]\n"
