@@ -37,6 +37,20 @@ set_layout_estimate -figures [list aim [expr {1.0 - [dict get $stage_setup_margi
 read_slang -top wgd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Hold the synthesis setup margin in hand on the core clock
+# Synthesis trades all spare time for area, and its aim alone leaves at most
+# some 120 ps of the period unused, under the 167 ps that the margin asks for.
+# The core clock's setup uncertainty is therefore raised by the margin, taken
+# to whole ps as the clock tree and global route stages take theirs, so that a
+# netlist that meets this clock keeps the margin under the real constraints.
+# synth_margin.py adds the held time back to the slack that the run reports.
+set held_margin [expr {round([stage_setup_margin synthesis core_clk])}]
+set_clock_uncertainty -setup [expr {[dict get $clock_setup_uncertainty core_clk] + $held_margin}] [get_clocks core_clk]
+set channel [open [file join $out_dir held_margin.txt] w]
+puts $channel "core_clk [get_property [get_clocks core_clk] period] $held_margin"
+close $channel
+puts "synth: core_clk setup margin of $held_margin ps held in hand"
+
 # Build the netlist, keeping the inner stages for the equivalence check
 set hints_dir [file join $out_dir hints]
 file delete -force $hints_dir

@@ -12,7 +12,8 @@ SYNTH_EFFORT ?= max
 SYNTH_DIR ?= $(BUILD)/syn
 SYNTH_CMD = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
     $(BUILD)/tech $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_EFFORT) constraints/wgd_func.sdc
-SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(SYNTH_DIR)/synth.run.json $(SYNTH_DIR)/margin.txt
+SYNTH_MARGIN_CMD = $(PYTHON) tools/synth_margin.py $(SYNTH_DIR)/synth.run.json $(SYNTH_DIR)/margin.txt \
+    --held $(SYNTH_DIR)/held_margin.txt
 
 # Place and route, which takes OpenROAD's command line and Tcl
 PNR ?= laypnr
