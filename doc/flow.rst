@@ -56,11 +56,14 @@ Layer crowding table
 neighbour wires at which the kit's capacitance pattern matches the extraction
 of a routed block, and where needed the upper plane that the pattern runs
 under. It is generated, and its first line names the command and the routed
-design behind it. The table in use was calibrated on the routed block of run
-r10, and run r11 agrees with it within 1.9% on M2 to M7, inside the
-specification's 5%. The table of run r07 had drifted to 7.1% on M7 by run r10,
-after the netlist changed, so calibrate it again after any change that moves
-long nets between layers.
+designs behind it. The table in use was calibrated on the mean of the routed
+blocks of runs r16 and r17, the first full-flow layouts of release 1.2. A
+layer's fitted capacitance moved by up to 5.8% between those two, so a table
+taken from one layout alone can miss the next one by more than the 5% bound.
+The table of run r10 had drifted to 5.4% on M6 and 6.0% on M7 by run r16, and
+that of run r07 to 7.1% on M7 by run r10, so calibrate it again after any
+change that moves long nets between layers, on more than one layout where you
+can.
 
 With this table the slack correlation of run r11 passed by 0.1 ps: the largest
 gap between global route and sign-off was 44.3 ps, at
@@ -80,6 +83,7 @@ misses 5% on any layer:
    ``build/checks/route_fit.txt``.
 2. Run ``python3 flow/tech/calibrate_crowding.py --fit build/checks/route_fit.txt``,
    which rewrites the table and prints the spacing and pattern of each layer.
+   Give ``--fit`` the fits of several routed runs to take their mean.
 3. Run ``make tech`` and the flow again from placement, and commit the table
    with the run record that shows the new correlation.
 
@@ -94,8 +98,8 @@ the period, because they cover the change from estimated to extracted wires.
 ============  ============  ==================  ===========
 Stage         Setup margin  At 1,111 ps         Hold margin
 ============  ============  ==================  ===========
-synthesis     0.15          aim at 0.85 of the  none
-                            period
+synthesis     0.15          167 ps held in      none
+                            hand
 placement     0.10          111.1 ps            none
 clock tree    0.06          67 ps               10 ps
 global route  0.03          33 ps               5 ps
@@ -108,7 +112,10 @@ ECO           0             0 ps                0 ps
 stages take the setup margin to whole ps, and placement takes it unrounded, as
 they did when this block was laid out. Note that the placement is sensitive to
 that difference, and repaired to 111 ps in place of 111.1 ps it came out
-differently. Synthesis aims at the period less its margin. ``make
+differently. Synthesis aims at the period less its margin, and because its
+aim alone leaves at most some 120 ps unused, it also meets the core clock with
+its margin, taken to whole ps, added to the setup uncertainty. The margin
+figure adds the held time back (run r16). ``make
 stage-margins`` judges each stage against the same table. A change to the table
 runs synthesis and the stages from placement on again. ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN`` (ps) can raise the ECO's aims for one run.
