@@ -65,15 +65,16 @@ that of run r07 to 7.1% on M7 by run r10, so calibrate it again after any
 change that moves long nets between layers, on more than one layout where you
 can.
 
-With this table the slack correlation of run r11 passed by 0.1 ps: the largest
-gap between global route and sign-off was 44.3 ps, at
-``u_fit.g_lane[0].shm_report_term[2]``, against 44.4 ps allowed. The global
-route estimate reads some 25 ps pessimistic on the mean over the 200 worst
-paths. It prices each net 4 to 19% longer than the routed wire, short nets
-most, and it puts long nets of the fit engine on M4 and M2 where the router
-takes them to M6. A block that starts from this table should expect its
-global route slack to read that much low, and a small change of its layout
-can take the correlation over its bound.
+With this table the slack correlation of run r19 missed its bound: the
+largest gap between global route and sign-off was 69.2 ps against 44.4 ps
+allowed, with a mean of 36.6 ps. The table of run r10 had passed by 0.1 ps on
+run r11 and missed by 3.2 ps on run r16. The gap is the global route estimate,
+which prices the wire capacitance of short nets 15% over extraction and of
+longer ones 2 to 6% over, with the resistance within 1% (run r16's record). A
+per-layer table cannot take out a gap that depends on the length of the net
+without failing the layer RC check, so a block that starts from this table
+should expect its global route slack to read 25 to 40 ps low, and to miss the
+slack correlation unless the estimate itself is corrected.
 
 Calibrate it again once a new block has routed, and whenever the layer RC check
 misses 5% on any layer:
@@ -124,26 +125,25 @@ Figures of this block
 ---------------------
 
 The flow reached these figures on this block, at SS for setup and FF for hold,
-in mode ``func`` (run r11, the closure run):
+in mode ``func`` (run r19, the whole run of release 1.2's sources):
 
 ============  ============  ============  ============
 Stage         Setup WNS     Share         Hold WNS
 ============  ============  ============  ============
-synthesis     +59.0 ps      5.3%          n/a
-placement     +134.0 ps     12.1%         n/a
-clock tree    +90.8 ps      8.2%          +9.98 ps
-global route  +72.1 ps      6.5%          +6.65 ps
-routed, ECO   +81.9 ps      7.4%          +8.24 ps
+synthesis     +84.0 ps      7.6%          n/a
+placement     +128.4 ps     11.6%         n/a
+clock tree    +89.8 ps      8.1%          +10.00 ps
+global route  +58.4 ps      5.3%          +7.93 ps
+routed, ECO   +73.6 ps      6.6%          +8.01 ps
 ============  ============  ============  ============
 
-Synthesis missed its margin, and the other stages met theirs. Sign-off gave
-+93.8 ps of setup at SS and +8.25 ps of hold at FF on the same layout.
-The unit R of M2 to M7 agreed with extraction within 0.1% and the unit C within
-1.9%. The global route slack of the 200 worst endpoints lay within 44.3 ps of
-the extracted slack, against the 44.4 ps allowed, with a mean of +25.3 ps. The
-global-route estimate prices each net 4 to 19% longer than its routed wire,
-most on short nets, so expect it to read some 25 ps pessimistic on a block of
-this size (runs r09 to r11).
+Synthesis missed its margin with 167 ps held in hand, and the other stages met
+theirs. Sign-off gave +84.9 ps of setup at SS and +6.25 ps of hold at FF on the
+same layout. The unit R of M2 to M7 agreed with extraction within 0.1% and the
+unit C within 4.0%. The global route slack of the 200 worst endpoints lay up
+to 69.2 ps from the extracted slack, against the 44.4 ps allowed, with a mean
+of +36.6 ps. In run r11 of release 1.0 the same figures were +59.0 ps of
+synthesis slack, 1.9% in C and 44.3 ps of slack gap.
 
 What a new block sets for itself
 --------------------------------

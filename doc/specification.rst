@@ -550,7 +550,9 @@ Timing budgets
 
 The stage margins are shares of the 1.111 ns period at SS: 167 ps after
 synthesis, 111 ps after placement, 67 ps after the clock tree and 33 ps after
-global route. Synthesis aims at 85% of the period to leave the first of them.
+global route. Synthesis aims at 85% of the period and meets the core clock with
+167 ps added to its setup uncertainty, to leave the first of them, because its
+aim alone leaves at most some 120 ps of the period unused (run r16).
 Each port budget counts from the mean clock arrival at the registers. The
 ``launch_ready`` path from its pin to the output register's enable and the
 buffer's read pointer has 1,111 less 440 and 30 ps, 641 ps in all. The reset
@@ -688,7 +690,11 @@ commit 3ea16e7. Its release run r14 ended in ``SIGNOFF PASS wgd_eco1`` with 30
 checks passed, and the release run r15 of level ``wgd`` on the same build in
 ``SIGNOFF PASS wgd`` with 29. The block is released as 1.1. Release 1.0 is
 commit 402557c. The sources now hold the generation bit of 1.1 (Record slot
-generation below), built by the full flow, and release 1.2 is in progress.
+generation below), built by the full flow. Release 1.2 raised the synthesis
+margin by holding it in hand in synthesis and recalibrated the layer crowding
+table, but the whole run r19 missed the synthesis margin (7.6%) and the slack
+correlation (6.2% against 4%). The slack correlation passed in 1.0, so 1.2 is
+not released, and both misses stand in ``signoff/pending`` with their causes.
 
 Record slot generation
 ----------------------

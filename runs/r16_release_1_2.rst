@@ -159,3 +159,139 @@ M7's 6.0% below it, and the global route slack of the 200 worst endpoints read
 up to 47.6 ps under the extracted slack (``u_fit.reg_bound[13]``, 19 endpoints
 outside 44.4 ps). The table was calibrated again on this routed layout, which
 is not the one that the release is judged on.
+
+Layouts r17 and r18
+-------------------
+
+Run r17 laid out commit c79f0d8 (synthesis with the margin held, table
+calibrated on r16) and run r18 commit acb622b (table from the mean of r16 and
+r17), each by ``make layout`` and then the project's checks. r18's layout is
+byte for byte the one that the whole run r19 rebuilt from a clean clone.
+
+==========================  ===============  ===============  ===============
+Figure                      r16              r17              r18
+==========================  ===============  ===============  ===============
+synthesis                   +65.0 ps (5.9%)  +116.0 ps        +84.0 ps (7.6%)
+                                             (10.4%)
+clock tree                  +89.1 ps         +91.4 ps         +89.8 ps
+global route                +52.1 ps         +59.5 ps         +58.4 ps
+routed, ECO                 +64.7 ps         +61.1 ps         +73.6 ps
+hold, routed                +6.00 ps         +7.24 ps         +8.01 ps
+layer RC, worst             M7 C -6.0%       M6 C -5.5%       M5 C +4.0%
+slack correlation           47.6 ps (4.3%)   63.7 ps (5.7%)   69.2 ps (6.2%)
+utilization                 55.6%            56.0%            55.6%
+==========================  ===============  ===============  ===============
+
+The table of the mean keeps every layer within 4.0% on r18. The slack
+correlation got worse with each table, and it fails on all three. On r18 the
+extracted slack of the 200 worst endpoints is 36.6 ps better than the global
+route's on the mean, and 69.2 ps at most, at
+``g_core[8].u_alloc.u_reg_scan.run[0]``. The gap is in the global route
+estimate. On r17's worst endpoint, ``u_fit.pick_shm_held``, the same path with
+the same cells reads 87.1 ps with a fresh global route on the final netlist and
+150.5 ps extracted, 55 ps of it in the data path, where every wire load reads 8
+to 18% high, and 8 ps in the clock. Per net on r18, the global route estimate
+against the extraction of the routed block:
+
+=====================  ========  =====================  =====================
+Extracted wire load    Nets      Estimate C, median     Estimate R, median
+=====================  ========  =====================  =====================
+under 1 fF             96,606    1.149                  1.002
+1 to 2 fF              15,223    1.062                  0.951
+2 to 5 fF              11,872    1.058                  0.922
+5 to 10 fF             4,213     1.058                  0.925
+10 to 30 fF            1,995     1.026                  0.956
+over 30 fF             71        1.020                  0.942
+=====================  ========  =====================  =====================
+
+The layer RC check fits nets of 2 um and more, and the table matches them.
+Short nets, three quarters of all and most of each path's stages, read 15%
+high in capacitance, which no per-layer value can correct without moving the
+layer RC check by about as much. Two other estimates were tried on r17's
+worst endpoint: the router's gcell-centre estimate read 84.3 ps, and the
+estimate from the extraction rules 77.4 ps, with its clock arrivals within
+3 ps of extraction but its data path slower still. The slack correlation
+stays open in ``signoff/pending`` with r19's figure and this cause.
+
+Whole run r19
+-------------
+
+Run r19 was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit cf630e6, with an empty build folder and the pinned thread counts. Its
+layout is byte for byte that of r18. The sign-off::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 747 s
+    PASS  slack        39 of 39 items passed, 1425 s
+    PASS  ir           2 of 2 items passed, 2009 s
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  mutants      2 of 2 items passed, 2291 s
+    PASS  routing      6 of 6 items passed, 3310 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wgd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with func setup +84.9 ps at SS, hold +6.25 ps at FF, shift setup +858.0 ps,
+IR drop 1.51%, 146.3 mW, and 99.4% of lines and 99.3% of branches covered. The
+project's own checks on the same build::
+
+    CHECK stage_margins FAIL synthesis:7.6% synthesis:15%
+    CHECK rc_correlation PASS M5_C:+4.0% 5%
+    CHECK slack_correlation FAIL 6.2% 4%
+    CHECK vt_share PASS 4.0% 28%
+    CHECK clock_tree PASS core_clk.ss.port_skew:22.2ps core_clk.ss.port_skew:25ps
+    CHECK utilization PASS 55.6% 58.0%
+    CHECK scan_shift PASS 0_failing_chains 0_failing_chains
+    CHECK xprop PASS 0_unknown 0_unknown
+    CHECK xprop_netlist PASS 0_unknown 0_unknown
+    lint: pass at 32 48 64 128
+    trace: 12 passed, 0 failed
+    unit_equiv: 12 passed, 0 failed
+
+make exited with 2 on the two misses after 74 minutes. The stage margins after placement, the clock tree and global route were
++128.4 ps (11.6%), +89.8 ps (8.1%) and +58.4 ps (5.3%). The clock tree at SS
+had 287.4 ps of insertion, 46.5 ps of skew and 22.2 ps of port skew.
+
+The mutants were drawn afresh on this RTL and met the lock's thresholds, 27 of
+30 and 18 of 20 control mutants. The bench is locked, so the survivors stay
+for the next job that opens it, each with the test that would catch it:
+
+- ``g_core[11].u_alloc.miss`` stuck at 0: excluded by the fit bound, as the
+  bench README says; no test.
+- ``u_reg_scan.window_free[28]`` of core 13 stuck at 0, and bit 10 of the
+  shared-memory window of core 15 stuck at 0: a first-fit case on that core
+  whose only free run needs that window.
+- ``u_fit.pick`` stuck at 1 as the load enable of the pick registers: the pick
+  registers then load in cycles without a pick, which no port shows while
+  ``pick_valid`` is low; an assertion that they hold between picks.
+- bit 1 of ``u_fit.ignore_count[4]`` stuck at 0: a ``CORE_TOTALS`` write to
+  core 4 followed within 40 cycles by a workgroup that only the reported run
+  can hold, checked against the cycle of its launch.
+
+Run r20
+-------
+
+Run r20 laid out commit a91f03c, the sources of r19 with the crowding table of
+run r10, and ran the same checks, to see what the table alone moves::
+
+    CHECK stage_margins PASS synthesis:15.6% synthesis:15%
+    CHECK rc_correlation PASS M5_C:+3.4% 5%
+    CHECK slack_correlation FAIL 4.5% 4%
+    CHECK clock_tree FAIL core_clk.ss.skew:58.2ps core_clk.ss.skew:55ps
+    CHECK utilization PASS 55.8% 58.0%
+    CHECK vt_share PASS 3.6% 28%
+
+The table of r10 puts the synthesis figure at +173 ps and the table of r19 at
++84 ps on the same RTL, and the skew, which r19 met with 46.5 ps, misses here.
+The table of r19 stays, because it is the one calibrated on this block's own
+layouts, and r20 shows that no single run is far from every bound.
+
+Not run or not met
+------------------
+
+- The synthesis margin and the slack correlation (above), both in
+  ``signoff/pending``.
+- No ``--release`` run, because the release rule is not met.
+- The fit engine's registers were not put on one branch of the clock tree.
+- The layer crowding table was not calibrated again after r18.

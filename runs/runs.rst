@@ -6,10 +6,10 @@ mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
-``wgd``, r11, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+``wgd``, r19, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
-commit 3ea16e7.
+commit 3ea16e7. Runs r16 to r19 are release 1.2, built by the full flow.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -213,3 +213,63 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,111 (routed)
      - `Release 1.1 ECO <r13_release_1_1.rst>`_
+   * - r16
+     - c1f0d7a
+     - whole sign-off run, refused: --record with --release
+     - +64.7
+     - 0
+     - +6.0
+     - 0
+     - 0 (router)
+     - 114,734
+     - 44,116 (265.68 x 166.05 um)
+     - 18,625 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r17
+     - c79f0d8
+     - layout and own checks
+     - +61.1
+     - 0
+     - +7.2
+     - 0
+     - 0 (router)
+     - 115,656
+     - 44,116 (265.68 x 166.05 um)
+     - 18,805 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r18
+     - acb622b
+     - layout and own checks
+     - +73.6
+     - 0
+     - +8.0
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,647 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r19
+     - cf630e6
+     - whole sign-off run with --record
+     - +73.6
+     - 0
+     - +8.0
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,647 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r20
+     - a91f03c
+     - layout and own checks, crowding table of r10
+     - +59.8
+     - 0
+     - +6.0
+     - 0
+     - 0 (router)
+     - 114,791
+     - 44,116 (265.68 x 166.05 um)
+     - 18,714 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_

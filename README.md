@@ -9,11 +9,16 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.2 in progress on main, not signed off.** Main holds the
-function of release 1.1 in its sources, and release 1.2 is the timing work
-that closes the setup margin after synthesis on a full flow. Until its run
-lands, the signed-off releases are those below, each at its own commit. The
-tools are listed in [tools/README.rst](tools/README.rst).
+**Status: main is signed off (`SIGNOFF PASS wgd: 28 passed`, run r19 of
+commit `cf630e6`) but not released, with two project targets open.** Main
+holds release 1.1's function built by the full flow. Its whole run r19 missed
+the setup margin after synthesis (7.6% against 15%) and the slack correlation
+(6.2% against 4%), which both stand in `signoff/pending` with their causes.
+Release 1.2 is made only if no target is worse than in 1.1, and the slack
+correlation passed in 1.0's full flow, so 1.2 is not made, and the released
+blocks are 1.0 and 1.1 at their commits. The
+figures below come from run r19 unless a row says otherwise. The tools are
+listed in [tools/README.rst](tools/README.rst).
 
 ### Releases
 
@@ -21,19 +26,46 @@ tools are listed in [tools/README.rst](tools/README.rst).
 |---|---|---|---|
 | 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
 | 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
-| 1.2 | main | 1.1's function built by the full flow, with the fit engine's next-state logic taken off its one-cycle loops | in progress |
+| 1.2 candidate | main | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts | `make signoff` (run r19); not released |
+
+### Main (release 1.2 candidate)
+
+| Target | Specification | Measured (run r19) | Met |
+|---|---|---|---|
+| Function | as in 1.1 | 12 bench runs pass on RTL and netlist; launch and completion traces equal to 1.1's cycle for cycle in all 12 runs; every unit below the top proved equal to its 1.1 RTL | yes |
+| Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +84.9 ps at SS, hold +6.25 ps at FF; shift setup +858.0 ps at SS; 39 of 39 slack items pass | yes |
+| Packet to first launch | at most 12 cycles | 11 | yes |
+| Completion to free | at most 5 cycles | 5, the worst of all runs, in `open_close` (4 in `latency` and `parked_free`) | yes |
+| Launch rate | 1.0 per cycle | 1.000 | yes |
+| Stage margins at SS | 15%, 10%, 6%, 3% | 7.6%, 11.6%, 8.1%, 5.3% | synthesis no |
+| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 4.0% (M5) | yes |
+| Slack, 200 worst paths | global route within 4% of sign-off | 69.2 ps (6.2%) at most, 49 endpoints outside | no |
+| Final utilization | at most 58% | 55.6% | yes |
+| Clock trees | core_clk at SS: insertion 330 ps, skew 55 ps, port skew 25 ps | 287.4 ps, 46.5 ps, 22.2 ps | yes |
+| Static IR drop | 2.5% per rail | 1.51% | yes |
+| SLVT share | at most 28% | 4.0% | yes |
+| Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
+| Unknown control outputs after reset | none | none on RTL or netlist | yes |
+| Mutants, coverage | the lock's thresholds; 90% of lines and branches | 27 of 30 and 18 of 20 control mutants; 99.4% and 99.3% | yes |
+| DRC, LVS | clean | DRC and LVS pass | yes |
+| Lint at `REG_SEGMENTS` 32, 48, 64, 128 | clean | clean | yes |
+
+Run r20, a layout of the same sources with the earlier crowding table, met
+the synthesis margin (15.6%) but missed the clock skew bound (58.2 ps) and the
+slack correlation (4.5%). Every one of these figures moves from layout to
+layout by more than the margin that this block has left: the synthesis
+estimate by up to 90 ps, the slack correlation by 2% of the period and the
+skew by 15 ps (run r16's record).
+
+### Release 1.1
 
 The 1.1 figures come from the release run r14 on the layout of run r13, made
 by the scripts of commit `697b8f4`, which ended in
 `SIGNOFF PASS wgd_eco1: 30 passed`, and the project's checks on the same
 layout, as [runs/](runs/runs.rst) records them. Run r13 started from the
 routed database of run r11, whose digest it matched. The release run r15 of
-level `wgd` on the same build ended in `SIGNOFF PASS wgd: 29 passed`. The 1.0
-figures come from the closure run r11 of commit `1be5416`: one `make signoff`
-from a clean checkout, whose sign-off ended in `SIGNOFF PASS wgd: 28 passed`,
-and the release run r12 on the same build.
+level `wgd` on the same build ended in `SIGNOFF PASS wgd: 29 passed`.
 
-### Release 1.1
 
 | Target | Specification | Measured (runs r13 and r14) | Met |
 |---|---|---|---|
@@ -64,6 +96,11 @@ each layout's sign-off parasitics at SS and without sign-off's derates, it
 has +93.1 ps on 1.0 and +92.8 ps on 1.1.
 
 ### Release 1.0
+
+The 1.0 figures come from the closure run r11 of commit `1be5416`: one
+`make signoff` from a clean checkout, whose sign-off ended in
+`SIGNOFF PASS wgd: 28 passed`, and the release run r12 on the same build.
+
 
 | Target | Specification | Measured (run r11) | Met |
 |---|---|---|---|
