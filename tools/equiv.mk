@@ -55,4 +55,4 @@ clean::
 
 # One unit's netlist or reference, and its proof job, for the proofs against release 1.1
 UNIT_SYNTH_CMD = $(SYNTH) tools/unit_equiv.tcl
-UNIT_JOB_CMD = $(PYTHON) tools/unit_equiv_job.py --template tools/equiv.yaml.in
+UNIT_JOB_CMD = $(PYTHON) tools/equiv_job.py --template tools/equiv.yaml.in

@@ -37,7 +37,9 @@ def main():
     parser = argparse.ArgumentParser(description="Fill one run folder with the reference, the netlist and the job.")
     parser.add_argument("--run-dir", required=True, help="folder in which the checker runs; inputs go to its inputs/")
     parser.add_argument("--template", required=True)
-    parser.add_argument("--design", required=True, help="design.json, which names the top and its clocks")
+    parser.add_argument("--design", help="design.json, which names the top and its clocks")
+    parser.add_argument("--top", help="top of both designs, in place of the design's; a unit of the block")
+    parser.add_argument("--clock", action="append", default=[], help="a clock port of --top; none for a logic block")
     parser.add_argument("--reference", required=True, help="reference netlist, with its .boxes file beside it")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--hints", required=True, help="folder of hints and stages of the synthesis run")
@@ -48,11 +50,19 @@ def main():
     parser.add_argument("--budget-wall-s", type=int, required=True)
     arguments = parser.parse_args()
 
-    # Read the top and every clock
-    with open(arguments.design) as handle:
-        design = json.load(handle)
-    top = design["top"]
-    clocks = [clock["port"] for clock in design["clocks"]]
+    # Read the top and every clock, of the block or of the unit named
+    if arguments.top:
+        top = arguments.top
+        clocks = arguments.clock
+    elif arguments.design:
+        with open(arguments.design) as handle:
+            design = json.load(handle)
+        top = design["top"]
+        clocks = [clock["port"] for clock in design["clocks"]]
+        if not clocks:
+            fail(f"{arguments.design} names no clock")
+    else:
+        fail("give --design, or --top with its clocks")
 
     # Check the inputs
     run_dir = Path(arguments.run_dir)
@@ -64,8 +74,8 @@ def main():
     for path in (reference, boxes, Path(arguments.netlist), hints / "hints.lec"):
         if not path.is_file():
             fail(f"missing {path}")
-    if not arguments.liberty or not clocks:
-        fail("the job needs libraries and clocks")
+    if not arguments.liberty:
+        fail("the job needs libraries")
 
     # Copy the inputs one folder below the run folder
     inputs = run_dir / "inputs"
@@ -114,7 +124,7 @@ def main():
             if not re.search(r"^" + re.escape(item.strip()) + r"\s*$", job, re.M):
                 fail(f"the hints ask for '{item.strip()}', which {arguments.template} lacks")
     (run_dir / "job.yaml").write_text(job)
-    print(f"equiv: job {run_dir / 'job.yaml'}, clocks {' '.join(clocks)}, "
+    print(f"equiv: job {run_dir / 'job.yaml'}, top {top}, clocks {' '.join(clocks) or 'none'}, "
           f"{arguments.threads} threads, {arguments.budget_wall_s} s")
 
 
