@@ -172,11 +172,13 @@ Other targets:
 | `make synth` | the netlist and cell counts by unit in `build/syn` |
 | `make place` | floorplan, macros, power grid, placement and scan chains in `build/pnr` |
 | `make layout` | every stage to the final layout after the timing ECO, and its GDS |
-| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`), then the project's own checks and the lint at every register segment count |
+| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`, one at a time), then the project's own checks, the lint at every register segment count, the trace comparison and the unit proofs against release 1.1 |
 | `make checks` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift, unknown outputs |
 | `make views` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
 | `make bench` | every testbench run in the simulator |
 | `make lint-settings` | lint of the RTL at `REG_SEGMENTS` 32, 48, 64 and 128 |
+| `make trace-compare` | release 1.1 built from commit `3ea16e7` and its patch, and the launch and completion traces of all 12 bench runs compared with the sources' cycle for cycle (needs the repository's history) |
+| `make equiv-units` | each unit below the top proved equal to its release 1.1 RTL, both ways, at every parameter set of its instances (needs the repository's history) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
