@@ -213,6 +213,20 @@ estimate from the extraction rules 77.4 ps, with its clock arrivals within
 3 ps of extraction but its data path slower still. The slack correlation
 stays open in ``signoff/pending`` with r19's figure and this cause.
 
+The three estimates were then compared over all 200 endpoints, each with a
+fresh global route of r19's routed netlist against the same extraction:
+
+=========================  ============  ===========  ===================
+Estimate                   Mean gap      Largest      Endpoints outside
+=========================  ============  ===========  ===================
+taut routes (the flow's)   +36.5 ps      +68.3 ps     49
+gcell centres              +47.7 ps      +73.5 ps     116
+extraction rules           +38.7 ps      +77.1 ps     60
+=========================  ============  ===========  ===================
+
+The flow's own estimate is the closest, and it reproduces the check's figure
+(mean +36.6 ps, largest +69.2 ps, 49 outside).
+
 Whole run r19
 -------------
 
