@@ -16,9 +16,9 @@ the setup margin after synthesis (7.6% against 15%) and the slack correlation
 (6.2% against 4%), which both stand in `signoff/pending` with their causes.
 Release 1.2 is made only if no target is worse than in 1.1, and the slack
 correlation passed in 1.0's full flow, so 1.2 is not made, and the released
-blocks are 1.0 and 1.1 at their commits. The
-figures below come from run r19 unless a row says otherwise. The tools are
-listed in [tools/README.rst](tools/README.rst).
+blocks are 1.0 and 1.1 at their commits. The figures below come from run r19
+unless a row says otherwise. The tools are listed in
+[tools/README.rst](tools/README.rst).
 
 ### Releases
 
@@ -42,7 +42,7 @@ listed in [tools/README.rst](tools/README.rst).
 | Slack, 200 worst paths | global route within 4% of sign-off | 69.2 ps (6.2%) at most, 49 endpoints outside | no |
 | Final utilization | at most 58% | 55.6% | yes |
 | Clock trees | core_clk at SS: insertion 330 ps, skew 55 ps, port skew 25 ps | 287.4 ps, 46.5 ps, 22.2 ps | yes |
-| Static IR drop | 2.5% per rail | 1.51% | yes |
+| Static IR drop | 2.5% per rail | 1.51% on the worse rail | yes |
 | SLVT share | at most 28% | 4.0% | yes |
 | Scan | 17 chains, shift through every one | 17 of 17 shift | yes |
 | Unknown control outputs after reset | none | none on RTL or netlist | yes |
