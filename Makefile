@@ -23,8 +23,8 @@ all: synth
 STAGE_MARGINS := flow/tech/stage_margins.txt
 tech: $(BUILD)/tech/tech.mk
 
-$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/layer_crowding.txt $(STAGE_MARGINS) \
-    signoff/wgd.limits.toml
+$(BUILD)/tech/tech.mk: flow/tech/make_tech.py flow/tech/dont_use.txt flow/tech/layer_crowding.txt \
+    flow/tech/route_estimate.txt $(STAGE_MARGINS) signoff/wgd.limits.toml
 	$(PYTHON) flow/tech/make_tech.py --out $(BUILD)/tech
 
 # Synthesis at the slow corner

@@ -65,16 +65,9 @@ that of run r07 to 7.1% on M7 by run r10, so calibrate it again after any
 change that moves long nets between layers, on more than one layout where you
 can.
 
-With this table the slack correlation of run r19 missed its bound: the
-largest gap between global route and sign-off was 69.2 ps against 44.4 ps
-allowed, with a mean of 36.6 ps. The table of run r10 had passed by 0.1 ps on
-run r11 and missed by 3.2 ps on run r16. The gap is the global route estimate,
-which prices the wire capacitance of short nets 15% over extraction and of
-longer ones 2 to 6% over, with the resistance within 1% (run r16's record). A
-per-layer table cannot take out a gap that depends on the length of the net
-without failing the layer RC check, so a block that starts from this table
-should expect its global route slack to read 25 to 40 ps low, and to miss the
-slack correlation unless the estimate itself is corrected.
+The table prices the wire of a routed net, and the layer RC check judges it on
+the routed wires alone. The global route estimate of the same nets reads
+higher, which the next section corrects.
 
 Calibrate it again once a new block has routed, and whenever the layer RC check
 misses 5% on any layer:
@@ -87,6 +80,54 @@ misses 5% on any layer:
    Give ``--fit`` the fits of several routed runs to take their mean.
 3. Run ``make tech`` and the flow again from placement, and commit the table
    with the run record that shows the new correlation.
+
+Global route estimate factor
+----------------------------
+
+``flow/tech/route_estimate.txt`` holds one factor on the wire capacitance with
+which the route stage prices the global routes. ``make_tech.py`` writes the
+table's values times the factor to ``build/tech/route_rc.tcl``, which
+``flow/route.tcl`` reads in place of ``rc.tcl``; every other stage prices wires
+by the table itself. The file is generated, and its first line names the
+command and the routed run behind it.
+
+The factor is needed because the router's estimate puts more capacitance on a
+net than the table and the net's routed length give. On run r19, over the
+1,468 nets on the 200 worst setup paths of the route stage, the estimate read
+1,489.7 fF and the extraction of the final layout that the slack correlation
+times (OpenRCX in OpenROAD, whose timing gave sign-off's setup slack to the
+0.01 ps) read 1,253.5 fF, so the estimate was 18.8% over it. On the 1,564 nets
+of the 200 worst paths of that extracted timing, the global routes were as long
+as the detailed routes (0.98 of them on the median net), and the table on the
+routed lengths read 5.8% over the extraction, so most of the gap is the
+estimate's own, which grows by some 0.025 fF with each pin beyond the second.
+Nets on the worst paths have more pins than most, so the gap there is larger
+than over the whole block (6% on the median net of 1 to 8 fF). On the worst
+paths it made the global route slack read 36.6 ps low on the mean and up to
+69.2 ps low (run r19), against the 44.4 ps that the slack correlation allows. A
+per-layer table cannot take out a gap that depends on the pins of a net
+without failing the layer RC check, and the layer adjustments of the global
+router changed the mean gap by under 3 ps (the study of run r22).
+
+The factor in use, 0.841, is the ratio of the extraction to the estimate over
+those nets of run r19. With it, the route stage of run r22 on r19's clock tree
+database read its worst endpoint at +78.5 ps, and its 200 worst endpoints lay
+8.2 ps under their extracted slack on the mean and 38.4 ps at most (3.5% of
+the period). The route stage writes what the next calibration needs: the factor
+it used (``reports/global_route_factor.txt``), its estimate of the repaired
+routes (``reports/global_route_estimate_ss.spef``) and its 200 worst extracted
+paths with their nets (``reports/route_worst_paths.rpt``). Calibrate the factor
+again after the crowding table changes, and whenever the slack correlation's
+mean gap moves beyond some 15 ps, never on the layout that the correlation is
+judged on:
+
+1. Run ``make slack-correlation`` on the routed block, which extracts the final
+   layout to ``build/checks/final.spef``.
+2. Run ``python3 flow/tech/calibrate_route_estimate.py --run build/pnr
+   build/checks/final.spef``, which rewrites the factor. Give ``--run`` once
+   for each of several routed runs to take the mean of their factors.
+3. Run ``make tech`` and the flow again from the route stage, and commit the
+   factor with the run record that shows the new correlation.
 
 Stage margins
 -------------

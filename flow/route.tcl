@@ -16,7 +16,18 @@ read_db $result_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $corner_rc_file
+
+# Price the global routes with the calibrated capacitance factor
+# The router's estimate of each route and its pin access puts more
+# capacitance on the nets of the worst paths than extraction of their detailed
+# routes finds, so its wire capacitance is scaled by the factor that
+# flow/tech/calibrate_route_estimate.py derives from an earlier routed block.
+# The factor and the estimate of the repaired routes are written for the next
+# calibration, and the slack correlation judges the result.
+source $corner_route_rc_file
+set stream [open $report_dir/global_route_factor.txt w]
+puts $stream "capacitance_factor $route_capacitance_factor"
+close $stream
 source $tech_dir/layers.tcl
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
@@ -76,7 +87,8 @@ global_route -end_incremental -congestion_report_file $congestion_report
 stop_on_overflow
 
 # Report the stage after global routing
-estimate_parasitics -global_routing
+# The estimate is also written, one SPEF a corner, for the next calibration.
+estimate_parasitics -global_routing -spef_file $report_dir/global_route_estimate.spef
 write_stage_timing global_route $report_dir/global_route_timing.txt
 
 # Report the 200 worst setup endpoints at the slow corner, for the slack correlation with sign-off
@@ -113,4 +125,8 @@ foreach corner $stage_corners {
     read_spef -corner $corner $result_dir/route.spef
 }
 write_stage_timing detailed_route $report_dir/route_timing.txt
+
+# Report the 200 worst extracted setup paths at the slow corner with their nets, for the next calibration
+report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -fields {net} -digits 2 \
+    > $report_dir/route_worst_paths.rpt
 write_clock_arrivals $report_dir/route_clock_arrivals.tsv $stage_corners

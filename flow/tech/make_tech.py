@@ -34,6 +34,15 @@ MIN_CLOCK_ROUTING_LAYER = "M4"
 # signal layer above that does, which the table names as its upper plane.
 CROWDING = PROJECT / "flow/tech/layer_crowding.txt"
 
+# Factor on the wire capacitance of the global route estimate
+# The route stage prices wires from the global routes with the table's unit
+# values, and the router's estimate of each route and its pin access puts more
+# capacitance on the nets of the worst paths than extraction of their detailed
+# routes finds. calibrate_route_estimate.py derives the factor from a routed
+# block; the route stage reads the scaled values in route_rc.tcl, and every
+# other stage the table's own in rc.tcl.
+ROUTE_ESTIMATE = PROJECT / "flow/tech/route_estimate.txt"
+
 # Setup margin of each stage as a fraction of the period, and hold margin in ps
 MARGINS = PROJECT / "flow/tech/stage_margins.txt"
 MARGIN_STAGES = ["synthesis", "placement", "clock_tree", "global_route", "eco"]
@@ -164,6 +173,23 @@ def read_crowding(path, layers):
     return crowding
 
 
+def read_route_factor(path):
+    """Return the capacitance factor of the global route estimate."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    factors = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"capacitance_factor (\d+(?:\.\d+)?)", line.strip())
+        if match is None:
+            fail(f"{path}:{number}: expected 'capacitance_factor F'")
+        factors.append(float(match.group(1)))
+    if len(factors) != 1 or not 0.5 <= factors[0] <= 1.5:
+        fail(f"{path} must give one capacitance_factor from 0.5 to 1.5")
+    return factors[0]
+
+
 def read_stage_margins(path):
     """Return {stage: (setup fraction of the period, hold ps or None)} of the margin table."""
     if not path.is_file():
@@ -238,6 +264,8 @@ def main():
     parser.add_argument("--dont-use", default=str(PROJECT / "flow/tech/dont_use.txt"))
     parser.add_argument("--limits", default=str(PROJECT / "signoff/wgd.limits.toml"))
     parser.add_argument("--crowding", default=str(CROWDING), help="neighbour spacing of each layer")
+    parser.add_argument("--route-estimate", default=str(ROUTE_ESTIMATE),
+                        help="capacitance factor of the global route estimate")
     parser.add_argument("--margins", default=str(MARGINS), help="setup and hold margin of each stage")
     arguments = parser.parse_args()
 
@@ -256,6 +284,7 @@ def main():
     # Read the exclusions and the routing limits
     entries = read_dont_use(Path(arguments.dont_use))
     margins = read_stage_margins(Path(arguments.margins))
+    route_factor = read_route_factor(Path(arguments.route_estimate))
     with open(arguments.limits, "rb") as handle:
         limits = tomllib.load(handle)
     routing = limits.get("routing", {})
@@ -364,11 +393,17 @@ def main():
         print(f"make_tech: {layer} {1000 * layer_rc[layer][0]:.2f} ohm/um, {layer_rc[layer][1]:.4f} fF/um "
               f"with neighbours {spacing:.4f} um away ({(spacing + width) / pitch:.2f} pitches){plane}")
     clock_layers = signal_layers[signal_layers.index(MIN_CLOCK_ROUTING_LAYER):]
-    rc_lines = [f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}" for layer, (r, c) in layer_rc.items()]
-    for role, layers in (("signal", signal_layers), ("clock", clock_layers)):
-        resistance = sum(layer_rc[layer][0] for layer in layers) / len(layers)
-        capacitance = sum(layer_rc[layer][1] for layer in layers) / len(layers)
-        rc_lines.append(f"set_wire_rc -{role} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+    def wire_rc_lines(factor):
+        lines = [f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {factor * c:.5E}"
+                 for layer, (r, c) in layer_rc.items()]
+        for role, layers in (("signal", signal_layers), ("clock", clock_layers)):
+            resistance = sum(layer_rc[layer][0] for layer in layers) / len(layers)
+            capacitance = factor * sum(layer_rc[layer][1] for layer in layers) / len(layers)
+            lines.append(f"set_wire_rc -{role} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+        return lines
+    rc_lines = wire_rc_lines(1.0)
+    route_rc_lines = wire_rc_lines(route_factor)
+    print(f"make_tech: the global route estimate takes {route_factor:g} of the table's wire capacitance")
 
     # Take the via and M1 RC of the platform, since M1 carries only pin access
     via_layers = set()
@@ -377,9 +412,11 @@ def main():
         via = re.match(r"set_layer_rc\s+-via\s+V(\d+)\s", line)
         if via and int(via.group(1)) < int(top_layer[1:]):
             rc_lines.append(line)
+            route_rc_lines.append(line)
             via_layers.add(int(via.group(1)))
         elif re.match(r"set_layer_rc\s+-layer\s+M1\s", line):
             rc_lines.insert(0, line)
+            route_rc_lines.insert(0, line)
             via_layers.add(0)
     for number in range(0, int(top_layer[1:])):
         if number not in via_layers:
@@ -395,6 +432,9 @@ def main():
     (out / "cells.txt").write_text(header + "".join(f"{cell}\n" for cell in allowed))
 
     (out / "rc.tcl").write_text(header + "".join(f"{line}\n" for line in rc_lines))
+    (out / "route_rc.tcl").write_text(
+        header + f"# The wire capacitance of rc.tcl times {route_factor:g}, for the global route estimate\n"
+        + "".join(f"{line}\n" for line in route_rc_lines))
 
     (out / "layers.tcl").write_text(
         header
@@ -415,7 +455,8 @@ def main():
             + tcl_list("corner_lib_files", corner_libraries[corner])
             + "# The macros have one typical view, which serves every corner\n"
             + tcl_list("corner_macro_lib_files", macro_libs)
-            + f"set corner_rc_file {out.resolve() / 'rc.tcl'}\n")
+            + f"set corner_rc_file {out.resolve() / 'rc.tcl'}\n"
+            + f"set corner_route_rc_file {out.resolve() / 'route_rc.tcl'}\n")
 
     (out / "tech.tcl").write_text(
         header
@@ -432,6 +473,7 @@ def main():
         + f"set place_site asap7sc7p5t\n"
         + f"set stage_setup_margins {{{' '.join(f'{stage} {setup:g}' for stage, (setup, hold) in margins.items())}}}\n"
         + f"set stage_hold_margins {{{' '.join(f'{stage} {hold:g}' for stage, (setup, hold) in margins.items() if hold is not None)}}}\n"
+        + f"set route_capacitance_factor {route_factor:g}\n"
         + f"set clock_setup_uncertainty {{{' '.join(f'{name} {value:g}' for name, value in setup_uncertainty.items())}}}\n"
         + "proc stage_setup_margin {stage clock} {\n"
         + "    global stage_setup_margins\n"
