@@ -166,7 +166,7 @@ Figures of this block
 ---------------------
 
 The flow reached these figures on this block, at SS for setup and FF for hold,
-in mode ``func`` (run r19, the whole run of release 1.2's sources):
+in mode ``func`` (run r23, the whole run of release 1.2's sources):
 
 ============  ============  ============  ============
 Stage         Setup WNS     Share         Hold WNS
@@ -174,23 +174,27 @@ Stage         Setup WNS     Share         Hold WNS
 synthesis     +84.0 ps      7.6%          n/a
 placement     +128.4 ps     11.6%         n/a
 clock tree    +89.8 ps      8.1%          +10.00 ps
-global route  +58.4 ps      5.3%          +7.93 ps
-routed, ECO   +73.6 ps      6.6%          +8.01 ps
+global route  +78.5 ps      7.1%          +7.04 ps
+routed, ECO   +70.6 ps      6.4%          +6.68 ps
 ============  ============  ============  ============
 
 Synthesis missed its margin with 167 ps held in hand, and the other stages met
-theirs. Sign-off gave +84.9 ps of setup at SS and +6.25 ps of hold at FF on the
-same layout. The unit R of M2 to M7 agreed with extraction within 0.1% and the
-unit C within 4.0%. The global route slack of the 200 worst endpoints lay up
-to 69.2 ps from the extracted slack, against the 44.4 ps allowed, with a mean
-of +36.6 ps. In run r11 of release 1.0 the same figures were +59.0 ps of
-synthesis slack, 1.9% in C and 44.3 ps of slack gap.
+theirs. Sign-off gave +82.8 ps of setup at SS and +5.95 ps of hold at FF on the
+same layout, some 12 ps more setup than the flow's own extraction after
+routing, which reads more capacitance than sign-off's (run r22's record). The
+unit R of M2 to M7 agreed with extraction within 0.1% and the unit C within
+4.4%. The global route slack of the 200 worst endpoints lay up to 38.4 ps
+from the extracted slack, against the 44.4 ps allowed, with a mean of
++8.2 ps. In run r19, before the global route estimate's factor, the same
+figures were +58.4 ps after global route and 69.2 ps of slack gap, and in run
+r11 of release 1.0 +59.0 ps of synthesis slack, 1.9% in C and 44.3 ps of slack
+gap.
 
 What a new block sets for itself
 --------------------------------
 
-Besides the crowding table, these settings were tuned on this block and are
-worth a first look on the next one:
+Besides the crowding table and the global route estimate's factor, these
+settings were tuned on this block and are worth a first look on the next one:
 
 - The tracks that global routing holds back (a fifth of M2 and M3, 10% of M4 to
   M7, in ``flow/route.tcl``), which left no overflow here only after several
@@ -200,4 +204,5 @@ worth a first look on the next one:
 - The synthesis margin, which depends on the logic depth of the design's
   one-cycle loops more than on the flow. This block's fit engine kept it
   between 4.0% and 7.7% after three restructures and four synthesis settings
-  (runs r08 to r11). Synthesis runs at its highest effort here.
+  (runs r08 to r11), and at 7.6% after release 1.2's three attempts (runs r16
+  to r21). Synthesis runs at its highest effort here.

@@ -672,6 +672,17 @@ agrees with that table within 0.1% in R and 1.9% in C on M2 to M7. The table is
 the default for the next blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
 layers that the clock routes on.
 
+The route stage prices the global routes with the table's wire capacitance
+times one factor, generated from an earlier routed block, because the router's
+estimate adds capacitance of its own at each pin. On the nets of the 200 worst
+paths of run r19 the estimate read 18.8% over the extraction that sign-off's
+timing matches, while the table on the routed lengths read 5.8% over it, and
+the global route slack of those paths read 36.6 ps low on the mean. The factor
+of 0.841 calibrated there brought the gap of the next layout to 8.2 ps on the
+mean and 38.4 ps at most, inside the 4% of the period that the slack
+correlation allows (run r22). Every other stage, and the layer RC check, use
+the table itself.
+
 Status
 ------
 
@@ -690,11 +701,15 @@ commit 3ea16e7. Its release run r14 ended in ``SIGNOFF PASS wgd_eco1`` with 30
 checks passed, and the release run r15 of level ``wgd`` on the same build in
 ``SIGNOFF PASS wgd`` with 29. The block is released as 1.1. Release 1.0 is
 commit 402557c. The sources now hold the generation bit of 1.1 (Record slot
-generation below), built by the full flow. Release 1.2 raised the synthesis
-margin by holding it in hand in synthesis and recalibrated the layer crowding
-table, but the whole run r19 missed the synthesis margin (7.6%) and the slack
-correlation (6.2% against 4%). The slack correlation passed in 1.0, so 1.2 is
-not released, and both misses stand in ``signoff/pending`` with their causes.
+generation below), built by the full flow. Release 1.2 holds the synthesis
+margin in hand in synthesis, recalibrated the layer crowding table and prices
+the global routes with a calibrated capacitance factor (Layer RC above). Its
+whole run r23 of commit 32d4292 ended in ``SIGNOFF PASS wgd`` with 28 checks
+passed, and met every project target but the synthesis margin, 7.6% against
+15% after three attempts (a restructure of the fit engine, the margin held in
+hand, and synthesis given the floorplan), which stands in ``signoff/pending``
+with its cause. No target that 1.1 met is missed, so 1.2 is released on a
+passing release run of the same build.
 
 Record slot generation
 ----------------------

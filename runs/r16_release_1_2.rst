@@ -301,11 +301,235 @@ The table of r10 puts the synthesis figure at +173 ps and the table of r19 at
 The table of r19 stays, because it is the one calibrated on this block's own
 layouts, and r20 shows that no single run is far from every bound.
 
+Synthesis with the floorplan (run r21)
+--------------------------------------
+
+The synthesis figure's latest paths are long wires between units, whose length
+the synthesis estimate takes from a rough placement of its own. Run r21 gave
+synthesis the block's floorplan: ``tools/synth.tcl`` with ``read_def`` of run
+r19's ``macros.def`` (the die, the rows, the 20 SRAMs in place and the pins)
+before the RTL is read, so that the rough placement puts the units round the
+SRAMs and towards their pins. Same RTL and settings as r19, effort ``max``, 4
+threads:
+
+==============================  ========  ==================================================  ========
+Synthesis                       Figure    Latest path                                         Area um2
+==============================  ========  ==================================================  ========
+r19, no floorplan               +84 ps    ``u_fit.waiting[8]`` to ``u_fit.shm_sum[39]``       21,665.5
+r21, r19's floorplan            +63 ps    ``u_frontend.stage_queue[1]`` to                    21,663.4
+                                          ``u_walker.pre_dispatch[0][63]``
+==============================  ========  ==================================================  ========
+
+With the floorplan the figure fell to 5.7%, and the latest path became the
+transport from the front end to the walker across the floorplan. The
+floorplan was not taken into the flow. This is the third attempt at the
+synthesis margin in this release, after the restructure of the fit engine and
+the margin held in hand (run r16). The margin stays open in
+``signoff/pending`` with r19's figure, and the next attempt is a stage on the
+front end to walker transport, which the packet latency (11 of 12) has room
+for, and whose traces would then differ from 1.1's by a cycle.
+
+Global route estimate (run r22)
+-------------------------------
+
+Run r22 looked for the cause of the slack correlation on r19's own build, with
+laypnr at 4 threads. The route stage was repeated from r19's clock tree
+database up to its endpoint report, which it reproduced byte for byte, and the
+global routes of the repaired netlist were kept. The detailed router and the
+ECO change no cell, so that netlist is the final one, and every figure below
+compares the same cells.
+
+The worst endpoint of r19's correlation, ``g_core[8].u_alloc.u_reg_scan.best[0]``,
+reads +58.4 ps on the global routes and +125.3 ps extracted. Its launch and
+capture clocks arrive some 10 ps later on the global routes, which cancels;
+68 ps of the gap is in the cells of its data path, 51 ps of them at two
+inverters that repair put on a 51 um net and its successor, whose loads read
+12.2 and 10.4 fF on the global routes and 7.6 and 7.9 fF extracted. On the
+other worst paths the gap spreads over every stage, 1 to 2 ps a cell.
+
+Per net, against the extraction of the final layout that the slack
+correlation times (OpenROAD's OpenRCX; its timing gives sign-off's setup slack
+of +84.92 ps to the 0.01 ps):
+
+==========================================  =======  ===================  =====================
+Nets                                        Count    Estimate C over      Estimate C over
+                                                     extraction, median   extraction, total
+==========================================  =======  ===================  =====================
+all, extracted under 0.5 fF                 76,225   1.178                1.149
+all, 0.5 to 1 fF                            20,381   1.071                1.080
+all, 1 to 8 fF                              30,235   1.056 to 1.064       1.066 to 1.071
+on the 200 worst global route paths         1,190    1.230                1.232
+on the 200 worst extracted paths            1,564    1.208                1.185
+==========================================  =======  ===================  =====================
+
+The nets that decide the worst paths read about 20% high, three times the
+block's typical net. Two causes were separated on the 1,564 nets of the worst
+extracted paths. The global routes are as long as the detailed routes (0.98
+of them on the median net, counted from the router's guides, and 909,627 um
+against 922,053 um over the block), and the crowding table on the routed
+lengths reads 5.8% over the extraction (median). The rest, 14% on the median
+net, is the estimate's own: over the block it adds some 0.025 fF for each pin
+beyond the second to what the table gives on the global route's length, and
+the nets of the worst paths have more pins than most.
+
+The router's layer adjustments were then varied, each a fresh global route of
+the same netlist at the same estimate:
+
+==================================  ==========  =========  ==================
+Tracks held back (M2-M3, M4-M7)     Mean gap    Largest    Endpoints outside
+==================================  ==========  =========  ==================
+0.20, 0.10 (the flow's)             +36.9 ps    +70.3 ps   47
+0.10, 0.05                          +36.6 ps    +78.5 ps   50
+none                                +36.9 ps    +70.1 ps   48
+0.30, 0.20                          +38.9 ps    +70.6 ps   59
+==================================  ==========  =========  ==================
+
+None moved the gap, as none moved the estimate of a net. A factor on the
+estimate's wire capacitance does, on the same global routes:
+
+==========  ==========  =========  ==================
+Factor      Mean gap    Largest    Endpoints outside
+==========  ==========  =========  ==================
+1.00        +36.5 ps    +68.3 ps   49
+0.95        +24.9 ps    +57.9 ps   8
+0.92        +19.0 ps    +51.7 ps   7
+0.90        +15.8 ps    +47.6 ps   6
+0.88        +12.9 ps    +43.6 ps   0
+0.844       +7.5 ps     +36.3 ps   0
+==========  ==========  =========  ==================
+
+A per-layer table cannot take this out, since the layer RC check holds the
+table to the fit of the routed wires, which the table meets within 4.4%. The
+flow therefore got a factor of its own on the global route estimate (commit
+32d4292): ``flow/tech/calibrate_route_estimate.py`` takes the ratio of the
+extraction to the estimate over the nets of the route stage's 200 worst
+extracted paths, 1,253.5 fF against 1,489.7 fF on r19, and writes 0.841 to
+``flow/tech/route_estimate.txt``; only the route stage reads the scaled
+values, and every other stage and the layer RC check keep the table.
+
+The route stage's own extraction is not the one above: laypnr's extraction of
+the same layout reads 9.6% more capacitance in total (14.5% on the median
+net), and its timing gives +73.6 ps where sign-off gives +84.9 ps. The route
+and ECO stages judge their results by it, so they read some 11 ps low; the
+factor is calibrated against the extraction that sign-off's timing matches.
+
+The layout of r22 repeated the route stage and the stages after it with the
+factor, from r19's clock tree database, at the commit of the factor::
+
+    Timing: global_route setup WNS 78.45 ps, TNS 0.00 ps
+    Timing: global_route hold WNS 7.04 ps, TNS 0.00 ps
+    Routing: 0 violations left by the detailed router
+    Timing: detailed_route setup WNS 70.61 ps, TNS 0.00 ps
+    Timing: detailed_route hold WNS 6.68 ps, TNS 0.00 ps
+    CHECK slack_correlation PASS 3.5% 4%
+    CHECK rc_correlation PASS M5_C:+4.4% 5%
+    CHECK clock_tree PASS core_clk.ss.insertion:286.3ps core_clk.ss.insertion:330ps
+    CHECK utilization PASS 55.6% 58.0%
+    CHECK vt_share PASS 4.0% 28%
+    CHECK scan_shift PASS 0_failing_chains 0_failing_chains
+    CHECK xprop PASS 0_unknown 0_unknown
+    CHECK xprop_netlist PASS 0_unknown 0_unknown
+
+The 200 worst endpoints lay 8.2 ps under their extracted slack on the mean
+and 38.4 ps at most, at ``g_core[8].u_alloc.u_reg_scan.run[0]``, none outside
+the 44.4 ps. The global route stage needed no setup repair and repaired hold
+from +3.98 ps to +7.04 ps. The skew at SS was 45.5 ps and the port skew 19.9
+ps. ``signoff run --only slack,electrical`` on this layout gave setup
++82.8 ps at SS and hold +5.95 ps at FF, with 2 passed. The factor was
+calibrated on r19's routes and judged on r22's, new routes over r19's
+placement and clock tree. Runs repeat exactly, so the whole run r23 lays out
+r22 again: it confirms the figures, and the next layout of other sources will
+be the first that shares nothing with the calibration.
+
+Fit engine on one clock branch (run r22)
+----------------------------------------
+
+The plan asked for the fit engine's state registers on one branch of the
+``core_clk`` tree. In run r11 ``u_fit.visit[0]`` launched 70 ps after
+``u_fit.shm_bound[8]`` captured, because the trees parted after level 2. A
+trial of run r22 put the 1,242 clock pins of the fit engine that hang on
+``core_clk`` (registers and clock gates) under one BUFx12 at their centroid,
+built that branch's tree first and then the rest of the tree around it, with
+the flow's settings, from r19's placement:
+
+==================================  ======================  ======================
+At SS after the clock tree stage    Stock tree (r19, r23)   Branch of its own
+==================================  ======================  ======================
+fit engine registers, late arrival  306.6 to 340.6 ps       270.6 to 349.1 ps
+all registers of core_clk           297.7 to 341.1 ps       270.6 to 349.1 ps
+``u_fit.visit[0]``                  331.7 ps                345.3 ps
+``u_fit.shm_bound[8]``              337.3 ps                315.6 ps
+setup WNS of the stage              +89.8 ps                +89.1 ps
+==================================  ======================  ======================
+
+The branch of its own built its subtree with 45.5 ps of skew and a slew of
+149.5 ps at a register, so the fit engine's registers spread over 78 ps
+against 34 ps, and the path of r11 came out 30 ps the wrong way. A first
+trial that built both trees in one call left the branch some 200 ps late and
+failed hold by 287 ps before repair. The stock tree stays. On the final layout
+of r23, at SS, ``u_fit.visit[0]`` arrives at 331.2 ps and
+``u_fit.shm_bound[8]`` at 332.5 ps, so the path of r11 now launches 1.2 ps
+before it captures, against 70 ps after in r11; the fit engine's registers
+share the tree only as far as its placement puts them together, and the
+plan's branch was not built.
+
+Whole run r23
+-------------
+
+Run r23 was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit 32d4292, with an empty build folder and the pinned thread counts. Its
+netlist is byte for byte r19's and its final DEF r22's. The sign-off::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 453 s
+    PASS  lvs          7 of 7 items passed, 1208 s
+    PASS  slack        39 of 39 items passed, 1550 s
+    PASS  ir           2 of 2 items passed, 1842 s
+    PASS  drc          3 of 3 items passed, 2401 s
+    PASS  mutants      2 of 2 items passed, 2577 s
+    PASS  routing      6 of 6 items passed, 4215 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wgd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with func setup +82.8 ps at SS, hold +5.95 ps at FF, shift setup +871.8 ps,
+IR drop 1.51% on VDD and 1.17% on VSS, 146.3 mW, and 99.4% of lines and 99.3%
+of branches covered. The project's own checks on the same build::
+
+    CHECK stage_margins FAIL synthesis:7.6% synthesis:15%
+    CHECK rc_correlation PASS M5_C:+4.4% 5%
+    CHECK slack_correlation PASS 3.5% 4%
+    CHECK vt_share PASS 4.0% 28%
+    CHECK clock_tree PASS core_clk.ss.insertion:286.3ps core_clk.ss.insertion:330ps
+    CHECK utilization PASS 55.6% 58.0%
+    CHECK scan_shift PASS 0_failing_chains 0_failing_chains
+    CHECK xprop PASS 0_unknown 0_unknown
+    CHECK xprop_netlist PASS 0_unknown 0_unknown
+    lint: pass at 32 48 64 128
+    trace: 12 passed, 0 failed
+    unit_equiv: 12 passed, 0 failed
+
+make exited with 2 on the synthesis margin alone after 96 minutes; the
+routing check took 4,215 s against r19's 3,310 s. The stage margins after
+placement, the clock tree and global route were +128.4 ps (11.6%),
++89.8 ps (8.1%) and +78.5 ps (7.1%). The clock tree at SS had 286.3 ps of
+insertion, 45.5 ps of skew and 19.9 ps of port skew. The slack correlation's
+200 worst endpoints lay 8.2 ps under their extracted slack on the mean and
+38.4 ps at most, at ``g_core[8].u_alloc.u_reg_scan.run[0]``. The mutants were
+those of r19 and survived alike. ``runs/signoff.csv`` holds this run's figures.
 Not run or not met
 ------------------
 
-- The synthesis margin and the slack correlation (above), both in
-  ``signoff/pending``.
-- No ``--release`` run, because the release rule is not met.
-- The fit engine's registers were not put on one branch of the clock tree.
-- The layer crowding table was not calibrated again after r18.
+- The synthesis margin, 7.6% against 15% after three attempts (runs r16 and
+  r21), stays in ``signoff/pending`` with its figure and cause.
+- The fit engine's branch of its own in the clock tree was tried and not kept
+  (run r22); the plan's branch was not built.
+- The layer crowding table was not calibrated again after r18; the layer RC
+  check read 4.4% on M5 on r23.
+- The route estimate's factor was calibrated on r19 and judged on r22 and r23,
+  whose routes are new but whose placement and clock tree are r19's.
+- The route and ECO stages judge their results by laypnr's extraction, which
+  reads 9.6% more wire capacitance than the extraction that sign-off's timing
+  matches, and none of its engine versions reads closer than 7.1%. The stages
+  read some 12 ps low; this was left as it is.
+- The mutants of r23 survived as in r19 (above), and the bench stays locked.

@@ -6,10 +6,10 @@ mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
-``wgd``, r19, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+``wgd``, r23, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
-commit 3ea16e7. Runs r16 to r19 are release 1.2, built by the full flow.
+commit 3ea16e7. Runs r16 to r23 are release 1.2, built by the full flow.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -272,4 +272,40 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 114,791
      - 44,116 (265.68 x 166.05 um)
      - 18,714 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r21
+     - 694a827
+     - synthesis given r19's floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 115,438
+     - n/a
+     - not recorded
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r22
+     - 32d4292
+     - route stage to the ECO from r19's clock tree, global route estimate factor 0.841
+     - +70.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,647 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r23
+     - 32d4292
+     - whole sign-off run with --record
+     - +70.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,647 (routed)
      - `Release 1.2 <r16_release_1_2.rst>`_
