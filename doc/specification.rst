@@ -708,8 +708,9 @@ whole run r23 of commit 32d4292 ended in ``SIGNOFF PASS wgd`` with 28 checks
 passed, and met every project target but the synthesis margin, 7.6% against
 15% after three attempts (a restructure of the fit engine, the margin held in
 hand, and synthesis given the floorplan), which stands in ``signoff/pending``
-with its cause. No target that 1.1 met is missed, so 1.2 is released on a
-passing release run of the same build.
+with its cause. No target that 1.1 met is missed. The release run r24 on the
+same build ended in ``SIGNOFF PASS wgd`` with 29 checks passed, its figures
+equal to r23's record, and the block is released as 1.2 at commit 593662a.
 
 Record slot generation
 ----------------------

@@ -517,6 +517,34 @@ insertion, 45.5 ps of skew and 19.9 ps of port skew. The slack correlation's
 200 worst endpoints lay 8.2 ps under their extracted slack on the mean and
 38.4 ps at most, at ``g_core[8].u_alloc.u_reg_scan.run[0]``. The mutants were
 those of r19 and survived alike. ``runs/signoff.csv`` holds this run's figures.
+Release run r24
+---------------
+
+Run r24 was ``make signoff SIGNOFF_FLAGS=--release`` in the clone of r23,
+checked out at commit 593662a, which adds r23's record and documents to the
+sources of 32d4292, on r23's build. Make rebuilt nothing. The sign-off applied
+the release bars and compared r23's record::
+
+    PASS  slack        39 of 39 items passed, 1710 s
+    PASS  ir           2 of 2 items passed, 2219 s
+    PASS  drc          3 of 3 items passed, 2516 s
+    PASS  mutants      2 of 2 items passed, 2679 s
+    PASS  routing      6 of 6 items passed, 4170 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of r23. The project's checks gave r23's lines again, the
+synthesis margin missed at 7.6% and every other check met; the lint at 32,
+48, 64 and 128 segments, the trace comparison (12 of 12) and the unit proofs
+(12 of 12) passed again, and make exited with 2 on the synthesis margin alone
+after 84 minutes. Release 1.2 is commit 593662a.
+
+Before r24, a ``make -n signoff`` in the same clone ran the sign-off command for
+real, since the recipe calls make, and it was stopped after 30 minutes. It
+changed no file of the build but emptied r23's sign-off folder, whose figures
+this record had already taken.
+
 Not run or not met
 ------------------
 
@@ -533,3 +561,4 @@ Not run or not met
   matches, and none of its engine versions reads closer than 7.1%. The stages
   read some 12 ps low; this was left as it is.
 - The mutants of r23 survived as in r19 (above), and the bench stays locked.
+- ``make -n signoff`` is no dry run: its recipe calls make, so make runs it.

@@ -9,7 +9,7 @@ The record of each run says what failed, why, and what changed.
 ``wgd``, r23, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
-commit 3ea16e7. Runs r16 to r23 are release 1.2, built by the full flow.
+commit 3ea16e7. Runs r16 to r24 are release 1.2, built by the full flow.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -300,6 +300,18 @@ r02 gives only the utilization (52.9% at the floorplan).
    * - r23
      - 32d4292
      - whole sign-off run with --record
+     - +70.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,647 (routed)
+     - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r24
+     - 593662a
+     - release run with --release on r23's build
      - +70.6
      - 0
      - +6.7

@@ -9,15 +9,17 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: main is signed off (`SIGNOFF PASS wgd: 28 passed`, run r23 of
-commit `32d4292`) with one project target open, the setup margin after
-synthesis (7.6% against 15%), which stands in `signoff/pending` with its
-cause.** Main holds release 1.1's function built by the full flow. Release 1.2
-is made when its release run passes, since the margin stays missed after three
-attempts and no other target is missed (see below). The figures below come
-from run r23 unless a row says otherwise, and the README's figures from the
-commits that the tables name. The tools are listed in
-[tools/README.rst](tools/README.rst).
+**Status: release 1.2 is commit `593662a`, signed off by the whole run r23
+of commit `32d4292` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
+release run r24 of commit `593662a`, which adds only r23's record to those
+sources, on the same build (`SIGNOFF PASS wgd: 29 passed`, with
+`--release`).** It holds
+release 1.1's function built by the full flow. One project target stays open,
+the setup margin after synthesis (7.6% against 15%), which stands in
+`signoff/pending` with its cause after three attempts; no target that 1.1 met
+is missed (see below). The figures below come from run r23 unless a row says
+otherwise, and the README's figures from the commits that the tables name.
+The tools are listed in [tools/README.rst](tools/README.rst).
 
 ### Releases
 
@@ -25,9 +27,9 @@ commits that the tables name. The tools are listed in
 |---|---|---|---|
 | 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
 | 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
-| 1.2 candidate | main | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor | `make signoff` (run r23) |
+| 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor; signed off by the whole run r23 and the release run r24 | check out the commit, then `make signoff` |
 
-### Main (release 1.2 candidate)
+### Release 1.2
 
 | Target | Specification | Measured (run r23) | Met |
 |---|---|---|---|
