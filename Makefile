@@ -146,10 +146,15 @@ layout: tech
 # SIGNOFF_FLAGS takes --release or --record for a release or a run to record.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
+# The sign-off command has a recipe line of its own without $(MAKE), so that
+# make -n prints it and does not run it. Each failure is noted in a file and
+# the last line fails on any, after every check has run.
+SIGNOFF_FAILURES := $(BUILD)/signoff_failures.txt
 signoff: layout
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k checks lint-settings trace-compare equiv-units || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILURES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "sign-off exit $$?" >> $(SIGNOFF_FAILURES)
+	$(MAKE) -k checks lint-settings trace-compare equiv-units || echo "project checks" >> $(SIGNOFF_FAILURES)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # Small copy of the final layout picture for the README
 CONVERT ?= convert

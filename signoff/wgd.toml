@@ -2,6 +2,13 @@
 include = "signoff/wgd.limits.toml"
 design = "design.json"
 
+# Time-outs at five times each tool's default
+# The timing audit of mode func at SS timed out at its default 60 minutes on a
+# machine of this kind that ran the routing check in 7,776 s, 1.8 times the
+# 4,215 s of run r23. Five times makes every time-out at least twice the slowest
+# run seen of its tool there, the audit's 300 minutes included.
+patience = 5
+
 [files]
 synth = "build/syn/wgd.v"
 def = "build/pnr/eco.def"
