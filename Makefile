@@ -140,7 +140,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 layout: tech
 	$(MAKE) synth
 	$(MAKE) -o $(BUILD)/syn/wgd.v place
-	$(MAKE) -o $(BUILD)/syn/wgd.v cts route finish eco views picture
+	$(MAKE) -o $(BUILD)/syn/wgd.v cts route finish eco views picture spares-table
 
 # The whole run takes some 36 GB at 6 cores, so it keeps to 6 and the checks follow it.
 # SIGNOFF_FLAGS takes --release or --record for a release or a run to record.
@@ -156,7 +156,8 @@ signoff: layout
 	$(MAKE) -k checks lint-settings trace-compare equiv-units || echo "project checks" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 
-# Small copy of the final layout picture for the README
+# Small copies of the final layout picture and the spare tiles' map for the README
 CONVERT ?= convert
-layout-picture: $(PNR_DIR)/final.png
+layout-picture: $(PNR_DIR)/final.png $(PNR_DIR)/reports/spares.tsv
 	$(CONVERT) $(PNR_DIR)/final.png -resize 800x -colors 64 runs/layout.png
+	$(CONVERT) $(PNR_DIR)/spares.png -resize 800x -colors 16 runs/spares.png

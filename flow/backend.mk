@@ -21,7 +21,7 @@ mode_sdc = $(shell $(PYTHON) -c 'import tomllib; print(*next(mode["sdc"] for mod
 VIEW_FILES := wgd.gds wgd.lef wgd.v $(foreach corner,$(VIEW_CORNERS),wgd_$(corner).lib wgd_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),wgd_$(mode).sdc)
 
-.PHONY: cts route finish eco views picture
+.PHONY: cts route finish eco views picture spares-table
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 finish: $(PNR_DIR)/final.gds
@@ -79,6 +79,17 @@ $(PNR_DIR)/views/wgd_%.lib $(PNR_DIR)/views/wgd_%.spef &: $(PNR_DIR)/$(VIEWS_FRO
 
 $(PNR_DIR)/views/wgd_%.sdc: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON) $(VIEW_CONFIG)
 	$(call run_stage,views,VIEW=mode MODE=$* MODE_SDC="$(call mode_sdc,$*)" VIEWS_FROM=$(VIEWS_FROM),views_$*)
+
+# List every spare cell of the final layout with its kind, place and nets
+# The table fails on a spare that a step removed, resized or moved, or rewired
+# off its tile's tie net, and on a row position that lacks the spares' reach.
+spares-table: $(PNR_DIR)/reports/spares.tsv
+
+$(PNR_DIR)/reports/spares.tsv: $(PNR_DIR)/eco.def $(PNR_DIR)/spares.def flow/spares.py
+	$(PYTHON) flow/spares.py report --def $(PNR_DIR)/eco.def --tech $(BUILD)/tech --plan $(SPARE_PLAN) \
+	    --keepouts $(PNR_DIR)/spares.def --table $@ --picture $(PNR_DIR)/spares.mvg \
+	    | tee $(PNR_DIR)/reports/spares.txt || { rm -f $@; exit 1; }
+	$(CONVERT) mvg:$(PNR_DIR)/spares.mvg $(PNR_DIR)/spares.png
 
 # Draw the final layout
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl

@@ -8,7 +8,7 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # Read the grid and the slow corner
-read_db $result_dir/pdn.odb
+read_db $result_dir/spares.odb
 foreach lib [concat $corner_lib_files $corner_macro_lib_files] {
     read_liberty $lib
 }

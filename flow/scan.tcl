@@ -73,6 +73,9 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        error "Scan: spare [$inst getName] is a scan flip-flop"
+    }
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $flops $port]} {
         error "Scan: [$inst getName] is clocked from '$port', not core_clk or reg_clk"
@@ -288,8 +291,9 @@ foreach iterm $loads {
 }
 
 # Remove tie cells left without loads
+# The spare tiles' tie cells stay: a change takes its constants from them.
 foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
         if {$net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
             odb::dbInst_destroy $inst

@@ -5,10 +5,17 @@
 # the master in place: a new instance takes over the name and the nets.
 set db [ord::get_db]
 set block [ord::get_db_block]
+# Spare flip-flops stay plain: they are on no chain, and a change that uses
+# one leaves it outside scan until the next full layout.
 set swapped 0
+set spares 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive flavor]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     set twin [$db findMaster SDF${edge}${drive}_$flavor]
@@ -29,4 +36,4 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "Scan: swapped $swapped flip-flops for scan flip-flops"
+puts "Scan: swapped $swapped flip-flops for scan flip-flops, left $spares spare flip-flops plain"
