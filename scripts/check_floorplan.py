@@ -13,6 +13,7 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 CORE_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 
 
 class Def:
@@ -71,7 +72,7 @@ class Def:
 
 
 def read_lefs(tech_dir):
-    """Size, class, pin directions and signal pin places of every cell and macro."""
+    """Size, class, pin directions, signal pin places and clock pins of every cell and macro."""
     tech = (Path(tech_dir) / "tech.tcl").read_text()
     paths = []
     for name in ("cell_lefs", "macro_lefs"):
@@ -80,11 +81,14 @@ def read_lefs(tech_dir):
     for path in paths:
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", Path(path).read_text(), re.M | re.S):
             width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups())
+            block = re.search(r"CLASS BLOCK", body) is not None
             directions = {}
             signal_x = []
+            clocked = False
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.M | re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin_body)
                 directions[pin] = direction.group(1) if direction else "INOUT"
+                clocked = clocked or "USE CLOCK" in pin_body
                 if "USE POWER" not in pin_body and "USE GROUND" not in pin_body:
                     rect = re.search(r"RECT ([\d.]+) [\d.]+ ([\d.]+)", pin_body)
                     if rect:
@@ -92,9 +96,10 @@ def read_lefs(tech_dir):
             masters[name] = {
                 "width": width,
                 "height": height,
-                "block": re.search(r"CLASS BLOCK", body) is not None,
+                "block": block,
                 "directions": directions,
                 "signal_x": signal_x,
+                "sequential": clocked and not block,
             }
     return masters
 
@@ -326,6 +331,61 @@ def check_scan(checks, placed, masters):
     checks.expect(lengths and max(lengths) - min(lengths) <= 1, f"core chains balanced, {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     checks.expect(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
 
+    # Sort the sequential cells, spares first by name
+    spares = defaultdict(list)
+    misnamed = []
+    gates = []
+    synchronizers = []
+    flops = []
+    for name, component in placed.components.items():
+        master_name = component["master"]
+        match = SPARE_NAME.match(name)
+        if match:
+            spares[match.group(3)].append(name)
+            continue
+        if name.startswith("spare_"):
+            misnamed.append(name)
+        if not masters[master_name]["sequential"]:
+            continue
+        if master_name.startswith("ICG"):
+            gates.append(name)
+        elif master_name.startswith("DFFASRHQN"):
+            synchronizers.append(name)
+        else:
+            flops.append(name)
+
+    # Count the spares by kind
+    tiles = {SPARE_NAME.match(name).group(1, 2) for names in spares.values() for name in names}
+    counts = ", ".join(f"{len(spares[kind])} {kind}" for kind in sorted(spares))
+    print(f"check_floorplan: {sum(map(len, spares.values()))} spare cells in {len(tiles)} tiles{': ' + counts if counts else ''}")
+    checks.expect(not misnamed, "every cell named spare_* is a spare_<site>_<row>_<kind><n>" + (f", not {misnamed[:3]}" if misnamed else ""))
+
+    # Hold each spare to its kind
+    # Only dff and icg spares may be sequential, and a dff must stay a plain
+    # flip-flop on no chain.
+    def spare_kind_of(master_name):
+        if not masters[master_name]["sequential"]:
+            return "logic"
+        return "icg" if master_name.startswith("ICG") else "dff"
+
+    wrong_kind = [f"{name} ({placed.components[name]['master']})" for kind, names in spares.items() for name in names
+                  if spare_kind_of(placed.components[name]["master"]) != (kind if kind in ("dff", "icg") else "logic")]
+    checks.expect(not wrong_kind, "spare cells match their kind, flip-flops and clock gates only as dff and icg"
+                  + (f", not {wrong_kind[:3]}" if wrong_kind else ""))
+    spare_flops = spares.get("dff", [])
+    scanned = [f"{name} ({placed.components[name]['master']}{', on a chain' if name in on_chain else ''})" for name in spare_flops
+               if placed.components[name]["master"].startswith("SDF") or name in on_chain]
+    checks.expect(not scanned, f"{len(spare_flops)} spare flip-flops plain and on no chain" + (f", not {scanned[:3]}" if scanned else ""))
+
+    # Hold every functional flip-flop to a chain
+    # The reset synchronizers' DFFASRHQN flops have no scan twin and stay off.
+    owners = sorted({re.sub(r"\.[^.]*$", "", name) for name in synchronizers})
+    print(f"check_floorplan: {len(synchronizers)} DFFASRHQN flops off the chains, reset synchronizers without a scan twin"
+          + (f" ({', '.join(owners)})" if owners else ""))
+    unscanned = [f"{name} ({placed.components[name]['master']})" for name in flops if name not in on_chain]
+    checks.expect(flops and not unscanned, f"{len(flops) - len(unscanned)} of {len(flops)} functional flip-flops are scan flops on a chain"
+                  + (f", not {unscanned[:3]}" if unscanned else ""))
+
     enabled = set()
     pending = [pins_of["PIN"].get("scan_en")]
     while pending:
@@ -337,9 +397,11 @@ def check_scan(checks, placed, masters):
                 pending.append(pins_of[instance].get("Y"))
             elif pin == "SE":
                 enabled.add(instance)
-    gates = [name for name, component in placed.components.items() if component["master"].startswith("ICG")]
     checks.expect(all(flop in enabled for flop in scan_flops), f"scan_en reaches SE of {sum(flop in enabled for flop in scan_flops)} of {len(scan_flops)} scan flops")
-    checks.expect(all(gate in enabled for gate in gates), f"scan_en reaches the test enable of {sum(gate in enabled for gate in gates)} of {len(gates)} clock gates")
+    for label, group in (("functional", gates), ("spare", spares.get("icg", []))):
+        missed = [gate for gate in group if gate not in enabled]
+        checks.expect(not missed, f"scan_en reaches the test enable of {len(group) - len(missed)} of {len(group)} {label} clock gates"
+                      + (f", not {missed[:3]}" if missed else ""))
 
 
 def check_layers(checks, placed, tech_dir, flow_dir):

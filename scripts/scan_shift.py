@@ -28,6 +28,7 @@ SHIFT_PERIOD_NS = 10.0
 DRIVE_OFFSET_NS = 1.0
 SAMPLE_OFFSET_NS = 4.0
 PATTERN_BITS = 128
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 
 
 def fail(text):
@@ -141,9 +142,115 @@ def trace_chains(ports, instances):
         chains.append(stages)
     on_chain = sum(len(stages) - 1 for stages in chains)
     print(f"scan_shift: {len(flops)} scan flops in the netlist, {on_chain} on the {CHAIN_COUNT} chains")
-    if on_chain != len(flops):
-        fail(f"flops off the chains: {len(flops) - on_chain} of {len(flops)}")
     return chains
+
+
+# Cell accounting
+
+def read_sequential(kit_dir):
+    """Base names of the kit's flip-flops, latches and clock gates."""
+    names = set()
+    for path in sorted(kit_dir.glob("asap7sc7p5t_SEQ_*.v")):
+        names.update(re.findall(r"^module\s+(\w+)_ASAP7_75t_R\b", path.read_text(), re.M))
+    if not names:
+        fail(f"no sequential cell models in {kit_dir}")
+    return names
+
+
+def check_cells(instances, chains, sequential):
+    """Count the spares apart, and hold every other flip-flop to a chain and every clock gate to scan_en."""
+    on_chain = {name for stages in chains for name, _, _ in stages if name != "port"}
+
+    # Find the test enables that scan_en reaches through buffers and inverters
+    loads = {}
+    for master, name, pins in instances:
+        for pin_name, net in pins.items():
+            loads.setdefault(net, []).append((master, name, pin_name, pins))
+    enabled = set()
+    inverted = set()
+    visited = set()
+    stack = [("scan_en", 0)]
+    while stack:
+        net, inversions = stack.pop()
+        if (net, inversions) in visited:
+            continue
+        visited.add((net, inversions))
+        for master, name, pin_name, pins in loads.get(net, []):
+            kind = cell_kind(master)
+            if kind in ("buffer", "inverter") and pin_name == "A" and "Y" in pins:
+                stack.append((pins["Y"], inversions ^ (kind == "inverter")))
+            elif pin_name == "SE":
+                (inverted if inversions else enabled).add(name)
+
+    # Sort the sequential cells, spares first by name
+    def base_of(master):
+        return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
+
+    spares = {}
+    problems = []
+    gates = []
+    synchronizers = []
+    flops = []
+    for master, name, pins in instances:
+        match = SPARE_NAME.match(name)
+        if match:
+            spares.setdefault(match.group(3), []).append((master, name))
+            continue
+        if name.startswith("spare_"):
+            problems.append(f"{name} is not named spare_<site>_<row>_<kind><n>")
+        base = base_of(master)
+        if base not in sequential:
+            continue
+        if base.startswith("ICG"):
+            gates.append(name)
+        elif base.startswith("DFFASRHQN"):
+            synchronizers.append(name)
+        else:
+            flops.append((master, name))
+
+    # Count the spares by kind
+    tiles = {SPARE_NAME.match(name).group(1, 2) for cells in spares.values() for _, name in cells}
+    counts = ", ".join(f"{len(spares[kind])} {kind}" for kind in sorted(spares))
+    print(f"scan_shift: {sum(map(len, spares.values()))} spare cells in {len(tiles)} tiles{': ' + counts if counts else ''}")
+
+    # Hold each spare to its kind
+    # Only dff and icg spares may be sequential, and a dff must stay a plain
+    # flip-flop on no chain.
+    for kind, cells in spares.items():
+        for master, name in cells:
+            base = base_of(master)
+            found = "logic" if base not in sequential else "icg" if base.startswith("ICG") else "dff"
+            if found != (kind if kind in ("dff", "icg") else "logic"):
+                problems.append(f"spare {name} is {master}")
+    spare_flops = spares.get("dff", [])
+    for master, name in spare_flops:
+        if cell_kind(master) == "scan" or name in on_chain:
+            problems.append(f"spare flip-flop {name} is {master}{' on a chain' if name in on_chain else ''}")
+    print(f"scan_shift: {len(spare_flops)} spare flip-flops, to be plain and on no chain")
+
+    # Hold every functional flip-flop to a chain
+    # The reset synchronizers' DFFASRHQN flops have no scan twin and stay off.
+    owners = sorted({re.sub(r"\.[^.]*$", "", name) for name in synchronizers})
+    print(f"scan_shift: {len(synchronizers)} DFFASRHQN flops off the chains, reset synchronizers without a scan twin"
+          + (f" ({', '.join(owners)})" if owners else ""))
+    off_chain = [(master, name) for master, name in flops if name not in on_chain]
+    for master, name in off_chain:
+        problems.append(f"functional flip-flop {name} ({master}) is on no chain")
+    if not flops:
+        problems.append("no functional flip-flop found")
+    print(f"scan_shift: {len(flops) - len(off_chain)} of {len(flops)} functional flip-flops on the chains")
+
+    # Hold every clock gate's test enable to scan_en
+    for label, group in (("functional", gates), ("spare", [name for _, name in spares.get("icg", [])])):
+        for name in group:
+            if name not in enabled:
+                problems.append(f"{label} clock gate {name} has SE {'inverted from' if name in inverted else 'off'} scan_en")
+        print(f"scan_shift: scan_en reaches SE of {sum(name in enabled for name in group)} of {len(group)} {label} clock gates")
+
+    for problem in problems[:20]:
+        print(f"scan_shift: {problem}")
+    if problems:
+        fail(f"scan rules broken at {len(problems)} cells")
 
 
 def chain_timing(stages):
@@ -313,6 +420,7 @@ def main():
         timing.append((latency, parity))
         print(f"scan_shift: chain {chain:2d}: {flops:5d} flops ({falling} falling-edge), {inverters} inverters, "
               f"latency {latency} cycles, output {'inverted' if parity else 'true'}")
+    check_cells(instances, chains, read_sequential(args.cell_models))
 
     # Write the bench and the cell models
     args.work.mkdir(parents=True, exist_ok=True)
