@@ -3,11 +3,15 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
-import numpy
+# Keep the counts' matrix products on one thread, so that runs repeat at the flow's pinned thread count
+os.environ["OPENBLAS_NUM_THREADS"] = "1"
+os.environ["OMP_NUM_THREADS"] = "1"
+import numpy  # noqa: E402
 
 SITE = 0.054
 ROW = 0.27
@@ -28,12 +32,14 @@ SEARCH_UM = 12.0
 SAMPLE_SITES = 10
 
 # Cells of one tile, lower row first, west to east
+# The flip-flops stand in the middle, so that each lies within a site or two
+# of the tile's centre.
 # Every kind is the RVT flavour, which the registers use and which leaks least
 # of the three flavours in the netlist.
 TILE_ROWS = [
-    [("dff", "DFFHQNx1", "flop"), ("dff", "DFFHQNx1", "flop"), ("icg", "ICGx1", "gate_clock"),
-     ("tielo", "TIELOx1", "tie"), ("tiehi", "TIEHIx1", "tie"), ("inv", "INVx2", "gate"), ("inv", "INVx2", "gate"),
-     ("buf", "BUFx2", "gate")],
+    [("inv", "INVx2", "gate"), ("inv", "INVx2", "gate"), ("buf", "BUFx2", "gate"), ("tielo", "TIELOx1", "tie"),
+     ("dff", "DFFHQNx1", "flop"), ("dff", "DFFHQNx1", "flop"), ("icg", "ICGx1", "gate_clock"),
+     ("tiehi", "TIEHIx1", "tie")],
     [("and", "AND2x2", "gate"), ("and", "AND2x2", "gate"), ("or", "OR2x2", "gate"), ("or", "OR2x2", "gate"),
      ("nand", "NAND2x1", "gate"), ("nand", "NAND2x1", "gate"), ("nor", "NOR2x1", "gate"), ("aoi", "AOI22x1", "gate"),
      ("aoi", "AOI22x1", "gate"), ("oa", "OA211x2", "gate"), ("xor", "XOR2x2", "gate")],
@@ -42,6 +48,8 @@ FLAVOUR = "_ASAP7_75t_R"
 ROLE_OF_KIND = {kind: role for row in TILE_ROWS for kind, _, role in row}
 MASTER_OF_KIND = {kind: master + FLAVOUR for row in TILE_ROWS for kind, master, _ in row}
 NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
+CLOCK_LEAF = re.compile(r"^clknet_\S*core_clk$")
+SCAN_ENABLE = re.compile(r"^scan_en(_net_\d+_\d+)?$")
 
 
 def fail(text):
@@ -110,11 +118,15 @@ class Layout:
                 self.spares[name] = {"master": master, "x": x, "y": y, "orient": place.group(4),
                                      "status": place.group(1)}
         self.nets = {}
+        self.members = {}
         for entry in section(text, "NETS"):
             net = entry.split()[1]
-            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0]):
+            pins = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+            for instance, pin in pins:
                 if instance.startswith("spare_"):
                     self.nets.setdefault(instance, {})[pin] = net
+            if net.startswith("spare_"):
+                self.members[net] = pins
         self.text = text
 
 
@@ -152,7 +164,7 @@ def positions(layout, keepouts):
     for x0, y, length, _ in layout.rows:
         sites = int(round(length / SITE))
         yc = y + ROW / 2
-        for site in range(SAMPLE_SITES // 2, sites, SAMPLE_SITES):
+        for site in range(0, sites, SAMPLE_SITES):
             xc = x0 + (site + 0.5) * SITE
             if not inside(xc, yc, keepouts):
                 points.append((xc, yc))
@@ -246,24 +258,48 @@ def find_place(occupancy, x, y, tile_width):
     return None if best is None else best[1:]
 
 
-def reach(points, centres, gates, flops):
-    """Distance from each point to its nearest tile, and the gates and flip-flops within reach of it."""
-    nearest = numpy.full(len(points), numpy.inf)
-    gate_sum = numpy.zeros(len(points))
-    flop_sum = numpy.zeros(len(points))
-    for start in range(0, len(points), 20000):
-        chunk = points[start:start + 20000]
-        distance = (numpy.abs(chunk[:, None, 0] - centres[None, :, 0])
-                    + numpy.abs(chunk[:, None, 1] - centres[None, :, 1]))
-        within = distance <= REACH_UM
-        nearest[start:start + 20000] = distance.min(axis=1)
-        gate_sum[start:start + 20000] = within @ gates
-        flop_sum[start:start + 20000] = within @ flops
-    return nearest, gate_sum, flop_sum
+class Reach:
+    """Distance from each point to its nearest spare cell, and the gates and flip-flops within reach.
+
+    Cells count by their own centres, so that a tile half in reach counts only
+    the cells that are.
+    """
+
+    def __init__(self, points):
+        self.points = points
+        self.nearest = numpy.full(len(points), numpy.inf)
+        self.gates = numpy.zeros(len(points))
+        self.flops = numpy.zeros(len(points))
+
+    def add(self, cells):
+        """Add cells given as (x, y, role) rows."""
+        centres = numpy.array([(x, y) for x, y, _ in cells])
+        gates = numpy.array([role == "gate" for _, _, role in cells], float)
+        flops = numpy.array([role == "flop" for _, _, role in cells], float)
+        step = max(1, 4000000 // len(cells))
+        for start in range(0, len(self.points), step):
+            chunk = self.points[start:start + step]
+            distance = (numpy.abs(chunk[:, None, 0] - centres[None, :, 0])
+                        + numpy.abs(chunk[:, None, 1] - centres[None, :, 1]))
+            within = distance <= REACH_UM
+            self.nearest[start:start + step] = numpy.minimum(self.nearest[start:start + step], distance.min(axis=1))
+            self.gates[start:start + step] += within @ gates
+            self.flops[start:start + step] += within @ flops
+
+    def served(self):
+        return (self.nearest <= REACH_UM) & (self.gates >= REACH_GATES) & (self.flops >= REACH_FLOPS)
 
 
-def served(nearest, gate_sum, flop_sum):
-    return (nearest <= REACH_UM) & (gate_sum >= REACH_GATES) & (flop_sum >= REACH_FLOPS)
+def tile_cells(core, row, site, widths):
+    """Centre and role of each cell of a tile whose lower row and first site are given."""
+    cells = []
+    for level, kinds in enumerate(TILE_ROWS):
+        x = core[0] + site * SITE
+        for _, master, role in kinds:
+            width = widths[master + FLAVOUR]
+            cells.append((x + width / 2, core[1] + (row + level + 0.5) * ROW, role))
+            x += width
+    return cells
 
 
 def tile_counts():
@@ -283,8 +319,10 @@ def plan(arguments):
     core = layout.core
 
     tiles = []
+    coverage = Reach(points)
+    lattice_cells = []
 
-    def add(x, y):
+    def add(x, y, cells=None):
         place = find_place(occupancy, x, y, tile_width)
         if place is None:
             return False
@@ -292,6 +330,10 @@ def plan(arguments):
         occupancy.take(row, site, tile_width)
         occupancy.take(row + 1, site, tile_width)
         tiles.append((row, site))
+        if cells is None:
+            coverage.add(tile_cells(core, row, site, widths))
+        else:
+            cells += tile_cells(core, row, site, widths)
         return True
 
     # The checkerboard, from the core's south-west corner
@@ -304,19 +346,14 @@ def plan(arguments):
         for a in range(columns + 1):
             if (a + b) % 2:
                 continue
-            if add(x_offset + a * LATTICE_UM, y_offset + b * LATTICE_UM):
+            if add(x_offset + a * LATTICE_UM, y_offset + b * LATTICE_UM, lattice_cells):
                 lattice += 1
+    coverage.add(lattice_cells)
 
     # Tiles where the lattice leaves a position short
-    def centres():
-        return numpy.array([(core[0] + (site + tile_width / 2) * SITE, core[1] + (row + 1) * ROW)
-                            for row, site in tiles])
-
     added = 0
     while True:
-        nearest, gate_sum, flop_sum = reach(points, centres(), numpy.full(len(tiles), gates_per_tile),
-                                            numpy.full(len(tiles), flops_per_tile))
-        short = ~served(nearest, gate_sum, flop_sum)
+        short = ~coverage.served()
         if not short.any():
             break
         if added >= arguments.max_added:
@@ -355,23 +392,30 @@ def plan(arguments):
     print(f"spares: {len(tiles)} tiles ({lattice} on the {LATTICE_UM:g} um checkerboard, {added} added), "
           f"{tile_width} sites wide in two rows, {gates_per_tile} gates and {flops_per_tile} flip-flops each")
     print(f"spares: {area:.1f} um2 in all, against a budget of {arguments.budget_um2:g} um2")
-    summarize(points, nearest, gate_sum, flop_sum)
+    summarize(coverage)
     if area > arguments.budget_um2:
         fail(f"the spares take {area:.1f} um2, over the budget of {arguments.budget_um2:g} um2")
     return 0
 
 
-def summarize(points, nearest, gate_sum, flop_sum):
-    """Print the reach figures and the positions served worst."""
-    print(f"spares: {len(points)} row positions sampled; farthest from a tile {nearest.max():.1f} um "
+def summarize(coverage):
+    """Print the reach figures and the positions served worst, each at least 10 um from the others."""
+    points, nearest = coverage.points, coverage.nearest
+    print(f"spares: {len(points)} row positions sampled; farthest from a spare {nearest.max():.1f} um "
           f"at ({points[nearest.argmax()][0]:.2f}, {points[nearest.argmax()][1]:.2f})")
-    print(f"spares: within {REACH_UM:g} um of every position at least {int(gate_sum.min())} gates and "
-          f"{int(flop_sum.min())} flip-flops")
-    order = numpy.lexsort((-nearest, gate_sum, flop_sum))
-    for index in order[:5]:
-        print(f"spares: served worst ({points[index][0]:.2f}, {points[index][1]:.2f}): nearest tile "
-              f"{nearest[index]:.1f} um, {int(gate_sum[index])} gates and {int(flop_sum[index])} flip-flops within reach")
-    return served(nearest, gate_sum, flop_sum).all()
+    print(f"spares: within {REACH_UM:g} um of every position at least {int(coverage.gates.min())} gates and "
+          f"{int(coverage.flops.min())} flip-flops")
+    shown = []
+    for index in numpy.lexsort((-nearest, coverage.gates, coverage.flops)):
+        x, y = points[index]
+        if any(abs(x - u) + abs(y - v) < 10 for u, v in shown):
+            continue
+        shown.append((x, y))
+        print(f"spares: served worst ({x:.2f}, {y:.2f}): nearest spare {nearest[index]:.1f} um, "
+              f"{int(coverage.gates[index])} gates and {int(coverage.flops[index])} flip-flops within reach")
+        if len(shown) == 5:
+            break
+    return coverage.served().all()
 
 
 # The table of the routed spares
@@ -394,7 +438,7 @@ def report(arguments):
         fields = line.split()
         if len(fields) != 5:
             fail(f"unread line in {arguments.plan}: {line}")
-        planned[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+        planned[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
     if not planned:
         fail(f"no spares in {arguments.plan}")
 
@@ -417,7 +461,9 @@ def report(arguments):
         if name not in planned:
             failures.append(f"{name} is not in the plan")
             continue
-        master, x, y = planned[name]
+        master, x, y, orient = planned[name]
+        if spare["status"] != "FIXED" or spare["orient"] != orient:
+            failures.append(f"{name} is {spare['status']} {spare['orient']}, planned FIXED {orient}")
         if spare["master"] != master:
             failures.append(f"{name} is {spare['master']}, planned {master}")
         if abs(spare["x"] - x) > 1e-3 or abs(spare["y"] - y) > 1e-3:
@@ -433,10 +479,11 @@ def report(arguments):
         elif role == "flop":
             if pins.get("D") != low:
                 failures.append(f"{name} has D on {pins.get('D')}, not its tile's {low}")
-            if "CLK" not in pins or "QN" in pins:
-                failures.append(f"{name} has pins {pins}, where CLK should be on the tree and QN open")
+            if not CLOCK_LEAF.match(pins.get("CLK", "")) or "QN" in pins:
+                failures.append(f"{name} has pins {pins}, where CLK should be on a core_clk leaf and QN open")
         elif role == "gate_clock":
-            if pins.get("ENA") != low or "CLK" not in pins or "SE" not in pins or "GCLK" in pins:
+            if (pins.get("ENA") != low or not CLOCK_LEAF.match(pins.get("CLK", ""))
+                    or not SCAN_ENABLE.match(pins.get("SE", "")) or "GCLK" in pins):
                 failures.append(f"{name} has pins {pins}, where ENA should be on {low}, CLK on the tree, "
                                 f"SE on scan_en and GCLK open")
         elif kind == "tielo":
@@ -447,7 +494,7 @@ def report(arguments):
                 failures.append(f"{name} has pins {pins}, where its output should be open")
         else:
             failures.append(f"{name} is of no kind that the tile holds")
-    for name, (master, _, _) in planned.items():
+    for name, (master, _, _, _) in planned.items():
         kind = NAME.match(name).group(3)
         counts.setdefault(kind, [0, 0])[0] += 1
         if name not in layout.spares:
@@ -460,21 +507,31 @@ def report(arguments):
         print(f"spares: {kind:6s} {MASTER_OF_KIND.get(kind, '?'):24s} planned {counts[kind][0]:5d}, "
               f"in the layout {counts[kind][1]:5d}")
 
-    # Reach from the tiles as they stand
-    gates_per_tile, flops_per_tile = tile_counts()
-    centres, gates, flops = [], [], []
-    for (site, row), names in sorted(tiles.items()):
-        centres.append((layout.core[0] + site * SITE + tile_sites(widths)[1] * SITE / 2, layout.core[1] + (row + 1) * ROW))
-        gates.append(sum(1 for name in names if ROLE_OF_KIND.get(NAME.match(name).group(3)) == "gate"))
-        flops.append(sum(1 for name in names if ROLE_OF_KIND.get(NAME.match(name).group(3)) == "flop"))
-    points = positions(layout, keepouts)
-    nearest, gate_sum, flop_sum = reach(points, numpy.array(centres), numpy.array(gates, float),
-                                        numpy.array(flops, float))
-    if not summarize(points, nearest, gate_sum, flop_sum):
-        failures.append(f"{int((~served(nearest, gate_sum, flop_sum)).sum())} row positions lack the reach")
+    # Hold each tie-low net to its own tile
+    for (site, row) in tiles:
+        low = f"spare_{site}_{row}_low"
+        strangers = [instance for instance, _ in layout.members.get(low, [])
+                     if not instance.startswith(f"spare_{site}_{row}_")]
+        if strangers:
+            failures.append(f"{low} reaches {strangers[:3]}, outside its tile")
+
+    # Reach from the cells as they stand
+    cells = []
+    for name, spare in layout.spares.items():
+        match = NAME.match(name)
+        if match and spare["master"] in widths:
+            cells.append((spare["x"] + widths[spare["master"]] / 2, spare["y"] + ROW / 2,
+                          ROLE_OF_KIND.get(match.group(3))))
+    coverage = Reach(positions(layout, keepouts))
+    coverage.add(cells)
+    if not summarize(coverage):
+        failures.append(f"{int((~coverage.served()).sum())} row positions lack the reach")
 
     if arguments.picture:
-        draw(arguments.picture, layout, keepout_layout, keepouts, centres, tile_sites(widths), points, nearest)
+        centres = [(layout.core[0] + (site + tile_sites(widths)[1] / 2) * SITE, layout.core[1] + (row + 1) * ROW)
+                   for site, row in tiles]
+        draw(arguments.picture, layout, keepout_layout, keepouts, centres, tile_sites(widths), coverage.points,
+             coverage.nearest)
 
     for text in failures[:40]:
         print(f"spares: FAIL {text}")

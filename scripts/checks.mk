@@ -11,7 +11,9 @@ CHECKS_SDC ?= constraints/wgd_func.sdc
 RC_TECH_DIR ?= $(BUILD)/tech
 
 # The final layout and netlist are the ones that sign-off reads
-FINAL_DEF ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/wgd.toml", "rb"))["files"]["def"])')
+# The configuration names the layout under build/, which follows BUILD here, so
+# that checks of another build folder read that folder's layout.
+FINAL_DEF ?= $(patsubst build/%,$(BUILD)/%,$(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/wgd.toml", "rb"))["files"]["def"])'))
 FINAL_NETLIST ?= $(PNR_DIR)/views/wgd.v
 MACRO_MODELS = $(foreach file,$(DESIGN_FILES),$(if $(findstring rtl/macros/,$(file)),$(file)))
 
