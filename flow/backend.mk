@@ -85,9 +85,9 @@ $(PNR_DIR)/views/wgd_%.sdc: $(PNR_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEN
 # off its tile's tie net, and on a row position that lacks the spares' reach.
 spares-table: $(PNR_DIR)/reports/spares.tsv
 
-$(PNR_DIR)/reports/spares.tsv: $(PNR_DIR)/eco.def $(PNR_DIR)/spares.def flow/spares.py
+$(PNR_DIR)/reports/spares.tsv: $(PNR_DIR)/eco.def $(SPARE_PLAN) flow/spares.py
 	$(PYTHON) flow/spares.py report --def $(PNR_DIR)/eco.def --tech $(BUILD)/tech --plan $(SPARE_PLAN) \
-	    --keepouts $(PNR_DIR)/spares.def --table $@ --picture $(PNR_DIR)/spares.mvg \
+	    --keepouts $(PNR_DIR)/pdn.def --table $@ --picture $(PNR_DIR)/spares.mvg \
 	    | tee $(PNR_DIR)/reports/spares.txt || { rm -f $@; exit 1; }
 	$(CONVERT) mvg:$(PNR_DIR)/spares.mvg $(PNR_DIR)/spares.png
 

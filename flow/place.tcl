@@ -8,7 +8,7 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # Read the grid and the slow corner
-read_db $result_dir/spares.odb
+read_db $result_dir/pdn.odb
 foreach lib [concat $corner_lib_files $corner_macro_lib_files] {
     read_liberty $lib
 }
@@ -18,6 +18,16 @@ set_dont_use $dont_use_cells
 # This comes ahead of the constraints, so that they bind to the new cells.
 source $flow_dir/scan_replace.tcl
 global_connect
+
+# Find where the plan puts the spare tiles
+set channel [open $::env(SPARE_PLAN)]
+if {![regexp -line {^# insertion (\S+)$} [read $channel] -> spare_insertion]} {
+    error "Place: the spare plan names no insertion point"
+}
+close $channel
+if {$spare_insertion eq "before_global_placement"} {
+    source $flow_dir/spares.tcl
+}
 
 # Read constraints and wire parasitics
 read_sdc $::env(FUNC_SDC)
@@ -46,6 +56,12 @@ global_placement -timing_driven -routability_driven -density 0.60
 # Stitch the scan chains by location
 source $flow_dir/scan.tcl
 global_connect
+
+# Insert the spare tiles on the global placement
+# Detailed placement then moves the cells that overlap them.
+if {$spare_insertion eq "after_global_placement"} {
+    source $flow_dir/spares.tcl
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -373,7 +373,8 @@ def plan(arguments):
 
     # Write the tile list for the stage: one line a cell
     lines = ["# Spare tiles planned by flow/spares.py from " + str(arguments.def_file),
-             "# generated file: name master x_um y_um orientation"]
+             "# generated file: name master x_um y_um orientation",
+             f"# insertion {arguments.insertion}"]
     for row, site in sorted(tiles):
         counters = {}
         for level, cells in enumerate(TILE_ROWS):
@@ -424,7 +425,7 @@ def report(arguments):
     widths = read_widths(arguments.tech)
     layout = Layout(arguments.def_file, widths)
 
-    # Take the pin channels from the spares stage, since fill removes their blockages
+    # Take the pin channels from the power grid stage, since fill removes their blockages
     keepout_layout = Layout(arguments.keepouts, widths)
     keepouts = macro_boxes(keepout_layout, read_macro_sizes(arguments.tech)) + keepout_layout.blockages
     if not keepout_layout.blockages:
@@ -580,11 +581,13 @@ def main():
     plan_parser.add_argument("--out", required=True, help="tile list for flow/spares.tcl")
     plan_parser.add_argument("--budget-um2", type=float, required=True, help="largest area of all spares")
     plan_parser.add_argument("--max-added", type=int, default=200, help="most tiles to add beyond the checkerboard")
+    plan_parser.add_argument("--insertion", choices=("before_global_placement", "after_global_placement"), required=True,
+                             help="where the placement stage inserts the tiles")
     report_parser = commands.add_parser("report", help="table of the spares of a routed DEF")
     report_parser.add_argument("--def", dest="def_file", required=True)
     report_parser.add_argument("--tech", required=True, help="technology set-up folder")
     report_parser.add_argument("--plan", required=True, help="tile list that the plan wrote")
-    report_parser.add_argument("--keepouts", required=True, help="DEF of the spares stage, with the pin channels")
+    report_parser.add_argument("--keepouts", required=True, help="DEF of the power grid stage, with the pin channels")
     report_parser.add_argument("--table", required=True, help="table to write")
     report_parser.add_argument("--picture", help="ImageMagick drawing of the tiles to write")
     arguments = parser.parse_args()

@@ -4,9 +4,6 @@
 # Gates and ties are dont_touch so that no repair step sizes, removes or uses
 # them. Flip-flops and the clock gate are not, because the tree builder stops on
 # a dont_touch clock sink.
-set result_dir $::env(PNR_DIR)
-read_db $result_dir/pdn.odb
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -49,10 +46,33 @@ foreach line $lines {
     incr count
 }
 
+# Find the first level of the scan enable tree
+# Once the chains are stitched, each clock gate's test enable joins the
+# nearest of these buffers. Before, it stays open for the scan step to join.
+set scan_enable_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_0_* [$inst getName]]} {
+        lappend scan_enable_buffers $inst
+    }
+}
+proc nearest_scan_enable {inst} {
+    global scan_enable_buffers
+    lassign [$inst getLocation] x y
+    set best "NULL"
+    foreach buffer $scan_enable_buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    return [[$best findITerm Y] getNet]
+}
+
 # Tie every input of a tile to its own tie-low net
 # A change then frees one input by cutting one wire. The clock pins join
-# core_clk, so that the tree takes them as sinks at the nearest leaf, and the
-# clock gate's test enable stays open for the scan step to join to scan_en.
+# core_clk, so that the tree takes them as sinks at the nearest leaf.
 set kinds {}
 dict for {tile cells} $tiles {
     set low [odb::dbNet_create $block "spare_${tile}_low"]
@@ -75,6 +95,9 @@ dict for {tile cells} $tiles {
             icg {
                 [$inst findITerm ENA] connect $low
                 [$inst findITerm CLK] connect $clock_net
+                if {[llength $scan_enable_buffers] > 0} {
+                    [$inst findITerm SE] connect [nearest_scan_enable $inst]
+                }
             }
             default {
                 foreach iterm [$inst getITerms] {
@@ -91,12 +114,8 @@ dict for {tile cells} $tiles {
 global_connect
 
 # Count the cells by kind
-# check_placement waits for the placement stage, since the netlist is not placed yet.
 set summary {}
 dict for {kind number} $kinds {
     lappend summary "$number $kind"
 }
 puts "Spares: $count cells in [dict size $tiles] tiles: [join $summary {, }]"
-
-write_db $result_dir/spares.odb
-write_def $result_dir/spares.def
