@@ -21,6 +21,10 @@ reviewed by a reader who had only the requirements, the specification and its
 RTL, and who checked it against a one-step model of the specification's rules
 in random simulation (DR42 to DR44). The restructure was not taken into the
 release, for the reasons in run r16's record.
+The plan of release 1.3, which adds spare cells, was reviewed before any work
+and corrected for DR45 to DR48. The detailed spare design was then reviewed by
+a reader who had the requirements, the specification and the design, with the
+layout of run r27 to measure (DR49 to DR61).
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +420,155 @@ release, for the reasons in run r16's record.
      - The statement is removed, and the fit engine is gated like every
        unit. A synthesis without its gates estimated worse (run r16).
      - run r16 record
+   * - DR45
+     - Spare scan flip-flops off the chains, with scan enable and the spare
+       clock gate's test enable tied low, fail the project's scan checks,
+       which counted every scan cell and need ``scan_en`` on every clock
+       gate. Spares present at the scan step would be swapped and stitched,
+       and a later fix that puts chain flip-flops behind the spare gate would
+       stop their shift clock.
+     - high
+     - Spare flip-flops are plain DFFHQN cells, skipped by scan replacement
+       by name, on no chain. The spare clock gate's test enable is on
+       ``scan_en``. The scan checks count the spares apart by name and hold
+       every functional flip-flop to a chain and every functional clock gate
+       to ``scan_en``.
+     - ``make check-floorplan`` and ``make scan-shift`` on run r32, with the
+       spare counts; their bad inputs
+   * - DR46
+     - A ``dont_touch`` clock gate or flip-flop stops the clock tree builder
+       (ODB-0370).
+     - medium
+     - Only the combinational spares and ties are ``dont_touch``. The spare
+       table counts every kind on the final layout against the plan.
+     - clock tree stage and spare table of run r32
+   * - DR47
+     - The 30 um rule cannot hold beside the pin channels: the north-west row
+       position (0, 163.6) is 31 um from the nearest site east of the packet
+       SRAM and 41 um from one south of it, and a record pin channel leaves
+       room for one tile at its opening.
+     - medium
+     - The rule holds where logic can be placed. Tiles stand beside the
+       channels and at their openings, and more are added where the lattice
+       leaves a position short. The spare table gives the farthest position
+       and the positions served worst.
+     - spare table of run r32
+   * - DR48
+     - Spares placed after global placement leave r19's placement nearly
+       whole, so the slack correlation of such a layout would be claimed as
+       independent while repeating r23's, and a recalibration on an earlier
+       layout whose placement differs cannot be made, since only the route
+       stage reads the factor.
+     - medium
+     - The release layout inserts the tiles after global placement, so that
+       the placement and routes stay 1.2's (run r28 with the tiles fixed
+       before global placement failed the layer RC check on M6). One more
+       layout of the 1.3 sources with the tiles fixed before global
+       placement, the named change, is routed and judged with the factor as
+       committed, and its slack correlation is the factor's first
+       independent test.
+     - slack correlation of run r31
+   * - DR49
+     - The reach was counted by each tile's centre, while the flip-flops
+       stood at the tile's west end. Counted by the cells, 13 sampled
+       positions of run r27 had 6 or 7 spare flip-flops within 30 um, such
+       as (75.57, 165.91), where the two flip-flops of ``spare_873_586`` lie
+       at 31.1 and 30.1 um.
+     - medium
+     - The flip-flops stand in the middle of the lower row, and the plan and
+       the spare table count every cell by its own centre. The table fails
+       on r27.
+     - spare table of run r32
+   * - DR50
+     - Flip-flops that a fix puts behind the spare clock gate lag its leaf
+       by the gate's delay, some 36 to 61 ps at SS, so eight of them on a
+       late leaf would break the 55 ps skew bound, and hold into them at FF
+       loses 25 to 30 ps.
+     - medium
+     - Not changed. The integration guide tells a fix that gates flip-flops
+       to time them at SS and FF with the gate's delay, and to rebalance the
+       branch with the tile's buffers or take a free-running spare instead.
+     - integration guide, spare cells
+   * - DR51
+     - A used spare flip-flop has no scan input, so the block loses full
+       scan of that bit until the next full layout.
+     - medium
+     - Taken as the plan states: spare flip-flops are plain, and a fix's
+       record names each used one as outside scan. Scan spares would cost
+       some 21 um2 more.
+     - integration guide, spare cells
+   * - DR52
+     - The specification said that spares add leakage only, but 432 spare
+       clock pins (some 427 fF) toggle at 900 MHz.
+     - low
+     - The specification gives the clock power of the spares.
+     - power of run r32 against r23
+   * - DR53
+     - The spare table held the spare clock pins and test enables only to
+       some net, and neither status, orientation nor the tie-low net's other
+       members.
+     - low
+     - The table holds each clock pin to a core_clk leaf net, each test
+       enable to ``scan_en`` or its buffer nets, each spare to its planned
+       status and orientation, and each tie-low net to its own tile.
+     - spare table of run r32
+   * - DR54
+     - Sites 0 to 4 of every row piece were never sampled, and the five
+       worst-served positions printed were neighbours of one spot.
+     - low
+     - Every row is sampled from its first site, and the worst-served
+       positions listed stand at least 10 um apart.
+     - spare table of run r32
+   * - DR55
+     - The specification said that a tile moves by up to 3 um, while the
+       plan moves it up to 12 um, and 8 lattice tiles of r27 moved by 6.5 to
+       8.9 um.
+     - low
+     - The specification states the 12 um and that added tiles cover what a
+       longer move leaves short.
+     - specification, spare cells
+   * - DR56
+     - The specification's table called OA211 the most used or-and gate of
+       three inputs or more (OA331 and OA332 are used more) and DFFHQNx1 the
+       kind of every rising-edge register (179 are x2 or x3).
+     - low
+     - The table is corrected.
+     - specification, spare cells
+   * - DR57
+     - Eleven tiles stand in the packet SRAMs' west channel, which the
+       specification calls a pin channel.
+     - low
+     - The west channel holds the packet port's registers and buffers and
+       has no blockage, so its positions count and tiles may stand there.
+       The specification says so.
+     - specification, spare cells
+   * - DR58
+     - Every spare flip-flop is on ``core_clk``, so a fix on the ``reg_clk``
+       side at the north edge must move one onto ``reg_clk``, unbalanced.
+     - low
+     - Not changed, and stated in the specification and the integration
+       guide. ``reg_clk`` has 79 registers and 10 ps skew bounds.
+     - specification, spare cells
+   * - DR59
+     - One tie-low cell drives the 34 inputs of its tile, and repair warns
+       about it at every stage. Where the router passed through one pin to
+       reach another, cutting that input frees more than one.
+     - low
+     - Not changed. The integration guide tells a fix to route the tile's
+       tie-low net again after its cuts.
+     - integration guide, spare cells
+   * - DR60
+     - The final utilization section still gave 820 um2 of room and had no
+       row for the spares, and nothing said how a fix is timed.
+     - low
+     - The section gives the spares and the room left after them, and the
+       integration guide says how a fix is signed off.
+     - specification, final utilization
+   * - DR61
+     - The scan checks pass every DFFASRHQN flip-flop by its cell, and take a
+       spare by its name alone.
+     - low
+     - Not changed. The checks print the DFFASRHQN count and the
+       synchronizers that hold them, and the spare table holds every spare
+       to the plan.
+     - run r32 record, weaknesses

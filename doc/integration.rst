@@ -338,6 +338,57 @@ Every chain shifts a pattern through in as many cycles as it has flip-flops, in
 a simulation of the netlist view of run r11 (``make scan-shift``), and no chain
 ends on a synchronizer's first stage.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 144 spare tiles over its core, so that a
+functional fix after the base layers are cut needs new metal only. Each tile
+holds two DFFHQNx1 flip-flops, one ICGx1 clock gate, a tie-low and a tie-high
+cell, and 14 gates: two AND2x2, two OR2x2, two NAND2x1, one NOR2x1, two INVx2,
+one BUFx2, two AOI22x1, one OA211x2 and one XOR2x2, all RVT. Every row
+position where logic can be placed has a spare within 15.1 um and at least 56
+gates and 8 flip-flops within 30 um. ``build/pnr/reports/spares.tsv`` lists
+every spare with its kind, cell, place and pin nets, and ``runs/spares.png``
+shows where the tiles stand.
+
+A spare is named ``spare_<site>_<row>_<kind><n>`` after its tile's first site
+and lower row, so the cells of one tile share a prefix. Every input of a gate,
+each flip-flop's data input and the clock gate's enable are on the tile's
+tie-low net ``spare_<site>_<row>_low``. Outputs are open. The flip-flops' clock
+pins are on a leaf of the ``core_clk`` tree, and the clock gate's clock pin is
+too, with its test enable on the ``scan_en`` buffer of its place.
+
+To use spares in a fix:
+
+1. Take the cells from the tiles nearest to the logic that the fix changes.
+2. Cut each input that the fix uses from the tile's tie-low net, and wire it
+   to its new driver. An input that must be 1 goes to the tile's tie-high cell.
+   Route the tie-low net again after the cuts, because the router may have
+   reached one pin through another.
+3. Wire the spare outputs to their loads, cutting the old drivers' wires.
+4. For a new register, use a spare flip-flop as it stands. Its clock is
+   already balanced with the registers around it.
+5. For a gated group, move the spare clock gate's enable to the new enable,
+   and the flip-flops' clock pins from the leaf to its output. Its test enable
+   stays on ``scan_en``, so flip-flops that scan already holds still shift.
+   The gate delays its output by some 36 to 61 ps at SS, so the flip-flops
+   behind it arrive late against their leaf. Time them at SS and FF, and
+   where skew or hold misses, take free-running spare flip-flops with an
+   enable built from the tile's gates instead.
+6. Route the changed nets, extract, and sign the block off again at every
+   corner, with setup at SS and hold at FF in both modes. A hold miss into a
+   spare flip-flop takes the buffers and inverters of the tiles in reach.
+
+Every spare flip-flop is on ``core_clk``. A fix in the ``reg_clk`` domain at
+the north edge moves a spare flip-flop's clock pin onto a ``reg_clk`` net, and
+must hold that clock's 10 ps skew bound by hand.
+
+A used spare flip-flop is a plain flip-flop on no chain, so it stays outside
+scan until the next full layout, and the fix's record must say so. In the
+layout database the spare gates and ties are ``dont_touch``, and the flip-flops
+and the clock gate are not, because the clock tree builder must take them as
+sinks. The tie-high cells carry no load, and a clean-up step must keep them.
+
 Known limits
 ------------
 

@@ -439,6 +439,141 @@ Clock gates are ``wgd_clock_gate`` instances with the test enable on ``scan_en``
 and synthesis infers more on the same cell. The RTL ties ``scan_out`` low, and the
 flow rewires it.
 
+Spare cells
+-----------
+
+Once the base layers are cut, a functional fix can only rewire cells that are
+already on the die. Release 1.3 therefore places spare cells over the whole
+core, wired so that a fix reaches them by metal alone. A fix of this block is
+expected to take some 50 gates and up to 8 flip-flops in one unit's region,
+such as a corrected compare, a changed reset value, a mask or a sticky status
+bit. Every row position where logic can be placed, outside the pin channels
+and the SRAM halos, must lie within 30 um (Manhattan) of a spare tile, and the
+tiles within 30 um of it must hold at least 50 gates and 8 flip-flops between
+them.
+
+A tile holds the kinds that the netlist's logic is made of, as the synthesis
+cell usage of 1.2 counts them, all in RVT, the flavour of the registers and
+the one of least leakage among those the netlist uses. The kit has no 2:1
+multiplexer cell. One AOI22 with an inverter on the select builds an inverted
+2:1 selection, and a second gate or the tile's inverter turns it round.
+
+==========  ============  ========  ================  ==========================================
+Kind        Cell          Per tile  In the netlist    Use
+==========  ============  ========  ================  ==========================================
+``and``     AND2x2        2         8,771             the most used two-input gate
+``or``      OR2x2         2         5,196             the second most used
+``nand``    NAND2x1       2         1,132             inverting two-input gates
+``nor``     NOR2x1        1         1,348
+``inv``     INVx2         2         472               inverter of moderate drive
+``buf``     BUFx2         1         605               buffer of moderate drive, the most used
+``aoi``     AOI22x1       2         47                and-or-invert, a 2:1 selection
+``oa``      OA211x2       1         2,479             or-and, the most used with one OR pair
+``xor``     XOR2x2        1         968               exclusive-or
+``dff``     DFFHQNx1      2         20,716            20,716 of the 20,895 rising-edge registers
+``icg``     ICGx1         1         2,577             every clock gate that synthesis infers
+``tielo``   TIELOx1       1                           drives every input of the tile
+``tiehi``   TIEHIx1       1                           output left open, for a fix that needs a 1
+==========  ============  ========  ================  ==========================================
+
+A tile is two rows high and 81 sites (4.37 um) wide, 2.30 um2, with 14
+gates and 2 flip-flops. The inverters, the buffer, the ties, the flip-flops
+and the clock gate stand in the lower row, with the flip-flops in its middle,
+and the other gates in the upper row.
+
+Pitch and reach
+~~~~~~~~~~~~~~~
+
+Eight flip-flops within 30 um means four tiles, so a position must see four
+tiles. Tiles stand on a checkerboard of 13.5 um: along every 13.5 um row of
+the lattice they are 27 um apart, and alternate rows are offset by half that.
+Turned by 45 degrees, the lattice is square with a pitch of 27 um in both
+diagonal directions, and a 30 um Manhattan reach is a square of 60 um there,
+so it holds at least two lattice points in each direction and four in all. A
+pitch of 15 um would just hold four with the tiles exactly on their points.
+At 13.5 um a tile may move by up to 3 um to a free place and every position
+still sees four tiles, with 56 gates and 8 flip-flops.
+
+The plan starts from the lattice and moves each tile to the nearest free place
+of two rows, within 12 um, clear of taps, macros, their halos and the pin
+channels. Near the core's edges, the SRAMs and the channel openings, and
+where a tile moved more than 3 um, a position sees fewer tiles, and a tile is
+added where it serves the most positions that are still short, until every
+position sampled along the rows (every ten sites from the first, and each row
+end) is served. Distances run to the nearest spare cell, and gates and
+flip-flops count by their own centres. The flip-flops then bind everywhere.
+Tiles may stand at the openings of the record and in-flight pin channels, not
+in them. The packet SRAMs' west channel holds the packet port's registers and
+buffers and has no blockage, so its positions count and tiles stand in it.
+
+==================================  ==========================
+Figure (plan and run r32)           Value
+==================================  ==========================
+Tiles                               144, 112 on the lattice
+Cells                               2,736
+Area                                331.7 um2, 0.75% of the
+                                    core (budget 441 um2, 1%)
+Farthest position from a spare      15.1 um
+Least within 30 um of a position    56 gates, 8 flip-flops
+==================================  ==========================
+
+The budget of 1% leaves at least 600 um2 of the 1,059 um2 up to the 58% bound
+for repair growth. Spares add leakage, and the clock pins of the 288 spare
+flip-flops and 144 spare clock gates, some 427 fF, toggle with ``core_clk``.
+
+Every spare flip-flop is on ``core_clk``. The 79 ``reg_clk`` registers at the
+north edge have none of their own, so a fix there moves a spare flip-flop onto
+a ``reg_clk`` net, unbalanced, and times it against that clock's 10 ps skew
+bound.
+
+How the spares sit
+~~~~~~~~~~~~~~~~~~
+
+The plan takes the tiles' places on the power grid's rows. The placement stage
+inserts the tiles once global placement and scan stitching are done, locked
+like the taps, and detailed placement moves the cells that overlap them. In
+run r30 that moved cells by 24,827 um in all against 24,189 um in the 1.2
+layout of run r25, and no cell by more than 9.6 um, so the placement stays
+that of 1.2, on which the layer crowding table and the route estimate's
+factor were calibrated. With ``SPARES_AT=before_global_placement`` the tiles
+are locked before global placement instead, and the placer fills around
+them. That is the placement change against which the route estimate's factor
+is tested (run r31). The layer RC check's fit on M6 follows how much wire the
+router puts on M7, which came out near 33,000 um in two of the four layouts
+with the tiles placed first (runs r26 and r28, where M6 failed the check at
+-6.7% and -5.6%) and near 40,000 um in the other two (M6 at +0.3% and
+-1.3%). The cause of the two levels was not found. The layouts that keep
+1.2's placement gave 40,462 um (run r30, M6 at -0.1%) and 42,481 um (run r25,
+release 1.2). Every input of a spare gate, each flip-flop's data input
+and the clock gate's enable are on the tile's own tie-low net, so that a fix
+frees one input by cutting one wire. Outputs are left open. The gates and ties
+are ``dont_touch``, so that no repair step sizes, removes or uses them. The
+flip-flops and the clock gate are not, because the tree builder rewires every
+clock sink and stops on a ``dont_touch`` one (ODB-0370). Their clock pins are
+on ``core_clk``, and the tree takes them as sinks at the nearest leaf, so a
+used spare flip-flop is already balanced. The tree builder took the clock
+gate with its output open, so its clock pin stays on the tree. The clock
+gate's test enable joins the nearest first-level ``scan_en`` buffer, so
+flip-flops that a fix puts behind it still shift.
+
+Scan replacement and stitching are done before the spares go in, and skip
+them by name in the other order, so the spare flip-flops stay plain DFFHQN
+cells on no chain. A used spare flip-flop is outside scan until the next full
+layout. The
+project's scan checks count the spares apart by name and still hold every
+functional flip-flop to a chain and every functional clock gate to
+``scan_en``.
+
+Names say what and where: ``spare_<site>_<row>_<kind><n>``, where ``<site>``
+and ``<row>`` are the tile's first site and lower row counted from the core's
+south-west corner, ``<kind>`` is the table's kind and ``<n>`` counts from 0
+within the tile. The tie-low net is ``spare_<site>_<row>_low``.
+
+``make layout`` ends by writing ``build/pnr/reports/spares.tsv`` from the
+ECO stage's database: every spare with its kind, cell, place and pin nets. It
+fails on a spare that a step removed, resized, moved or rewired, and on a row
+position short of the reach, and draws the tiles in ``build/pnr/spares.png``.
+
 Memories
 --------
 
@@ -544,6 +679,10 @@ to. ``make utilization`` holds the DEF that sign-off reads to this bound.
 The 32-bit record slot map made the netlist smaller after the outline was
 fixed. The netlist of the closure run r11 fills 51.5% of the core at the
 floorplan and 54.4% after the ECO.
+
+Release 1.3 adds the spare tiles, 331.7 um2, in the placement stage. Its
+final layout (run r32) fills 56.4% of the core against 1.2's 55.6%, which
+leaves 1.6 points, some 700 um2, up to the bound.
 
 Timing budgets
 --------------
@@ -711,6 +850,11 @@ hand, and synthesis given the floorplan), which stands in ``signoff/pending``
 with its cause. No target that 1.1 met is missed. The release run r24 on the
 same build ended in ``SIGNOFF PASS wgd`` with 29 checks passed, its figures
 equal to r23's record, and the block is released as 1.2 at commit 593662a.
+
+Release 1.3 adds the spare cells (Spare cells above) to 1.2's netlist, with
+the layout flow changed only by the tiles and their checks. Its whole run r32
+of commit 4455259 ended in ``SIGNOFF PASS wgd`` with 28 checks passed, and met
+every project target of 1.2 but the synthesis margin, which stays at 7.6%.
 
 Record slot generation
 ----------------------

@@ -333,7 +333,7 @@ Global route estimate (run r22)
 -------------------------------
 
 Run r22 looked for the cause of the slack correlation on r19's own build, with
-laypnr at 4 threads. The route stage was repeated from r19's clock tree
+the place-and-route tool at 4 threads. The route stage was repeated from r19's clock tree
 database up to its endpoint report, which it reproduced byte for byte, and the
 global routes of the repaired netlist were kept. The detailed router and the
 ECO change no cell, so that netlist is the final one, and every figure below
@@ -407,7 +407,7 @@ extracted paths, 1,253.5 fF against 1,489.7 fF on r19, and writes 0.841 to
 ``flow/tech/route_estimate.txt``; only the route stage reads the scaled
 values, and every other stage and the layer RC check keep the table.
 
-The route stage's own extraction is not the one above: laypnr's extraction of
+The route stage's own extraction is not the one above: the router's extraction of
 the same layout reads 9.6% more capacitance in total (14.5% on the median
 net), and its timing gives +73.6 ps where sign-off gives +84.9 ps. The route
 and ECO stages judge their results by it, so they read some 11 ps low; the
@@ -556,7 +556,7 @@ Not run or not met
   check read 4.4% on M5 on r23.
 - The route estimate's factor was calibrated on r19 and judged on r22 and r23,
   whose routes are new but whose placement and clock tree are r19's.
-- The route and ECO stages judge their results by laypnr's extraction, which
+- The route and ECO stages judge their results by the router's extraction, which
   reads 9.6% more wire capacitance than the extraction that sign-off's timing
   matches, and none of its engine versions reads closer than 7.1%. The stages
   read some 12 ps low; this was left as it is.

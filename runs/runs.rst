@@ -6,10 +6,11 @@ mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
-``wgd``, r23, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+``wgd``, r32, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
-commit 3ea16e7. Runs r16 to r24 are release 1.2, built by the full flow.
+commit 3ea16e7. Runs r16 to r24 are release 1.2, built by the full flow, and
+runs r25 to r33 release 1.3, which adds spare cells. Run r29 was not used.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -321,3 +322,87 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,647 (routed)
      - `Release 1.2 <r16_release_1_2.rst>`_
+   * - r25
+     - 15561fd
+     - make layout, release 1.2 on a new machine
+     - +70.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r26
+     - 20575a0 with a 15 um checkerboard
+     - make layout and checks, first spare tiles
+     - +39.1
+     - 0
+     - +8.5
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r27
+     - 20575a0
+     - make layout and checks, 13.5 um checkerboard
+     - +55.7
+     - 0
+     - +6.3
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r28
+     - f90f6bb
+     - whole sign-off run with --record, tiles before global placement
+     - +60.3
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 19,082 (sign-off)
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r30
+     - 4455259
+     - make layout and checks, tiles after global placement
+     - +40.8
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r31
+     - 4455259
+     - make layout SPARES_AT=before_global_placement, slack correlation
+     - +42.2
+     - 0
+     - +7.7
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r32
+     - 4455259
+     - whole sign-off run with --record
+     - +40.8
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,999 (sign-off)
+     - `Release 1.3 <r25_release_1_3.rst>`_

@@ -9,17 +9,17 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.2 is commit `593662a`, signed off by the whole run r23
-of commit `32d4292` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
-release run r24 of commit `593662a`, which adds only r23's record to those
-sources, on the same build (`SIGNOFF PASS wgd: 29 passed`, with
-`--release`).** It holds
-release 1.1's function built by the full flow. One project target stays open,
-the setup margin after synthesis (7.6% against 15%), which stands in
-`signoff/pending` with its cause after three attempts; no target that 1.1 met
-is missed (see below). The figures below come from run r23 unless a row says
-otherwise, and the README's figures from the commits that the tables name.
-The tools are listed in [tools/README.rst](tools/README.rst).
+**Status: release 1.3 is signed off by the whole run r32 of commit `4455259`
+(`SIGNOFF PASS wgd: 28 passed`, with `--record`); its release run on the
+commit that adds r32's record follows.** Release 1.3 is release 1.2 with 144
+spare cell tiles over the core, wired so that a functional fix after the base
+layers are cut needs new metal only. Function, RTL, synthesis netlist, outline,
+macros and pins are 1.2's. One project target stays open, as in 1.2: the setup
+margin after synthesis (7.6% against 15%), which stands in `signoff/pending`
+with its cause after three attempts. No target that 1.2 met is missed (see
+below). The figures below come from run r32 unless a row says otherwise, and
+the README's figures from the commits that the tables name. The tools are
+listed in [tools/README.rst](tools/README.rst).
 
 ### Releases
 
@@ -28,6 +28,53 @@ The tools are listed in [tools/README.rst](tools/README.rst).
 | 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
 | 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
 | 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor; signed off by the whole run r23 and the release run r24 | check out the commit, then `make signoff` |
+
+### Release 1.3
+
+| Target | Specification | Measured (run r32) | Met |
+|---|---|---|---|
+| Function | as in 1.2 | 12 bench runs pass on RTL and netlist; launch and completion traces equal to 1.1's cycle for cycle in all 12 runs; every unit below the top proved equal to its 1.1 RTL; final netlist with the spares proved equal to the synthesized one | yes |
+| Spare reach | every placeable row position within 30 um of a spare tile, with 50 gates and 8 flip-flops within 30 um | 144 tiles; nearest spare at most 15.1 um; at least 56 gates and 8 flip-flops within 30 um of every sampled position | yes |
+| Spare budget | at most 1% of the core (441 um2) | 331.7 um2 (0.75%), 2,736 cells; every kind counted on the final layout equal to the plan | yes |
+| Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +52.7 ps at SS, hold +6.24 ps at FF; shift setup +881.8 ps at SS; 39 of 39 slack items pass | yes |
+| Packet to first launch | at most 12 cycles | 11 | yes |
+| Completion to free | at most 5 cycles | 5 in `open_close`, whose trace is 1.2's cycle for cycle | yes |
+| Launch rate | 1.0 per cycle | 1.000 | yes |
+| Stage margins at SS | 15%, 10%, 6%, 3% | 7.6%, 11.6%, 8.0%, 4.5% | synthesis no |
+| Layer RC, M2 to M7 | within 5% of extraction | R within 0.1%, C within 3.4% (M5) | yes |
+| Slack, 200 worst paths | global route within 4% of sign-off | 29.8 ps (2.7%) at most, mean 10.2 ps; 2.3% on the independent layout r31 | yes |
+| Final utilization | at most 58% | 56.4% | yes |
+| Clock trees | core_clk at SS: insertion 330 ps, skew 55 ps, port skew 25 ps | 268.3 ps, 28.4 ps, 11.5 ps, with the 288 spare flip-flops as sinks | yes |
+| Static IR drop | 2.5% per rail | 1.52% on VDD, 1.17% on VSS | yes |
+| SLVT share | at most 28% | 4.9% | yes |
+| Scan | 17 chains, shift through every one; every functional flip-flop on a chain and clock gate on `scan_en` | 17 of 17 shift; 20,895 of 20,895 functional flip-flops on the chains, 2,577 and 144 spare clock gates on `scan_en`, 288 spare flip-flops off the chains | yes |
+| Unknown control outputs after reset | none | none on RTL or netlist | yes |
+| Mutants, coverage | the lock's thresholds; 90% of lines and branches | 27 of 30 and 18 of 20 control mutants; 99.4% and 99.3% | yes |
+| DRC, LVS | clean | DRC and LVS pass | yes |
+| Lint at `REG_SEGMENTS` 32, 48, 64, 128 | clean | clean | yes |
+
+The stage margins are read from four estimates: synthesis's own estimate of
+the layout (wires by fan-out, ideal clocks), with 167 ps held in hand;
+placement's and the clock tree's wire estimate from the layers' unit RC; and
+global route's routes priced with the layers' unit RC and the capacitance
+factor 0.841. The global route margin of 1.2 rose from 5.3% (r19) to 7.1%
+(r23) by that factor alone. In 1.3 the stage loses some 32 ps to its hold
+repair, which 1.2 did not, and reads 4.5%.
+
+The spare tiles stand on a checkerboard of 13.5 um, with tiles added at the
+core's edges and the channel openings (`runs/spares.png`; the specification's
+section on spare cells gives the tile and its derivation). Each holds two
+DFFHQNx1, one ICGx1, two AND2, two OR2, two NAND2, a NOR2, two INVx2, a BUFx2,
+two AOI22, an OA211, an XOR2 and its tie cells. `make layout` writes the table
+of every spare from the routed database to `build/pnr/reports/spares.tsv`.
+The placement stage inserts the tiles after global placement, which keeps
+1.2's placement. The route estimate's factor, calibrated on run r19, had its
+first independent test on run r31, the same sources with the tiles fixed
+before global placement, whose placement differs from r19's: 2.3% of the
+period, met. The first layout signed off with the tiles placed first, run r28,
+failed the layer RC check on M6 (-5.6%), which follows the wire that the router
+puts on M7 (see runs/). Setup at SS reads +52.7 ps against 1.2's +82.8 ps and
+stays met.
 
 ### Release 1.2
 
@@ -140,12 +187,12 @@ three restructures and four synthesis settings.
 ## Documents
 
 - `doc/specification.rst`: the plan, with units, pipeline, memories, clocks,
-  floorplan and the derivation of the main sizes and margins.
+  floorplan, spare cells and the derivation of the main sizes and margins.
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/design_review.rst`: the review of the plan and the runs that cover it.
 - `doc/integration.rst`: the guide for chip integration: pins, clocks and port
-  budgets, resets, credits, power, placing the copies, scan, known limits and
-  the hand-off views.
+  budgets, resets, credits, power, placing the copies, scan, spare cells and
+  how a fix uses them, known limits and the hand-off views.
 - `doc/flow.rst`: the flow defaults for the next blocks on this kit: technology
   set-up, cell list, layer crowding table, the global route estimate's factor
   and stage margins.
@@ -174,20 +221,27 @@ counts the steps that passed and failed, and `make ci` fails when any step
 fails or does not run. The branches take 15 cores. On a smaller machine, set
 `CI_FUNCTION_CORES`, `CI_FLOW_CORES` and the thread counts in `tools/tools.mk`.
 
-Other targets:
+Other targets, with what each one runs:
 
-| Command | Result |
-|---|---|
-| `make synth` | the netlist and cell counts by unit in `build/syn` |
-| `make place` | floorplan, macros, power grid, placement and scan chains in `build/pnr` |
-| `make layout` | every stage to the final layout after the timing ECO, and its GDS |
-| `make signoff` | `make layout`, the whole sign-off command at 6 cores (`SIGNOFF_FLAGS` adds `--release` or `--record`, one at a time), then the project's own checks, the lint at every register segment count, the trace comparison and the unit proofs against release 1.1 |
-| `make checks` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift, unknown outputs |
-| `make views` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
-| `make bench` | every testbench run in the simulator |
-| `make lint-settings` | lint of the RTL at `REG_SEGMENTS` 32, 48, 64 and 128 |
-| `make trace-compare` | release 1.1 built from commit `3ea16e7` and its patch, and the launch and completion traces of all 12 bench runs compared with the sources' cycle for cycle (needs the repository's history) |
-| `make equiv-units` | each unit below the top proved equal to its release 1.1 RTL, both ways, at every parameter set of its instances (needs the repository's history) |
+| Command | Runs | Result |
+|---|---|---|
+| `make synth` | the synthesis tool on `tools/synth.tcl`, then its setup margin estimate | the netlist and cell counts by unit in `build/syn` |
+| `make place` | the place-and-route tool on `flow/floorplan.tcl`, `macros.tcl`, `pdn.tcl`, `flow/spares.py plan` and `spares.tcl`, and `place.tcl` with `scan_replace.tcl` and `scan.tcl` | floorplan, macros, power grid, spare tiles, placement and scan chains in `build/pnr` |
+| `make check-floorplan` | `scripts/check_floorplan.py` on the placed DEF | outline, pins, macros, scan chains and spare counts held to the specification |
+| `make equiv` | the equivalence tool on the synthesized and the placed netlist against the RTL | a proof of each, or a failure |
+| `make layout` | `make synth` and `make place`, then `flow/cts.tcl`, `route.tcl`, `finish.tcl`, `eco.tcl`, `views.tcl` and `picture.tcl`, and `flow/spares.py report` | every stage to the final layout after the timing ECO, its GDS, the views, and the spare table `build/pnr/reports/spares.tsv` |
+| `make signoff` | `make layout`, then `signoff run signoff/wgd.toml -j 6` (`SIGNOFF_FLAGS` adds `--release` or `--record`, one at a time), then `make -k checks lint-settings trace-compare equiv-units`; it fails if any of them failed | the whole sign-off and every project check |
+| `make checks` | `scripts/stage_margins.py`, `extract_rc.py` with `rc_correlation.py` and `slack_correlation.py`, `vt_share.py`, `clock_report.py`, `utilization.py`, `scan_shift.py` and `xprop_check.py` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift with the spare counts, unknown outputs |
+| `make views` | `flow/views.tcl` once for each corner and mode, then `flow/check_views.py` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
+| `make spares-table` | `flow/spares.py report` on the ECO stage's DEF | the spare table and `build/pnr/spares.png`; fails on a spare removed, resized, moved or rewired, or a position short of the reach |
+| `make layout-picture` | ImageMagick on the final layout picture and the spare picture | `runs/layout.png` and `runs/spares.png` |
+| `make bench` | the simulator on each run of the testbench | every testbench run |
+| `make lint-settings` | `scripts/lint_settings.py` | lint of the RTL at `REG_SEGMENTS` 32, 48, 64 and 128 |
+| `make trace-compare` | `scripts/trace_compare.py` with the simulator | release 1.1 built from commit `3ea16e7` and its patch, and the launch and completion traces of all 12 bench runs compared with the sources' cycle for cycle (needs the repository's history) |
+| `make equiv-units` | `scripts/unit_equiv.py` with the synthesis and equivalence tools | each unit below the top proved equal to its release 1.1 RTL, both ways, at every parameter set of its instances (needs the repository's history) |
+
+`make -n signoff` prints the commands of every stage, the sign-off command and
+the checks, and runs none of them.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
