@@ -520,6 +520,8 @@ Least within 30 um of a position    56 gates, 8 flip-flops
 The budget of 1% leaves at least 600 um2 of the 1,059 um2 up to the 58% bound
 for repair growth. Spares add leakage, and the clock pins of the 288 spare
 flip-flops and 144 spare clock gates, some 427 fF, toggle with ``core_clk``.
+Sign-off's power of the workload was 147.42 mW in run r32 against 146.28 mW in
+1.2's run r23.
 
 Every spare flip-flop is on ``core_clk``. The 79 ``reg_clk`` registers at the
 north edge have none of their own, so a fix there moves a spare flip-flop onto
@@ -544,8 +546,10 @@ with the tiles placed first (runs r26 and r28, where M6 failed the check at
 -6.7% and -5.6%) and near 40,000 um in the other two (M6 at +0.3% and
 -1.3%). The cause of the two levels was not found. The layouts that keep
 1.2's placement gave 40,462 um (run r30, M6 at -0.1%) and 42,481 um (run r25,
-release 1.2). Every input of a spare gate, each flip-flop's data input
-and the clock gate's enable are on the tile's own tie-low net, so that a fix
+release 1.2).
+
+Every input of a spare gate, each flip-flop's data input and the clock gate's
+enable are on the tile's own tie-low net, so that a fix
 frees one input by cutting one wire. Outputs are left open. The gates and ties
 are ``dont_touch``, so that no repair step sizes, removes or uses them. The
 flip-flops and the clock gate are not, because the tree builder rewires every
@@ -559,9 +563,8 @@ flip-flops that a fix puts behind it still shift.
 Scan replacement and stitching are done before the spares go in, and skip
 them by name in the other order, so the spare flip-flops stay plain DFFHQN
 cells on no chain. A used spare flip-flop is outside scan until the next full
-layout. The
-project's scan checks count the spares apart by name and still hold every
-functional flip-flop to a chain and every functional clock gate to
+layout. The project's scan checks count the spares apart by name and still
+hold every functional flip-flop to a chain and every functional clock gate to
 ``scan_en``.
 
 Names say what and where: ``spare_<site>_<row>_<kind><n>``, where ``<site>``
@@ -855,6 +858,9 @@ Release 1.3 adds the spare cells (Spare cells above) to 1.2's netlist, with
 the layout flow changed only by the tiles and their checks. Its whole run r32
 of commit 4455259 ended in ``SIGNOFF PASS wgd`` with 28 checks passed, and met
 every project target of 1.2 but the synthesis margin, which stays at 7.6%.
+The release run r33 on the same build ended in ``SIGNOFF PASS wgd`` with 29
+checks passed, its figures equal to r32's record, and the block is released
+as 1.3 at commit c96065a.
 
 Record slot generation
 ----------------------

@@ -275,6 +275,30 @@ over the audit's default time-out of 60 minutes. The configuration's
 ``patience = 5`` gives it 300 minutes, and every other tool five times its
 default.
 
+Release run r33
+---------------
+
+Run r33 was ``make signoff SIGNOFF_FLAGS=--release`` in the clone of r32,
+checked out at commit c96065a, which adds r32's record and documents to the
+sources of 4455259, on r32's build. Make rebuilt nothing. The sign-off applied
+the release bars and compared r32's record::
+
+    PASS  slack        39 of 39 items passed, 1251 s
+    PASS  ir           2 of 2 items passed, 1764 s
+    PASS  drc          3 of 3 items passed, 2004 s
+    PASS  mutants      2 of 2 items passed, 2168 s
+    PASS  constrained  19 of 19 items passed, 2646 s
+    PASS  routing      6 of 6 items passed, 3052 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of r32. The project's checks gave r32's lines again, the
+synthesis margin missed at 7.6% and every other check met; the lint at 32,
+48, 64 and 128 segments, the trace comparison (12 of 12) and the unit proofs
+(12 of 12) passed again, and make exited with 2 on the synthesis margin alone
+after 65 minutes. Release 1.3 is commit c96065a.
+
 Not run or not met
 ------------------
 

@@ -406,3 +406,15 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,999 (sign-off)
      - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r33
+     - c96065a
+     - release run with --release on r32's build
+     - +40.8
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 115,302
+     - 44,116 (265.68 x 166.05 um)
+     - 18,999 (sign-off)
+     - `Release 1.3 <r25_release_1_3.rst>`_

@@ -9,9 +9,11 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.3 is signed off by the whole run r32 of commit `4455259`
-(`SIGNOFF PASS wgd: 28 passed`, with `--record`); its release run on the
-commit that adds r32's record follows.** Release 1.3 is release 1.2 with 144
+**Status: release 1.3 is commit `c96065a`, signed off by the whole run r32
+of commit `4455259` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
+release run r33 of commit `c96065a`, which adds only r32's record and
+documents to those sources, on the same build (`SIGNOFF PASS wgd: 29 passed`,
+with `--release`).** Release 1.3 is release 1.2 with 144
 spare cell tiles over the core, wired so that a functional fix after the base
 layers are cut needs new metal only. Function, RTL, synthesis netlist, outline,
 macros and pins are 1.2's. One project target stays open, as in 1.2: the setup
@@ -28,6 +30,7 @@ listed in [tools/README.rst](tools/README.rst).
 | 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
 | 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
 | 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor; signed off by the whole run r23 and the release run r24 | check out the commit, then `make signoff` |
+| 1.3 | `c96065a` | 1.2 with 144 spare cell tiles over the core for metal-only fixes, their table and the scan checks that count them apart; signed off by the whole run r32 and the release run r33 | check out the commit, then `make signoff` |
 
 ### Release 1.3
 
