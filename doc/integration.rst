@@ -17,7 +17,9 @@ What the chip provides and what it can rely on
 You must provide:
 
 - ``core_clk`` at 900 MHz and ``reg_clk`` at 250 MHz, asynchronous to each other,
-  running whenever a reset is held or released.
+  running whenever a reset is held or released. ``reg_clk`` may stop while no
+  register access is in flight and no reset is held or released. The core
+  domain does not need it.
 - ``core_rst_n`` and ``reg_rst_n``, each held low for at least three ``reg_clk``
   cycles, with ``core_rst_n`` also resetting this engine's command processor
   credit pools and the dispatch interfaces of its 16 cores.

@@ -132,12 +132,16 @@ The following packets are dropped or end at once, and set a flag in ``STATUS``:
 Case                                    Flag        Credit
 ======================================  ==========  ============================================
 first beat with ``pkt_last`` high       FRAMING     returned for the beat's queue
-second beat with ``pkt_last`` low       FRAMING     returned for the first beat's queue, and
-                                                    beats are dropped up to and including
-                                                    the next one with ``pkt_last`` high
-second beat of another queue            FRAMING     returned for the first beat's queue
+second beat with ``pkt_last`` low       FRAMING     one credit, for the first beat's queue,
+                                                    whatever the dropped beats held. Beats
+                                                    are dropped up to and including the next
+                                                    one with ``pkt_last`` high
+second beat of another queue            FRAMING     returned for the first beat's queue. With
+                                                    ``pkt_last`` low, the beats up to the next
+                                                    one with ``pkt_last`` high are dropped too
 packet beyond its queue's credits       OVERFLOW    none
-a grid size of zero                     GRID        returned in ring order, no launch
+a grid size of zero                     GRID        returned in ring order, no launch. GRID
+                                                    alone, whatever the needs
 needs outside their ranges, or that     NEEDS       returned in ring order, no launch
 no enabled core's totals can hold
 ======================================  ==========  ============================================
@@ -154,7 +158,9 @@ Every cycle the walker picks, among queues whose next workgroup can go, the one
 of highest priority (7 highest). Among equal priorities, a queue whose dispatch
 has just started, or that has just been released from parking, goes first, and
 otherwise the queues take turns round-robin. The order between two queues of
-equal priority is otherwise free.
+equal priority is otherwise free, so a queue's turn can wait behind every
+dispatch that another queue of its priority starts or resumes, with no other
+bound.
 
 A workgroup that fits no enabled core parks its queue. The queue's workgroups
 already walked are dropped and its walk resumes later from the parked workgroup,
@@ -299,7 +305,9 @@ access repeated after a reset does no harm. If ``core_rst_n`` falls during an
 access, ``reg_ack`` stays low and the access is carried out again once the core
 domain has left reset, on the reset configuration. If ``reg_rst_n`` falls during
 an access, the access is abandoned and you start it again after the reset.
-Reads of unlisted addresses return 0, and writes to them are ignored.
+Reads of unlisted addresses return 0, and writes to them are ignored. A write
+takes effect in the core domain before ``reg_ack`` rises. Workgroups picked
+before it launch as picked.
 
 =======  ===============  ======  =============================================================
 Offset   Register         Access  Fields
@@ -324,6 +332,9 @@ register segments up to ``REG_SEGMENTS``, shared-memory segments up to 64, wave
 slots up to 64 and barriers up to 16. Otherwise the write is refused, the totals
 keep their value and flag REFUSED is set.
 
+Bits outside the fields read 0 and are ignored by writes. The ``CORE_TOTALS``
+range check looks at the fields alone.
+
 ======  ==========  ===============================================================
 Bit     Flag        Set when
 ======  ==========  ===============================================================
@@ -347,8 +358,13 @@ Requests that meet
 Case                                                   Outcome
 =====================================================  ===============================================
 two completions of one dispatch in one cycle           both counted, in either order
-a completion and a pick of one core in one cycle       the pick sees the counts from before the
-                                                       completion, and the next pick sees both
+a completion and a pick of one core in one cycle       a completion sampled at edge c meets the pick
+                                                       of edge c+3, whose launch is sampled at c+9.
+                                                       That pick is tested on the counts from before
+                                                       the completion, its first-fit search already
+                                                       sees the freed segments that are not held
+                                                       apart, and picks from edge c+4 are tested on
+                                                       both
 a packet buffer read and a beat write in one cycle     the read goes first and ``pkt_ready`` is low
                                                        for that cycle
 two dispatches of one queue completing together        credits one per cycle in ring order
