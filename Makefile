@@ -153,7 +153,7 @@ SIGNOFF_FAILURES := $(BUILD)/signoff_failures.txt
 signoff: layout
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILURES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo "sign-off exit $$?" >> $(SIGNOFF_FAILURES)
-	$(MAKE) -k checks lint-settings trace-compare equiv-units || echo "project checks" >> $(SIGNOFF_FAILURES)
+	$(MAKE) -k checks lint-settings equiv-units || echo "project checks" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # Small copies of the final layout picture and the spare tiles' map for the README

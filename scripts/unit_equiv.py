@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence of the kept units to release 1.1
+# Equivalence of the kept units to a release
 
 import argparse
 import io
@@ -27,8 +27,8 @@ GENVAR_LOOP = re.compile(r"\bfor\s*\(\s*genvar\s+(\w+)\s*=\s*([^;]+);\s*(\w+)\s*
 SEGMENTS = re.compile(r"\blocalparam\s+int\s+REG_SEGMENTS\s*=\s*(\d+)\s*;")
 EXITS = {1: "not equivalent", 2: "no answer", 3: "netlist refused", 4: "job, library or reference refused",
          5: "checker could not run"}
-SIDES = ("release_1_1", "sources")
-SIDE_NAMES = {"release_1_1": "release 1.1", "sources": "sources"}
+SIDES = ("release", "sources")
+SIDE_NAMES = {"release": "the release", "sources": "sources"}
 
 print_lock = threading.Lock()
 
@@ -353,14 +353,18 @@ def design_sources(design_path, tree, name):
 def build_release(arguments, folder):
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
+    patch_paths = [arguments.patch] if arguments.patch else []
     archive = subprocess.run(["git", "-C", str(ROOT), "archive", "--format=tar", arguments.base, *BASE_PATHS,
-                              arguments.patch], capture_output=True)
+                              *patch_paths], capture_output=True)
     if archive.returncode != 0:
         raise Failure(f"git archive of {arguments.base} failed: {archive.stderr.decode(errors='replace').strip()}")
     with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as tar:
         tar.extractall(folder, filter="data")
+    if not arguments.patch:
+        report(f"{arguments.base_name}: {arguments.base}, no patch")
+        return
     patch_file = folder / arguments.patch
-    report(f"release 1.1: {arguments.base} with {arguments.patch}, '{patch_file.read_text().splitlines()[0]}'")
+    report(f"{arguments.base_name}: {arguments.base} with {arguments.patch}, '{patch_file.read_text().splitlines()[0]}'")
     with open(patch_file) as handle:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--batch"], stdin=handle,
                                 cwd=folder, capture_output=True, text=True)
@@ -368,7 +372,7 @@ def build_release(arguments, folder):
     if result.returncode != 0:
         raise Failure(f"the patch did not apply, exit {result.returncode}, log in {folder / 'patch.log'}")
     changed = len(re.findall(r"^patching file ", result.stdout, re.M))
-    report(f"release 1.1: patch applied to {changed} files in {folder}")
+    report(f"{arguments.base_name}: patch applied to {changed} files in {folder}")
 
 
 def segment_count(files, name):
@@ -470,10 +474,11 @@ def prove_set(arguments, unit, values, clocks, sources, folder, times):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove each kept unit of the sources equal to its release 1.1 RTL.")
+    parser = argparse.ArgumentParser(description="Prove each kept unit of the sources equal to its RTL in a release.")
     parser.add_argument("--design", required=True, type=Path, help="design description of the sources")
-    parser.add_argument("--base", required=True, help="commit of release 1.1, whose sources are release 1.0")
-    parser.add_argument("--patch", required=True, help="the release 1.1 patch, as a path in that commit")
+    parser.add_argument("--base", required=True, help="commit of the release")
+    parser.add_argument("--base-name", required=True, help="the release's name in reports, such as 'release 1.3'")
+    parser.add_argument("--patch", default="", help="a patch of that commit that makes the release, as a path in it")
     parser.add_argument("--units", required=True, nargs="+")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--tech", required=True, type=Path, help="folder of the technology set-up")
@@ -507,14 +512,16 @@ def main():
     try:
         if not arguments.liberty:
             raise Failure("no libraries given")
-        release = arguments.work / "release_1_1"
+        SIDE_NAMES["release"] = arguments.base_name
+        release = arguments.work / "release"
         build_release(arguments, release)
         designs = {}
-        designs["release_1_1"], sources["release_1_1"] = design_sources(release / "design.json", release, "release 1.1")
+        designs["release"], sources["release"] = design_sources(release / "design.json", release, arguments.base_name)
         designs["sources"], sources["sources"] = design_sources(arguments.design.resolve(), ROOT, "sources")
         segments = {side: segment_count(sources[side], SIDE_NAMES[side]) for side in SIDES}
-        if segments["release_1_1"] != segments["sources"]:
-            raise Failure(f"REG_SEGMENTS is {segments['sources']} in the sources and {segments['release_1_1']} in 1.1")
+        if segments["release"] != segments["sources"]:
+            raise Failure(f"REG_SEGMENTS is {segments['sources']} in the sources and {segments['release']} in "
+                          f"{arguments.base_name}")
         report(f"REG_SEGMENTS {segments['sources']} in both")
         for side in SIDES:
             modules[side], package = read_sources(sources[side])

@@ -1,4 +1,6 @@
 # Port traces against release 1.1
+# Releases 1.2 and 1.3 kept 1.1's function and ran this check. Release 1.4 changes the
+# function, so the whole sign-off no longer runs it.
 
 TRACE_DIR ?= $(BUILD)/trace
 TRACE_JOBS ?= 4
@@ -16,14 +18,15 @@ trace-compare:
 clean::
 	rm -rf $(TRACE_DIR)
 
-# Equivalence of the kept units to release 1.1
+# Equivalence of the kept units to release 1.3
+# The walker and the front end change in release 1.4, so the proofs take every other unit.
 
-EQUIV_UNITS ?= wgd_sync wgd_reset_sync wgd_lowest_index wgd_window_fit wgd_run_scan wgd_frontend wgd_walker \
-    wgd_fit wgd_alloc wgd_retire wgd_launch wgd_regs
+EQUIV_UNITS ?= wgd_sync wgd_reset_sync wgd_lowest_index wgd_window_fit wgd_run_scan wgd_fit wgd_alloc \
+    wgd_retire wgd_launch wgd_regs
 EQUIV_UNITS_DIR ?= $(BUILD)/equiv_units
 EQUIV_UNITS_DESIGN ?= $(DESIGN)
-EQUIV_UNITS_BASE ?= 3ea16e7
-EQUIV_UNITS_PATCH ?= eco/wgd_eco1.patch
+EQUIV_UNITS_BASE ?= c96065a
+EQUIV_UNITS_BASE_NAME ?= release 1.3
 EQUIV_UNITS_WALL_S ?= 600
 
 # Build four parameter sets side by side, each tool on one thread
@@ -34,7 +37,7 @@ EQUIV_UNITS_THREADS ?= 1
 .PHONY: equiv-units
 equiv-units: $(BUILD)/tech/tech.mk
 	$(PYTHON) scripts/unit_equiv.py --design $(EQUIV_UNITS_DESIGN) --base $(EQUIV_UNITS_BASE) \
-	    --patch $(EQUIV_UNITS_PATCH) --units $(EQUIV_UNITS) --work $(EQUIV_UNITS_DIR) --tech $(BUILD)/tech \
+	    --base-name "$(EQUIV_UNITS_BASE_NAME)" --units $(EQUIV_UNITS) --work $(EQUIV_UNITS_DIR) --tech $(BUILD)/tech \
 	    $(addprefix --liberty ,$(EQUIV_LIBS)) --synth-cmd "$(UNIT_SYNTH_CMD)" --job-cmd "$(UNIT_JOB_CMD)" \
 	    --equiv-cmd "$(EQUIV_CMD)" --effort $(SYNTH_EFFORT) --jobs $(EQUIV_UNITS_JOBS) \
 	    --threads $(EQUIV_UNITS_THREADS) --budget-wall-s $(EQUIV_UNITS_WALL_S)
