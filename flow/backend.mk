@@ -62,9 +62,11 @@ $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds &: $(PNR_DIR)/final.odb
 	$(call run_stage,clock_arrivals,ARRIVALS_FROM=eco,eco_clock_arrivals)
 	$(PYTHON) scripts/clock_report.py $(PNR_DIR)/reports/eco_clock_arrivals.tsv --output $(PNR_DIR)/reports/eco_clocks.txt
 
-# Write the hand-off views, each corner and mode in a session of its own, then check that each one stands
+# Write the hand-off views, each corner and mode in a session of its own, check that each one stands,
+# and report the boundary figures that the integration guide gives
 views: $(addprefix $(PNR_DIR)/views/,$(VIEW_FILES))
 	$(PYTHON) flow/check_views.py --views $(PNR_DIR)/views --config $(VIEW_CONFIG) --corners $(VIEW_CORNERS)
+	$(PYTHON) flow/view_figures.py --views $(PNR_DIR)/views --out $(PNR_DIR)/reports/view_figures.txt
 
 # Take the GDS as it was streamed for sign-off, with the SRAMs as the kit's empty black boxes
 $(PNR_DIR)/views/wgd.gds: $(PNR_DIR)/$(VIEWS_FROM).gds
