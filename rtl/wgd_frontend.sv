@@ -102,6 +102,8 @@ module wgd_frontend
   logic [2:0] ready_sum;
   logic ready_drain;
   logic [2:0] ready_worst;
+  logic ready_lower;
+  logic read_open;
   logic [QUEUES-1:0] ring_credit;
   logic [QUEUES-1:0] pending_credit;
   logic [QUEUES-1:0][RING-1:0] done_set;
@@ -250,24 +252,31 @@ module wgd_frontend
     end
   end
 
-  // Lower ready a cycle ahead when the write queue could overflow
-  // The sum counts the beats held after this edge and a beat that the current ready may admit. A read
-  // accepted in the next cycle is not yet known, so the next cycle is assumed to write nothing.
+  // Share the buffer between the write queue and reads
+  // The sum counts the beats held after this edge and a beat that the current ready may admit, and
+  // the worst count is what the queue holds after the next cycle, which writes one beat unless it
+  // reads. A read may start in the next cycle only while that count is at most 1, because ready is
+  // low in exactly one of the cycle that starts a read and the one after, so the read's two cycles
+  // admit one beat. Ready also falls while a read waits on a queue that is not drained enough, and
+  // it is never low for two cycles in a row.
   assign ready_sum = {1'b0, fifo_count_next} + {2'b00, pkt_ready};
   assign ready_drain = !(read_accept || read_phase0) && ready_sum != 3'd0;
   assign ready_worst = ready_sum - {2'b00, ready_drain};
+  assign ready_lower = pkt_ready && (read_accept || (read_request && ready_worst >= 3'd2));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pkt_ready <= 1'b0;
+      read_open <= 1'b0;
     end else begin
-      pkt_ready <= ready_worst <= 3'd1;
+      pkt_ready <= !ready_lower;
+      read_open <= !read_accept && ready_worst <= 3'd1;
     end
   end
 
   // Accept a buffer read and read beat 0 then beat 1
-  assign read_accept = read_request && !read_phase0 && !reset;
-  assign read_busy = read_phase0;
+  assign read_accept = read_request && read_open && !reset;
+  assign read_busy = !read_open;
   assign read_cycle = read_phase0 || read_phase1;
 
   always_ff @(posedge clk) begin
