@@ -103,7 +103,14 @@ module wgd_frontend
   logic ready_drain;
   logic [2:0] ready_worst;
   logic ready_lower;
-  logic read_open;
+  logic [QUEUES-1:0] read_open;
+  logic [QUEUES-1:0] read_served;
+  logic [QUEUES-1:0] served_next;
+  logic read_refused;
+  logic read_wrap;
+  logic round_end;
+  logic read_owed;
+  logic [2:0] request_last;
   logic [QUEUES-1:0] ring_credit;
   logic [QUEUES-1:0] pending_credit;
   logic [QUEUES-1:0][RING-1:0] done_set;
@@ -253,12 +260,9 @@ module wgd_frontend
   end
 
   // Share the buffer between the write queue and reads
-  // The sum counts the beats held after this edge and a beat that the current ready may admit, and
-  // the worst count is what the queue holds after the next cycle, which writes one beat unless it
-  // reads. A read may start in the next cycle only while that count is at most 1, because ready is
-  // low in exactly one of the cycle that starts a read and the one after, so the read's two cycles
-  // admit one beat. Ready also falls while a read waits on a queue that is not drained enough, and
-  // it is never low for two cycles in a row.
+  // The worst count is what the queue can hold after the next cycle. A read may start then only while
+  // it is at most 1, because ready is low in exactly one of the cycle that starts a read and the one
+  // after, so the read's two cycles admit one beat. Ready is never low for two cycles in a row.
   assign ready_sum = {1'b0, fifo_count_next} + {2'b00, pkt_ready};
   assign ready_drain = !(read_accept || read_phase0) && ready_sum != 3'd0;
   assign ready_worst = ready_sum - {2'b00, ready_drain};
@@ -267,16 +271,44 @@ module wgd_frontend
   always_ff @(posedge clk) begin
     if (reset) begin
       pkt_ready <= 1'b0;
-      read_open <= 1'b0;
     end else begin
       pkt_ready <= !ready_lower;
-      read_open <= !read_accept && ready_worst <= 3'd1;
+    end
+  end
+
+  // Take each queue's read once per round
+  // The walker moves its request on every cycle, taken or not, so the cycles that can take a read
+  // could keep meeting the same queues. A round ends at the request's wrap to a lower or equal queue
+  // if no request of a queue still owed a read was refused since the previous wrap.
+  assign read_wrap = read_request && read_queue <= request_last;
+  assign round_end = read_wrap && !read_refused;
+  assign read_owed = round_end || !read_served[read_queue];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      served_next[q] = (read_served[q] && !round_end) || (read_accept && read_queue == 3'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_open <= '0;
+      read_served <= '0;
+      read_refused <= 1'b0;
+      request_last <= 3'd0;
+    end else begin
+      read_open <= ~served_next & {QUEUES{!read_accept && ready_worst <= 3'd1}};
+      read_served <= served_next;
+      read_refused <= (read_refused && !read_wrap) || (read_request && !read_accept && read_owed);
+      if (read_request) begin
+        request_last <= read_queue;
+      end
     end
   end
 
   // Accept a buffer read and read beat 0 then beat 1
-  assign read_accept = read_request && read_open && !reset;
-  assign read_busy = !read_open;
+  assign read_accept = read_request && read_open[read_queue] && !reset;
+  assign read_busy = !read_open[read_queue];
   assign read_cycle = read_phase0 || read_phase1;
 
   always_ff @(posedge clk) begin
