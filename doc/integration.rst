@@ -257,7 +257,8 @@ completion credits   cores              4 per     on ``cmp_credit[l]``, one per
 The pools match what the block can hold, the 16-packet ring of each queue and
 the in-flight queue of each completion lane, so the block takes every transfer
 that a credit covers. Only ``pkt_ready`` may fall for a cycle at any time, for
-example when the packet buffer is read. Neither latency bound depends on the
+example when the packet buffer is read, and it is never low for two cycles in a
+row while a beat of a queue with a credit waits. Neither latency bound depends on the
 pools. The packet bound counts from a packet that arrives at an empty queue, and
 the free bound from the cycle in which the completion arrives. A queue whose 16
 credits are all out waits for its oldest dispatch to complete before it sends

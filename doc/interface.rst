@@ -124,7 +124,8 @@ Each queue's ring holds ``RING`` packets. A packet's credit returns on
 ``pkt_credit`` when every workgroup of its dispatch has completed, or at once if
 the packet was in error. Credits of one queue return in the order in which the
 packets arrived, at most one per queue per cycle. ``pkt_ready`` may fall for a
-cycle at any time, for example when the packet buffer is read.
+cycle at any time, for example when the packet buffer is read. ``pkt_ready`` is
+never low for two cycles in a row while a beat of a queue with a credit waits.
 
 The following packets are dropped or end at once, and set a flag in ``STATUS``:
 
@@ -365,8 +366,9 @@ a completion and a pick of one core in one cycle       a completion sampled at e
                                                        sees the freed segments that are not held
                                                        apart, and picks from edge c+4 are tested on
                                                        both
-a packet buffer read and a beat write in one cycle     the read goes first and ``pkt_ready`` is low
-                                                       for that cycle
+a packet buffer read and a beat write in one cycle     the read goes first, the beat waits in the
+                                                       write queue, and ``pkt_ready`` is low for one
+                                                       cycle, never two in a row
 two dispatches of one queue completing together        credits one per cycle in ring order
 a duplicate completion before its slot is reused       stray, as in 1.0, because the slot is free
 a duplicate completion after one reuse of its slot     stray, and the new occupant keeps its

@@ -133,10 +133,22 @@ The front end registers every packet input beside its pin. It assembles the two
 beats of a packet in a staging register, checks framing, and writes every beat
 into the packet buffer at address ``{queue, ring slot, beat}``. The buffer is two
 ``fakeram_256x64`` macros, ``u_packet_low`` for bits 63:0 and ``u_packet_high``
-for bits 127:64, sharing one address. A read for the walker takes priority over
-a write. The front end holds a write queue of two beats and lowers ``pkt_ready``
-one cycle ahead whenever that queue could overflow, so a read costs at most one
-cycle of ``pkt_ready``.
+for bits 127:64, sharing one address. A read for the walker takes two cycles and
+goes ahead of the beats, which wait in a write queue of two. A read may start
+only when the write queue will hold at most one beat after the next cycle, and
+``pkt_ready`` is low in exactly one of the cycle that starts the read and the
+one after it, so the read's two cycles admit one beat and the queue never
+overflows. ``pkt_ready`` also falls for a cycle while a read waits for the queue
+to drain, and it is never low for two cycles in a row. While reads wait, the
+buffer therefore serves one read and two beat writes every four cycles.
+
+The walker requests a read for each queue in turn, moving on every cycle
+whether the read is taken or not. The front end takes each queue's read once
+per round and refuses a queue that it has served in the current round. A round
+ends when the requests wrap to a lower or equal queue and no request of a queue
+still owed a read was refused since the previous wrap. A queue that keeps
+wanting a read is taken after at most 14 reads of other queues, within 181
+cycles.
 
 For each queue it keeps the ring's write slot, its oldest slot and the number of
 packets held. A packet is placed in the ring only when it is well formed. A
