@@ -2979,6 +2979,91 @@ module wgd_tb;
     check_no_miss("the top runs");
   endtask
 
+  // Dispatches of a few single-wave workgroups on all 8 queues, sent as fast as the credits allow
+  int feed_queue;
+  int feed_descriptor;
+
+  // Queue the next packet once the command processor has nothing left to send, for the next queue with a credit
+  task automatic feed_packet(input int min_size, input int max_size);
+    if (u_packets.tail != u_packets.head) begin
+      return;
+    end
+    for (int step = 1; step <= 8; step++) begin
+      int queue;
+      queue = (feed_queue + step) % 8;
+      if (u_packets.credits[queue] > 0) begin
+        send(queue, 16'(16'hB000 + feed_descriptor), $urandom_range(max_size, min_size), 1, 1, 16'($urandom),
+             16'($urandom), 0, 1, 0, 1, 0);
+        feed_queue = queue;
+        feed_descriptor = (feed_descriptor + 1) % 4096;
+        return;
+      end
+    end
+  endtask
+
+  task automatic feed_cycles(input int count, input int min_size, input int max_size);
+    repeat (count) begin
+      feed_packet(min_size, max_size);
+      cycles(1);
+    end
+  endtask
+
+  function automatic int packets_waiting();
+    int count;
+    count = 0;
+    for (int queue = 0; queue < 8; queue++) begin
+      count += u_scoreboard.ring[queue].size();
+    end
+    return count;
+  endfunction
+
+  // Hold launch_ready low while packets gather in the rings, then let it rise at the next edge
+  // Every core keeps the reset totals, and each workgroup completes 20 to 60 cycles after its launch.
+  task automatic gather_packets(input int hold, input int min_size, input int max_size, output int waiting);
+    u_cores.hold = 0;
+    u_cores.run_min = 20;
+    u_cores.run_max = 60;
+    u_cores.ready_percent = 100;
+    u_cores.ready_forced_low = 1;
+    u_packets.idle_percent = 0;
+    feed_queue = 7;
+    feed_cycles(hold, min_size, max_size);
+    waiting = packets_waiting();
+    u_cores.ready_forced_low = 0;
+  endtask
+
+  task automatic restore_traffic();
+    u_cores.run_min = 4;
+    u_cores.run_max = 16;
+  endtask
+
+  // Packet port with packets waiting in the rings
+  // The packet model fails any beat with a credit that pkt_ready holds back for two cycles in a row.
+  task automatic test_port_open();
+    int waiting;
+    int hold;
+    int min_size;
+    int max_size;
+    int first;
+    string sizes;
+    for (int round = 0; round < 3; round++) begin
+      min_size = round == 2 ? 3 : 2;
+      max_size = round == 1 ? 2 : 3;
+      sizes = min_size == max_size ? $sformatf("%0d", min_size) : "2 or 3";
+      hold = $urandom_range(400, 200);
+      first = u_scoreboard.launch_count;
+      u_packets.longest_hold = 0;
+      gather_packets(hold, min_size, max_size, waiting);
+      $display("tb: port round %0d: dispatches of %s workgroups, launch_ready low for %0d cycles, %0d packets waiting",
+               round, sizes, hold, waiting);
+      feed_cycles(1000, min_size, max_size);
+      wait_drained(4000, "port round");
+      $display("tb: port round %0d: %0d launches, longest wait of a beat with a credit %0d cycles", round,
+               u_scoreboard.launch_count - first, u_packets.longest_hold);
+    end
+    restore_traffic();
+  endtask
+
   // One process per test, so that each builds on its own
   bit started;
   bit done;
@@ -3306,6 +3391,17 @@ module wgd_tb;
   initial begin
     forever begin
       wait (started);
+      if (test == "port_open") begin
+        test_port_open();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
       known = 0;
       known += test == "workload";
       known += test == "small_dispatches";
@@ -3336,6 +3432,7 @@ module wgd_tb;
       known += test == "starving_after_launch";
       known += test == "top_run";
       known += test == "idle_starving";
+      known += test == "port_open";
       if (known == 0) begin
         fail($sformatf("unknown test %s", test));
         done = 1;

@@ -14,6 +14,7 @@ module wgd_tb_packets (
 
   localparam int RING = 16;
   localparam int DEPTH = 4096;
+  localparam int LEAVE_RESET_CYCLES = 6;
 
   // Items waiting to be sent, in order: packets by field, or single beats
   bit item_packet [DEPTH];
@@ -32,6 +33,12 @@ module wgd_tb_packets (
   int idle_percent;
   bit in_packet;
 
+  // Whether a credit covers the beat on the port, and how long it has waited
+  bit covered;
+  int held_cycles;
+  int longest_hold;
+  int cycles_out_of_reset;
+
   initial begin
     head = 0;
     tail = 0;
@@ -39,6 +46,10 @@ module wgd_tb_packets (
     errors = 0;
     idle_percent = 0;
     in_packet = 0;
+    covered = 0;
+    held_cycles = 0;
+    longest_hold = 0;
+    cycles_out_of_reset = 0;
     pkt_valid = 0;
     pkt_queue = 0;
     pkt_last = 0;
@@ -118,6 +129,29 @@ module wgd_tb_packets (
     end
   end
 
+  // Fail a beat that a credit covers when pkt_ready stays low for two cycles in a row
+  // The count starts once the block has left a core reset, which takes up to 6 cycles after the pin rises.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cycles_out_of_reset = 0;
+      held_cycles = 0;
+    end else begin
+      cycles_out_of_reset++;
+      if (pkt_valid && !pkt_ready && covered && cycles_out_of_reset > LEAVE_RESET_CYCLES) begin
+        held_cycles++;
+        if (held_cycles > longest_hold) begin
+          longest_hold = held_cycles;
+        end
+        if (held_cycles == 2) begin
+          fail($sformatf("pkt_ready low for 2 cycles in a row while a beat of queue %0d with a credit waits (the queue holds %0d more credits)",
+                         pkt_queue, credits[pkt_queue]));
+        end
+      end else begin
+        held_cycles = 0;
+      end
+    end
+  end
+
   // Present beats
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -147,6 +181,7 @@ module wgd_tb_packets (
             pkt_valid <= 1;
             pkt_queue <= queue;
             pkt_data <= item_beat[index];
+            covered = item_credit[index] || (in_packet && covered);
             if (item_packet[index]) begin
               pkt_last <= 0;
               second_beat = 1;
