@@ -64,7 +64,7 @@
     "seconds": null,
     "plusargs": [
       "+test=workload",
-      "+test=small_dispatches,port_open",
+      "+test=small_dispatches,port_open,backlog_rate",
       "+test=latency,open_close",
       "+test=policy,round_robin_gaps",
       "+test=priority,starvation,starving_pair,starving_after_launch,idle_starving",

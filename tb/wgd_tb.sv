@@ -3064,6 +3064,65 @@ module wgd_tb;
     restore_traffic();
   endtask
 
+  // Launch rate of small dispatches with packets waiting in the rings
+  // A packet that waits behind older ones of its queue is read from the packet buffer, whose one port takes
+  // two beat writes and two reads for it. While beats arrive, the buffer passes at most one packet every four
+  // cycles, so dispatches of 2 and 3 workgroups stay at or below 0.5 and 0.75 launches per cycle there.
+  localparam int GATHER_CYCLES = 400;
+  localparam int RATE_WINDOW = 1500;
+  localparam real BACKLOG_RATE_2 = 0.5;
+  localparam real BACKLOG_RATE_3 = 0.75;
+  localparam real BACKLOG_RATE_4 = 1.0;
+
+  // Count a cycle only while some core holds a workgroup of 1 wave and 1 register segment
+  function automatic bit core_fits();
+    for (int core = 0; core < 16; core++) begin
+      if (u_scoreboard.waves_used[core] < u_scoreboard.total_waves[core]
+          && u_scoreboard.longest_free(u_scoreboard.reg_used[core], u_scoreboard.total_reg[core]) > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_backlog_rate();
+    int waiting;
+    int first;
+    int fitting;
+    real rate;
+    real bound;
+    longint start;
+    for (int size = 2; size <= 4; size++) begin
+      gather_packets(GATHER_CYCLES, size, size, waiting);
+      feed_cycles(1, size, size);
+      if (launch_ready !== 1'b1) begin
+        fail("launch_ready still low after the gathering");
+      end
+
+      // Measure over the window
+      first = u_scoreboard.launch_count;
+      start = u_scoreboard.cycle;
+      fitting = 0;
+      repeat (RATE_WINDOW) begin
+        fitting += core_fits();
+        feed_cycles(1, size, size);
+      end
+      rate = real'(u_scoreboard.launch_count - first) / real'(fitting);
+      bound = size == 2 ? BACKLOG_RATE_2 : size == 3 ? BACKLOG_RATE_3 : BACKLOG_RATE_4;
+      $display("tb: dispatches of %0d workgroups: %0d packets waiting, %0d launches in %0d cycles from cycle %0d, %0d with a core that fits",
+               size, waiting, u_scoreboard.launch_count - first, RATE_WINDOW, start, fitting);
+      $display("FIGURE backlog_launch_rate_%0d %.3f", size, rate);
+
+      // Compare at the figure's three decimals
+      if (fitting == 0 || rate + 0.0005 < bound) begin
+        fail($sformatf("dispatches of %0d workgroups with packets waiting launched at %.3f per cycle, below %.3f",
+                       size, rate, bound));
+      end
+      wait_drained(4000, "backlog rate");
+    end
+    restore_traffic();
+  endtask
+
   // One process per test, so that each builds on its own
   bit started;
   bit done;
@@ -3402,6 +3461,17 @@ module wgd_tb;
   initial begin
     forever begin
       wait (started);
+      if (test == "backlog_rate") begin
+        test_backlog_rate();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
       known = 0;
       known += test == "workload";
       known += test == "small_dispatches";
@@ -3433,6 +3503,7 @@ module wgd_tb;
       known += test == "top_run";
       known += test == "idle_starving";
       known += test == "port_open";
+      known += test == "backlog_rate";
       if (known == 0) begin
         fail($sformatf("unknown test %s", test));
         done = 1;
