@@ -50,7 +50,6 @@ module wgd_tb;
   localparam int PICK_TO_PORT = 6;
   localparam int PACKET_LATENCY_BOUND = 12;
   localparam int FREE_LATENCY_BOUND = 5;
-  localparam int ACK_FALL_EDGES = 3;
   localparam int QUIET_CYCLES = 32;
   localparam int CASE_WORDS = 4096;
 
@@ -218,22 +217,17 @@ module wgd_tb;
     #0.05;
   endtask
 
-  // Check that reg_ack has fallen three reg_clk edges into a reset
+  // Check that reg_ack falls at the first reg_clk edge of a reset
   task automatic check_ack_falls(input string what);
-    int edges;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("reg_ack not high as the %s falls", what));
     end
-    edges = 0;
-    while (edges < ACK_FALL_EDGES && reg_ack !== 1'b0) begin
-      @(posedge reg_clk);
-      #0.5;
-      edges++;
-    end
+    @(posedge reg_clk);
+    #0.5;
     if (reg_ack !== 1'b0) begin
-      fail($sformatf("reg_ack still high %0d reg_clk edges into a %s", ACK_FALL_EDGES, what));
+      fail($sformatf("reg_ack still high at the first reg_clk edge of a %s", what));
     end else begin
-      $display("tb: reg_ack low %0d reg_clk edges into the %s", edges, what);
+      $display("tb: reg_ack low at the first reg_clk edge of the %s", what);
     end
   endtask
 
@@ -1082,7 +1076,7 @@ module wgd_tb;
     send_random(20, 8, 0);
     wait_drained(4000, "after core resets in accesses");
 
-    // Reset while the acknowledge is high: it must fall within three reg_clk edges
+    // Reset while the acknowledge is high: it must fall at the first reg_clk edge
     $display("tb: core reset while reg_ack is high");
     fork
       expect_register(CONTROL, 32'h400, "read acknowledged as the core reset falls");
@@ -1139,7 +1133,7 @@ module wgd_tb;
       expect_register(PRIORITY, 32'h0012_3456, "first access after the register port reset");
     end
 
-    // Reset while the acknowledge is high: it must fall within three reg_clk edges
+    // Reset while the acknowledge is high: it must fall at the first reg_clk edge
     $display("tb: register port reset while reg_ack is high");
     fork
       u_registers.access(0, PRIORITY, 0, data, abandoned);

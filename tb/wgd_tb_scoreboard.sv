@@ -33,7 +33,6 @@ module wgd_tb_scoreboard (
   localparam int REG_SEGMENTS = 32;
   localparam int SLOT_INDEX_BITS = 5;
   localparam int ENABLE_GRACE = 12;
-  localparam int ACK_FALL_EDGES = 3;
 
   // Dispatches by serial number
   typedef struct {
@@ -685,7 +684,7 @@ module wgd_tb_scoreboard (
     reg_fall_edges = 0;
   end
 
-  // Judge reg_ack just after each edge, from the third edge after a pin fell, so that a short reset is judged too
+  // Judge reg_ack just after each edge, from the first edge after a pin fell
   always @(posedge reg_clk) begin
     if (!core_rst_n && $realtime > core_fall_time) begin
       core_fall_edges++;
@@ -694,8 +693,7 @@ module wgd_tb_scoreboard (
       reg_fall_edges++;
     end
     #0.5;
-    if (((!core_rst_n && core_fall_edges >= ACK_FALL_EDGES) || (!reg_rst_n && reg_fall_edges >= ACK_FALL_EDGES))
-        && reg_ack !== 1'b0) begin
+    if (((!core_rst_n && core_fall_edges > 0) || (!reg_rst_n && reg_fall_edges > 0)) && reg_ack !== 1'b0) begin
       fail($sformatf("reg_ack high %0d reg_clk edges after core_rst_n fell, %0d after reg_rst_n fell (reg_rst_n %b, core_rst_n %b)",
                      core_rst_n ? 0 : core_fall_edges, reg_rst_n ? 0 : reg_fall_edges, reg_rst_n, core_rst_n));
     end
