@@ -3059,13 +3059,16 @@ module wgd_tb;
   endtask
 
   // Launch rate of small dispatches with packets waiting in the rings
-  // A packet that waits behind older ones of its queue is read from the packet buffer, whose one port takes
-  // two beat writes and two reads for it. While beats arrive, the buffer passes at most one packet every four
-  // cycles, so dispatches of 2 and 3 workgroups stay at or below 0.5 and 0.75 launches per cycle there.
+  // A packet that waits behind older ones of its queue is read from the packet buffer, whose one port also
+  // takes its two beat writes, so while beats arrive such packets pass at most one every four cycles. A packet
+  // that finds no older one of its queue waiting is taken from the staging register instead. Over the window
+  // dispatches of 2 and 3 workgroups land between the buffer's bound and one launch per cycle, and vary with
+  // the completion times. Their bounds lie a little under the lowest figures measured (0.665 and 0.867), and
+  // the low figures for 2 workgroups gather just under two thirds. The bound for 4 is the requirement.
   localparam int GATHER_CYCLES = 400;
   localparam int RATE_WINDOW = 1500;
-  localparam real BACKLOG_RATE_2 = 0.5;
-  localparam real BACKLOG_RATE_3 = 0.75;
+  localparam real BACKLOG_RATE_2 = 0.65;
+  localparam real BACKLOG_RATE_3 = 0.85;
   localparam real BACKLOG_RATE_4 = 1.0;
 
   // Count a cycle only while some core holds a workgroup of 1 wave and 1 register segment
