@@ -509,9 +509,9 @@ module wgd
   assign launch_valid = launch_output_valid && east_reset_n;
   assign cmp_credit = retire_cmp_credit & {2{east_reset_n}};
 
-  // Leave the acknowledge ungated. The register block clears it within three reg_clk
-  // cycles of either reset, by its registered reset and its synchronized copy of the core
-  // reset. A reset pin gating this output directly could never meet its 1.8 ns budget
+  // Leave the acknowledge ungated. The register block clears it at the first reg_clk edge
+  // after either reset pin falls, from the two resets' asynchronously asserted synchronizer
+  // outputs. A reset pin gating this output directly could never meet its 1.8 ns budget
   // within the 1.111 ns bound on asynchronous inputs.
   assign reg_ack = regs_ack;
 
