@@ -192,6 +192,11 @@ module wgd_walker
   coord_t step_coord;
   coord_t coord_bus;
   logic [QUEUES-1:0] ending;
+  logic [QUEUES-1:0] recheck_hit;
+  logic [QUEUES-1:0] recheck_kept;
+  logic recheck_void;
+  logic [QUEUES-1:0] cur_bad_next;
+  logic [QUEUES-1:0] cur_checked_next;
   logic [QUEUES-1:0] advance;
   logic [QUEUES-1:0] cur_walk_load;
   logic [QUEUES-1:0] coord_from_bus;
@@ -396,7 +401,7 @@ module wgd_walker
   // Find the checks that fail a current dispatch
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      check_bad[q] = check_fail && (load_to_cur[q] || (recheck_now && recheck_choice[q]));
+      check_bad[q] = check_fail && (load_to_cur[q] || recheck_kept[q]);
     end
   end
 
@@ -584,6 +589,34 @@ module wgd_walker
     rewind_pointer = written_pointer[rewind_queue] - rewind_count + 5'(rewind_current);
   end
 
+  // Apply a check to the dispatch that stays current, and keep a failed check
+  // A check of a dispatch that ends in the same cycle is void, so that it neither marks the
+  // dispatch that advances nor flags ABORTED. A configuration write then marks every good
+  // dispatch for another check, including one that this cycle loads or checks.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      recheck_hit[q] = recheck_now && recheck_choice[q];
+      recheck_kept[q] = recheck_hit[q] && !ending[q];
+      if (load_to_cur[q]) begin
+        cur_bad_next[q] = check_fail;
+        cur_checked_next[q] = 1'b1;
+      end else if (advance[q]) begin
+        cur_bad_next[q] = pre_bad[q];
+        cur_checked_next[q] = pre_checked[q];
+      end else if (recheck_kept[q]) begin
+        cur_bad_next[q] = cur_bad[q] || check_fail;
+        cur_checked_next[q] = 1'b1;
+      end else begin
+        cur_bad_next[q] = cur_bad[q];
+        cur_checked_next[q] = cur_checked[q];
+      end
+      if (config_write) begin
+        cur_checked_next[q] = cur_checked_next[q] && cur_bad_next[q];
+      end
+    end
+    recheck_void = (recheck_choice & ending) != '0;
+  end
+
   // Update the per-queue control state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -619,10 +652,10 @@ module wgd_walker
         if (ending[q]) begin
           cur_valid[q] <= 1'b0;
         end
+        cur_bad[q] <= cur_bad_next[q];
+        cur_checked[q] <= cur_checked_next[q];
         if (advance[q]) begin
           cur_valid[q] <= 1'b1;
-          cur_checked[q] <= pre_checked[q];
-          cur_bad[q] <= pre_bad[q];
           cur_slot[q] <= cur_slot[q] + 4'd1;
           pre_valid[q] <= 1'b0;
           just_started[q] <= 1'b1;
@@ -631,8 +664,6 @@ module wgd_walker
         // load a dispatch and record its check
         if (load_to_cur[q]) begin
           cur_valid[q] <= 1'b1;
-          cur_checked[q] <= 1'b1;
-          cur_bad[q] <= check_fail;
           cur_slot[q] <= load_slot;
           cur_restore[q] <= 1'b0;
           just_started[q] <= !load_restore;
@@ -657,12 +688,6 @@ module wgd_walker
         if (read_accept && read_queue == 3'(q)) begin
           load_pointer[q] <= load_pointer[q] + 5'd1;
           read_pending[q] <= 1'b1;
-        end
-
-        // record a check of the current dispatch
-        if (recheck_now && recheck_choice[q]) begin
-          cur_checked[q] <= 1'b1;
-          cur_bad[q] <= check_fail;
         end
 
         // rewind to the parked workgroup and drop the later dispatches
@@ -706,15 +731,8 @@ module wgd_walker
           retry_count[q] <= retry_count[q] + 4'd1;
         end
 
-        // check every good dispatch again after a configuration write
+        // check every good prefetched dispatch again after a configuration write
         if (config_write) begin
-          if (load_to_cur[q]) begin
-            cur_checked[q] <= check_fail;
-          end else if (advance[q]) begin
-            cur_checked[q] <= pre_checked[q] && pre_bad[q];
-          end else begin
-            cur_checked[q] <= cur_checked[q] && cur_bad[q];
-          end
           if (load_to_pre[q]) begin
             pre_checked[q] <= check_fail;
           end else begin
@@ -736,7 +754,7 @@ module wgd_walker
       open_valid <= load_any && !load_restore;
       flag_grid <= load_any && !load_restore && load_zero;
       flag_needs <= load_any && !load_restore && !load_zero && check_fail;
-      flag_aborted <= (load_restore || recheck_now) && check_fail;
+      flag_aborted <= (load_restore || (recheck_now && !recheck_void)) && check_fail;
     end
   end
 
