@@ -123,7 +123,6 @@ module wgd_walker
   logic [QUEUES-1:0] step_wanted;
   logic [QUEUES-1:0] step_next;
   logic [QUEUES-1:0] step_now;
-  logic [QUEUES-1:0] resume_dropped;
   logic [QUEUES-1:0] check_bad;
 
   // loads
@@ -250,14 +249,15 @@ module wgd_walker
   // Decode the retry slots' feedback
   // A queue whose workgroup waits in its retry slot in the fit engine stays parked through releases,
   // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
+  // A resumed dispatch is stepped even when a check has failed it since, because the fit engine
+  // counted the pick, and its abort token follows the step.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       resume_hit[q] = resume_valid && resume_queue == 3'(q);
       retry_hit[q] = retry_valid && retry_queue == 3'(q);
       kept[q] = waiting_queues[q] || resume_pending[q] || resume_hit[q];
       step_now[q] = step[q] && !rewind_valid;
-      step_wanted[q] = resume_pending[q] && cur_valid[q] && !cur_bad[q] && !step_now[q];
-      resume_dropped[q] = resume_pending[q] && cur_valid[q] && cur_bad[q];
+      step_wanted[q] = resume_pending[q] && cur_valid[q] && !step_now[q];
     end
     step_next = pick_after(step_wanted, 3'd7);
   end
@@ -542,9 +542,10 @@ module wgd_walker
   end
 
   // End, advance and step each queue's dispatch
+  // A bad dispatch ends only with a grant, which sends its abort token.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ending[q] = steer[q] && (cur_bad[q] || queue_last[q]);
+      ending[q] = (grant[q] && cur_bad[q]) || (steer[q] && queue_last[q]);
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
       coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
@@ -713,7 +714,7 @@ module wgd_walker
         if (resume_hit[q]) begin
           resume_pending[q] <= 1'b1;
         end
-        if (step_now[q] || resume_dropped[q]) begin
+        if (step_now[q]) begin
           resume_pending[q] <= 1'b0;
           parked[q] <= 1'b0;
           just_released[q] <= 1'b1;
