@@ -196,6 +196,7 @@ module wgd_walker
   logic recheck_void;
   logic [QUEUES-1:0] cur_bad_next;
   logic [QUEUES-1:0] cur_checked_next;
+  logic [QUEUES-1:0] rewind_here;
   logic [QUEUES-1:0] advance;
   logic [QUEUES-1:0] cur_walk_load;
   logic [QUEUES-1:0] coord_from_bus;
@@ -598,6 +599,7 @@ module wgd_walker
     for (int q = 0; q < QUEUES; q++) begin
       recheck_hit[q] = recheck_now && recheck_choice[q];
       recheck_kept[q] = recheck_hit[q] && !ending[q];
+      rewind_here[q] = rewind_hit[q] && cur_valid[q] && cur_slot[q] == rewind_slot;
       if (load_to_cur[q]) begin
         cur_bad_next[q] = check_fail;
         cur_checked_next[q] = 1'b1;
@@ -692,9 +694,11 @@ module wgd_walker
         end
 
         // rewind to the parked workgroup and drop the later dispatches
+        // A rewind to a current dispatch that a check has failed leaves the queue free to send the
+        // abort token, which clears the retry slot.
         if (rewind_hit[q]) begin
           epoch[q] <= !epoch[q];
-          parked[q] <= 1'b1;
+          parked[q] <= !(rewind_here[q] && cur_bad[q]);
           pre_valid[q] <= 1'b0;
           read_pending[q] <= 1'b0;
           load_pointer[q] <= rewind_pointer;
