@@ -110,6 +110,7 @@ module wgd_walker
   logic [QUEUES-1:0] just_released;
   logic [QUEUES-1:0] epoch;
   logic [QUEUES-1:0] resume_pending;
+  logic [QUEUES-1:0] detached;
   logic [QUEUES-1:0] step;
   logic step_any;
   logic ready_seen;
@@ -123,6 +124,8 @@ module wgd_walker
   logic [QUEUES-1:0] step_wanted;
   logic [QUEUES-1:0] step_next;
   logic [QUEUES-1:0] step_now;
+  logic [QUEUES-1:0] resume_taken;
+  logic [QUEUES-1:0] retry_counted;
   logic [QUEUES-1:0] check_bad;
 
   // loads
@@ -191,6 +194,7 @@ module wgd_walker
   coord_t step_coord;
   coord_t coord_bus;
   logic [QUEUES-1:0] ending;
+  logic [QUEUES-1:0] token;
   logic [QUEUES-1:0] recheck_hit;
   logic [QUEUES-1:0] recheck_kept;
   logic recheck_void;
@@ -251,11 +255,15 @@ module wgd_walker
   // A queue whose workgroup waits in its retry slot in the fit engine stays parked through releases,
   // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
   // A resumed dispatch is stepped even when a check has failed it since, because the fit engine
-  // counted the pick, and its abort token follows the step.
+  // counted the pick, and its abort token follows the step. Once a queue has sent an abort token,
+  // the resumes and failed retries of its retry slot belong to the ended dispatch until the queue
+  // parks again, so they are not taken.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       resume_hit[q] = resume_valid && resume_queue == 3'(q);
       retry_hit[q] = retry_valid && retry_queue == 3'(q);
+      resume_taken[q] = resume_hit[q] && !detached[q] && !token[q];
+      retry_counted[q] = retry_hit[q] && !detached[q];
       kept[q] = waiting_queues[q] || resume_pending[q] || resume_hit[q];
       step_now[q] = step[q] && !rewind_valid;
       step_wanted[q] = resume_pending[q] && cur_valid[q] && !step_now[q];
@@ -546,7 +554,8 @@ module wgd_walker
   // A bad dispatch ends only with a grant, which sends its abort token.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ending[q] = (grant[q] && cur_bad[q]) || (steer[q] && queue_last[q]);
+      token[q] = grant[q] && cur_bad[q];
+      ending[q] = token[q] || (steer[q] && queue_last[q]);
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
       coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
@@ -640,6 +649,7 @@ module wgd_walker
       just_released <= '0;
       epoch <= '0;
       resume_pending <= '0;
+      detached <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         // count staged packets
@@ -699,6 +709,7 @@ module wgd_walker
         if (rewind_hit[q]) begin
           epoch[q] <= !epoch[q];
           parked[q] <= !(rewind_here[q] && cur_bad[q]);
+          detached[q] <= 1'b0;
           pre_valid[q] <= 1'b0;
           read_pending[q] <= 1'b0;
           load_pointer[q] <= rewind_pointer;
@@ -715,7 +726,7 @@ module wgd_walker
         end
 
         // resume a queue one workgroup past the one picked from the retry slot
-        if (resume_hit[q]) begin
+        if (resume_taken[q]) begin
           resume_pending[q] <= 1'b1;
         end
         if (step_now[q]) begin
@@ -729,10 +740,13 @@ module wgd_walker
           parked[q] <= 1'b0;
         end
 
-        // count retries since the last pick
-        if ((picked_valid && picked_queue == 3'(q)) || (ending[q] && sel_bad)) begin
+        // count retries since the last pick, and detach the retry slot at an abort token
+        if (token[q]) begin
+          detached[q] <= 1'b1;
+        end
+        if ((picked_valid && picked_queue == 3'(q)) || token[q]) begin
           retry_count[q] <= 4'(rewind_hit[q]);
-        end else if ((rewind_hit[q] || retry_hit[q]) && retry_count[q] != 4'd15) begin
+        end else if ((rewind_hit[q] || retry_counted[q]) && retry_count[q] != 4'd15) begin
           retry_count[q] <= retry_count[q] + 4'd1;
         end
 
