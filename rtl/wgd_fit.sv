@@ -303,6 +303,8 @@ module wgd_fit
 
   // Pick the waiting workgroup ahead of the head in a retry cycle
   // A retry that finds no room in the launch buffer stays pending, and one that fails counts a retry.
+  // A waiting last workgroup does not close its dispatch. The walker closes it with an abort token
+  // after its resume, so that the dispatch's ring slot cannot be refilled before a rewind reloads it.
   assign any_fit = |fits;
   assign wait_any_fit = |wait_fits;
   assign pick_wait = retry_pending && room && wait_any_fit;
@@ -311,10 +313,10 @@ module wgd_fit
   assign pick = pick_head || pick_wait;
   assign park = live && room && !any_fit && !pick_wait;
   assign selected = pick_wait ? waiting : head;
-  assign close = (pick && selected.last) || take_abort;
+  assign close = (pick_head && head.last) || take_abort;
 
-  // Leave the epoch and abort flags of the selected workgroup unread
-  assign unused_selected = selected.epoch ^ selected.abort;
+  // Leave the epoch, abort and last flags of the selected workgroup unread
+  assign unused_selected = selected.epoch ^ selected.abort ^ selected.last;
 
   // Rank the cores by free wave slots, ties to the lower core
   // Only the upper triangle is held, because core a beats core b exactly when b does not beat a.

@@ -195,6 +195,8 @@ module wgd_walker
   coord_t coord_bus;
   logic [QUEUES-1:0] ending;
   logic [QUEUES-1:0] token;
+  logic [QUEUES-1:0] closing;
+  logic [QUEUES-1:0] finish;
   logic [QUEUES-1:0] recheck_hit;
   logic [QUEUES-1:0] recheck_kept;
   logic recheck_void;
@@ -255,9 +257,9 @@ module wgd_walker
   // A queue whose workgroup waits in its retry slot in the fit engine stays parked through releases,
   // and so does a resumed queue until its walk has stepped past the workgroup picked from the slot.
   // A resumed dispatch is stepped even when a check has failed it since, because the fit engine
-  // counted the pick, and its abort token follows the step. Once a queue has sent an abort token,
-  // the resumes and failed retries of its retry slot belong to the ended dispatch until the queue
-  // parks again, so they are not taken.
+  // counted the pick, and its abort token then closes it. Once a queue has sent an abort token, the
+  // resumes and failed retries of its retry slot belong to the ended dispatch until the queue parks
+  // again, so they are not taken.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       resume_hit[q] = resume_valid && resume_queue == 3'(q);
@@ -551,11 +553,15 @@ module wgd_walker
   end
 
   // End, advance and step each queue's dispatch
-  // A bad dispatch ends only with a grant, which sends its abort token.
+  // Only a grant ends a dispatch, with its last workgroup or its abort token. A step past the last
+  // workgroup marks the dispatch to close with a token, because the fit engine leaves the close of
+  // a resumed last workgroup to the walker so that a rewound ring slot stays held until it is reloaded.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       token[q] = grant[q] && cur_bad[q];
-      ending[q] = token[q] || (steer[q] && queue_last[q]);
+      ending[q] = grant[q] && (cur_bad[q] || queue_last[q]);
+      closing[q] = step_now[q] && queue_last[q];
+      finish[q] = ending[q] || closing[q];
       advance[q] = (ending[q] || !cur_valid[q]) && pre_valid[q] && !rewind_hit[q];
       cur_walk_load[q] = (load_to_cur[q] || advance[q]) && !rewind_hit[q];
       coord_from_bus[q] = rewind_hit[q] || (steer[q] && !ending[q]);
@@ -601,13 +607,13 @@ module wgd_walker
   end
 
   // Apply a check to the dispatch that stays current, and keep a failed check
-  // A check of a dispatch that ends in the same cycle is void, so that it neither marks the
-  // dispatch that advances nor flags ABORTED. A configuration write then marks every good
+  // A check of a dispatch that ends or closes in the same cycle is void, so that it neither marks
+  // the dispatch that advances nor flags ABORTED. A configuration write then marks every good
   // dispatch for another check, including one that this cycle loads or checks.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       recheck_hit[q] = recheck_now && recheck_choice[q];
-      recheck_kept[q] = recheck_hit[q] && !ending[q];
+      recheck_kept[q] = recheck_hit[q] && !finish[q];
       rewind_here[q] = rewind_hit[q] && cur_valid[q] && cur_slot[q] == rewind_slot;
       if (load_to_cur[q]) begin
         cur_bad_next[q] = check_fail;
@@ -615,6 +621,9 @@ module wgd_walker
       end else if (advance[q]) begin
         cur_bad_next[q] = pre_bad[q];
         cur_checked_next[q] = pre_checked[q];
+      end else if (closing[q]) begin
+        cur_bad_next[q] = 1'b1;
+        cur_checked_next[q] = 1'b1;
       end else if (recheck_kept[q]) begin
         cur_bad_next[q] = cur_bad[q] || check_fail;
         cur_checked_next[q] = 1'b1;
@@ -626,7 +635,7 @@ module wgd_walker
         cur_checked_next[q] = cur_checked_next[q] && cur_bad_next[q];
       end
     end
-    recheck_void = (recheck_choice & ending) != '0;
+    recheck_void = (recheck_choice & finish) != '0;
   end
 
   // Update the per-queue control state
