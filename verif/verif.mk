@@ -19,10 +19,11 @@ clean::
 	rm -rf $(TRACE_DIR)
 
 # Equivalence of the kept units to release 1.3
-# The walker and the front end change in release 1.4, so the proofs take every other unit.
+# The front end, the walker and the fit engine change in release 1.4, so the proofs take every
+# other unit.
 
-EQUIV_UNITS ?= wgd_sync wgd_reset_sync wgd_lowest_index wgd_window_fit wgd_run_scan wgd_fit wgd_alloc \
-    wgd_retire wgd_launch wgd_regs
+EQUIV_UNITS ?= wgd_sync wgd_reset_sync wgd_lowest_index wgd_window_fit wgd_run_scan wgd_alloc wgd_retire \
+    wgd_launch wgd_regs
 EQUIV_UNITS_DIR ?= $(BUILD)/equiv_units
 EQUIV_UNITS_DESIGN ?= $(DESIGN)
 EQUIV_UNITS_BASE ?= c96065a
