@@ -174,7 +174,8 @@ A workgroup that fits the core whose completion caused the release goes first,
 then the others by priority and queue number. A workgroup that fits is launched
 ahead of the other queues' next workgroup, whatever their priority, and its
 queue resumes after it. Other queues go on while a queue is parked. A queue that
-has been parked ``RETRY_LIMIT`` times since its last launch is starving. While a queue is starving, queues of equal or lower priority that
+has been parked ``RETRY_LIMIT`` times since its last launch is starving until it
+launches or its dispatch is ended. While a queue is starving, queues of equal or lower priority that
 are not starving themselves launch nothing. Starving queues never hold one
 another, so two starving queues of equal priority are each retried until they
 fit. ``RETRY_LIMIT`` of 0 turns this hold off.
@@ -398,6 +399,10 @@ a core reset during a register access                  access repeated after the
 a completion that frees room for several parked        the one that fits the credited core first, then
 workgroups                                             by priority and queue number, one per cycle
 a register write and a flag being set in one cycle     the flag stays set
+a write that ends a dispatch whose workgroup waits     the waiting workgroup may still launch, and
+for its retry, and then a write that lets a core       it is counted, completes and closes with its
+hold it, both before the dispatch's abort token        dispatch, whose ABORTED flag stays set.
+reaches the fit engine (as during a launch stall)      Nothing else of the dispatch launches
 =====================================================  ===============================================
 
 The rows on a reused slot hold at ``REG_SEGMENTS`` 32. At other settings, and in

@@ -198,22 +198,33 @@ coordinates. Dispatches after it in the ring are loaded again from the buffer
 from their start, and reopened, which is harmless because none of their
 workgroups can have been picked. A release pulse from the fit engine clears
 every parked flag and marks those queues just released. A picked pulse for a
-queue clears its retry count and its starving flag.
+queue clears its retry count and its starving flag, and so does an abort token.
+After an abort token, the queue's failed retries are not counted and its
+resumes are ignored until its next rewind, so a queue whose dispatch has ended
+is not left starving.
 
 A queue whose workgroup waits in its retry slot in the fit engine stays parked
 through releases, and every parked queue has one, so releases leave the parked
 flags to the resumes. When the fit engine picks a waiting workgroup, it sends a
-resume with the queue. The walker then steps the queue's walk one workgroup past it,
-in a cycle in which it emits nothing, moving to the next dispatch after a last
-workgroup, and clears the parked flag. A failed retry sends its queue, and the
+resume with the queue. The walker then steps the queue's walk one workgroup past
+it, even if a check has failed the dispatch since, in a cycle in which it emits
+nothing, and clears the parked flag. A step past a last workgroup marks the
+dispatch to close, and the queue's next grant closes it with an abort token,
+which raises no flag, before the walk moves to the next dispatch. A dispatch
+therefore ends only with a grant, and sends exactly one last workgroup or abort
+token, and its ring slot cannot be refilled while a rewind may still reload
+it. A failed retry sends its queue, and the
 walker counts a retry for it. Starving queues are never held, not even by a
 starving queue of higher or equal priority, so two starving queues cannot hold
 each other once the cores drain. A parked dispatch that fails a check is let go at once, so that
-its abort token reaches the fit engine.
+its abort token reaches the fit engine, and a rewind to a current dispatch that
+a check has failed does not park its queue.
 
 After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
 queue's current dispatch again, one queue per cycle. One that no enabled core
-can hold is ended with an abort token, and the walker flags ABORTED.
+can hold is ended with an abort token, and the walker flags ABORTED. A failed
+check is final. A re-check of a dispatch that ends in the same cycle is void,
+and the dispatch that follows keeps its own check.
 
 Fit engine
 ----------
@@ -261,16 +272,17 @@ straight from the head.
 
 If the workgroup under test fits and the launch buffer has room, it is the
 cycle's one pick, ahead of the head whatever the head's priority, and the head
-waits for the next cycle. The fit engine then sends a resume and, for a last
-workgroup, the close. If it does not fit, the fit engine sends a retry with its
+waits for the next cycle. The fit engine then sends a resume, and no close even
+for a last workgroup, because the walker closes that dispatch itself. If it does not fit, the fit engine sends a retry with its
 queue and the head is picked as usual. The first waiting workgroup that a
 completion's resources can hold is therefore picked at edge 4, and a second one
 at edge 5. A slot is cleared by an abort token of its queue, and a slot whose
 queue has an abort token at the head is not copied in that cycle.
 
 For each queue the fit engine counts the launches of its current dispatch on
-each lane (modulo 2^16). When it picks a workgroup with the last flag, or takes
-an abort token, it sends a close with both counts and clears them.
+each lane (modulo 2^16). When it picks a workgroup with the last flag from the
+head, or takes an abort token, it sends a close with both counts and clears
+them.
 
 Fit bound
 ~~~~~~~~~
