@@ -45,7 +45,7 @@ scan flip-flops that the scan step puts in later) and the written reason. The
 set-up fails when a pattern matches no cell of the kit, and when a cell that
 stays has fractional drive, a drive of 16x or more, or is a flip-flop without a
 scan twin (the reset synchronizers' ``DFFASRHQNx1`` excepted). Of the kit's
-633 cells, 405 stay and 381 of them are open to synthesis, as ``make tech``
+633 cells, 381 stay and 357 of them are open to synthesis, as ``make tech``
 prints them. To change the list, add or remove a line with its reason and run
 ``make tech``.
 

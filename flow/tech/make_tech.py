@@ -341,7 +341,7 @@ def main():
         drive = drive_strength(cell)
         if drive is None:
             fail(f"{cell} has no drive strength in its name")
-        if drive < 1 or drive >= 16:
+        if drive != int(drive) or drive < 1 or drive >= 16:
             fail(f"{cell} has drive {drive:g} and no exclusion in {arguments.dont_use}")
         if cell.startswith("DFF") and not cell.startswith("DFFASRHQN"):
             twin = scan_twin(cell)
