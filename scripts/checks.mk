@@ -31,11 +31,14 @@ stage-margins:
 	    --global-route $(PNR_DIR)/reports/global_route_timing.txt --margins $(STAGE_MARGINS)
 
 # Layer RC of the flow against extraction of the routed block
+# Synthesis, placement and the clock tree price wires by rc.tcl, and the
+# global route stage by route_rc.tcl, so both are held to the fit.
 rc-correlation:
 	$(PYTHON) scripts/extract_rc.py --def $(PNR_DIR)/route.def --tech $(RC_TECH_DIR) --rules $(RCX_RULES) \
 	    --spef $(CHECKS_DIR)/route.spef --openroad "$(OPENROAD)" --threads $(CHECKS_THREADS)
 	$(PYTHON) scripts/rc_correlation.py --def $(PNR_DIR)/route.def --spef $(CHECKS_DIR)/route.spef \
-	    --flow-rc $(RC_TECH_DIR)/rc.tcl --lef $(shell sed -n 's/^set tech_lef //p' $(RC_TECH_DIR)/tech.tcl)
+	    --flow-rc placement=$(RC_TECH_DIR)/rc.tcl global_route=$(RC_TECH_DIR)/route_rc.tcl \
+	    --lef $(shell sed -n 's/^set tech_lef //p' $(RC_TECH_DIR)/tech.tcl)
 
 # Global-route slack of the worst endpoints against extracted slack
 slack-correlation:

@@ -2,9 +2,10 @@
 """Compare the flow's unit R and C of each routing layer with extraction.
 
 Before routing, the flow prices wires by the per-layer unit resistance and
-capacitance of its set_layer_rc lines. This script fits the same figures to
-an OpenRCX extraction of the routed block and requires each of M2 to M7 to
-agree within 5%.
+capacitance of its set_layer_rc lines, and a stage may read values of its own
+(the global route stage reads route_rc.tcl). This script fits the same figures
+to an OpenRCX extraction of the routed block and requires each of M2 to M7 to
+agree within 5% in every set of values given, each of which is reported apart.
 
 For every signal net, the routed length on each metal layer and the number
 of vias on each cut layer are taken from the DEF's wiring, and the net's
@@ -299,7 +300,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path, help="routed DEF")
     parser.add_argument("--spef", required=True, type=pathlib.Path, help="its OpenRCX extraction")
-    parser.add_argument("--flow-rc", required=True, type=pathlib.Path, help="the flow's set_layer_rc script")
+    parser.add_argument("--flow-rc", required=True, nargs="+", metavar="STAGE=FILE",
+                        help="the set_layer_rc script of each stage that prices wires before routing")
     parser.add_argument("--lef", nargs="+", required=True, type=pathlib.Path, help="technology LEF with the vias")
     parser.add_argument("--fit-out", type=pathlib.Path, help="fitted values to write (default beside the SPEF)")
     args = parser.parse_args()
@@ -309,8 +311,12 @@ def main():
     try:
         if args.spef.is_file() and args.def_file.is_file() and args.spef.stat().st_mtime < args.def_file.stat().st_mtime:
             raise InputError(f"{args.spef} is older than {args.def_file}; extract the DEF again")
-        flow = read_flow_rc(args.flow_rc)
-        print(f"rc_correlation: flow values from {args.flow_rc}")
+        flows = {}
+        for item in args.flow_rc:
+            stage, _, name = item.rpartition("=")
+            path = pathlib.Path(name)
+            flows[stage or path.stem] = (path, read_flow_rc(path))
+            print(f"rc_correlation: {stage or path.stem} values from {path}")
         wiring = read_def_wiring(args.def_file, args.lef)
         extracted = read_spef(args.spef)
     except InputError as error:
@@ -371,30 +377,36 @@ def main():
     for index, cut in enumerate(CUTS):
         print(f"rc_correlation: {cut} fitted {r_fit[len(LAYERS) + index]:.2f} ohm a cut")
 
-    # Compare each checked layer with the flow
-    print(f"{'layer':6} {'R flow':>10} {'R fit':>10} {'diff':>7}   {'C flow':>10} {'C fit':>10} {'diff':>7}"
-          f"   {'one-layer nets':>14} {'R':>8} {'C':>8}")
-    print(f"{'':6} {'ohm/um':>10} {'ohm/um':>10} {'':>7}   {'fF/um':>10} {'fF/um':>10} {'':>7}"
-          f"   {'':>14} {'ohm/um':>8} {'fF/um':>8}")
-    worst = (0.0, "")
-    for index, layer in enumerate(LAYERS):
-        if layer not in CHECKED:
-            continue
-        flow_r, flow_c = flow[layer]
-        r_diff = (flow_r - r_fit[index]) / r_fit[index]
-        c_diff = (flow_c - c_fit[index]) / c_fit[index]
-        marks = ["" if abs(value) <= TOLERANCE else " <" for value in (r_diff, c_diff)]
-        print(f"{layer:6} {flow_r:10.3f} {r_fit[index]:10.3f} {100 * r_diff:+6.1f}%{marks[0]:2} "
-              f"{flow_c:10.4f} {c_fit[index]:10.4f} {100 * c_diff:+6.1f}%{marks[1]:2} "
-              f"{len(single[layer][0]):14d} {median(single[layer][0]):8.3f} {median(single[layer][1]):8.4f}")
-        for kind, value in (("R", r_diff), ("C", c_diff)):
-            if abs(value) > abs(worst[0]):
-                worst = (value, f"{layer}_{kind}")
+    # Compare each checked layer with the values of each stage
+    verdicts = []
+    for stage, (path, flow) in flows.items():
+        print(f"rc_correlation: {stage} values of {path}")
+        print(f"{'layer':6} {'R flow':>10} {'R fit':>10} {'diff':>7}   {'C flow':>10} {'C fit':>10} {'diff':>7}"
+              f"   {'one-layer nets':>14} {'R':>8} {'C':>8}")
+        print(f"{'':6} {'ohm/um':>10} {'ohm/um':>10} {'':>7}   {'fF/um':>10} {'fF/um':>10} {'':>7}"
+              f"   {'':>14} {'ohm/um':>8} {'fF/um':>8}")
+        worst = (0.0, "")
+        for index, layer in enumerate(LAYERS):
+            if layer not in CHECKED:
+                continue
+            flow_r, flow_c = flow[layer]
+            r_diff = (flow_r - r_fit[index]) / r_fit[index]
+            c_diff = (flow_c - c_fit[index]) / c_fit[index]
+            marks = ["" if abs(value) <= TOLERANCE else " <" for value in (r_diff, c_diff)]
+            print(f"{layer:6} {flow_r:10.3f} {r_fit[index]:10.3f} {100 * r_diff:+6.1f}%{marks[0]:2} "
+                  f"{flow_c:10.4f} {c_fit[index]:10.4f} {100 * c_diff:+6.1f}%{marks[1]:2} "
+                  f"{len(single[layer][0]):14d} {median(single[layer][0]):8.3f} {median(single[layer][1]):8.4f}")
+            for kind, value in (("R", r_diff), ("C", c_diff)):
+                if abs(value) > abs(worst[0]):
+                    worst = (value, f"{layer}_{kind}")
+        passed = abs(worst[0]) <= TOLERANCE
+        print(f"rc_correlation: {stage} {'meets' if passed else 'misses'} {100 * TOLERANCE:.0f}%, "
+              f"worst {worst[1]} {100 * worst[0]:+.1f}%")
+        verdicts.append((passed, f"{stage}:{worst[1]}:{100 * worst[0]:+.1f}%"))
     print("rc_correlation: diff is the flow's value against the fitted one; '<' marks a layer outside "
           f"{100 * TOLERANCE:.0f}%. The last columns give the median per um, vias included, of nets of "
           f"{10 * MIN_NET_LENGTH_UM:.0f} um or more with {100 * SINGLE_LAYER_SHARE:.0f}% of their length on the layer.")
-    passed = abs(worst[0]) <= TOLERANCE
-    finish(passed, f"{worst[1]}:{100 * worst[0]:+.1f}%", f"{100 * TOLERANCE:.0f}%")
+    finish(all(passed for passed, _ in verdicts), ",".join(figure for _, figure in verdicts), f"{100 * TOLERANCE:.0f}%")
 
 
 if __name__ == "__main__":
