@@ -91,35 +91,44 @@ table's values times the factor to ``build/tech/route_rc.tcl``, which
 by the table itself. The file is generated, and its first line names the
 command and the routed run behind it.
 
-The factor is needed because the router's estimate puts more capacitance on a
-net than the table and the net's routed length give. On run r19, over the
-1,468 nets on the 200 worst setup paths of the route stage, the estimate read
-1,489.7 fF and the extraction of the final layout that the slack correlation
-times (OpenRCX in OpenROAD, whose timing gave sign-off's setup slack to the
-0.01 ps) read 1,253.5 fF, so the estimate was 18.8% over it. On the 1,564 nets
-of the 200 worst paths of that extracted timing, the global routes were as long
-as the detailed routes (0.98 of them on the median net), and the table on the
-routed lengths read 5.8% over the extraction, so most of the gap is the
-estimate's own, which grows by some 0.025 fF with each pin beyond the second.
-Nets on the worst paths have more pins than most, so the gap there is larger
-than over the whole block (6% on the median net of 1 to 8 fF). On the worst
-paths it made the global route slack read 36.6 ps low on the mean and up to
-69.2 ps low (run r19), against the 44.4 ps that the slack correlation allows. A
-per-layer table cannot take out a gap that depends on the pins of a net
-without failing the layer RC check, and the layer adjustments of the global
-router changed the mean gap by under 3 ps (the study of run r22).
+The factor is needed because the nets on the worst paths run with fewer close
+neighbours than the block's wires on the mean, which the crowding table
+describes, and because their global routes run somewhat longer than their
+detailed routes. On a layout of release 1.3's sources, over the 1,360 nets on
+the 200 worst extracted setup paths of the route stage, the estimate without
+the factor read 19.5% over the OpenRCX extraction of the routed block. The
+table on the nets' routed lengths read 11.5% over it, and the global routes of
+the nets that repair left alone were 5.6% longer than their detailed routes.
+The coupling capacitance of these nets was 0.055 fF/um against 0.078 fF/um on
+the other nets of 10 to 80 um, at the same ground capacitance. Over all nets
+the estimate read 5.2% over the extraction and the table on the routed lengths
+0.4%, and the gap did not grow with a net's pins, since vias and the M1 pin
+access carry no capacitance in the estimate. On the worst paths of run r19 the
+gap made the global route slack read 36.6 ps low on the mean and up to 69.2 ps
+low, against the 44.4 ps that the slack correlation allows. A per-layer table
+cannot take out a gap that only the timing-critical nets have without failing
+the layer RC check. The router's other estimates (routes through the gcell
+centres, and a forecast from the kit's extraction rules) read 24.2% and 20.6%
+over the extraction on the nets that repair left alone, where the estimate in
+use read 20.1% over it, and the layer adjustments of the global router changed
+the mean slack gap by under 3 ps (the study of run r22).
 
 The factor in use, 0.841, is the ratio of the extraction to the estimate over
-those nets of run r19. With it, the route stage of run r22 on r19's clock tree
-database read its worst endpoint at +78.5 ps, and its 200 worst endpoints lay
-8.2 ps under their extracted slack on the mean and 38.4 ps at most (3.5% of
-the period). The route stage writes what the next calibration needs: the factor
-it used (``reports/global_route_factor.txt``), its estimate of the repaired
-routes (``reports/global_route_estimate_ss.spef``) and its 200 worst extracted
-paths with their nets (``reports/route_worst_paths.rpt``). Calibrate the factor
-again after the crowding table changes, and whenever the slack correlation's
-mean gap moves beyond some 15 ps, never on the layout that the correlation is
-judged on:
+the 1,468 nets on the 200 worst paths of run r19 (1,253.5 fF extracted from the
+final layout against 1,489.7 fF estimated). It scales the unit C of every
+layer, so the values that the route stage uses lie outside the 5% that the
+layer RC target allows, 13.1% to 18.2% under extraction on M2 to M7 on the
+layout of release 1.3's sources. ``make rc-correlation`` reports them apart
+from those of ``rc.tcl`` and fails on them. With the factor, the route stage of
+run r22 on r19's clock tree database read its worst endpoint at +78.5 ps, and
+its 200 worst endpoints lay 8.2 ps under their extracted slack on the mean and
+38.4 ps at most (3.5% of the period). The route stage writes what the next
+calibration needs: the factor it used (``reports/global_route_factor.txt``),
+its estimate of the repaired routes (``reports/global_route_estimate_ss.spef``)
+and its 200 worst extracted paths with their nets
+(``reports/route_worst_paths.rpt``). Calibrate the factor again after the
+crowding table changes, and whenever the slack correlation's mean gap moves
+beyond some 15 ps, never on the layout that the correlation is judged on:
 
 1. Run ``make slack-correlation`` on the routed block, which extracts the final
    layout to ``build/checks/final.spef``.
@@ -182,13 +191,13 @@ Synthesis missed its margin with 167 ps held in hand, and the other stages met
 theirs. Sign-off gave +82.8 ps of setup at SS and +5.95 ps of hold at FF on the
 same layout, some 12 ps more setup than the flow's own extraction after
 routing, which reads more capacitance than sign-off's (run r22's record). The
-unit R of M2 to M7 agreed with extraction within 0.1% and the unit C within
-4.4%. The global route slack of the 200 worst endpoints lay up to 38.4 ps
-from the extracted slack, against the 44.4 ps allowed, with a mean of
-+8.2 ps. In run r19, before the global route estimate's factor, the same
-figures were +58.4 ps after global route and 69.2 ps of slack gap, and in run
-r11 of release 1.0 +59.0 ps of synthesis slack, 1.9% in C and 44.3 ps of slack
-gap.
+unit R of M2 to M7 agreed with extraction within 0.1% and the unit C of
+``rc.tcl`` within 4.4%. The global route slack of the 200 worst endpoints lay
+up to 38.4 ps from the extracted slack, against the 44.4 ps allowed, with a
+mean of +8.2 ps. In run r19, before the global route estimate's factor, the
+same figures were +58.4 ps after global route and 69.2 ps of slack gap, and in
+run r11 of release 1.0 +59.0 ps of synthesis slack, 1.9% in C and 44.3 ps of
+slack gap.
 
 What a new block sets for itself
 --------------------------------

@@ -18,10 +18,12 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Price the global routes with the calibrated capacitance factor
-# The router's estimate of each route and its pin access puts more
-# capacitance on the nets of the worst paths than extraction of their detailed
-# routes finds, so its wire capacitance is scaled by the factor that
-# flow/tech/calibrate_route_estimate.py derives from an earlier routed block.
+# The nets of the worst paths run with fewer close neighbours than the table
+# assumes and their global routes are longer than their detailed routes, so
+# the estimate puts more capacitance on them than extraction finds. Its wire
+# capacitance is scaled by the factor that flow/tech/calibrate_route_estimate.py
+# derives from an earlier routed block, which leaves these unit values outside
+# the layer RC check's 5%.
 # The factor and the estimate of the repaired routes are written for the next
 # calibration, and the slack correlation judges the result.
 source $corner_route_rc_file

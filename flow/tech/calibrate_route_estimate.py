@@ -17,8 +17,8 @@ OUT = PROJECT / "flow/tech/route_estimate.txt"
 PATHS = 200
 
 # The route stage prices wires from the global routes, by the unit values of
-# the layer crowding table and the router's own estimate of each net's route
-# and pin access. The factor scales that estimate's capacitance so that, over
+# the layer crowding table and the router's own estimate of each net's route.
+# The factor scales that estimate's capacitance so that, over
 # the nets on the worst setup paths of a routed block, it totals what the
 # extraction of the final layout that the slack correlation times (OpenRCX in
 # OpenROAD, whose timing gives sign-off's setup slack) gives. Each routed run

@@ -36,9 +36,10 @@ CROWDING = PROJECT / "flow/tech/layer_crowding.txt"
 
 # Factor on the wire capacitance of the global route estimate
 # The route stage prices wires from the global routes with the table's unit
-# values, and the router's estimate of each route and its pin access puts more
-# capacitance on the nets of the worst paths than extraction of their detailed
-# routes finds. calibrate_route_estimate.py derives the factor from a routed
+# values, which put more capacitance on the nets of the worst paths than
+# extraction of their detailed routes finds, because those nets run with fewer
+# close neighbours than the mean and their global routes are longer than their
+# detailed routes. calibrate_route_estimate.py derives the factor from a routed
 # block; the route stage reads the scaled values in route_rc.tcl, and every
 # other stage the table's own in rc.tcl.
 ROUTE_ESTIMATE = PROJECT / "flow/tech/route_estimate.txt"
