@@ -64,15 +64,15 @@
     "seconds": null,
     "plusargs": [
       "+test=workload",
-      "+test=small_dispatches,port_open,backlog_rate",
+      "+test=small_dispatches,port_open,backlog_rate,full_ring_rewind",
       "+test=latency,open_close",
       "+test=policy,round_robin_gaps",
-      "+test=priority,starvation,starving_pair,starving_after_launch,idle_starving",
-      "+test=ready",
+      "+test=priority,starvation,starving_pair,starving_after_launch,idle_starving,abort_starving",
+      "+test=ready,stall_abort",
       "+test=core_reset,reg_reset,handshake_reset",
-      "+test=errors",
+      "+test=errors,bad_after_resume,resume_abort",
       "+test=registers,first_fit",
-      "+test=random +seed=1",
+      "+test=random,random_config +seed=1",
       "+test=bound_merge,parked_wake,parked_free,top_run",
       "+test=stale_completion,generation_one,two_reuses,both_lanes,generation_reset,neighbour_reuse"
     ],

@@ -1300,8 +1300,23 @@ module wgd_tb;
       waited++;
     end
     if (waited >= limit) begin
+      check_idle_queues(what);
       fail($sformatf("%s: not drained after %0d cycles (packets to send %0d, cores running %0d)", what, limit,
                      u_packets.pending(), u_cores.in_flight));
+    end
+  endtask
+
+  // A queue with no packet held must read neither parked nor starving
+  task automatic check_idle_queues(input string what);
+    logic [31:0] state;
+    for (int queue = 0; queue < 8; queue++) begin
+      if (u_scoreboard.ring[queue].size() == 0) begin
+        u_registers.read(QUEUE_STATE + 8'(4 * queue), state);
+        if (state[4:0] == 0 && (state[16] || state[17])) begin
+          fail($sformatf("%s: QUEUE_STATE of queue %0d is 0x%08x, %s with no packet held", what, queue, state,
+                         state[17] ? "starving" : "parked"));
+        end
+      end
     end
   endtask
 
@@ -3119,6 +3134,412 @@ module wgd_tb;
     restore_traffic();
   endtask
 
+  // Count the launches of a descriptor from a launch index on
+  function automatic int launches_of(input int first, input logic [15:0] descriptor);
+    int count;
+    count = 0;
+    for (int index = first; index < u_scoreboard.launch_count; index++) begin
+      count += u_scoreboard.launch_log[index][28:13] == descriptor;
+    end
+    return count;
+  endfunction
+
+  // Wait for a reg_clk edge, then start a write and complete a workgroup some core_clk cycles later
+  // The write's request rises at the next reg_clk edge, so the completion's place against the write's
+  // pulse moves by one cycle for each step of the delay, whatever the phase of the clocks.
+  task automatic write_with_completion(input logic [7:0] address, input logic [31:0] data, input int delay,
+                                       input int core, input int slot);
+    @(posedge reg_clk);
+    #0.1;
+    fork
+      write_register(address, data);
+      begin
+        cycles(delay);
+        u_cores.complete_slot(core, slot);
+      end
+    join
+  endtask
+
+  // A GRID or NEEDS packet that reaches the current slot as its queue resumes after a configuration write
+  // Queue 7 holds A, bad B and C. A parks behind a filler of core 0, and the filler's completion is swept
+  // across a write of CORE_ENABLE that keeps core 0, so that A's resume meets the re-check of queue 7.
+  task automatic test_bad_after_resume();
+    int base;
+    int filler;
+    watchdog_cycles = u_scoreboard.cycle + 30000;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = 0; delay < 24; delay++) begin
+        core_reset(14.0);
+        cycles(8);
+        write_register(CORE_ENABLE, 32'h0001);
+        u_cores.hold = 1;
+        base = u_scoreboard.launch_count;
+        send(0, 16'h0B00, 1, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+        wait_launches(base + 1, 200, "filler");
+        filler = u_scoreboard.launch_log[base][9:4];
+        send(7, 16'h0B10, 1, 1, 1, 100, 200, 300, 1, 0, 1, 0);
+        if (kind == 0) begin
+          send(7, 16'h0B11, 3, 0, 1, 2392, 51704, 51188, 1, 0, 1, 0);
+        end else begin
+          send(7, 16'h0B11, 3, 1, 1, 2392, 51704, 51188, 0, 0, 1, 0);
+        end
+        send(7, 16'h0B12, 2, 1, 1, 500, 600, 700, 1, 0, 1, 0);
+        cycles(40);
+        if (u_scoreboard.launch_count != base + 1) begin
+          fail("A launched while the filler held core 0");
+        end
+
+        // Let A go around the write
+        $display("tb: %s packet, completion %0d cycles after the write", kind == 0 ? "GRID" : "NEEDS", delay);
+        write_with_completion(CORE_ENABLE, 32'h0001, delay, 0, filler);
+        u_cores.hold = 0;
+        u_cores.release_all();
+        wait_launches(base + 4, 300, "A and C");
+        cycles(20);
+        if (launches_of(base, 16'h0B11) != 0 || launches_of(base, 16'h0B12) != 2
+            || u_scoreboard.launch_count != base + 4) begin
+          fail($sformatf("%s packet, completion %0d cycles after the write: %0d launches of B, %0d of C, %0d in all",
+                         kind == 0 ? "GRID" : "NEEDS", delay, launches_of(base, 16'h0B11),
+                         launches_of(base, 16'h0B12), u_scoreboard.launch_count - base));
+        end
+        wait_home(600, "bad packet after a resume");
+      end
+      $display("tb: %s packet behind a resumed dispatch: B launched nothing and C followed A at 24 delays",
+               kind == 0 ? "GRID" : "NEEDS");
+    end
+  endtask
+
+  // Set core 0 and core 1 to their own totals and enable only them
+  task automatic two_cores(input logic [31:0] totals_a, input logic [31:0] totals_b);
+    write_register(CORE_ENABLE, 32'h0000);
+    write_register(CORE_TOTALS, totals_a);
+    write_register(CORE_TOTALS + 4, totals_b);
+    write_register(CORE_ENABLE, 32'h0003);
+  endtask
+
+  // A dispatch ended by a configuration write as its waiting workgroup resumes
+  // Core 0 holds 16 wave slots and core 1 holds 8. The first of four 16-wave workgroups runs on core 0 and
+  // the second waits. The first completes at a swept delay around a write that leaves core 1 alone.
+  task automatic test_resume_abort();
+    int base;
+    int first;
+    int launched;
+    watchdog_cycles = u_scoreboard.cycle + 30000;
+    for (int delay = 0; delay < 24; delay++) begin
+      core_reset(14.0);
+      cycles(8);
+      two_cores(totals_word(32, 64, 16, 16), totals_word(32, 64, 8, 16));
+      u_cores.hold = 1;
+      base = u_scoreboard.launch_count;
+      send(0, 16'h0C00, 4, 1, 1, 0, 0, 0, 1, 0, 16, 0);
+      wait_launches(base + 1, 200, "first workgroup");
+      first = u_scoreboard.launch_log[base][9:4];
+      cycles(30);
+
+      // End the dispatch around the first completion
+      write_with_completion(CORE_ENABLE, 32'h0002, delay, 0, first);
+      cycles(30);
+      launched = u_scoreboard.launch_count - base;
+      $display("tb: completion %0d cycles after the write, %0d launches", delay, launched);
+      if (launched > 2) begin
+        fail($sformatf("completion %0d cycles after the write: %0d launches of a dispatch that core 0 alone holds",
+                       delay, launched));
+      end
+      u_cores.hold = 0;
+      u_cores.release_all();
+      wait_home(600, "dispatch ended as it resumed");
+      write_register(CORE_ENABLE, 32'h0003);
+      cycles(40);
+      if (u_scoreboard.launch_count != base + launched) begin
+        fail("the ended dispatch launched again once core 0 was enabled");
+      end
+    end
+  endtask
+
+  // A dispatch ended while launch_ready is low, beside a stream of equal priority
+  // Queue 1's 16-wave workgroups fit only core 0, and queue 2's 1-wave ones fit both. A write that leaves
+  // core 1 alone comes during a stall of 20 to 50 cycles, at several places in it.
+  task automatic test_stall_abort();
+    int base;
+    int round;
+    logic [31:0] state;
+    watchdog_cycles = u_scoreboard.cycle + 60000;
+    round = 0;
+    for (int stall = 20; stall <= 50; stall += 5) begin
+      for (int start = 0; start <= stall - 16; start += 4) begin
+        int after;
+        int late_first;
+        int late_second;
+        bit credit_back;
+        core_reset(14.0);
+        cycles(8);
+        two_cores(totals_word(32, 64, 64, 16), totals_word(32, 64, 8, 16));
+        u_cores.run_min = 20;
+        u_cores.run_max = 60;
+        send(1, 16'h0D00, 300, 1, 1, 0, 0, 0, 1, 0, 16, 0);
+        send(2, 16'h0D01, 800, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+        cycles(150 + 5 * (round % 8));
+
+        // Stall the launch port and write CORE_ENABLE within the stall
+        u_cores.ready_forced_low = 1;
+        fork
+          begin
+            cycles(start);
+            write_register(CORE_ENABLE, 32'h0002);
+          end
+          begin
+            cycles(stall);
+            u_cores.ready_forced_low = 0;
+          end
+        join
+        base = u_scoreboard.launch_count;
+
+        // Queue 2 goes on, queue 1 launches only what was picked before the write
+        credit_back = 0;
+        for (int waited = 0; waited < 500; waited++) begin
+          cycles(1);
+          credit_back = credit_back || u_scoreboard.ring[1].size() == 0;
+        end
+        late_first = 0;
+        late_second = 0;
+        for (int index = base; index < u_scoreboard.launch_count; index++) begin
+          if (u_scoreboard.launch_log[index][12:10] == 3'd1 && index >= base + 10) begin
+            late_first++;
+          end
+          late_second += u_scoreboard.launch_log[index][12:10] == 3'd2;
+        end
+        u_registers.read(QUEUE_STATE + 4, state);
+        $display("tb: stall %0d, write %0d cycles in: queue 2 launched %0d in 500 cycles, queue 1 %0d late, credit %s, QUEUE_STATE 0x%08x",
+                 stall, start, late_second, late_first, credit_back ? "back" : "held", state);
+        if (!credit_back || late_first != 0 || late_second < 50 || state[16] || state[17]) begin
+          fail($sformatf("stall %0d, write %0d cycles in: queue 1's credit %s, %0d late launches, QUEUE_STATE 0x%08x, queue 2 launched %0d in 500 cycles",
+                         stall, start, credit_back ? "back" : "held", late_first, state, late_second));
+        end
+
+        // Enable core 0 again
+        after = u_scoreboard.launch_count;
+        write_register(CORE_ENABLE, 32'h0003);
+        cycles(150);
+        late_first = 0;
+        for (int index = after; index < u_scoreboard.launch_count; index++) begin
+          late_first += u_scoreboard.launch_log[index][12:10] == 3'd1;
+        end
+        if (late_first != 0) begin
+          fail($sformatf("stall %0d, write %0d cycles in: %0d launches of queue 1's ended dispatch after core 0 came back",
+                         stall, start, late_first));
+        end
+        round++;
+      end
+    end
+    core_reset(14.0);
+    cycles(8);
+    u_cores.run_min = 4;
+    u_cores.run_max = 16;
+  endtask
+
+  // A failed retry that meets the abort token of a starving queue
+  // With RETRY_LIMIT 1, queue qa's two whole-core workgroups park and starve beside a long stream of
+  // queue qb at equal priority. A write that leaves only the half-size core 1 ends qa's dispatch. The write
+  // is swept over the cycles after qa's packet.
+  task automatic test_abort_starving();
+    int base;
+    int stream_base;
+    int count;
+    int qa;
+    int qb;
+    logic [31:0] state;
+    watchdog_cycles = u_scoreboard.cycle + 50000;
+    for (int variant = 0; variant < 32; variant++) begin
+      qa = (variant % 2 == 0) ? 2 : 5;
+      qb = (variant % 2 == 0) ? 3 : 1;
+      core_reset(14.0);
+      cycles(8);
+      write_register(CONTROL, 32'h0100);
+      write_register(PRIORITY, (3 << (3 * qa)) | (3 << (3 * qb)));
+      two_cores(totals_word(32, 64, 64, 16), totals_word(16, 64, 64, 16));
+      u_cores.run_min = 20;
+      u_cores.run_max = 60;
+      send(qb, 16'h0E01, 4000, 1, 1, 0, 0, 0, 1, 0, 1, 0);
+      cycles(100);
+      send(qa, 16'h0E00, 2, 1, 1, 0, 0, 0, 32, 0, 1, 0);
+      cycles(10 + 3 * (variant / 2));
+      write_register(CORE_ENABLE, 32'h0002);
+      stream_base = u_scoreboard.launch_count;
+      cycles(600);
+      count = 0;
+      for (int index = stream_base; index < u_scoreboard.launch_count; index++) begin
+        count += u_scoreboard.launch_log[index][12:10] == 3'(qb);
+      end
+      u_registers.read(QUEUE_STATE + 8'(4 * qa), state);
+      $display("tb: write %0d cycles after queue %0d's packet: queue %0d launched %0d in 600 cycles, QUEUE_STATE 0x%08x",
+               10 + 3 * (variant / 2), qa, qb, count, state);
+      if (count < 60 || state[16] || state[17]) begin
+        fail($sformatf("write %0d cycles after queue %0d's packet: QUEUE_STATE 0x%08x, queue %0d launched %0d in 600 cycles",
+                       10 + 3 * (variant / 2), qa, state, qb, count));
+      end
+    end
+    core_reset(14.0);
+    cycles(8);
+    u_cores.run_min = 4;
+    u_cores.run_max = 16;
+  endtask
+
+  // A queue whose ring stays full while its dispatches park, beside packets of every other queue
+  // Core 0 alone holds queue 3's workgroups of 2 waves and 64 shared-memory segments, one at a time, and
+  // has no barrier, so the other queues' single workgroups with a barrier go to cores 1 to 3. Queue 3's
+  // next packet is queued as soon as it has a credit, and the other queues' packets fill every other gap,
+  // so that staged packets meet the walker's buffer reads. Each of six rounds starts from a core reset
+  // with its own random sizes and run times.
+  task automatic test_full_ring_rewind();
+    int base;
+    int count;
+    int queued;
+    int others;
+    int other_queue;
+    longint last_launch;
+    int last_count;
+    int sent_before;
+    logic [31:0] state;
+    watchdog_cycles = u_scoreboard.cycle + 50000;
+    for (int round = 0; round < 6; round++) begin
+      core_reset(14.0);
+      cycles(8);
+      void'($urandom(round + 1));
+      write_register(CORE_ENABLE, 32'h0000);
+      write_register(CORE_TOTALS, totals_word(32, 64, 2, 0));
+      for (int core = 1; core < 4; core++) begin
+        write_register(CORE_TOTALS + 8'(4 * core), totals_word(32, 32, 64, 16));
+      end
+      write_register(CORE_ENABLE, 32'h000F);
+      u_cores.run_min = 2 + round;
+      u_cores.run_max = 12 + 2 * round;
+      base = u_scoreboard.launch_count;
+      queued = 0;
+      sent_before = u_packets.packets_sent[3];
+      others = 0;
+      last_launch = u_scoreboard.cycle;
+      last_count = base;
+      while (queued < 120) begin
+        if (u_packets.credits[3] > queued - (u_packets.packets_sent[3] - sent_before)) begin
+          send(3, 16'(16'h1000 + queued), $urandom_range(3, 1), 1, 1, 16'($urandom), 16'($urandom),
+               16'($urandom), 1, 64, 2, 0);
+          queued++;
+        end
+        if (u_packets.tail - u_packets.head < 2) begin
+          other_queue = others % 7;
+          if (other_queue >= 3) begin
+            other_queue++;
+          end
+          send(other_queue, 16'(16'h4000 + others), 1, 1, 1, 16'($urandom), 0, 0, 1, 0, 1, 1);
+          others++;
+        end
+        cycles(1);
+
+        // Fail a queue 3 that stops with packets held
+        count = 0;
+        for (int index = last_count; index < u_scoreboard.launch_count; index++) begin
+          count += u_scoreboard.launch_log[index][12:10] == 3'd3;
+        end
+        last_count = u_scoreboard.launch_count;
+        if (count != 0 || u_scoreboard.ring[3].size() == 0) begin
+          last_launch = u_scoreboard.cycle;
+        end else if (u_scoreboard.cycle > last_launch + 1000) begin
+          u_registers.read(QUEUE_STATE + 12, state);
+          fail($sformatf("round %0d: queue 3 launched nothing in 1000 cycles with %0d packets held, the oldest %0d of %0d launched, QUEUE_STATE 0x%08x",
+                         round, u_scoreboard.ring[3].size(),
+                         u_scoreboard.dispatches[u_scoreboard.ring[3][0]].launched,
+                         u_scoreboard.dispatches[u_scoreboard.ring[3][0]].total, state));
+          break;
+        end
+      end
+      wait_home(4000, "full ring");
+      count = 0;
+      for (int index = base; index < u_scoreboard.launch_count; index++) begin
+        count += u_scoreboard.launch_log[index][12:10] == 3'd3;
+      end
+      $display("tb: round %0d: %0d launches of queue 3 and %0d of the others, cycle %0d", round, count,
+               u_scoreboard.launch_count - base - count, u_scoreboard.cycle);
+    end
+    core_reset(14.0);
+    cycles(8);
+    u_cores.run_min = 4;
+    u_cores.run_max = 16;
+  endtask
+
+  // Random packets with zero grids and zero needs, sized for small cores
+  task automatic send_random_small(input int count);
+    for (int index = 0; index < count; index++) begin
+      int size [3];
+      int reg_need;
+      int chance;
+      size[0] = $urandom_range(4, 1);
+      size[1] = $urandom_range(3, 1);
+      size[2] = $urandom_range(2, 1);
+      reg_need = $urandom_range(16, 1);
+      chance = $urandom_range(99);
+      if (chance < 5) begin
+        size[$urandom_range(2)] = 0;
+      end else if (chance < 10) begin
+        reg_need = 0;
+      end
+      send($urandom_range(7), 16'($urandom), size[0], size[1], size[2], 16'($urandom), 16'($urandom), 16'($urandom),
+           reg_need, $urandom_range(32), $urandom_range(16, 1), $urandom_range(1));
+    end
+  endtask
+
+  // Random traffic on small cores under CORE_ENABLE writes
+  // Four rounds from a core reset each, seeded from +seed and the round.
+  task automatic test_random_config();
+    logic [15:0] mask;
+    logic [31:0] status;
+    int writes;
+    watchdog_cycles = u_scoreboard.cycle + 60000;
+    for (int round = 0; round < 4; round++) begin
+      core_reset(14.0);
+      cycles(8);
+      void'($urandom(4 * seed + round + 8));
+      write_register(CONTROL, {20'h0, 4'($urandom_range(6)), 7'h0, 1'($urandom)});
+      write_register(PRIORITY, $urandom & 32'hFFFFFF);
+      write_register(CORE_ENABLE, 32'h0000);
+      for (int core = 0; core < 16; core++) begin
+        write_register(CORE_TOTALS + 8'(4 * core), totals_word($urandom_range(32, 4), $urandom_range(64, 8),
+                                                              $urandom_range(64, 2), $urandom_range(16)));
+      end
+      write_register(CORE_ENABLE, 32'hFFFF);
+      u_cores.run_min = 1;
+      u_cores.run_max = 120;
+      u_cores.ready_percent = 80;
+      u_packets.idle_percent = 25;
+      send_random_small(200);
+
+      // Change the enabled cores while the packets go
+      writes = 0;
+      while (u_packets.pending() != 0 && writes < 40) begin
+        cycles($urandom_range(250, 20));
+        mask = 16'($urandom) & 16'($urandom);
+        write_register(CORE_ENABLE, {16'h0, mask});
+        writes++;
+      end
+      write_register(CORE_ENABLE, 32'hFFFF);
+      u_cores.ready_percent = 100;
+      wait_drained(8000, "random configuration");
+      $display("tb: round %0d: %0d launches, %0d CORE_ENABLE writes, %0d aborts seen, cycle %0d", round,
+               u_scoreboard.launch_count, writes, u_scoreboard.abort_count, u_scoreboard.cycle);
+
+      // Compare GRID only, because the bench cannot tell an ABORTED dispatch from a later NEEDS one
+      u_registers.read(STATUS, status);
+      if (status[2] != u_scoreboard.flags[2] || status[FLAG_ALLOC_MISS]) begin
+        fail($sformatf("STATUS 0x%02x after random configurations, the packets set 0x%02x", status[7:0],
+                       u_scoreboard.flags));
+      end
+    end
+    core_reset(14.0);
+    cycles(8);
+    u_cores.run_min = 4;
+    u_cores.run_max = 16;
+    u_packets.idle_percent = 0;
+  endtask
+
   // One process per test, so that each builds on its own
   bit started;
   bit done;
@@ -3468,6 +3889,37 @@ module wgd_tb;
   initial begin
     forever begin
       wait (started);
+      if (test == "full_ring_rewind") begin
+        test_full_ring_rewind();
+        done = 1;
+      end
+      if (test == "random_config") begin
+        test_random_config();
+        done = 1;
+      end
+      if (test == "bad_after_resume") begin
+        test_bad_after_resume();
+        done = 1;
+      end
+      if (test == "resume_abort") begin
+        test_resume_abort();
+        done = 1;
+      end
+      if (test == "stall_abort") begin
+        test_stall_abort();
+        done = 1;
+      end
+      if (test == "abort_starving") begin
+        test_abort_starving();
+        done = 1;
+      end
+      wait (!started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (started);
       known = 0;
       known += test == "workload";
       known += test == "small_dispatches";
@@ -3500,6 +3952,12 @@ module wgd_tb;
       known += test == "idle_starving";
       known += test == "port_open";
       known += test == "backlog_rate";
+      known += test == "bad_after_resume";
+      known += test == "random_config";
+      known += test == "full_ring_rewind";
+      known += test == "resume_abort";
+      known += test == "stall_abort";
+      known += test == "abort_starving";
       if (known == 0) begin
         fail($sformatf("unknown test %s", test));
         done = 1;
@@ -3589,6 +4047,7 @@ module wgd_tb;
       done = 0;
       #1.0;
     end
+    check_idle_queues("end of run");
     cycles(4);
     if (errors != 0) begin
       $display("BENCH FAIL");

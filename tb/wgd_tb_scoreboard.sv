@@ -33,6 +33,8 @@ module wgd_tb_scoreboard (
   localparam int REG_SEGMENTS = 32;
   localparam int SLOT_INDEX_BITS = 5;
   localparam int ENABLE_GRACE = 12;
+  localparam int RECHECK_CYCLES = 16;
+  localparam int CREDIT_BOUND = 256;
 
   // Dispatches by serial number
   typedef struct {
@@ -54,7 +56,11 @@ module wgd_tb_scoreboard (
     int completed;
     bit ended;
     bit may_abort;
+    bit may_need;
     bit aborted;
+    bit doomed;
+    int doom_launches;
+    longint active_since;
     bit measured;
     longint arrival;
     longint first_launch;
@@ -91,6 +97,11 @@ module wgd_tb_scoreboard (
   int total_waves [16];
   int total_barriers [16];
   bit access_applied;
+  bit recheck_due;
+  bit config_requested;
+  longint config_request_cycle;
+  longint config_cycle;
+  int config_launches;
 
   // Framing state of the packet port
   bit first_held;
@@ -129,6 +140,8 @@ module wgd_tb_scoreboard (
   int errors;
   logic [95:0] previous_launch;
   bit previous_stalled;
+  int credit_wait [8];
+  int credit_serial [8];
 
   initial begin
     cycle = 0;
@@ -194,6 +207,15 @@ module wgd_tb_scoreboard (
     enable_write_open = 0;
     grace_mask = 0;
     grace_left = 0;
+    recheck_due = 0;
+    config_requested = 0;
+    config_request_cycle = 0;
+    config_cycle = 0;
+    config_launches = 0;
+    for (int queue = 0; queue < 8; queue++) begin
+      credit_wait[queue] = 0;
+      credit_serial[queue] = -1;
+    end
     first_held = 0;
     dropping = 0;
     flags = 0;
@@ -212,6 +234,16 @@ module wgd_tb_scoreboard (
       end
     end
     return 0;
+  endfunction
+
+  function automatic bit pending_holds(input int reg_need, input int shm_need, input int waves, input int barrier);
+    logic [15:0] kept;
+    bit holds;
+    kept = enable;
+    enable = enable_pending;
+    holds = any_core_holds(reg_need, shm_need, waves, barrier);
+    enable = kept;
+    return holds;
   endfunction
 
   // Walk position to coordinates
@@ -245,6 +277,7 @@ module wgd_tb_scoreboard (
     return dispatches[serial].ended || dispatches[serial].launched >= dispatches[serial].total;
   endfunction
 
+
   // Take a well-formed packet
   task automatic take_packet(input int queue, input logic [127:0] beat0, input logic [127:0] beat1);
     int serial;
@@ -272,7 +305,11 @@ module wgd_tb_scoreboard (
     dispatches[serial].launched = 0;
     dispatches[serial].completed = 0;
     dispatches[serial].may_abort = 0;
+    dispatches[serial].may_need = 0;
     dispatches[serial].aborted = 0;
+    dispatches[serial].doomed = 0;
+    dispatches[serial].doom_launches = 0;
+    dispatches[serial].active_since = -1;
     dispatches[serial].arrival = cycle;
     dispatches[serial].first_launch = -1;
     dispatches[serial].measured = measure_packets && ring[queue].size() == 0;
@@ -282,13 +319,30 @@ module wgd_tb_scoreboard (
       grid_count++;
       flags[2] = 1;
     end else if (beat1[7:0] < 1 || beat1[7:0] > REG_SEGMENTS || beat1[15:8] > 64 || beat1[20:16] < 1
-                 || beat1[20:16] > 16 || !any_core_holds(beat1[7:0], beat1[15:8], beat1[20:16], beat1[24])) begin
+                 || beat1[20:16] > 16) begin
       dispatches[serial].error = 2;
       needs_count++;
       flags[3] = 1;
+    end else if (!any_core_holds(beat1[7:0], beat1[15:8], beat1[20:16], beat1[24])) begin
+      // The walker checks the totals when it loads the packet, which can wait while older packets of the
+      // queue are held, so a packet behind them or beside an open CORE_ENABLE write may meet other cores.
+      if (ring[queue].size() != 0 || (enable_write_open && pending_holds(beat1[7:0], beat1[15:8], beat1[20:16],
+                                                                          beat1[24]))) begin
+        dispatches[serial].may_abort = 1;
+        dispatches[serial].may_need = 1;
+      end else begin
+        dispatches[serial].error = 2;
+        needs_count++;
+        flags[3] = 1;
+      end
     end
     dispatches[serial].ended = dispatches[serial].error != 0;
     ring[queue].push_back(serial);
+    if (trace) begin
+      $display("trace: cycle %0d packet queue %0d descriptor 0x%04x size %0d %0d %0d needs %0d %0d %0d %0d%s", cycle,
+               queue, beat0[15:0], beat0[31:16], beat0[47:32], beat0[63:48], beat1[7:0], beat1[15:8], beat1[20:16],
+               beat1[24], dispatches[serial].error == 1 ? " GRID" : dispatches[serial].error == 2 ? " NEEDS" : "");
+    end
   endtask
 
   // Frame packet beats
@@ -401,9 +455,13 @@ module wgd_tb_scoreboard (
       end
     end
     if (found < 0) begin
-      fail($sformatf("launch %h (queue %0d x %0d y %0d z %0d) is not the next workgroup of its queue",
-                     data, queue, data[44:29], data[60:45], data[76:61]));
+      explain_launch(data);
       return;
+    end
+    if (dispatches[found].doomed && launch_count - 1 - dispatches[found].doom_launches >= ENABLE_GRACE) begin
+      fail($sformatf("launch %h (queue %0d x %0d y %0d z %0d) of descriptor 0x%04x, whose walk a configuration write ended %0d launches earlier",
+                     data, queue, data[44:29], data[60:45], data[76:61], dispatches[found].descriptor,
+                     launch_count - 1 - dispatches[found].doom_launches));
     end
     for (int position = 0; position < ring[queue].size(); position++) begin
       serial = ring[queue][position];
@@ -414,7 +472,11 @@ module wgd_tb_scoreboard (
         dispatches[serial].ended = 1;
         dispatches[serial].aborted = 1;
         abort_count++;
-        flags[4] = 1;
+        if (dispatches[serial].may_need && dispatches[serial].launched == 0) begin
+          flags[3] = 1;
+        end else begin
+          flags[4] = 1;
+        end
       end
     end
     dispatches[found].launched++;
@@ -486,6 +548,46 @@ module wgd_tb_scoreboard (
     barriers_used[core] += dispatches[found].barrier;
     core_count[core]++;
     flight_total++;
+  endtask
+
+  // Name the rule that a launch outside the walk order breaks
+  function automatic bit inside_grid(input int serial, input logic [95:0] data);
+    logic [15:0] i;
+    logic [15:0] j;
+    logic [15:0] k;
+    i = data[44:29] - dispatches[serial].origin_x;
+    j = data[60:45] - dispatches[serial].origin_y;
+    k = data[76:61] - dispatches[serial].origin_z;
+    return i < dispatches[serial].size_x && j < dispatches[serial].size_y && k < dispatches[serial].size_z;
+  endfunction
+
+  task automatic explain_launch(input logic [95:0] data);
+    int queue;
+    int serial;
+    string where;
+    queue = data[12:10];
+    where = $sformatf("launch %h (queue %0d x %0d y %0d z %0d)", data, queue, data[44:29], data[60:45], data[76:61]);
+    for (int position = 0; position < ring[queue].size(); position++) begin
+      serial = ring[queue][position];
+      if (dispatches[serial].descriptor == data[28:13]) begin
+        if (dispatches[serial].error == 1) begin
+          fail($sformatf("%s of descriptor 0x%04x, a packet that set GRID", where, data[28:13]));
+          return;
+        end
+        if (dispatches[serial].error == 2) begin
+          fail($sformatf("%s of descriptor 0x%04x, a packet that set NEEDS", where, data[28:13]));
+          return;
+        end
+        if (!inside_grid(serial, data)) begin
+          fail($sformatf("%s outside the grid of descriptor 0x%04x (origin %0d %0d %0d, size %0d %0d %0d)", where,
+                         data[28:13], dispatches[serial].origin_x, dispatches[serial].origin_y,
+                         dispatches[serial].origin_z, dispatches[serial].size_x, dispatches[serial].size_y,
+                         dispatches[serial].size_z));
+          return;
+        end
+      end
+    end
+    fail($sformatf("%s is not the next workgroup of its queue", where));
   endtask
 
   // Retire completions
@@ -576,7 +678,11 @@ module wgd_tb_scoreboard (
         dispatches[serial].ended = 1;
         dispatches[serial].aborted = 1;
         abort_count++;
-        flags[4] = 1;
+        if (dispatches[serial].may_need && dispatches[serial].launched == 0) begin
+          flags[3] = 1;
+        end else begin
+          flags[4] = 1;
+        end
         void'(ring[queue].pop_front());
         return;
       end
@@ -588,10 +694,89 @@ module wgd_tb_scoreboard (
     end
   endtask
 
+  // Note when each queue's oldest dispatch with a walk left became active
+  // The walker moves on at the pick of a last workgroup, before its launch, so this is never early.
+  always @(posedge core_clk) begin
+    for (int queue = 0; queue < 8; queue++) begin
+      for (int position = 0; position < ring[queue].size(); position++) begin
+        if (!walk_done(ring[queue][position])) begin
+          if (dispatches[ring[queue][position]].active_since < 0) begin
+            dispatches[ring[queue][position]].active_since = cycle;
+          end
+          break;
+        end
+      end
+    end
+  end
+
+  // End the active dispatch that a configuration write has left no enabled core for
+  // The block checks its current dispatches within a few cycles of the write's pulse, which comes
+  // before the acknowledge, so a setting that stood for RECHECK_CYCLES after it has been checked. A
+  // dispatch that became active after the write was requested is checked only when it was loaded.
+  always @(posedge core_clk) begin
+    if (core_rst_n && recheck_due && !enable_write_open && cycle >= config_cycle + RECHECK_CYCLES) begin
+      recheck_due = 0;
+      for (int queue = 0; queue < 8; queue++) begin
+        for (int position = 0; position < ring[queue].size(); position++) begin
+          int serial;
+          serial = ring[queue][position];
+          if (!walk_done(serial)) begin
+            if (dispatches[serial].may_abort && !dispatches[serial].doomed
+                && dispatches[serial].active_since >= 0 && dispatches[serial].active_since < config_request_cycle
+                && !any_core_holds(dispatches[serial].reg_need,
+                dispatches[serial].shm_need, dispatches[serial].waves, dispatches[serial].barrier)) begin
+              dispatches[serial].doomed = 1;
+              dispatches[serial].doom_launches = config_launches;
+              if (trace) begin
+                $display("trace: cycle %0d queue %0d descriptor 0x%04x ended by the configuration, active since %0d, write requested at %0d", cycle, queue,
+                         dispatches[serial].descriptor, dispatches[serial].active_since, config_request_cycle);
+              end
+            end
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  // Bound the credit of each queue's oldest packet once it has nothing left to launch or complete
+  // Only idle cycles count, with nothing in flight and no launch offered, because a bad or ended
+  // dispatch's abort token waits behind the walk of higher priorities and any starving hold.
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int queue = 0; queue < 8; queue++) begin
+        int serial;
+        serial = ring[queue].size() > 0 ? ring[queue][0] : -1;
+        if (serial != credit_serial[queue]) begin
+          credit_serial[queue] = serial;
+          credit_wait[queue] = 0;
+        end
+        if (serial >= 0 && (walk_done(serial) || dispatches[serial].doomed)
+            && dispatches[serial].completed == dispatches[serial].launched && flight_total == 0 && !launch_valid) begin
+          credit_wait[queue]++;
+          if (credit_wait[queue] == CREDIT_BOUND) begin
+            fail($sformatf("credit of queue %0d's oldest packet (descriptor 0x%04x, %0d of %0d launched, %0d completed%s) not back after %0d idle cycles",
+                           queue, dispatches[serial].descriptor, dispatches[serial].launched,
+                           dispatches[serial].total, dispatches[serial].completed,
+                           dispatches[serial].error == 1 ? ", GRID" : dispatches[serial].error == 2 ? ", NEEDS"
+                           : dispatches[serial].doomed ? ", ended by a configuration write" : "",
+                           CREDIT_BOUND));
+          end
+        end
+      end
+    end
+  end
+
   // Follow configuration writes
   always @(posedge reg_clk) begin
     if (!reg_req) begin
       access_applied = 0;
+      config_requested = 0;
+    end
+    if (reg_rst_n && reg_req && reg_write && !reg_ack && !access_applied && !config_requested
+        && (reg_addr[7:2] == 6'h02 || reg_addr[7:6] == 2'b01)) begin
+      config_requested = 1;
+      config_request_cycle = cycle;
     end
     if (reg_rst_n && reg_req && reg_write && !reg_ack && !access_applied && reg_addr[7:2] == 6'h02) begin
       enable_pending = reg_wdata[15:0];
@@ -608,6 +793,14 @@ module wgd_tb_scoreboard (
 
   task automatic apply_write(input logic [7:0] address, input logic [31:0] data);
     int core;
+    if (address == 8'h08 || (address >= 8'h40 && address < 8'h80)) begin
+      if (trace) begin
+        $display("trace: cycle %0d write 0x%02x 0x%08x acknowledged", cycle, address, data);
+      end
+      recheck_due = 1;
+      config_cycle = cycle;
+      config_launches = launch_count;
+    end
     if (address == 8'h08) begin
       grace_mask = enable & ~data[15:0];
       grace_left = ENABLE_GRACE;
