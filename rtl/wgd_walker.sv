@@ -135,6 +135,14 @@ module wgd_walker
   logic read_match;
   logic read_take;
   logic read_blocked;
+  logic held_valid;
+  logic [2:0] held_queue;
+  logic [3:0] held_slot;
+  packet_t held_packet;
+  logic fetched_valid;
+  logic [2:0] fetched_queue;
+  logic [3:0] fetched_slot;
+  packet_t fetched_packet;
   logic load_any;
   logic [2:0] load_queue;
   logic [3:0] load_slot;
@@ -281,22 +289,55 @@ module wgd_walker
                       && has_space[stage_queue]
                       && !rewind_hit[stage_queue];
 
+  // Offer the read packet, or the one held from the cycle before
+  // A read that loses the load path to the staged packet is held and offered in the next cycle,
+  // which brings neither a staged packet nor a read, because each packet's beats take two writes and
+  // reads start at least two cycles apart.
+  assign fetched_valid = held_valid || read_valid;
+  assign fetched_queue = held_valid ? held_queue : read_queue_out;
+  assign fetched_slot = held_valid ? held_slot : read_slot_out;
+  assign fetched_packet = held_valid ? held_packet : read_packet;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= read_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_blocked) begin
+      held_queue <= fetched_queue;
+      held_slot <= fetched_slot;
+      held_packet <= fetched_packet;
+    end
+  end
+
+  // Check that a held read meets neither a new read nor a staged packet that takes the load path
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(held_valid && (read_valid || read_blocked)))
+        else $error("wgd_walker: a held read met another read or lost the load path again");
+    end
+  end
+
   // Take a read packet that a queue waits for, unless the staged packet takes the load path
-  assign read_match = read_valid
-                      && read_pending[read_queue_out]
-                      && read_slot_out == load_pointer[read_queue_out][3:0] - 4'd1
-                      && !rewind_hit[read_queue_out];
+  assign read_match = fetched_valid
+                      && read_pending[fetched_queue]
+                      && fetched_slot == load_pointer[fetched_queue][3:0] - 4'd1
+                      && !rewind_hit[fetched_queue];
   assign read_take = read_match && !stage_take;
   assign read_blocked = read_match && stage_take;
 
   // Build the loaded dispatch
   assign load_any = stage_take || read_take;
-  assign load_queue = stage_take ? stage_queue : read_queue_out;
-  assign load_slot = stage_take ? stage_slot : read_slot_out;
-  assign load_restore = read_take && cur_restore[read_queue_out];
-  assign load_packet = stage_take ? stage_packet : read_packet;
+  assign load_queue = stage_take ? stage_queue : fetched_queue;
+  assign load_slot = stage_take ? stage_slot : fetched_slot;
+  assign load_restore = read_take && cur_restore[fetched_queue];
+  assign load_packet = stage_take ? stage_packet : fetched_packet;
   assign stage_zero = stage_packet.size_x == 16'd0 || stage_packet.size_y == 16'd0 || stage_packet.size_z == 16'd0;
-  assign read_zero = read_packet.size_x == 16'd0 || read_packet.size_y == 16'd0 || read_packet.size_z == 16'd0;
+  assign read_zero = fetched_packet.size_x == 16'd0 || fetched_packet.size_y == 16'd0 || fetched_packet.size_z == 16'd0;
   assign load_zero = stage_take ? stage_zero : read_zero;
 
   always_comb begin
@@ -383,7 +424,7 @@ module wgd_walker
     if (stage_take) begin
       source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
     end
-    source_needs[1] = {read_packet.reg_need, read_packet.shm_need, read_packet.waves, read_packet.barrier};
+    source_needs[1] = {fetched_packet.reg_need, fetched_packet.shm_need, fetched_packet.waves, fetched_packet.barrier};
     for (int s = 0; s < 2; s++) begin
       source_range[s] = source_needs[s].reg_need != 8'd0
                         && source_needs[s].reg_need <= REG_LIMIT
@@ -697,12 +738,6 @@ module wgd_walker
         end
         if (load_any && load_queue == 3'(q)) begin
           load_pointer[q] <= load_pointer[q] + 5'(stage_take);
-          read_pending[q] <= 1'b0;
-        end
-
-        // roll back a read that lost the load path to the staged packet
-        if (read_blocked && read_queue_out == 3'(q)) begin
-          load_pointer[q] <= load_pointer[q] - 5'd1;
           read_pending[q] <= 1'b0;
         end
 
