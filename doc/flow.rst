@@ -57,9 +57,13 @@ neighbour wires at which the kit's capacitance pattern matches the extraction
 of a routed block, and where needed the upper plane that the pattern runs
 under. It is generated, and its first line names the command and the routed
 designs behind it. The table in use was calibrated on the mean of the routed
-blocks of runs r16 and r17, the first full-flow layouts of release 1.2. A
-layer's fitted capacitance moved by up to 5.8% between those two, so a table
-taken from one layout alone can miss the next one by more than the 5% bound.
+blocks of runs r34 and r36, the first layouts with the cell list of release
+1.4, whose table of runs r16 and r17 had drifted to -5.3% and -8.1% on M6 and
++8.9% on M7. The fits of M6 and M7 move against each other with the wire that
+the router puts on M7 (27,474 um on run r36, 31,211 um on run r34 and some
+40,000 um on the layouts of release 1.3), by up to 8% between layouts, so a
+table taken from one layout alone can miss the next one by more than the 5%
+bound.
 The table of run r10 had drifted to 5.4% on M6 and 6.0% on M7 by run r16, and
 that of run r07 to 7.1% on M7 by run r10, so calibrate it again after any
 change that moves long nets between layers, on more than one layout where you
