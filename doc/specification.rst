@@ -176,7 +176,10 @@ packet when that packet is the one the load pointer names, and otherwise reads
 it from the packet buffer (two beats, both halves at once) once the queue's
 current dispatch has emitted its last workgroup. A prefetch slot per queue
 holds the next dispatch so that a queue moves from one dispatch to the next
-without a gap.
+without a gap. The walker loads one packet a cycle, and the staged packet goes
+first. A read that meets it is held for a cycle and loaded in the next, which
+brings neither a staged packet, since each packet's beats take two writes, nor
+a read, since reads start at least two cycles apart.
 
 When a dispatch is loaded at its start, the walker opens it in both lanes'
 in-flight memories and checks its grid and needs against the totals of every
