@@ -428,3 +428,8 @@ the run.
   runs and up to 5 in ``open_close``.
 - ``launch_rate`` is launches per cycle over the sustained run's measuring
   window, which must be 1.0.
+- ``backlog_launch_rate_2``, ``_3`` and ``_4`` are launches per cycle over the
+  1,500 cycles after ``launch_ready`` rises on full rings of dispatches of two,
+  three and four single-wave workgroups, with packets still arriving. The
+  packet buffer bounds the first two to 0.5 and 0.75, the design gives 0.501,
+  0.729 and 1.000, and the testbench requires 0.46, 0.70 and 1.0.
