@@ -233,15 +233,15 @@ Other targets, with what each one runs:
 | `make check-floorplan` | `scripts/check_floorplan.py` on the placed DEF | outline, pins, macros, scan chains and spare counts held to the specification |
 | `make equiv` | the equivalence tool on the synthesized and the placed netlist against the RTL | a proof of each, or a failure |
 | `make layout` | `make synth` and `make place`, then `flow/cts.tcl`, `route.tcl`, `finish.tcl`, `eco.tcl`, `views.tcl` and `picture.tcl`, and `flow/spares.py report` | every stage to the final layout after the timing ECO, its GDS, the views, and the spare table `build/pnr/reports/spares.tsv` |
-| `make signoff` | `make layout`, then `signoff run signoff/wgd.toml -j 6` (`SIGNOFF_FLAGS` adds `--release` or `--record`, one at a time), then `make -k checks lint-settings trace-compare equiv-units`; it fails if any of them failed | the whole sign-off and every project check |
+| `make signoff` | `make layout`, then `signoff run signoff/wgd.toml -j 6` (`SIGNOFF_FLAGS` adds `--release` or `--record`, one at a time), then `make -k checks lint-settings equiv-units`; it fails if any of them failed | the whole sign-off and every project check |
 | `make checks` | `scripts/stage_margins.py`, `extract_rc.py` with `rc_correlation.py` and `slack_correlation.py`, `vt_share.py`, `clock_report.py`, `utilization.py`, `scan_shift.py` and `xprop_check.py` | the project's own checks: stage margins, layer RC and slack correlation, SLVT share, clock trees, utilization, scan shift with the spare counts, unknown outputs |
-| `make views` | `flow/views.tcl` once for each corner and mode, then `flow/check_views.py` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift; fails naming any view that is missing or empty |
+| `make views` | `flow/views.tcl` once for each corner and mode, then `flow/check_views.py` and `flow/view_figures.py` | the hand-off views in `build/pnr/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of modes func and shift, and their boundary figures in `build/pnr/reports/view_figures.txt`; fails naming any view that is missing or empty |
 | `make spares-table` | `flow/spares.py report` on the ECO stage's DEF | the spare table and `build/pnr/spares.png`; fails on a spare removed, resized, moved or rewired, or a position short of the reach |
 | `make layout-picture` | ImageMagick on the final layout picture and the spare picture | `runs/layout.png` and `runs/spares.png` |
 | `make bench` | the simulator on each run of the testbench | every testbench run |
 | `make lint-settings` | `scripts/lint_settings.py` | lint of the RTL at `REG_SEGMENTS` 32, 48, 64 and 128 |
-| `make trace-compare` | `scripts/trace_compare.py` with the simulator | release 1.1 built from commit `3ea16e7` and its patch, and the launch and completion traces of all 12 bench runs compared with the sources' cycle for cycle (needs the repository's history) |
-| `make equiv-units` | `scripts/unit_equiv.py` with the synthesis and equivalence tools | each unit below the top proved equal to its release 1.1 RTL, both ways, at every parameter set of its instances (needs the repository's history) |
+| `make trace-compare` | `scripts/trace_compare.py` with the simulator | release 1.1 built from commit `3ea16e7` and its patch, and the launch and completion traces of all 12 bench runs compared with the sources' cycle for cycle (needs the repository's history). Releases 1.2 and 1.3 kept 1.1's function and ran it in `make signoff`; it serves at their commits, up to `c96065a`, and release 1.4, which changes the function, runs it no longer |
+| `make equiv-units` | `scripts/unit_equiv.py` with the synthesis and equivalence tools | each unit below the top but the front end, walker and fit engine proved equal to its release 1.3 RTL (commit `c96065a`), both ways, at every parameter set of its instances (needs the repository's history) |
 
 `make -n signoff` prints the commands of every stage, the sign-off command and
 the checks, and runs none of them.
