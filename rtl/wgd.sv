@@ -85,6 +85,7 @@ module wgd
   logic [2:0] picked_queue;
   logic release_pulse;
   logic [QUEUES-1:0] waiting_queues;
+  logic [QUEUES-1:0] ended_queues;
   logic resume_valid;
   logic [2:0] resume_queue;
   logic retry_valid;
@@ -284,7 +285,8 @@ module wgd
     .flag_needs(flag_needs),
     .flag_aborted(flag_aborted),
     .queue_parked(queue_parked),
-    .queue_starving(queue_starving)
+    .queue_starving(queue_starving),
+    .ended_queues(ended_queues)
   );
 
   // Fit engine
@@ -313,6 +315,7 @@ module wgd
     .picked_queue(picked_queue),
     .release_pulse(release_pulse),
     .waiting_queues(waiting_queues),
+    .ended_queues(ended_queues),
     .resume_valid(resume_valid),
     .resume_queue(resume_queue),
     .retry_valid(retry_valid),

@@ -26,6 +26,7 @@ module wgd_fit
   output logic [2:0] picked_queue,
   output logic release_pulse,
   output logic [QUEUES-1:0] waiting_queues,
+  input  logic [QUEUES-1:0] ended_queues,
   output logic resume_valid,
   output logic [2:0] resume_queue,
   output logic retry_valid,
@@ -580,7 +581,8 @@ module wgd_fit
 
   // Choose the next workgroup to retry
   // The candidates leave out the workgroup under test once the launch buffer had room for it,
-  // and the queue of an abort token at the head, so the choice waits for no fit result. The
+  // the queue of an abort token at the head, and the queues whose dispatch a check has ended,
+  // whose abort token is still to come, so the choice waits for no fit result. The
   // order by priority and queue number is formed from registers, and a fit to a credited core
   // decides first. A workgroup that parks in a releasing cycle with no other candidate is taken
   // from the head.
@@ -589,7 +591,8 @@ module wgd_fit
       stage_candidates[q] = slot_valid[q]
         && (slot_due[q] || release_now)
         && !(slot_tested[q] && room)
-        && !(head_valid && head.abort && (head.queue == 3'(q)));
+        && !(head_valid && head.abort && (head.queue == 3'(q)))
+        && !ended_queues[q];
     end
     for (int p = 0; p < QUEUES; p++) begin
       for (int q = 0; q < QUEUES; q++) begin

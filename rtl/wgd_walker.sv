@@ -47,7 +47,8 @@ module wgd_walker
   output logic flag_needs,
   output logic flag_aborted,
   output logic [QUEUES-1:0] queue_parked,
-  output logic [QUEUES-1:0] queue_starving
+  output logic [QUEUES-1:0] queue_starving,
+  output logic [QUEUES-1:0] ended_queues
 );
 
   // workgroup needs
@@ -281,13 +282,16 @@ module wgd_walker
     step_next = pick_after(step_wanted, 3'd7);
   end
 
-  // Take the staged packet when the load pointer names it
+  // Take the staged packet when the load pointer names it, and no re-check waits
+  // Re-checks after a configuration write share the staged packet's checker. Leaving the staged
+  // packet to a buffer read while one waits bounds the re-checks to the cycles that reads leave.
   assign stage_take = stage_valid
                       && load_pointer[stage_queue] == written_pointer[stage_queue]
                       && load_pointer[stage_queue][3:0] == stage_slot
                       && !read_pending[stage_queue]
                       && has_space[stage_queue]
-                      && !rewind_hit[stage_queue];
+                      && !rewind_hit[stage_queue]
+                      && recheck_wanted == '0;
 
   // Offer the read packet, or the one held from the cycle before
   // A read that loses the load path to the staged packet is held and offered in the next cycle,
@@ -403,11 +407,16 @@ module wgd_walker
     read_slot <= load_pointer[read_choice_index][3:0];
   end
 
-  // Choose a current dispatch to check again, when no load uses the checker
+  // Choose a dispatch to check again, when no load uses the checker
+  // A current dispatch that has failed a check or waits to close has ended its walk, so the
+  // prefetched dispatch behind it is the queue's active one and takes the check.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      recheck_wanted[q] = cur_valid[q] && !cur_checked[q];
+      recheck_wanted[q] = cur_valid[q] && (cur_bad[q] ? pre_valid[q] && !pre_checked[q] : !cur_checked[q]);
     end
+  end
+
+  always_comb begin
     recheck_choice = pick_after(recheck_wanted, 3'd7);
     recheck_now = !load_any && !rewind_valid && recheck_wanted != '0;
   end
@@ -419,7 +428,7 @@ module wgd_walker
   always_comb begin
     source_needs[0] = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      source_needs[0] = source_needs[0] | (recheck_choice[q] ? cur_walk[q].needs : '0);
+      source_needs[0] = source_needs[0] | (recheck_choice[q] ? (cur_bad[q] ? pre_dispatch[q].walk.needs : cur_walk[q].needs) : '0);
     end
     if (stage_take) begin
       source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
@@ -794,6 +803,12 @@ module wgd_walker
           retry_count[q] <= retry_count[q] + 4'd1;
         end
 
+        // record a check of the prefetched dispatch behind an ended one
+        if (recheck_hit[q] && cur_bad[q] && !finish[q]) begin
+          pre_checked[q] <= 1'b1;
+          pre_bad[q] <= pre_bad[q] || check_fail;
+        end
+
         // check every good prefetched dispatch again after a configuration write
         if (config_write) begin
           if (load_to_pre[q]) begin
@@ -829,5 +844,9 @@ module wgd_walker
 
   assign queue_parked = parked;
   assign queue_starving = starving;
+
+  // Name the queues whose current dispatch has failed a check, so that the fit engine retries none
+  // of their waiting workgroups before the abort token clears the slot
+  assign ended_queues = cur_valid & cur_bad;
 
 endmodule
