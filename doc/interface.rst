@@ -399,10 +399,12 @@ a core reset during a register access                  access repeated after the
 a completion that frees room for several parked        the one that fits the credited core first, then
 workgroups                                             by priority and queue number, one per cycle
 a register write and a flag being set in one cycle     the flag stays set
-a write that ends a dispatch whose workgroup waits     the waiting workgroup may still launch, and
-for its retry, and then a write that lets a core       it is counted, completes and closes with its
-hold it, both before the dispatch's abort token        dispatch, whose ABORTED flag stays set.
-reaches the fit engine (as during a launch stall)      Nothing else of the dispatch launches
+a write that ends a dispatch whose workgroup waits     the waiting workgroup is not retried, and
+for its retry, and a later write that lets a core      nothing more of the dispatch launches
+hold it
+a packet's last beat at an empty queue while the       the packet is read from the packet buffer, so
+checks after a ``CORE_ENABLE`` or ``CORE_TOTALS``        its first launch can come later than the
+write run, one queue a cycle                           12-cycle bound
 =====================================================  ===============================================
 
 The rows on a reused slot hold at ``REG_SEGMENTS`` 32. At other settings, and in
@@ -417,8 +419,9 @@ the run.
 
 - ``packet_latency_cycles`` counts the ``core_clk`` edges from the one that
   samples a packet's last beat at an empty queue to the one that samples its
-  first launch, with a fitting core, no work of higher priority and
-  ``launch_ready`` high. The bound is 12 and the design gives 11.
+  first launch, with a fitting core, no work of higher priority,
+  ``launch_ready`` high and no write of ``CORE_ENABLE`` or ``CORE_TOTALS``
+  whose checks are still running. The bound is 12 and the design gives 11.
 - ``free_latency_cycles`` counts the edges from the one that samples a
   completion to the one that samples the launch of a workgroup that waited for
   its resources, less the pick-to-port depth of 6. The resources are those that

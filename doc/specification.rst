@@ -216,7 +216,9 @@ dispatch to close, and the queue's next grant closes it with an abort token,
 which raises no flag, before the walk moves to the next dispatch. A dispatch
 therefore ends only with a grant, and sends exactly one last workgroup or abort
 token, and its ring slot cannot be refilled while a rewind may still reload
-it. A failed retry sends its queue, and the
+it. The walker tells the fit engine which queues' current dispatch has failed
+a check or waits to close, and the fit engine retries none of their waiting
+workgroups. A failed retry sends its queue, and the
 walker counts a retry for it. Starving queues are never held, not even by a
 starving queue of higher or equal priority, so two starving queues cannot hold
 each other once the cores drain. A parked dispatch that fails a check is let go at once, so that
@@ -224,7 +226,11 @@ its abort token reaches the fit engine, and a rewind to a current dispatch that
 a check has failed does not park its queue.
 
 After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
-queue's current dispatch again, one queue per cycle. One that no enabled core
+queue's active dispatch again, one queue per cycle. That is the current
+dispatch, or the prefetched one behind a current dispatch that has failed a
+check or waits to close. The staged packet is left to a buffer read while a
+check waits, since both use one checker, so the checks take every cycle that
+no read loads. One that no enabled core
 can hold is ended with an abort token, and the walker flags ABORTED. A failed
 check is final. A re-check of a dispatch that ends in the same cycle is void,
 and the dispatch that follows keeps its own check.
