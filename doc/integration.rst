@@ -7,9 +7,9 @@ east edge. What its ports and registers do is in the Sensillum-WGD interface,
 and how it was built in the Sensillum-WGD specification and the flow defaults
 page.
 
-The figures come from run r11, the final run, which built the block from
-commit 1be5416: its layout, the views written from it, its sign-off and the
-checks that followed.
+The figures come from run r35, the layout of release 1.4, which built the
+block from commit f17e29b: its layout, the views written from it, its
+sign-off and the checks that followed.
 
 What the chip provides and what it can rely on
 ----------------------------------------------
@@ -41,9 +41,9 @@ You can rely on these:
 - A packet's first workgroup is launched at most 12 cycles after its last beat
   arrives at an empty queue (11 measured), and resources freed by a completion
   are used at most 5 cycles after it (4 measured, 5 beside dispatch opens and
-  closes), with the measures of the Sensillum-WGD interface (run r11).
+  closes), with the measures of the Sensillum-WGD interface (run r35).
 - One launch per cycle while a core fits and ``launch_ready`` is high (1.000
-  measured in run r11).
+  measured in run r35), but for the packet buffer's bound under Known limits.
 - Packet credits return in ring order, at most one per queue per cycle, and
   completion credits one per completion, strays included.
 
@@ -54,7 +54,7 @@ The block is 270.00 by 170.37 um, long east to west, with its core 2.16 um in
 from each edge. The margin holds only pins. Signal pins are 0.4 um deep on the
 die edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Positions below are pin centres in um from the block's south-west corner
-in orientation R0, read from the LEF view of run r11.
+in orientation R0, read from the LEF view of run r35.
 
 .. list-table::
    :header-rows: 1
@@ -132,16 +132,17 @@ Clocks and port budgets
 Clock         Edge    func      shift    Uncertainty, setup   Mean insertion at
                                          and hold             SS and FF
 ============  ======  ========  =======  ===================  ===================
-``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       281.3 and 164.3 ps
-``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      84.6 and 48.3 ps
+``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       290.1 and 169.1 ps
+``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      95.8 and 54.9 ps
 ============  ======  ========  =======  ===================  ===================
 
 The two clocks are asynchronous, and the block synchronizes everything that
 crosses between them. The block was timed with the uncertainties above on every
 path, its ports included. The insertion delays are the mean clock arrival at
-the registers from the clock pin, after the ECO, in run r11. The ``core_clk``
-tree reaches 20,314 registers with 45.3 ps of skew at SS, and its port
-registers lie within 12.5 ps of the mean.
+the registers from the clock pin, after the timing ECO stage, in run r35. The
+``core_clk`` tree reaches 21,274 registers, the 288 spare flip-flops among them,
+with 32.2 ps of skew at SS, and its port registers lie within 16.4 ps of the
+mean.
 
 Every port budget counts from that mean arrival at the block's registers, not
 from the clock pin. An input budget is the part of the cycle that the chip may
@@ -179,16 +180,16 @@ your own drivers and loads.
 
 The Liberty views give this boundary timing, against the edge at the block's
 clock pin, for the smallest transitions and load, worst case of each interface
-(views of run r11). A negative setup time lets the data arrive after that edge.
+(views of run r35). A negative setup time lets the data arrive after that edge.
 
 ==========  ==================  ==================  ============  ===========
 Interface   Clock to output,    Clock to output,    Setup at SS   Hold at FF
             late at SS          early at FF
 ==========  ==================  ==================  ============  ===========
-packet      505.1 ps            224.4 ps            -61.8 ps      128.9 ps
-launch      605.1 ps            223.3 ps            214.1 ps      110.7 ps
-completion  571.2 ps            218.3 ps            -51.9 ps      128.2 ps
-register    334.8 ps            120.0 ps            51.9 ps       26.9 ps
+packet      537.4 ps            210.6 ps            -39.0 ps      128.4 ps
+launch      582.3 ps            213.4 ps            191.4 ps      122.5 ps
+completion  473.2 ps            228.3 ps            -65.1 ps      120.7 ps
+register    335.7 ps            108.5 ps            34.7 ps       34.5 ps
 ==========  ==================  ==================  ============  ===========
 
 Resets
@@ -278,16 +279,16 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2,
 straps on M5 to M7 and a mesh on M8 and M9 carry the supply, and M8 and M9 carry
 nothing else. The supply pins are the 25 ``VDD`` and 25 ``VSS`` straps on M9,
-1.2 um wide, from y 2.15 to 168.22 um in the LEF view of run r11. In
+1.2 um wide, from y 2.15 to 168.22 um in the LEF view of run r35. In
 orientation R0 the ``VSS`` straps are centred 4.01 um and the ``VDD`` straps
 6.21 um from the west edge, and both repeat every 10.8 um. Connect the chip's
 grid to every strap.
 
 The static drop limit of 2.5% per rail is the block's share. The block's
 sign-off measures it with the supply fed at the M9 straps, and the chip's drop
-to those straps adds to it. Run r11 gave 1.52% on ``VDD`` and 1.18% on
-``VSS``. The block drew 145.7 mW on the ``workload`` run at TT in run r11's
-sign-off, 124.7 mW of it in the SRAMs, whose power is what their Liberty views
+to those straps adds to it. Run r35 (release 1.4) gave 1.52% on ``VDD`` and
+1.18% on ``VSS``. The block drew 147.0 mW on the ``workload`` run at TT in
+run r35's sign-off, 124.7 mW of it in the SRAMs, whose power is what their Liberty views
 give plus the specification's added powers (1.2 mW for each 64x64 register
 file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register file).
 The SRAMs' share, and with it the drop, is therefore an estimate.
@@ -332,19 +333,19 @@ are odd in number.
 ====================================  ==========  ==========  ========
 Chains                                Clock       Flip-flops  Output
 ====================================  ==========  ==========  ========
-0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,269 each  inverted
-3, 7, 11, 15                          core_clk    1,270 each  true
+0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,311 each  inverted
+3, 7, 11, 15                          core_clk    1,312 each  true
 16                                    reg_clk     75          inverted
 ====================================  ==========  ==========  ========
 
 Every chain shifts a pattern through in as many cycles as it has flip-flops, in
-a simulation of the netlist view of run r11 (``make scan-shift``), and no chain
+a simulation of the netlist view of run r35 (``make scan-shift``), and no chain
 ends on a synchronizer's first stage.
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 144 spare tiles over its core, so that a
+The block carries 144 spare tiles over its core, so that a
 functional fix after the base layers are cut needs new metal only. Each tile
 holds two DFFHQNx1 flip-flops, one ICGx1 clock gate, a tie-low and a tie-high
 cell, and 14 gates: two AND2x2, two OR2x2, two NAND2x1, one NOR2x1, two INVx2,
@@ -422,9 +423,10 @@ Known limits
 - On a busy core, a freed run counts in full at once, but a free run that it
   merges with counts only once the core's longest-run report includes it. A
   workgroup that needs the merged run waits for that report (DR21), and in the
-  testbench's ``bound_merge`` run (run r11) it launched up to 31 cycles after
-  the completion on the register map and 39 on the shared-memory map, against
-  10 to 13 for one that fitted the freed run alone. A core with nothing left in
+  testbench's ``bound_merge`` test on the RTL of release 1.4 it launched up to
+  30 cycles after the completion on the register map and 38 on the
+  shared-memory map, against 10 to 13 for one that fitted the freed run
+  alone. A core with nothing left in
   flight gets its whole totals at once.
 
 Hand-off views
@@ -433,12 +435,8 @@ Hand-off views
 ``make views`` writes the views to ``build/pnr/views`` from the final layout
 after the timing ECO stage, each corner and each mode in a session of its own,
 and fails naming any view that is missing or empty. The views below are those
-of run r11's layout, release 1.0.
-
-Release 1.1's views came from its functional ECO on that layout (commit
-3ea16e7). Its LEF is byte for byte that of 1.0, since pins and outline were
-frozen, and its boundary arcs moved by a few picoseconds: ``launch_valid``
-leaves 247.7 ps after ``core_clk`` at FF against 246.2 ps in 1.0 (run r13).
+of run r35's layout, release 1.4. ``build/pnr/reports/view_figures.txt``
+gives their boundary figures, as the table above quotes them.
 
 .. list-table::
    :header-rows: 1
@@ -469,16 +467,16 @@ leaves 247.7 ps after ``core_clk`` at FF against 246.2 ps in 1.0 (run r13).
        arrival at SS and FF
 
 The FF view carries the fast corner's own clock to output: ``launch_valid``
-leaves 246 ps after ``core_clk`` at FF against 454 ps at SS, early arc, smallest
-transition and load (run r11).
+rises 232.0 to 259.6 ps after ``core_clk`` at FF against 420.8 to 457.1 ps at
+SS, over its two arcs at the smallest transition and load (run r35).
 
 The kit gives the SRAMs one typical timing view (0.7 V, 25 C), which serves
 every corner with a 10% derate, and no layout. These rest on those models:
 
 - The block's own setup and hold on paths into and out of the SRAMs, such as
   the allocators' record writes and the record reads of the free path, are
-  estimates. The block's sign-off covers them (+93.8 ps of setup at SS and
-  +8.25 ps of hold at FF over all paths in run r11).
+  estimates. The block's sign-off covers them (+79.5 ps of setup at SS and
+  +7.24 ps of hold at FF over all paths in run r35).
 - The SRAMs' share of the IR drop is an estimate, taken from the
   specification's powers.
 - The GDS holds the SRAMs as empty cells, so DRC and LVS of the chip see them

@@ -540,7 +540,7 @@ in them. The packet SRAMs' west channel holds the packet port's registers and
 buffers and has no blockage, so its positions count and tiles stand in it.
 
 ==================================  ==========================
-Figure (plan and run r32)           Value
+Figure (plan and run r35)           Value
 ==================================  ==========================
 Tiles                               144, 112 on the lattice
 Cells                               2,736
@@ -717,8 +717,9 @@ fixed. The netlist of the closure run r11 fills 51.5% of the core at the
 floorplan and 54.4% after the ECO.
 
 Release 1.3 adds the spare tiles, 331.7 um2, in the placement stage. Its
-final layout (run r32) fills 56.4% of the core against 1.2's 55.6%, which
-leaves 1.6 points, some 700 um2, up to the bound.
+final layout (run r32) fills 56.4% of the core against 1.2's 55.6%. The final
+layout of release 1.4 (run r35) fills 56.9%, which leaves 1.1 points, some
+490 um2, up to the bound.
 
 Timing budgets
 --------------
@@ -840,23 +841,28 @@ generated from the extraction of a routed block by taking, for each layer, the
 smallest spacing at which the pattern gives the unit capacitance fitted to that
 extraction. Where no spacing of that pattern gives the fitted value, the layer
 takes the pattern under the next signal layer above that does, and the table
-names that layer as its upper plane. In the table calibrated on run r10 this
-holds for M3 (under M5) and M5 (under M7), whose fitted capacitance lay below
-every spacing of the pattern under the next layer up. The closure run r11
-agrees with that table within 0.1% in R and 1.9% in C on M2 to M7. The table is
-the default for the next blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
+names that layer as its upper plane. In the table calibrated on runs r34 and
+r36 this holds for M5 (under M7), whose fitted capacitance lay below every
+spacing of the pattern under the next layer up. The release layout of 1.4
+(run r35) agrees with that table within 0.1% in R and within 3.5% in C on M2 to
+M7 but for M5, at -5.7%, which stands in ``signoff/pending``, because a layer's
+fit moves by up to 8% between layouts as the router shifts wire between M5, M6
+and M7. The table is the default for the next blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
 layers that the clock routes on.
 
 The route stage prices the global routes with the table's wire capacitance
-times one factor, generated from an earlier routed block, because the router's
-estimate adds capacitance of its own at each pin. On the nets of the 200 worst
-paths of run r19 the estimate read 18.8% over the extraction that sign-off's
-timing matches, while the table on the routed lengths read 5.8% over it, and
-the global route slack of those paths read 36.6 ps low on the mean. The factor
-of 0.841 calibrated there brought the gap of the next layout to 8.2 ps on the
-mean and 38.4 ps at most, inside the 4% of the period that the slack
-correlation allows (run r22). Every other stage, and the layer RC check, use
-the table itself.
+times one factor, generated from an earlier routed block, because the nets of
+the worst paths run with fewer close neighbours than the block's wires on the
+mean, and their global routes run longer than their detailed routes. On the
+nets of the 200 worst paths of run r19 the estimate read 18.8% over the
+extraction that sign-off's timing matches, and the global route slack of those
+paths read 36.6 ps low on the mean. The factor of 0.841 calibrated there
+brought the gap to 38.4 ps at most on run r22 and 38.2 ps on the release
+layout of 1.4 (run r35), inside the 4% of the period that the slack
+correlation allows. The stage's unit C therefore lies 12.9% to 20.7% under
+extraction (run r35), outside the 5% of the layer RC target. The layer RC check
+reports that stage apart and fails on it, and the miss stands in
+``signoff/pending``. Every other stage uses the table itself.
 
 Status
 ------
@@ -894,6 +900,19 @@ every project target of 1.2 but the synthesis margin, which stays at 7.6%.
 The release run r33 on the same build ended in ``SIGNOFF PASS wgd`` with 29
 checks passed, its figures equal to r32's record, and the block is released
 as 1.3 at commit c96065a.
+
+Release 1.4 mends the walker's handling of a queue's updates that meet in one
+cycle, the front end's sharing of the packet buffer (Walker and Front end
+above) and the cell list, and the layer RC check reads the global route
+stage's values too. Its whole run r35 of commit f17e29b ended in ``SIGNOFF
+PASS wgd`` with 28 checks passed. Of the project's targets it misses the
+synthesis margin, 14.0% against 15%, the layer RC of the crowding table on M5,
+-5.7% against 5%, and the layer RC of the global route stage, 12.9% to 20.7%
+under extraction; these stand in ``signoff/pending`` with their causes. The
+last two were not checked before 1.4: 1.3's layout met the table's bound and
+read 13.1% to 18.2% under on the route stage. The launch rate of dispatches of
+two and three workgroups while packets wait is 0.50 and 0.74 per cycle, which
+the integration guide states as a limit of the packet buffer's one port.
 
 Record slot generation
 ----------------------
