@@ -912,7 +912,10 @@ under extraction; these stand in ``signoff/pending`` with their causes. The
 last two were not checked before 1.4: 1.3's layout met the table's bound and
 read 13.1% to 18.2% under on the route stage. The launch rate of dispatches of
 two and three workgroups while packets wait is 0.50 and 0.74 per cycle, which
-the integration guide states as a limit of the packet buffer's one port.
+the integration guide states as a limit of the packet buffer's one port. The
+release run r37 on a rebuild of the same layout ended in ``SIGNOFF PASS wgd``
+with 29 checks passed, its figures equal to r35's record, and the block is
+released as 1.4 at commit 2cf93f9.
 
 Record slot generation
 ----------------------

@@ -6,11 +6,12 @@ mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
-``wgd``, r32, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+``wgd``, r35, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
 commit 3ea16e7. Runs r16 to r24 are release 1.2, built by the full flow, and
-runs r25 to r33 release 1.3, which adds spare cells. Run r29 was not used.
+runs r25 to r33 release 1.3, which adds spare cells, and runs r34 to r37
+release 1.4, which mends the walker and the front end. Run r29 was not used.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -418,3 +419,51 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 18,999 (sign-off)
      - `Release 1.3 <r25_release_1_3.rst>`_
+   * - r34
+     - 268cda1
+     - make layout and checks, walker and front-end repairs
+     - +57.3
+     - 0
+     - +7.5
+     - 0
+     - n/a
+     - 114,944
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.4 <r34_release_1_4.rst>`_
+   * - r35
+     - 8c5a5d9, sign-off at f17e29b
+     - whole sign-off run with --record
+     - +67.6
+     - 0
+     - +6.9
+     - 0
+     - 0 (router)
+     - 115,809
+     - 44,116 (265.68 x 166.05 um)
+     - 19,192 (sign-off)
+     - `Release 1.4 <r34_release_1_4.rst>`_
+   * - r36
+     - fe5b157 with the cell list of 563d0f2
+     - make layout and checks, release 1.3 RTL
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - n/a
+     - 114,742
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.4 <r34_release_1_4.rst>`_
+   * - r37
+     - f17e29b, sign-off at 2cf93f9
+     - release run with --release on a rebuild of r35
+     - +67.6
+     - 0
+     - +6.9
+     - 0
+     - 0 (router)
+     - 115,809
+     - 44,116 (265.68 x 166.05 um)
+     - 19,192 (sign-off)
+     - `Release 1.4 <r34_release_1_4.rst>`_

@@ -9,19 +9,25 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.3 is commit `c96065a`, signed off by the whole run r32
-of commit `4455259` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
-release run r33 of commit `c96065a`, which adds only r32's record and
-documents to those sources, on the same build (`SIGNOFF PASS wgd: 29 passed`,
-with `--release`).** Release 1.3 is release 1.2 with 144
-spare cell tiles over the core, wired so that a functional fix after the base
-layers are cut needs new metal only. Function, RTL, synthesis netlist, outline,
-macros and pins are 1.2's. One project target stays open, as in 1.2: the setup
-margin after synthesis (7.6% against 15%), which stands in `signoff/pending`
-with its cause after three attempts. No target that 1.2 met is missed (see
-below). The figures below come from run r32 unless a row says otherwise, and
-the README's figures from the commits that the tables name. The tools are
-listed in [tools/README.rst](tools/README.rst).
+**Status: release 1.4 is commit `2cf93f9`, signed off by the whole run r35
+of commit `f17e29b` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
+release run r37 of commit `2cf93f9`, which adds only r35's record and
+documents to those sources, on a rebuild of r35's layout from an empty build
+(`SIGNOFF PASS wgd: 29 passed`, with `--release`).** Release 1.4 mends the
+walker's handling of a queue's updates that meet in one cycle and the front
+end's sharing of the packet buffer, drops the cell list's cells of fractional
+drive, and has the layer RC check read the global route stage's values too.
+Four project targets stay open. Three stand in `signoff/pending` with their
+causes: the setup margin after synthesis (14.0% against 15%), the layer RC of
+the crowding table on M5 (-5.7% against 5%) and that of the global route stage
+(12.9% to 20.7% under extraction). The fourth is the launch rate of dispatches
+of two and three workgroups while packets wait (0.498 and 0.736 per cycle),
+bound by the packet buffer's one port, which the integration guide states
+under Known limits. `make signoff` therefore ends in a failure of the project
+checks, after the sign-off command's pass. The figures below come from run r35,
+equal in the release run r37, unless a row says otherwise, and the README's
+figures from the commits that the tables name. The tools are listed in
+[tools/README.rst](tools/README.rst).
 
 ### Releases
 
@@ -31,6 +37,46 @@ listed in [tools/README.rst](tools/README.rst).
 | 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
 | 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor; signed off by the whole run r23 and the release run r24 | check out the commit, then `make signoff` |
 | 1.3 | `c96065a` | 1.2 with 144 spare cell tiles over the core for metal-only fixes, their table and the scan checks that count them apart; signed off by the whole run r32 and the release run r33 | check out the commit, then `make signoff` |
+| 1.4 | `2cf93f9` | 1.3 with the walker's and front end's repairs, the cell list without fractional drives and the layer RC check of the global route stage; signed off by the whole run r35 and the release run r37 | check out the commit, then `make signoff` |
+
+### Release 1.4
+
+| Target | Specification | Measured (run r35) | Met |
+|---|---|---|---|
+| Function | the specification's walker and front end | 12 bench runs pass on RTL and netlist; each of the seven faults mended has a test that fails on release 1.3's RTL and passes; every unit below the top but the front end, walker and fit engine proved equal to its 1.3 RTL | yes |
+| Core clock, 900 MHz | setup and hold met in every mode and corner | func setup +79.5 ps at SS, hold +7.24 ps at FF; shift setup +852.5 ps at SS; 39 of 39 slack items pass | yes |
+| Packet to first launch | at most 12 cycles | 11, while no configuration write's checks hold a staged packet (interface, Packet port) | yes |
+| Completion to free | at most 5 cycles | 4 in the sign-off's bench figure; 5 in `open_close` on the project's simulator | yes |
+| Launch rate | 1.0 per cycle whenever a core fits | 1.000 on grids and on dispatches of four workgroups with packets waiting; 0.498 and 0.736 on dispatches of two and three workgroups with packets waiting, bound by the packet buffer's one port (`backlog_rate`) | no, for dispatches of two and three workgroups while packets wait |
+| Packet port | `pkt_ready` never low two cycles in a row while a beat of a queue with a credit waits | held in every bench run by the packet model's check, and driven hard by `port_open` | yes |
+| Stage margins at SS | 15%, 10%, 6%, 3% | 14.0%, 11.4%, 8.3%, 6.7% | synthesis no |
+| Layer RC, M2 to M7 | within 5% of extraction | crowding table: R within 0.1%, C within 3.5% but M5 at -5.7%; global route stage: C 12.9% to 20.7% under (M5) | no |
+| Slack, 200 worst paths | global route within 4% of sign-off | 38.2 ps (3.4%) at most, mean 8.7 ps | yes |
+| Final utilization | at most 58% | 56.9% | yes |
+| Clock trees | core_clk at SS: insertion 330 ps, skew 55 ps, port skew 25 ps | 290.1 ps, 32.2 ps, 16.4 ps | yes |
+| Static IR drop | 2.5% per rail | 1.52% on VDD, 1.18% on VSS | yes |
+| SLVT share | at most 28% | 5.4% | yes |
+| Spare reach and budget | as in 1.3 | 144 tiles, 2,736 cells, each kind equal to the plan; nearest spare at most 15.1 um; at least 56 gates and 8 flip-flops within 30 um | yes |
+| Scan | 17 chains, shift through every one; every functional flip-flop on a chain and clock gate on `scan_en` | 17 of 17 shift; 21,055 functional flip-flops on the chains, 2,602 and 144 spare clock gates on `scan_en`, 288 spare flip-flops off the chains | yes |
+| Unknown control outputs after reset | none | none on RTL or netlist | yes |
+| `reg_ack` at a reset | low at the first `reg_clk` edge after either reset pin falls | checked at that edge at the bench's core and register port resets | yes |
+| Mutants, coverage | the lock's thresholds; 90% of lines and branches | 27 of 30 and 18 of 20 control mutants; 99.8% and 99.8% | yes |
+| DRC, LVS | clean | DRC and LVS pass | yes |
+| Lint at `REG_SEGMENTS` 32, 48, 64, 128 | clean | clean | yes |
+
+Against release 1.3, the layer RC target that 1.3 met is missed: the crowding
+table, recalibrated on runs r34 and r36 after the table of 1.3 missed on both
+(M6 -5.3% and -8.1%), reads -5.7% on M5 of the release layout, as a layer's fit
+moves by up to 8% between layouts as the router shifts wire between M5, M6 and
+M7. The global route stage's layer RC was not checked before 1.4, and read
+13.1% to 18.2% under on 1.3's layout; its cause is the capacitance factor, which
+the slack correlation needs ([doc/flow.rst](doc/flow.rst)). The launch rate
+with packets waiting was not measured before 1.4. The synthesis margin reads
+14.0% against 7.6%, and setup at SS +79.5 ps against +52.7 ps. The
+testbench's tests, the faults, their mends and what is left unchecked are in
+[runs/r34_release_1_4.rst](runs/r34_release_1_4.rst). The release run r37
+rebuilt the layout from an empty build at the pinned thread counts and read
+every stage figure of r35 again, to the last digit.
 
 ### Release 1.3
 
