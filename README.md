@@ -9,35 +9,30 @@ ASAP7 at 900 MHz, with 20 SRAM macros, placed eight times on the chip.
 
 ![Layout of the block](runs/layout.png)
 
-**Status: release 1.4 is commit `2cf93f9`, signed off by the whole run r35
-of commit `f17e29b` (`SIGNOFF PASS wgd: 28 passed`, with `--record`) and the
-release run r37 of commit `2cf93f9`, which adds only r35's record and
-documents to those sources, on a rebuild of r35's layout from an empty build
-(`SIGNOFF PASS wgd: 29 passed`, with `--release`).** Release 1.4 mends the
-walker's handling of a queue's updates that meet in one cycle and the front
-end's sharing of the packet buffer, drops the cell list's cells of fractional
-drive, and has the layer RC check read the global route stage's values too.
-Four project targets stay open. Three stand in `signoff/pending` with their
-causes: the setup margin after synthesis (14.0% against 15%), the layer RC of
-the crowding table on M5 (-5.7% against 5%) and that of the global route stage
-(12.9% to 20.7% under extraction). The fourth is the launch rate of dispatches
-of two and three workgroups while packets wait (0.498 and 0.736 per cycle),
-bound by the packet buffer's one port, which the integration guide states
-under Known limits. `make signoff` therefore ends in a failure of the project
-checks, after the sign-off command's pass. The figures below come from run r35,
-equal in the release run r37, unless a row says otherwise, and the README's
-figures from the commits that the tables name. The tools are listed in
+**Status: release 1.4, commit `2cf93f9`, is not signed off: four project
+targets are open.** The sign-off command passes on it: `SIGNOFF PASS wgd: 28
+passed` in the whole run r35 of commit `f17e29b` (`--record`), and `SIGNOFF
+PASS wgd: 29 passed` in the release run r37 of `2cf93f9` (`--release`), a
+rebuild of r35's layout from an empty build. The open targets are the setup
+margin after synthesis (14.0% against 15%), the layer RC of the crowding table
+on M5 (-5.7% against 5%), the layer RC of the global route stage (12.9% to
+20.7% under extraction), and the launch rate of dispatches of two and three
+workgroups while packets wait (0.498 and 0.736 per cycle against 1.0). The
+first three stand in `signoff/pending`, so `make signoff` ends in a failure of
+the project checks. The figures below come from run r35, equal in the release
+run r37, unless a row says otherwise, and the README's figures from the commits
+that the tables name. The tools are listed in
 [tools/README.rst](tools/README.rst).
 
 ### Releases
 
-| Release | Commit | Contents | Rebuild and sign-off |
-|---|---|---|---|
-| 1.0 | `402557c` | the block as specified, signed off by the closure run r11 and the release run r12 | check out the commit, then `make signoff` |
-| 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database and signed off by runs r13 to r15 | check out the commit, then `make signoff`, which rebuilds and signs off 1.0 and then the ECO |
-| 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor; signed off by the whole run r23 and the release run r24 | check out the commit, then `make signoff` |
-| 1.3 | `c96065a` | 1.2 with 144 spare cell tiles over the core for metal-only fixes, their table and the scan checks that count them apart; signed off by the whole run r32 and the release run r33 | check out the commit, then `make signoff` |
-| 1.4 | `2cf93f9` | 1.3 with the walker's and front end's repairs, the cell list without fractional drives and the layer RC check of the global route stage; signed off by the whole run r35 and the release run r37 | check out the commit, then `make signoff` |
+| Release | Commit | Contents | Sign-off command | Signed off | Rebuild |
+|---|---|---|---|---|---|
+| 1.0 | `402557c` | the block as specified | SIGNOFF PASS in the closure run r11 and the release run r12 | no: synthesis margin | check out the commit, then `make signoff` |
+| 1.1 | `3ea16e7` | 1.0 with a generation bit on each record slot, built as a functional ECO on 1.0's routed database | SIGNOFF PASS in runs r13 to r15 | no: synthesis margin | check out the commit, then `make signoff`, which rebuilds 1.0, runs the sign-off command on it, and then builds the ECO |
+| 1.2 | `593662a` | 1.1's function built by the full flow, synthesis with its margin held in hand, the crowding table of two 1.2 layouts, the global route estimate's capacitance factor | SIGNOFF PASS in the whole run r23 and the release run r24 | no: synthesis margin | check out the commit, then `make signoff` |
+| 1.3 | `c96065a` | 1.2 with 144 spare cell tiles over the core for metal-only fixes, their table and the scan checks that count them apart | SIGNOFF PASS in the whole run r32 and the release run r33 | no: synthesis margin | check out the commit, then `make signoff` |
+| 1.4 | `2cf93f9` | 1.3 with the walker's and front end's repairs, the cell list without fractional drives and the layer RC check of the global route stage | SIGNOFF PASS in the whole run r35 and the release run r37 | no: four targets | check out the commit, then `make signoff` |
 
 ### Release 1.4
 
@@ -120,7 +115,7 @@ The placement stage inserts the tiles after global placement, which keeps
 1.2's placement. The route estimate's factor, calibrated on run r19, had its
 first independent test on run r31, the same sources with the tiles fixed
 before global placement, whose placement differs from r19's: 2.3% of the
-period, met. The first layout signed off with the tiles placed first, run r28,
+period, met. The first layout run through the sign-off command with the tiles placed first, run r28,
 failed the layer RC check on M6 (-5.6%), which follows the wire that the router
 puts on M7 (see runs/). Setup at SS reads +52.7 ps against 1.2's +82.8 ps and
 stays met.
