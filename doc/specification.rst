@@ -133,22 +133,22 @@ The front end registers every packet input beside its pin. It assembles the two
 beats of a packet in a staging register, checks framing, and writes every beat
 into the packet buffer at address ``{queue, ring slot, beat}``. The buffer is two
 ``fakeram_256x64`` macros, ``u_packet_low`` for bits 63:0 and ``u_packet_high``
-for bits 127:64, sharing one address. A read for the walker takes two cycles and
-goes ahead of the beats, which wait in a write queue of two. A read may start
-only when the write queue will hold at most one beat after the next cycle, and
-``pkt_ready`` is low in exactly one of the cycle that starts the read and the
-one after it, so the read's two cycles admit one beat and the queue never
-overflows. ``pkt_ready`` also falls for a cycle while a read waits for the queue
-to drain, and it is never low for two cycles in a row. While reads wait, the
-buffer therefore serves one read and two beat writes every four cycles.
+for bits 127:64, sharing one address. A read for the walker takes the buffer
+for two cycles, beat 0 in the cycle that the walker requests it and beat 1 in
+the next, and goes ahead of the beats, which wait in a write queue of two. A
+read starts when the queue can hold every beat that may arrive in those two
+cycles: the beats that it holds, the beat in the input register, and one more
+while ``pkt_ready`` is high come to at most two. A requested read that cannot
+start lowers ``pkt_ready`` for the next cycle, so that the queue drains, and
+``pkt_ready`` is lowered only from high, so it is never low for two cycles in a
+row. The buffer is idle only in a cycle with no beat to write and no read
+requested. A requested read starts within four cycles, and while reads wait
+the buffer serves one read and two beat writes every four cycles.
 
-The walker requests a read for each queue in turn, moving on every cycle
-whether the read is taken or not. The front end takes each queue's read once
-per round and refuses a queue that it has served in the current round. A round
-ends when the requests wrap to a lower or equal queue and no request of a queue
-still owed a read was refused since the previous wrap. A queue that keeps
-wanting a read is taken after at most 14 reads of other queues, within 181
-cycles.
+The walker requests one read at a time, round-robin from the queue that was
+read last, and the turn passes only when a read starts. A queue that keeps
+wanting a read is therefore read after at most one read of each other queue,
+and within 32 cycles of wanting it or of the last rewind.
 
 For each queue it keeps the ring's write slot, its oldest slot and the number of
 packets held. A packet is placed in the ring only when it is well formed. A
@@ -226,11 +226,13 @@ its abort token reaches the fit engine, and a rewind to a current dispatch that
 a check has failed does not park its queue.
 
 After a write of ``CORE_ENABLE`` or ``CORE_TOTALS``, the walker checks each
-queue's active dispatch again, one queue per cycle. That is the current
-dispatch, or the prefetched one behind a current dispatch that has failed a
-check or waits to close. The staged packet is left to a buffer read while a
-check waits, since both use one checker, so the checks take every cycle that
-no read loads. One that no enabled core
+queue's active dispatch again, one queue per cycle in every cycle but a
+rewind's, on a checker of its own beside those of the staged and the read
+packet. The active dispatch is the current one, or the prefetched one behind a
+current dispatch that has failed a check or waits to close. The registers take
+the write at the edge that raises the configuration write, so a dispatch that
+is loaded or checked in that cycle is checked against the new values and is
+not checked again. One that no enabled core
 can hold is ended with an abort token, and the walker flags ABORTED. A failed
 check is final. A re-check of a dispatch that ends in the same cycle is void,
 and the dispatch that follows keeps its own check.

@@ -61,7 +61,7 @@ module wgd
   logic read_request;
   logic [2:0] read_queue;
   logic [3:0] read_slot;
-  logic read_busy;
+  logic read_ready;
   logic read_valid;
   logic [2:0] read_queue_out;
   logic [3:0] read_slot_out;
@@ -225,7 +225,7 @@ module wgd
     .read_request(read_request),
     .read_queue(read_queue),
     .read_slot(read_slot),
-    .read_busy(read_busy),
+    .read_ready(read_ready),
     .read_valid(read_valid),
     .read_queue_out(read_queue_out),
     .read_slot_out(read_slot_out),
@@ -257,7 +257,7 @@ module wgd
     .read_request(read_request),
     .read_queue(read_queue),
     .read_slot(read_slot),
-    .read_busy(read_busy),
+    .read_ready(read_ready),
     .read_valid(read_valid),
     .read_queue_out(read_queue_out),
     .read_slot_out(read_slot_out),

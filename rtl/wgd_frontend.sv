@@ -17,7 +17,7 @@ module wgd_frontend
   input  logic read_request,
   input  logic [2:0] read_queue,
   input  logic [3:0] read_slot,
-  output logic read_busy,
+  output logic read_ready,
   output logic read_valid,
   output logic [2:0] read_queue_out,
   output logic [3:0] read_slot_out,
@@ -89,8 +89,8 @@ module wgd_frontend
   logic write_now;
   logic [7:0] write_address;
   logic [127:0] write_data;
-  logic read_accept;
-  logic read_phase0;
+  logic read_room;
+  logic read_start;
   logic read_phase1;
   logic read_phase2;
   logic read_cycle;
@@ -99,18 +99,7 @@ module wgd_frontend
   logic buffer_enable;
   logic [7:0] buffer_address;
   logic [127:0] buffer_out;
-  logic [2:0] ready_sum;
-  logic ready_drain;
-  logic [2:0] ready_worst;
   logic ready_lower;
-  logic [QUEUES-1:0] read_open;
-  logic [QUEUES-1:0] read_served;
-  logic [QUEUES-1:0] served_next;
-  logic read_refused;
-  logic read_wrap;
-  logic round_end;
-  logic read_owed;
-  logic [2:0] request_last;
   logic [QUEUES-1:0] ring_credit;
   logic [QUEUES-1:0] pending_credit;
   logic [QUEUES-1:0][RING-1:0] done_set;
@@ -260,13 +249,17 @@ module wgd_frontend
   end
 
   // Share the buffer between the write queue and reads
-  // The worst count is what the queue can hold after the next cycle. A read may start then only while
-  // it is at most 1, because ready is low in exactly one of the cycle that starts a read and the one
-  // after, so the read's two cycles admit one beat. Ready is never low for two cycles in a row.
-  assign ready_sum = {1'b0, fifo_count_next} + {2'b00, pkt_ready};
-  assign ready_drain = !(read_accept || read_phase0) && ready_sum != 3'd0;
-  assign ready_worst = ready_sum - {2'b00, ready_drain};
-  assign ready_lower = pkt_ready && (read_accept || (read_request && ready_worst >= 3'd2));
+  // A read takes the buffer for two cycles, ahead of the write queue, from the cycle that the walker
+  // requests it. It starts only when the queue can hold every beat that may arrive in those two
+  // cycles: the beats that it holds, the beat in the input register, and one more while pkt_ready
+  // is high. The input register's beat counts even when framing drops it, so the room depends on
+  // registers alone. A requested read that cannot start lowers pkt_ready for the next cycle, so the
+  // queue drains. Ready is lowered only from high, so it is never low for two cycles in a row, and
+  // a requested read starts within four cycles.
+  assign read_room = {1'b0, fifo_count} + {2'b00, in_valid} + {2'b00, pkt_ready} <= 3'd2;
+  assign read_ready = read_room && !read_phase1 && !reset;
+  assign read_start = read_request && read_ready;
+  assign ready_lower = pkt_ready && read_request && !read_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -276,57 +269,41 @@ module wgd_frontend
     end
   end
 
-  // Take each queue's read once per round
-  // The walker moves its request on every cycle, taken or not, so the cycles that can take a read
-  // could keep meeting the same queues. A round ends at the request's wrap to a lower or equal queue
-  // if no request of a queue still owed a read was refused since the previous wrap.
-  assign read_wrap = read_request && read_queue <= request_last;
-  assign round_end = read_wrap && !read_refused;
-  assign read_owed = round_end || !read_served[read_queue];
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      served_next[q] = (read_served[q] && !round_end) || (read_accept && read_queue == 3'(q));
-    end
-  end
+  // Check that a read held requested starts within four cycles
+  logic [1:0] refused_cycles;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_open <= '0;
-      read_served <= '0;
-      read_refused <= 1'b0;
-      request_last <= 3'd0;
+    if (reset || !read_request || read_start) begin
+      refused_cycles <= 2'd0;
     end else begin
-      read_open <= ~served_next & {QUEUES{!read_accept && ready_worst <= 3'd1}};
-      read_served <= served_next;
-      read_refused <= (read_refused && !read_wrap) || (read_request && !read_accept && read_owed);
-      if (read_request) begin
-        request_last <= read_queue;
-      end
+      refused_cycles <= refused_cycles + 2'd1;
     end
   end
 
-  // Accept a buffer read and read beat 0 then beat 1
-  assign read_accept = read_request && read_open[read_queue] && !reset;
-  assign read_busy = !read_open[read_queue];
-  assign read_cycle = read_phase0 || read_phase1;
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(read_request && !read_start && refused_cycles == 2'd3))
+        else $error("wgd_frontend: a requested read has not started in four cycles");
+    end
+  end
+
+  // Read beat 0 in the cycle that starts the read, then beat 1
+  assign read_cycle = read_start || read_phase1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_phase0 <= 1'b0;
       read_phase1 <= 1'b0;
       read_phase2 <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_phase0 <= read_accept;
-      read_phase1 <= read_phase0;
+      read_phase1 <= read_start;
       read_phase2 <= read_phase1;
       read_valid <= read_phase2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_accept) begin
+    if (read_start) begin
       read_queue_held <= read_queue;
       read_slot_held <= read_slot;
     end
@@ -334,7 +311,15 @@ module wgd_frontend
 
   // Drive the buffer
   assign buffer_enable = read_cycle || write_now;
-  assign buffer_address = read_cycle ? {read_queue_held, read_slot_held, read_phase1} : write_address;
+  always_comb begin
+    if (read_start) begin
+      buffer_address = {read_queue, read_slot, 1'b0};
+    end else if (read_phase1) begin
+      buffer_address = {read_queue_held, read_slot_held, 1'b1};
+    end else begin
+      buffer_address = write_address;
+    end
+  end
 
   wgd_sram_256x64 u_packet_low (
     .clk(clk),

@@ -19,7 +19,7 @@ module wgd_walker
   output logic read_request,
   output logic [2:0] read_queue,
   output logic [3:0] read_slot,
-  input  logic read_busy,
+  input  logic read_ready,
   input  logic read_valid,
   input  logic [2:0] read_queue_out,
   input  logic [3:0] read_slot_out,
@@ -116,6 +116,7 @@ module wgd_walker
   logic step_any;
   logic ready_seen;
   logic [2:0] grant_last;
+  logic request_valid;
   logic [2:0] read_last;
 
   // feedback
@@ -158,6 +159,8 @@ module wgd_walker
   // reads
   logic request_ok;
   logic read_accept;
+  logic [QUEUES-1:0] read_taken;
+  logic [2:0] read_turn;
   logic [QUEUES-1:0] read_wanted;
   logic [QUEUES-1:0] read_choice;
   logic [2:0] read_choice_index;
@@ -168,11 +171,12 @@ module wgd_walker
   logic recheck_now;
   logic stage_zero;
   logic read_zero;
-  needs_t [1:0] source_needs;
-  logic [1:0] source_range;
-  logic [1:0][CORES-1:0] source_core;
-  logic [1:0] source_fail;
+  needs_t [2:0] source_needs;
+  logic [2:0] source_range;
+  logic [2:0][CORES-1:0] source_core;
+  logic [2:0] source_fail;
   logic check_fail;
+  logic recheck_fail;
 
   // arbitration and walk
   logic [QUEUES-1:0] held;
@@ -282,16 +286,13 @@ module wgd_walker
     step_next = pick_after(step_wanted, 3'd7);
   end
 
-  // Take the staged packet when the load pointer names it, and no re-check waits
-  // Re-checks after a configuration write share the staged packet's checker. Leaving the staged
-  // packet to a buffer read while one waits bounds the re-checks to the cycles that reads leave.
+  // Take the staged packet when the load pointer names it
   assign stage_take = stage_valid
                       && load_pointer[stage_queue] == written_pointer[stage_queue]
                       && load_pointer[stage_queue][3:0] == stage_slot
                       && !read_pending[stage_queue]
                       && has_space[stage_queue]
-                      && !rewind_hit[stage_queue]
-                      && recheck_wanted == '0;
+                      && !rewind_hit[stage_queue];
 
   // Offer the read packet, or the one held from the cycle before
   // A read that loses the load path to the staged packet is held and offered in the next cycle,
@@ -369,35 +370,83 @@ module wgd_walker
     end
   end
 
-  // Check the registered read request against the current state
+  // Present the registered read request while it still holds for the current state
+  // Only a rewind of its queue can void a request made in the cycle before, since the request's
+  // queue loads nothing in between: a staged packet is taken only when the ring holds no other
+  // packet for the walker, and a read is loaded only while it is pending.
   assign request_ok = read_pending[read_queue] == 1'b0
                       && load_pointer[read_queue][3:0] == read_slot
                       && load_pointer[read_queue] != written_pointer[read_queue]
                       && has_space[read_queue]
                       && !rewind_hit[read_queue];
-  assign read_accept = read_request && !read_busy && request_ok;
+  assign read_request = request_valid && request_ok;
+  assign read_accept = read_request && read_ready;
 
-  // Request the next buffer read
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(request_valid && !request_ok && !rewind_hit[read_queue]))
+        else $error("wgd_walker: a read request was voided without a rewind of its queue");
+    end
+  end
+
+  // Request the next buffer read, round-robin from the queue that was read last
+  // The turn passes only when a read starts, so a queue that keeps wanting a read is read after at
+  // most one read of each other queue.
   always_comb begin
+    read_taken = '0;
+    read_taken[read_queue] = read_accept;
+    read_turn = read_accept ? read_queue : read_last;
     for (int q = 0; q < QUEUES; q++) begin
       read_wanted[q] = has_space[q]
                        && load_pointer[q] != written_pointer[q]
                        && !read_pending[q]
                        && !rewind_hit[q]
-                       && !(read_request && !read_busy && read_queue == 3'(q));
+                       && !read_taken[q];
     end
-    read_choice = pick_after(read_wanted, read_last);
+    read_choice = pick_after(read_wanted, read_turn);
     read_choice_index = encode(read_choice);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_request <= 1'b0;
-      read_last <= 3'd0;
+      request_valid <= 1'b0;
+      read_last <= 3'd7;
     end else begin
-      read_request <= read_wanted != '0;
-      if (read_wanted != '0) begin
-        read_last <= read_choice_index;
+      request_valid <= read_wanted != '0;
+      read_last <= read_turn;
+    end
+  end
+
+  // Check the bound on a wanting queue's wait: at most seven reads of other queues, and at most 32
+  // cycles since it began to want the read or since the last rewind, as a read starts within four
+  // cycles of a request (front end)
+  logic [QUEUES-1:0][3:0] wait_reads;
+  logic [QUEUES-1:0][5:0] wait_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_reads <= '0;
+      wait_cycles <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (!read_wanted[q]) begin
+          wait_reads[q] <= '0;
+          wait_cycles[q] <= '0;
+        end else begin
+          wait_reads[q] <= wait_reads[q] + 4'(read_accept);
+          wait_cycles[q] <= rewind_valid ? 6'd0 : wait_cycles[q] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (!(read_wanted[q] && wait_reads[q] + 4'(read_accept) > 4'd7))
+          else $error("wgd_walker: queue %0d waits for an eighth read of other queues", q);
+        assert (!(read_wanted[q] && wait_cycles[q] == 6'd32))
+          else $error("wgd_walker: queue %0d has wanted a read for 32 cycles", q);
       end
     end
   end
@@ -407,7 +456,7 @@ module wgd_walker
     read_slot <= load_pointer[read_choice_index][3:0];
   end
 
-  // Choose a dispatch to check again, when no load uses the checker
+  // Choose a dispatch to check again, one queue per cycle but in a rewind cycle
   // A current dispatch that has failed a check or waits to close has ended its walk, so the
   // prefetched dispatch behind it is the queue's active one and takes the check.
   always_comb begin
@@ -418,23 +467,21 @@ module wgd_walker
 
   always_comb begin
     recheck_choice = pick_after(recheck_wanted, 3'd7);
-    recheck_now = !load_any && !rewind_valid && recheck_wanted != '0;
+    recheck_now = !rewind_valid && recheck_wanted != '0;
   end
 
   // Check needs against the ranges and the totals of every enabled core
-  // The packet read from the buffer has a checker of its own, beside the one for the staged
-  // packet or the recheck, so that the late read data and the choice of the load path only
-  // select a result.
+  // The staged packet, the packet read from the buffer and the re-check each have a checker, so
+  // that the late read data and the choice of the load path only select a result, and a re-check
+  // never waits for a load.
   always_comb begin
-    source_needs[0] = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      source_needs[0] = source_needs[0] | (recheck_choice[q] ? (cur_bad[q] ? pre_dispatch[q].walk.needs : cur_walk[q].needs) : '0);
-    end
-    if (stage_take) begin
-      source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
-    end
+    source_needs[0] = {stage_packet.reg_need, stage_packet.shm_need, stage_packet.waves, stage_packet.barrier};
     source_needs[1] = {fetched_packet.reg_need, fetched_packet.shm_need, fetched_packet.waves, fetched_packet.barrier};
-    for (int s = 0; s < 2; s++) begin
+    source_needs[2] = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      source_needs[2] = source_needs[2] | (recheck_choice[q] ? (cur_bad[q] ? pre_dispatch[q].walk.needs : cur_walk[q].needs) : '0);
+    end
+    for (int s = 0; s < 3; s++) begin
       source_range[s] = source_needs[s].reg_need != 8'd0
                         && source_needs[s].reg_need <= REG_LIMIT
                         && source_needs[s].shm_need <= SHM_LIMIT
@@ -451,18 +498,13 @@ module wgd_walker
     end
   end
 
-  always_comb begin
-    if (read_take) begin
-      check_fail = source_fail[1] || read_zero;
-    end else begin
-      check_fail = source_fail[0] || (stage_take && stage_zero);
-    end
-  end
+  assign check_fail = read_take ? source_fail[1] || read_zero : source_fail[0] || stage_zero;
+  assign recheck_fail = source_fail[2];
 
   // Find the checks that fail a current dispatch
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      check_bad[q] = check_fail && (load_to_cur[q] || recheck_kept[q]);
+      check_bad[q] = (check_fail && load_to_cur[q]) || (recheck_fail && recheck_kept[q]);
     end
   end
 
@@ -659,7 +701,8 @@ module wgd_walker
   // Apply a check to the dispatch that stays current, and keep a failed check
   // A check of a dispatch that ends or closes in the same cycle is void, so that it neither marks
   // the dispatch that advances nor flags ABORTED. A configuration write then marks every good
-  // dispatch for another check, including one that this cycle loads or checks.
+  // dispatch for another check but one that this cycle loads or checks, since the registers take
+  // the write at the edge that raises config_write and this cycle's checks read the new values.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       recheck_hit[q] = recheck_now && recheck_choice[q];
@@ -675,13 +718,13 @@ module wgd_walker
         cur_bad_next[q] = 1'b1;
         cur_checked_next[q] = 1'b1;
       end else if (recheck_kept[q]) begin
-        cur_bad_next[q] = cur_bad[q] || check_fail;
+        cur_bad_next[q] = cur_bad[q] || recheck_fail;
         cur_checked_next[q] = 1'b1;
       end else begin
         cur_bad_next[q] = cur_bad[q];
         cur_checked_next[q] = cur_checked[q];
       end
-      if (config_write) begin
+      if (config_write && !load_to_cur[q] && !recheck_kept[q]) begin
         cur_checked_next[q] = cur_checked_next[q] && cur_bad_next[q];
       end
     end
@@ -806,16 +849,13 @@ module wgd_walker
         // record a check of the prefetched dispatch behind an ended one
         if (recheck_hit[q] && cur_bad[q] && !finish[q]) begin
           pre_checked[q] <= 1'b1;
-          pre_bad[q] <= pre_bad[q] || check_fail;
+          pre_bad[q] <= pre_bad[q] || recheck_fail;
         end
 
-        // check every good prefetched dispatch again after a configuration write
-        if (config_write) begin
-          if (load_to_pre[q]) begin
-            pre_checked[q] <= check_fail;
-          end else begin
-            pre_checked[q] <= pre_checked[q] && pre_bad[q];
-          end
+        // check every good prefetched dispatch again after a configuration write, but one that this
+        // cycle loads or checks
+        if (config_write && !load_to_pre[q] && !(recheck_hit[q] && cur_bad[q] && !finish[q])) begin
+          pre_checked[q] <= pre_checked[q] && pre_bad[q];
         end
       end
     end
@@ -832,7 +872,7 @@ module wgd_walker
       open_valid <= load_any && !load_restore;
       flag_grid <= load_any && !load_restore && load_zero;
       flag_needs <= load_any && !load_restore && !load_zero && check_fail;
-      flag_aborted <= (load_restore || (recheck_now && !recheck_void)) && check_fail;
+      flag_aborted <= (load_restore && check_fail) || (recheck_now && !recheck_void && recheck_fail);
     end
   end
 
