@@ -133,17 +133,18 @@ The front end registers every packet input beside its pin. It assembles the two
 beats of a packet in a staging register, checks framing, and writes every beat
 into the packet buffer at address ``{queue, ring slot, beat}``. The buffer is two
 ``fakeram_256x64`` macros, ``u_packet_low`` for bits 63:0 and ``u_packet_high``
-for bits 127:64, sharing one address. A read for the walker takes the buffer
-for two cycles, beat 0 in the cycle that the walker requests it and beat 1 in
-the next, and goes ahead of the beats, which wait in a write queue of two. A
-read starts when the queue can hold every beat that may arrive in those two
-cycles: the beats that it holds, the beat in the input register, and one more
-while ``pkt_ready`` is high come to at most two. A requested read that cannot
-start lowers ``pkt_ready`` for the next cycle, so that the queue drains, and
-``pkt_ready`` is lowered only from high, so it is never low for two cycles in a
-row. The buffer is idle only in a cycle with no beat to write and no read
-requested. A requested read starts within four cycles, and while reads wait
-the buffer serves one read and two beat writes every four cycles.
+for bits 127:64, sharing one address. A beat is written in the cycle that it
+reaches the input register unless a read has the buffer. A read for the walker takes the buffer for two
+cycles, beat 0 in the cycle that the walker requests it and beat 1 in the next,
+and starts only in a cycle with no beat to write. A beat that arrives in the
+read's second cycle waits one cycle in a hold register, so every beat is
+written at most one cycle after it reaches the input register, and a packet is
+staged at most one cycle late. A requested read lowers ``pkt_ready`` for the
+next cycle, whether it starts or not, and ``pkt_ready`` is lowered only from
+high, so it is never low for two cycles in a row. The buffer is idle only in a
+cycle with no beat to write and no read requested. A requested read starts
+within four cycles, and while reads wait the buffer serves one read and two
+beat writes every four cycles.
 
 The walker requests one read at a time, round-robin from the queue that was
 read last, and the turn passes only when a read starts. A queue that keeps

@@ -77,19 +77,13 @@ module wgd_frontend
   logic pending_add;
   logic [2:0] pending_queue;
   logic [7:0] in_address;
-  logic [1:0] fifo_count;
-  logic [1:0] fifo_count_next;
-  logic fifo_head;
-  logic fifo_tail;
-  logic fifo_busy;
-  logic fifo_push;
-  logic fifo_pop;
-  logic [1:0][7:0] fifo_address;
-  logic [1:0][127:0] fifo_data;
+  logic beat_held;
+  logic hold_push;
+  logic [7:0] held_address;
+  logic [127:0] held_data;
   logic write_now;
   logic [7:0] write_address;
   logic [127:0] write_data;
-  logic read_room;
   logic read_start;
   logic read_phase1;
   logic read_phase2;
@@ -219,47 +213,39 @@ module wgd_frontend
     end
   end
 
-  // Write the buffer from the queue head, or straight from the input register
-  assign fifo_busy = fifo_count != 2'd0;
-  assign write_now = !read_cycle && (fifo_busy || in_write);
-  assign write_address = fifo_busy ? fifo_address[fifo_head] : in_address;
-  assign write_data = fifo_busy ? fifo_data[fifo_head] : in_data;
-  assign fifo_push = in_write && (read_cycle || fifo_busy);
-  assign fifo_pop = fifo_busy && !read_cycle;
-  assign fifo_tail = fifo_head ^ fifo_count[0];
-  assign fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+  // Share the buffer between beat writes and reads
+  // A beat is written from the input register in its own cycle, or from the hold register in the
+  // next cycle when a read had the buffer. A read takes the buffer for two cycles, beat 0 in the
+  // cycle that the walker requests it and beat 1 in the next, and starts only in a cycle with no
+  // beat to write. No beat arrives in the read's first cycle and the hold register is free then, so
+  // the one beat that can arrive in its second cycle waits there for one cycle, and every beat is
+  // written at most one cycle after it reaches the input register. A requested read lowers
+  // pkt_ready for the next cycle, whether it starts or not, so beats arrive at most every other
+  // cycle while reads are requested and a requested read starts within four cycles. Ready is
+  // lowered only from high, so it is never low for two cycles in a row.
+  assign read_ready = !read_phase1 && !beat_held && !in_write && !reset;
+  assign read_start = read_request && read_ready;
+  assign read_cycle = read_start || read_phase1;
+  assign write_now = !read_cycle && (beat_held || in_write);
+  assign write_address = beat_held ? held_address : in_address;
+  assign write_data = beat_held ? held_data : in_data;
+  assign hold_push = in_write && (read_cycle || beat_held);
+  assign ready_lower = pkt_ready && read_request;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_count <= 2'd0;
-      fifo_head <= 1'b0;
+      beat_held <= 1'b0;
     end else begin
-      fifo_count <= fifo_count_next;
-      fifo_head <= fifo_head ^ fifo_pop;
+      beat_held <= hold_push;
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_fifo
-    always_ff @(posedge clk) begin
-      if (fifo_push && fifo_tail == 1'(entry)) begin
-        fifo_address[entry] <= in_address;
-        fifo_data[entry] <= in_data;
-      end
+  always_ff @(posedge clk) begin
+    if (hold_push) begin
+      held_address <= in_address;
+      held_data <= in_data;
     end
   end
-
-  // Share the buffer between the write queue and reads
-  // A read takes the buffer for two cycles, ahead of the write queue, from the cycle that the walker
-  // requests it. It starts only when the queue can hold every beat that may arrive in those two
-  // cycles: the beats that it holds, the beat in the input register, and one more while pkt_ready
-  // is high. The input register's beat counts even when framing drops it, so the room depends on
-  // registers alone. A requested read that cannot start lowers pkt_ready for the next cycle, so the
-  // queue drains. Ready is lowered only from high, so it is never low for two cycles in a row, and
-  // a requested read starts within four cycles.
-  assign read_room = {1'b0, fifo_count} + {2'b00, in_valid} + {2'b00, pkt_ready} <= 3'd2;
-  assign read_ready = read_room && !read_phase1 && !reset;
-  assign read_start = read_request && read_ready;
-  assign ready_lower = pkt_ready && read_request && !read_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -269,7 +255,7 @@ module wgd_frontend
     end
   end
 
-  // Check that a read held requested starts within four cycles
+  // Check that a held beat never meets a read, and that a read held requested starts within four cycles
   logic [1:0] refused_cycles;
 
   always_ff @(posedge clk) begin
@@ -282,14 +268,14 @@ module wgd_frontend
 
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!(beat_held && read_cycle))
+        else $error("wgd_frontend: a held beat met a buffer read");
       assert (!(read_request && !read_start && refused_cycles == 2'd3))
         else $error("wgd_frontend: a requested read has not started in four cycles");
     end
   end
 
   // Read beat 0 in the cycle that starts the read, then beat 1
-  assign read_cycle = read_start || read_phase1;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       read_phase1 <= 1'b0;
