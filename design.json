@@ -71,7 +71,7 @@
       "+test=ready,stall_abort",
       "+test=core_reset,reg_reset,handshake_reset",
       "+test=errors,bad_after_resume,resume_abort",
-      "+test=registers,first_fit",
+      "+test=registers,first_fit,config_latency",
       "+test=random,random_config +seed=1",
       "+test=bound_merge,parked_wake,parked_free,top_run",
       "+test=stale_completion,generation_one,two_reuses,both_lanes,generation_reset,neighbour_reuse"

@@ -2991,8 +2991,11 @@ module wgd_tb;
   // Dispatches of a few single-wave workgroups on all 8 queues, sent as fast as the credits allow
   int feed_queue;
   int feed_descriptor;
+  int feed_ring_limit = 16;
+  bit feed_barriers = 0;
 
   // Queue the next packet once the command processor has nothing left to send, for the next queue with a credit
+  // A queue that holds feed_ring_limit packets is passed over.
   task automatic feed_packet(input int min_size, input int max_size);
     if (u_packets.tail != u_packets.head) begin
       return;
@@ -3000,9 +3003,9 @@ module wgd_tb;
     for (int step = 1; step <= 8; step++) begin
       int queue;
       queue = (feed_queue + step) % 8;
-      if (u_packets.credits[queue] > 0) begin
+      if (u_packets.credits[queue] > 16 - feed_ring_limit) begin
         send(queue, 16'(16'hB000 + feed_descriptor), $urandom_range(max_size, min_size), 1, 1, 16'($urandom),
-             16'($urandom), 0, 1, 0, 1, 0);
+             16'($urandom), 0, 1, 0, 1, feed_barriers ? $urandom_range(1) : 0);
         feed_queue = queue;
         feed_descriptor = (feed_descriptor + 1) % 4096;
         return;
@@ -3044,6 +3047,8 @@ module wgd_tb;
   task automatic restore_traffic();
     u_cores.run_min = 4;
     u_cores.run_max = 16;
+    feed_ring_limit = 16;
+    feed_barriers = 0;
   endtask
 
   // Packet port with packets waiting in the rings
@@ -3075,62 +3080,218 @@ module wgd_tb;
 
   // Launch rate of small dispatches with packets waiting in the rings
   // A packet that waits behind older ones of its queue is read from the packet buffer, whose one port also
-  // takes its two beat writes, so while beats arrive such packets pass at most one every four cycles.
-  // Dispatches of 2 and 3 workgroups therefore stay near 0.5 and 0.75 launches per cycle over the window, and
-  // their bounds lie a little under the lowest figures measured (0.483 and 0.723). The bound for 4 is the
-  // requirement.
+  // takes its two beat writes, so while beats arrive the buffer passes one packet every four cycles. That
+  // bounds dispatches of 2 and 3 workgroups to 0.5 and 0.75 launches per cycle, and their limits allow one
+  // read less, lost at the window's edges. Dispatches of 4 must launch in every cycle of the window, with
+  // full rings and with rings that the command processor keeps at 15 packets. Packets enter only as fast as
+  // they are read, so the rings settle below full once launch_ready rises. Every ring must still hold
+  // RING_LEAST packets throughout the window, so that every dispatch is loaded by a buffer read.
   localparam int GATHER_CYCLES = 400;
+  localparam int SETTLE_CYCLES = 200;
   localparam int RATE_WINDOW = 1500;
-  localparam real BACKLOG_RATE_2 = 0.46;
-  localparam real BACKLOG_RATE_3 = 0.70;
-  localparam real BACKLOG_RATE_4 = 1.0;
+  localparam int BACKLOG_INPUTS = 3;
+  localparam int SHALLOW_INPUTS = 2;
+  localparam int SHALLOW_RING = 15;
+  localparam int RING_LEAST = 8;
+  localparam real BACKLOG_RATE_2 = 0.498;
+  localparam real BACKLOG_RATE_3 = 0.748;
 
-  // Count a cycle only while some core holds a workgroup of 1 wave and 1 register segment
-  function automatic bit core_fits();
-    for (int core = 0; core < 16; core++) begin
-      if (u_scoreboard.waves_used[core] < u_scoreboard.total_waves[core]
-          && u_scoreboard.longest_free(u_scoreboard.reg_used[core], u_scoreboard.total_reg[core]) > 0) begin
-        return 1;
-      end
+  // Count the packets that the command processor has sent and holds no credit back for
+  function automatic int packets_held();
+    int count;
+    count = 0;
+    for (int queue = 0; queue < 8; queue++) begin
+      count += 16 - u_packets.credits[queue];
     end
-    return 0;
+    return count;
   endfunction
 
-  task automatic test_backlog_rate();
+  // Gather, let the rate settle, then count the launches and the packets held over the window
+  task automatic backlog_input(input int size, input int ring_limit, input int input_seed, output int launches,
+                               output int held_least, output int held_most, output int ring_least);
     int waiting;
     int first;
-    int fitting;
-    real rate;
-    real bound;
-    longint start;
-    for (int size = 2; size <= 4; size++) begin
-      gather_packets(GATHER_CYCLES, size, size, waiting);
-      feed_cycles(1, size, size);
-      if (launch_ready !== 1'b1) begin
-        fail("launch_ready still low after the gathering");
-      end
-
-      // Measure over the window
-      first = u_scoreboard.launch_count;
-      start = u_scoreboard.cycle;
-      fitting = 0;
-      repeat (RATE_WINDOW) begin
-        fitting += core_fits();
-        feed_cycles(1, size, size);
-      end
-      rate = real'(u_scoreboard.launch_count - first) / real'(fitting);
-      bound = size == 2 ? BACKLOG_RATE_2 : size == 3 ? BACKLOG_RATE_3 : BACKLOG_RATE_4;
-      $display("tb: dispatches of %0d workgroups: %0d packets waiting, %0d launches in %0d cycles from cycle %0d, %0d with a core that fits",
-               size, waiting, u_scoreboard.launch_count - first, RATE_WINDOW, start, fitting);
-      $display("FIGURE backlog_launch_rate_%0d %.3f", size, rate);
-
-      // Compare at the figure's three decimals
-      if (fitting == 0 || rate + 0.0005 < bound) begin
-        fail($sformatf("dispatches of %0d workgroups with packets waiting launched at %.3f per cycle, below %.3f",
-                       size, rate, bound));
-      end
-      wait_drained(4000, "backlog rate");
+    int held;
+    void'($urandom(input_seed));
+    feed_ring_limit = ring_limit;
+    feed_barriers = 1;
+    gather_packets(GATHER_CYCLES, size, size, waiting);
+    feed_cycles(1, size, size);
+    if (launch_ready !== 1'b1) begin
+      fail("launch_ready still low after the gathering");
     end
+    feed_cycles(SETTLE_CYCLES - 1, size, size);
+
+    // Count over the window
+    first = u_scoreboard.launch_count;
+    held_least = 128;
+    held_most = 0;
+    ring_least = 16;
+    repeat (RATE_WINDOW) begin
+      feed_cycles(1, size, size);
+      held = packets_held();
+      held_least = held < held_least ? held : held_least;
+      held_most = held > held_most ? held : held_most;
+      for (int queue = 0; queue < 8; queue++) begin
+        ring_least = 16 - u_packets.credits[queue] < ring_least ? 16 - u_packets.credits[queue] : ring_least;
+      end
+    end
+    launches = u_scoreboard.launch_count - first;
+    $display("tb: dispatches of %0d workgroups, rings of at most %0d, seed %0d: %0d packets gathered, %0d launches in %0d cycles, %0d to %0d packets held, at least %0d in each ring",
+             size, ring_limit, input_seed, waiting, launches, RATE_WINDOW, held_least, held_most, ring_least);
+    restore_traffic();
+    wait_drained(4000, "backlog rate");
+  endtask
+
+  // Check every input once all are measured, so that a failing run still prints every figure
+  task automatic test_backlog_rate();
+    int launches;
+    int held_least;
+    int held_most;
+    int ring_least;
+    int worst;
+    real rate;
+    string misses [$];
+    for (int kind = 0; kind < 4; kind++) begin
+      int size;
+      int ring_limit;
+      int inputs;
+      string name;
+      size = kind < 3 ? kind + 2 : 4;
+      ring_limit = kind < 3 ? 16 : SHALLOW_RING;
+      inputs = kind < 3 ? BACKLOG_INPUTS : SHALLOW_INPUTS;
+      name = kind < 3 ? $sformatf("%0d", size) : "4_shallow";
+      worst = RATE_WINDOW;
+      for (int index = 0; index < inputs; index++) begin
+        // Seed each input from +seed, which the test's own process does not take
+        backlog_input(size, ring_limit, 16 * seed + 4 * kind + index, launches, held_least, held_most, ring_least);
+        worst = launches < worst ? launches : worst;
+        if (ring_least < RING_LEAST) begin
+          misses.push_back($sformatf("backlog_launch_rate_%s, input %0d: a ring fell to %0d packets in the window",
+                                     name, index, ring_least));
+        end
+      end
+      rate = real'(worst) / real'(RATE_WINDOW);
+      $display("FIGURE backlog_launch_rate_%s %.3f", name, rate);
+
+      // Compare at the figure's three decimals, and require a launch in every cycle for 4
+      if (size == 4 ? worst != RATE_WINDOW : rate + 0.0005 < (size == 2 ? BACKLOG_RATE_2 : BACKLOG_RATE_3)) begin
+        misses.push_back($sformatf("backlog_launch_rate_%s is %.3f (%0d launches in %0d cycles), below %.3f", name,
+                                   rate, worst, RATE_WINDOW,
+                                   size == 4 ? 1.0 : size == 2 ? BACKLOG_RATE_2 : BACKLOG_RATE_3));
+      end
+    end
+    foreach (misses[index]) begin
+      fail(misses[index]);
+    end
+  endtask
+
+  // Packet latency at an empty queue while the walker checks its dispatches again after a CORE_ENABLE write
+  // Queue 5 has the top priority and the others walk long dispatches with more packets behind them, so
+  // that every queue has a dispatch to check. Queue 5's packet is sent 0 to 23 cycles after reg_req rises,
+  // each offset in two rounds.
+  localparam int CONFIG_QUEUE = 5;
+  localparam int CONFIG_ROUNDS = 48;
+  localparam int CONFIG_OFFSETS = 24;
+  localparam int CONFIG_HELD = 3;
+
+  task automatic test_config_latency();
+    logic [31:0] priorities;
+    int level;
+    int offset;
+    int size;
+    int serial;
+    int latency;
+    int worst;
+    int over;
+    int waited;
+    int other;
+    logic [15:0] descriptor;
+
+    // Seed the test's own choices from +seed, which its process does not take
+    void'($urandom(16 * seed + 15));
+    priorities = 32'(7 << (3 * CONFIG_QUEUE));
+    level = 0;
+    for (int queue = 0; queue < 8; queue++) begin
+      if (queue != CONFIG_QUEUE) begin
+        priorities |= 32'(level << (3 * queue));
+        level++;
+      end
+    end
+    write_register(PRIORITY, priorities);
+    u_cores.run_min = 5;
+    u_cores.run_max = 40;
+    u_cores.ready_percent = 100;
+    u_packets.idle_percent = 0;
+    worst = 0;
+    over = 0;
+    other = 0;
+    for (int round = 0; round < CONFIG_ROUNDS; round++) begin
+      offset = round % CONFIG_OFFSETS;
+      size = $urandom_range(8, 1);
+      descriptor = 16'(16'h0C00 + round);
+
+      // Keep a long dispatch and packets behind it in every other queue
+      for (int queue = 0; queue < 8; queue++) begin
+        for (int held = 16 - u_packets.credits[queue]; queue != CONFIG_QUEUE && held < CONFIG_HELD; held++) begin
+          send(queue, 16'(16'h0D00 + other % 256), $urandom_range(360, 120), 1, 1, 16'($urandom), 0, 0, 1, 0, 1,
+               $urandom_range(1));
+          other++;
+        end
+      end
+      waited = 0;
+      while ((u_packets.pending() != 0 || u_scoreboard.ring[CONFIG_QUEUE].size() != 0) && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited == 1000) begin
+        fail($sformatf("round %0d: queue %0d not empty or packets not sent after 1000 cycles", round, CONFIG_QUEUE));
+        break;
+      end
+
+      // Write CORE_ENABLE unchanged and send the packet some cycles after the request rises
+      @(posedge reg_clk);
+      #0.1;
+      fork
+        write_register(CORE_ENABLE, 32'hFFFF);
+        begin
+          @(posedge reg_req);
+          cycles(offset);
+          u_scoreboard.measure_packets = 1;
+          send(CONFIG_QUEUE, descriptor, size, 1, 1, 16'($urandom), 16'($urandom), 0, 1, 0, 1, 0);
+          while (u_scoreboard.serial_next == 0
+                 || u_scoreboard.dispatches[(u_scoreboard.serial_next - 1) % 8192].descriptor != descriptor) begin
+            cycles(1);
+          end
+          u_scoreboard.measure_packets = 0;
+        end
+      join
+      serial = (u_scoreboard.serial_next - 1) % 8192;
+
+      // Wait for the first launch and take the latency as the scoreboard counts it
+      waited = 0;
+      while (u_scoreboard.dispatches[serial].first_launch < 0 && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      if (u_scoreboard.dispatches[serial].first_launch < 0) begin
+        fail($sformatf("round %0d: queue %0d's packet not launched within 200 cycles", round, CONFIG_QUEUE));
+        break;
+      end
+      latency = int'(u_scoreboard.dispatches[serial].first_launch - u_scoreboard.dispatches[serial].arrival);
+      $display("tb: round %0d: packet of %0d workgroups %0d cycles after reg_req rose, last beat at cycle %0d, latency %0d",
+               round, size, offset, u_scoreboard.dispatches[serial].arrival, latency);
+      worst = latency > worst ? latency : worst;
+      over += latency > PACKET_LATENCY_BOUND;
+    end
+
+    $display("FIGURE config_latency_cycles %0d", worst);
+    $display("FIGURE packet_latency_cycles %0d", u_scoreboard.worst_packet_latency);
+    if (over != 0) begin
+      fail($sformatf("packet latency over %0d in %0d of %0d rounds beside a CORE_ENABLE write, worst %0d",
+                     PACKET_LATENCY_BOUND, over, CONFIG_ROUNDS, worst));
+    end
+    write_register(PRIORITY, 32'h0);
     restore_traffic();
   endtask
 
@@ -3882,6 +4043,10 @@ module wgd_tb;
         test_backlog_rate();
         done = 1;
       end
+      if (test == "config_latency") begin
+        test_config_latency();
+        done = 1;
+      end
       wait (!started);
     end
   end
@@ -3952,6 +4117,7 @@ module wgd_tb;
       known += test == "idle_starving";
       known += test == "port_open";
       known += test == "backlog_rate";
+      known += test == "config_latency";
       known += test == "bad_after_resume";
       known += test == "random_config";
       known += test == "full_ring_rewind";
