@@ -209,9 +209,9 @@ What a new block sets for itself
 Besides the crowding table and the global route estimate's factor, these
 settings were tuned on this block and are worth a first look on the next one:
 
-- The tracks that global routing holds back (a fifth of M2 and M3, 10% of M4 to
-  M7, in ``flow/route.tcl``), which left no overflow here only after several
-  trials (run r07).
+- The tracks that global routing holds back (15% of M2, a fifth of M3, 10% of
+  M4 to M7, in ``flow/route.tcl``), which left no overflow here only after
+  several trials (run r07), and on M2 once more in run r39.
 - The hold margins, chosen so that hold after extraction stays positive. On
   this block the ECO had no hold to repair and sign-off found +7.1 ps at FF.
 - The synthesis margin, which depends on the logic depth of the design's

@@ -415,11 +415,11 @@ Known limits
   the walker can take each packet from the staging register.
 - While packets wait in the rings, each is read from the packet buffer, whose
   one port then serves one read and two beat writes every four cycles.
-  Dispatches of two and three workgroups then reach at most half and three
-  quarters of a launch per cycle, and the testbench's ``backlog_rate`` test
-  measures 0.501 and 0.729 over the 1,500 cycles after ``launch_ready`` rises
-  on 128 waiting packets. Dispatches of four or more workgroups keep one launch
-  per cycle (1.000).
+  Dispatches of two and three workgroups then reach half and three quarters of
+  a launch per cycle, and the testbench's ``backlog_rate`` test measures 0.500
+  and 0.750 over 1,500 cycles from 200 cycles after ``launch_ready`` rises on
+  full rings. Dispatches of four or more workgroups keep one launch per cycle
+  (1.000), also with at most 15 packets in each ring.
 - On a busy core, a freed run counts in full at once, but a free run that it
   merges with counts only once the core's longest-run report includes it. A
   workgroup that needs the merged run waits for that report (DR21), and in the

@@ -367,9 +367,10 @@ a completion and a pick of one core in one cycle       a completion sampled at e
                                                        sees the freed segments that are not held
                                                        apart, and picks from edge c+4 are tested on
                                                        both
-a packet buffer read and a beat write in one cycle     the read goes first, the beat waits in the
-                                                       write queue, and ``pkt_ready`` is low for one
-                                                       cycle, never two in a row
+a packet buffer read and a beat write in one cycle     the read goes first and the beat waits in
+                                                       the write queue; ``pkt_ready`` is low for
+                                                       one cycle, never two in a row, when a
+                                                       requested read cannot start
 two dispatches of one queue completing together        credits one per cycle in ring order
 a duplicate completion before its slot is reused       stray, as in 1.0, because the slot is free
 a duplicate completion after one reuse of its slot     stray, and the new occupant keeps its
@@ -402,9 +403,6 @@ a register write and a flag being set in one cycle     the flag stays set
 a write that ends a dispatch whose workgroup waits     the waiting workgroup is not retried, and
 for its retry, and a later write that lets a core      nothing more of the dispatch launches
 hold it
-a packet's last beat at an empty queue while the       the packet is read from the packet buffer, so
-checks after a ``CORE_ENABLE`` or ``CORE_TOTALS``        its first launch can come later than the
-write run, one queue a cycle                           12-cycle bound
 =====================================================  ===============================================
 
 The rows on a reused slot hold at ``REG_SEGMENTS`` 32. At other settings, and in
@@ -419,9 +417,10 @@ the run.
 
 - ``packet_latency_cycles`` counts the ``core_clk`` edges from the one that
   samples a packet's last beat at an empty queue to the one that samples its
-  first launch, with a fitting core, no work of higher priority,
-  ``launch_ready`` high and no write of ``CORE_ENABLE`` or ``CORE_TOTALS``
-  whose checks are still running. The bound is 12 and the design gives 11.
+  first launch, with a fitting core, no work of higher priority and
+  ``launch_ready`` high, also while the checks after a write of
+  ``CORE_ENABLE`` or ``CORE_TOTALS`` run. The bound is 12 and the design gives
+  11.
 - ``free_latency_cycles`` counts the edges from the one that samples a
   completion to the one that samples the launch of a workgroup that waited for
   its resources, less the pick-to-port depth of 6. The resources are those that
@@ -432,7 +431,12 @@ the run.
 - ``launch_rate`` is launches per cycle over the sustained run's measuring
   window, which must be 1.0.
 - ``backlog_launch_rate_2``, ``_3`` and ``_4`` are launches per cycle over the
-  1,500 cycles after ``launch_ready`` rises on full rings of dispatches of two,
-  three and four single-wave workgroups, with packets still arriving. The
-  packet buffer bounds the first two to 0.5 and 0.75, the design gives 0.501,
-  0.729 and 1.000, and the testbench requires 0.46, 0.70 and 1.0.
+  1,500 cycles from 200 cycles after ``launch_ready`` rises, after 400 cycles
+  low that fill the rings, on dispatches of two, three and four single-wave
+  workgroups sent to the eight queues as fast as credits allow, with packets
+  still arriving; ``_4_shallow`` is the same for dispatches of four with at
+  most 15 packets in each ring. The packet buffer serves one read every four
+  cycles while reads wait, which bounds the first two to 0.5 and 0.75. The
+  design gives 0.500, 0.750, 1.000 and 1.000 on the worst of three inputs
+  (two for ``_4_shallow``), and the testbench requires 0.498, 0.748, 1.000 and
+  1.000, the bound less one read at the window's edges.

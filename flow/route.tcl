@@ -35,15 +35,18 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # Route globally on M2 to M7
-# A fifth of the tracks of M2 and M3 is held back for the detailed router's
-# pin access and vias, and M4 to M7, which carry no cell pins, keep 10%. The
-# kit's own set-up holds back a quarter and the flow first kept 15% of M4 to
-# M7, which left one track of overflow at the fit engine at the centre and
-# over the north record SRAMs once the retry slots had grown the fit engine.
+# Part of the tracks of M2 and M3 is held back for the detailed router's pin
+# access and vias: 15% of M2 and a fifth of M3. M4 to M7, which carry no cell
+# pins, keep 10%. The kit's own set-up holds back a quarter. M2 kept a fifth
+# until the east-west nets to the free registers of cores 4 to 7, which run
+# under the bottom edge of the north record SRAMs, overflowed one gcell edge
+# there by one track, while global routes use a fifth of M2 over the core.
+# At 15% of M4 to M7 the buses over the fit engine at the centre overflowed.
 # The detailed router's markers show whether the rest is enough. The router writes its congestion
 # report only where overflow is left. Overflow stops the stage, unless
 # ROUTE_ALLOW_OVERFLOW is 1 for a trial of the detailed router on it.
-set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
 set congestion_report $report_dir/global_route_congestion.rpt
 file delete $congestion_report
