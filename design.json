@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=small_dispatches,port_open,backlog_rate,full_ring_rewind",
       "+test=latency,open_close",
-      "+test=policy,round_robin_gaps",
+      "+test=policy,round_robin_gaps,read_clash",
       "+test=priority,starvation,starving_pair,starving_after_launch,idle_starving,abort_starving",
       "+test=ready,stall_abort",
       "+test=core_reset,reg_reset,handshake_reset",

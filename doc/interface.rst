@@ -419,8 +419,9 @@ the run.
   samples a packet's last beat at an empty queue to the one that samples its
   first launch, with a fitting core, no work of higher priority and
   ``launch_ready`` high, also while the checks after a write of
-  ``CORE_ENABLE`` or ``CORE_TOTALS`` run. The bound is 12 and the design gives
-  11.
+  ``CORE_ENABLE`` or ``CORE_TOTALS`` run. The bound is 12. The design gives
+  11, and 12 when a packet buffer read holds the packet's last beat for a
+  cycle, which the testbench's ``read_clash`` test measures.
 - ``free_latency_cycles`` counts the edges from the one that samples a
   completion to the one that samples the launch of a workgroup that waited for
   its resources, less the pick-to-port depth of 6. The resources are those that

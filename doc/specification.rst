@@ -124,7 +124,8 @@ and the credit arithmetic. This leaves one spare cycle against the bound of 5
 where the workgroup is tested in the cycle of edge 4. A waiting workgroup of a
 parked queue is tested only every other cycle while dispatches open and close
 on other queues (``open_close``), and there the free latency reaches 5 of 5, so
-the free path has no spare cycle. The packet path has one, at 11 of 12.
+the free path has no spare cycle. Nor has the packet path: 11 of 12, and 12
+when a packet buffer read holds the packet's last beat for a cycle.
 
 Front end
 ---------

@@ -2992,10 +2992,11 @@ module wgd_tb;
   int feed_queue;
   int feed_descriptor;
   int feed_ring_limit = 16;
+  int feed_skip = -1;
   bit feed_barriers = 0;
 
   // Queue the next packet once the command processor has nothing left to send, for the next queue with a credit
-  // A queue that holds feed_ring_limit packets is passed over.
+  // A queue that holds feed_ring_limit packets, and the queue feed_skip, are passed over.
   task automatic feed_packet(input int min_size, input int max_size);
     if (u_packets.tail != u_packets.head) begin
       return;
@@ -3003,7 +3004,7 @@ module wgd_tb;
     for (int step = 1; step <= 8; step++) begin
       int queue;
       queue = (feed_queue + step) % 8;
-      if (u_packets.credits[queue] > 16 - feed_ring_limit) begin
+      if (queue != feed_skip && u_packets.credits[queue] > 16 - feed_ring_limit) begin
         send(queue, 16'(16'hB000 + feed_descriptor), $urandom_range(max_size, min_size), 1, 1, 16'($urandom),
              16'($urandom), 0, 1, 0, 1, feed_barriers ? $urandom_range(1) : 0);
         feed_queue = queue;
@@ -3048,6 +3049,7 @@ module wgd_tb;
     u_cores.run_min = 4;
     u_cores.run_max = 16;
     feed_ring_limit = 16;
+    feed_skip = -1;
     feed_barriers = 0;
   endtask
 
@@ -3186,6 +3188,34 @@ module wgd_tb;
     end
   endtask
 
+  // Wait until the scoreboard has taken the packet of a descriptor, feeding the other queues if largest is not 0
+  task automatic wait_packet_taken(input logic [15:0] descriptor, input int smallest, input int largest,
+                                   output int serial);
+    while (u_scoreboard.serial_next == 0
+           || u_scoreboard.dispatches[(u_scoreboard.serial_next - 1) % 8192].descriptor != descriptor) begin
+      if (largest != 0) begin
+        feed_packet(smallest, largest);
+      end
+      cycles(1);
+    end
+    serial = (u_scoreboard.serial_next - 1) % 8192;
+  endtask
+
+  // Wait up to 200 cycles for a dispatch's first launch and take its latency as the scoreboard counts it, or -1
+  task automatic wait_first_launch(input int serial, input int smallest, input int largest, output int latency);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.dispatches[serial].first_launch < 0 && waited < 200) begin
+      if (largest != 0) begin
+        feed_packet(smallest, largest);
+      end
+      cycles(1);
+      waited++;
+    end
+    latency = u_scoreboard.dispatches[serial].first_launch < 0 ? -1
+              : int'(u_scoreboard.dispatches[serial].first_launch - u_scoreboard.dispatches[serial].arrival);
+  endtask
+
   // Packet latency at an empty queue while the walker checks its dispatches again after a CORE_ENABLE write
   // Queue 5 has the top priority and the others walk long dispatches with more packets behind them, so
   // that every queue has a dispatch to check. Queue 5's packet is sent 0 to 23 cycles after reg_req rises,
@@ -3259,26 +3289,17 @@ module wgd_tb;
           cycles(offset);
           u_scoreboard.measure_packets = 1;
           send(CONFIG_QUEUE, descriptor, size, 1, 1, 16'($urandom), 16'($urandom), 0, 1, 0, 1, 0);
-          while (u_scoreboard.serial_next == 0
-                 || u_scoreboard.dispatches[(u_scoreboard.serial_next - 1) % 8192].descriptor != descriptor) begin
-            cycles(1);
-          end
+          wait_packet_taken(descriptor, 0, 0, serial);
           u_scoreboard.measure_packets = 0;
         end
       join
-      serial = (u_scoreboard.serial_next - 1) % 8192;
 
-      // Wait for the first launch and take the latency as the scoreboard counts it
-      waited = 0;
-      while (u_scoreboard.dispatches[serial].first_launch < 0 && waited < 200) begin
-        cycles(1);
-        waited++;
-      end
-      if (u_scoreboard.dispatches[serial].first_launch < 0) begin
+      // Wait for the first launch
+      wait_first_launch(serial, 0, 0, latency);
+      if (latency < 0) begin
         fail($sformatf("round %0d: queue %0d's packet not launched within 200 cycles", round, CONFIG_QUEUE));
         break;
       end
-      latency = int'(u_scoreboard.dispatches[serial].first_launch - u_scoreboard.dispatches[serial].arrival);
       $display("tb: round %0d: packet of %0d workgroups %0d cycles after reg_req rose, last beat at cycle %0d, latency %0d",
                round, size, offset, u_scoreboard.dispatches[serial].arrival, latency);
       worst = latency > worst ? latency : worst;
@@ -3290,6 +3311,134 @@ module wgd_tb;
     if (over != 0) begin
       fail($sformatf("packet latency over %0d in %0d of %0d rounds beside a CORE_ENABLE write, worst %0d",
                      PACKET_LATENCY_BOUND, over, CONFIG_ROUNDS, worst));
+    end
+    write_register(PRIORITY, 32'h0);
+    restore_traffic();
+  endtask
+
+  // Packet latency at an empty queue while buffer reads of the other queues keep the packet buffer busy
+  // The other seven queues, all at priority 0, walk short dispatches with packets behind them, so a dispatch
+  // ends every few cycles and the next packet of its queue is read from the buffer. Dispatches of 4 to 6
+  // workgroups keep the buffer near its bound of one read every four cycles, and dispatches of 8 to 12 leave
+  // reads further apart. Queue 5, at priority 7, gets its packet 0 to 7 cycles after its last one returned its
+  // credit, so that reads become ready beside either of its beats in the input register.
+  localparam int CLASH_QUEUE = 5;
+  localparam int CLASH_ROUNDS = 80;
+  localparam int CLASH_OFFSETS = 8;
+  localparam int CLASH_FILL = 300;
+  localparam int CLASH_WAITING_LEAST = 2;
+
+  // Count the packets of the other queues that have not launched, the fewest of any queue
+  function automatic int clash_waiting_least();
+    int least;
+    int count;
+    least = 16;
+    for (int queue = 0; queue < 8; queue++) begin
+      count = 0;
+      for (int position = 0; position < u_scoreboard.ring[queue].size(); position++) begin
+        count += u_scoreboard.dispatches[u_scoreboard.ring[queue][position]].launched == 0;
+      end
+      if (queue != CLASH_QUEUE && count < least) begin
+        least = count;
+      end
+    end
+    return least;
+  endfunction
+
+  task automatic test_read_clash();
+    int smallest;
+    int largest;
+    int offset;
+    int size;
+    int serial;
+    int latency;
+    int worst;
+    int kind_worst;
+    int over;
+    int kind_over;
+    int waited;
+    int waiting_least;
+    int thin;
+    logic [15:0] descriptor;
+
+    // Seed the test's own choices from +seed, which its process does not take
+    void'($urandom(16 * seed + 14));
+    write_register(PRIORITY, 32'(7 << (3 * CLASH_QUEUE)));
+    u_cores.run_min = 5;
+    u_cores.run_max = 40;
+    u_cores.ready_percent = 100;
+    u_packets.idle_percent = 0;
+    feed_skip = CLASH_QUEUE;
+    feed_queue = 7;
+    worst = 0;
+    over = 0;
+    thin = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      smallest = kind == 0 ? 4 : 8;
+      largest = kind == 0 ? 6 : 12;
+      kind_worst = 0;
+      kind_over = 0;
+      waiting_least = 16;
+
+      // Fill the other rings with dispatches of this size
+      feed_cycles(CLASH_FILL, smallest, largest);
+      $display("tb: dispatches of %0d to %0d workgroups on the other queues, at least %0d packets not launched in each",
+               smallest, largest, clash_waiting_least());
+
+      for (int round = 0; round < CLASH_ROUNDS; round++) begin
+        offset = round % CLASH_OFFSETS;
+        size = $urandom_range(8, 1);
+        descriptor = 16'(16'h0E00 + CLASH_ROUNDS * kind + round);
+
+        // Wait for queue 5 to return its last credit, then for the offset, while the others keep reading
+        waited = 0;
+        while (u_scoreboard.ring[CLASH_QUEUE].size() != 0 && waited < 1000) begin
+          feed_cycles(1, smallest, largest);
+          waited++;
+        end
+        if (waited == 1000) begin
+          fail($sformatf("round %0d: queue %0d not empty after 1000 cycles", round, CLASH_QUEUE));
+          break;
+        end
+        feed_cycles(offset, smallest, largest);
+
+        // Send the packet as soon as the command processor has nothing else to send
+        while (u_packets.tail != u_packets.head) begin
+          cycles(1);
+        end
+        waiting_least = clash_waiting_least() < waiting_least ? clash_waiting_least() : waiting_least;
+        thin += clash_waiting_least() < CLASH_WAITING_LEAST;
+        u_scoreboard.measure_packets = 1;
+        send(CLASH_QUEUE, descriptor, size, 1, 1, 16'($urandom), 16'($urandom), 0, 1, 0, 1, 0);
+        wait_packet_taken(descriptor, smallest, largest, serial);
+        u_scoreboard.measure_packets = 0;
+
+        // Wait for the first launch while the others keep reading
+        wait_first_launch(serial, smallest, largest, latency);
+        if (latency < 0) begin
+          fail($sformatf("round %0d: queue %0d's packet not launched within 200 cycles", round, CLASH_QUEUE));
+          break;
+        end
+        $display("tb: round %0d: packet of %0d workgroups %0d cycles after the queue drained, last beat at cycle %0d, latency %0d",
+                 round, size, offset, u_scoreboard.dispatches[serial].arrival, latency);
+        kind_worst = latency > kind_worst ? latency : kind_worst;
+        kind_over += latency > PACKET_LATENCY_BOUND;
+      end
+      $display("tb: dispatches of %0d to %0d workgroups: worst latency %0d, %0d of %0d rounds over %0d, at least %0d packets not launched in each other queue as a packet was sent",
+               smallest, largest, kind_worst, kind_over, CLASH_ROUNDS, PACKET_LATENCY_BOUND, waiting_least);
+      worst = kind_worst > worst ? kind_worst : worst;
+      over += kind_over;
+    end
+
+    $display("FIGURE read_clash_latency_cycles %0d", worst);
+    $display("FIGURE packet_latency_cycles %0d", u_scoreboard.worst_packet_latency);
+    if (thin != 0) begin
+      fail($sformatf("in %0d rounds another queue had fewer than %0d packets not launched as the packet was sent", thin,
+                     CLASH_WAITING_LEAST));
+    end
+    if (over != 0) begin
+      fail($sformatf("packet latency over %0d in %0d of %0d rounds beside buffer reads, worst %0d",
+                     PACKET_LATENCY_BOUND, over, 2 * CLASH_ROUNDS, worst));
     end
     write_register(PRIORITY, 32'h0);
     restore_traffic();
@@ -4047,6 +4196,10 @@ module wgd_tb;
         test_config_latency();
         done = 1;
       end
+      if (test == "read_clash") begin
+        test_read_clash();
+        done = 1;
+      end
       wait (!started);
     end
   end
@@ -4118,6 +4271,7 @@ module wgd_tb;
       known += test == "port_open";
       known += test == "backlog_rate";
       known += test == "config_latency";
+      known += test == "read_clash";
       known += test == "bad_after_resume";
       known += test == "random_config";
       known += test == "full_ring_rewind";
