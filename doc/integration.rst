@@ -7,9 +7,9 @@ east edge. What its ports and registers do is in the Sensillum-WGD interface,
 and how it was built in the Sensillum-WGD specification and the flow defaults
 page.
 
-The figures come from run r35, the layout of release 1.4, which built the
-block from commit f17e29b: its layout, the views written from it, its
-sign-off and the checks that followed.
+The figures come from run r43, the layout of release 1.5, which laid out the
+RTL of commit 9d6aad7: its layout, the views written from it, its sign-off and
+the checks that followed.
 
 What the chip provides and what it can rely on
 ----------------------------------------------
@@ -39,11 +39,12 @@ You can rely on these:
   register's enable directly.
 - No port accepts or offers a transfer while the logic behind it is in reset.
 - A packet's first workgroup is launched at most 12 cycles after its last beat
-  arrives at an empty queue (11 measured), and resources freed by a completion
-  are used at most 5 cycles after it (4 measured, 5 beside dispatch opens and
-  closes), with the measures of the Sensillum-WGD interface (run r35).
+  arrives at an empty queue (11 measured, 12 when a packet buffer read holds
+  the last beat for a cycle), and resources freed by a completion are used at
+  most 5 cycles after it (4 measured, 5 beside dispatch opens and closes),
+  with the measures of the Sensillum-WGD interface (run r43).
 - One launch per cycle while a core fits and ``launch_ready`` is high (1.000
-  measured in run r35), but for the packet buffer's bound under Known limits.
+  measured in run r43), but for the packet buffer's bound under Known limits.
 - Packet credits return in ring order, at most one per queue per cycle, and
   completion credits one per completion, strays included.
 
@@ -54,7 +55,7 @@ The block is 270.00 by 170.37 um, long east to west, with its core 2.16 um in
 from each edge. The margin holds only pins. Signal pins are 0.4 um deep on the
 die edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Positions below are pin centres in um from the block's south-west corner
-in orientation R0, read from the LEF view of run r35.
+in orientation R0, read from the LEF view of run r43.
 
 .. list-table::
    :header-rows: 1
@@ -132,16 +133,16 @@ Clocks and port budgets
 Clock         Edge    func      shift    Uncertainty, setup   Mean insertion at
                                          and hold             SS and FF
 ============  ======  ========  =======  ===================  ===================
-``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       290.1 and 169.1 ps
-``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      95.8 and 54.9 ps
+``core_clk``  south   1.111 ns  10 ns    30 ps and 8 ps       287.6 and 169.2 ps
+``reg_clk``   north   4.0 ns    10 ns    120 ps and 8 ps      107.3 and 63.7 ps
 ============  ======  ========  =======  ===================  ===================
 
 The two clocks are asynchronous, and the block synchronizes everything that
 crosses between them. The block was timed with the uncertainties above on every
 path, its ports included. The insertion delays are the mean clock arrival at
-the registers from the clock pin, after the timing ECO stage, in run r35. The
-``core_clk`` tree reaches 21,274 registers, the 288 spare flip-flops among them,
-with 32.2 ps of skew at SS, and its port registers lie within 16.4 ps of the
+the registers from the clock pin, after the timing ECO stage, in run r43. The
+``core_clk`` tree reaches 21,115 registers, the 288 spare flip-flops among them,
+with 34.2 ps of skew at SS, and its port registers lie within 15.9 ps of the
 mean.
 
 Every port budget counts from that mean arrival at the block's registers, not
@@ -180,16 +181,16 @@ your own drivers and loads.
 
 The Liberty views give this boundary timing, against the edge at the block's
 clock pin, for the smallest transitions and load, worst case of each interface
-(views of run r35). A negative setup time lets the data arrive after that edge.
+(views of run r43). A negative setup time lets the data arrive after that edge.
 
 ==========  ==================  ==================  ============  ===========
 Interface   Clock to output,    Clock to output,    Setup at SS   Hold at FF
             late at SS          early at FF
 ==========  ==================  ==================  ============  ===========
-packet      537.4 ps            210.6 ps            -39.0 ps      128.4 ps
-launch      582.3 ps            213.4 ps            191.4 ps      122.5 ps
-completion  473.2 ps            228.3 ps            -65.1 ps      120.7 ps
-register    335.7 ps            108.5 ps            34.7 ps       34.5 ps
+packet      452.8 ps            213.1 ps            -39.1 ps      128.3 ps
+launch      600.0 ps            212.8 ps            232.6 ps      112.7 ps
+completion  576.0 ps            223.5 ps            -13.8 ps      122.8 ps
+register    322.2 ps            129.4 ps            20.6 ps       43.9 ps
 ==========  ==================  ==================  ============  ===========
 
 Resets
@@ -279,19 +280,20 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2,
 straps on M5 to M7 and a mesh on M8 and M9 carry the supply, and M8 and M9 carry
 nothing else. The supply pins are the 25 ``VDD`` and 25 ``VSS`` straps on M9,
-1.2 um wide, from y 2.15 to 168.22 um in the LEF view of run r35. In
+1.2 um wide, from y 2.15 to 168.22 um in the LEF view of run r43. In
 orientation R0 the ``VSS`` straps are centred 4.01 um and the ``VDD`` straps
 6.21 um from the west edge, and both repeat every 10.8 um. Connect the chip's
 grid to every strap.
 
 The static drop limit of 2.5% per rail is the block's share. The block's
 sign-off measures it with the supply fed at the M9 straps, and the chip's drop
-to those straps adds to it. Run r35 (release 1.4) gave 1.52% on ``VDD`` and
-1.18% on ``VSS``. The block drew 147.0 mW on the ``workload`` run at TT in
-run r35's sign-off, 124.7 mW of it in the SRAMs, whose power is what their Liberty views
-give plus the specification's added powers (1.2 mW for each 64x64 register
-file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64 register file).
-The SRAMs' share, and with it the drop, is therefore an estimate.
+to those straps adds to it. Run r43 (release 1.5) gave 1.52% on ``VDD`` and
+1.18% on ``VSS``. The block drew 146.9 mW on the ``workload`` run at TT in
+run r43's sign-off, 124.7 mW of it in the SRAMs, whose power is what their
+Liberty views give plus the specification's added powers (1.2 mW for each
+64x64 register file, 3.5 mW for each 256x64 SRAM and 2.0 mW for each 128x64
+register file). The SRAMs' share, and with it the drop, is therefore an
+estimate.
 
 Placing the copies
 ------------------
@@ -333,13 +335,13 @@ are odd in number.
 ====================================  ==========  ==========  ========
 Chains                                Clock       Flip-flops  Output
 ====================================  ==========  ==========  ========
-0 to 2, 4 to 6, 8 to 10, 12 to 14     core_clk    1,311 each  inverted
-3, 7, 11, 15                          core_clk    1,312 each  true
+0 to 2, 4, 5, 7, 8, 10, 11, 13, 14    core_clk    1,301 each  inverted
+3, 6, 9, 12, 15                       core_clk    1,302 each  true
 16                                    reg_clk     75          inverted
 ====================================  ==========  ==========  ========
 
 Every chain shifts a pattern through in as many cycles as it has flip-flops, in
-a simulation of the netlist view of run r35 (``make scan-shift``), and no chain
+a simulation of the netlist view of run r43 (``make scan-shift``), and no chain
 ends on a synchronizer's first stage.
 
 Spare cells
@@ -435,7 +437,7 @@ Hand-off views
 ``make views`` writes the views to ``build/pnr/views`` from the final layout
 after the timing ECO stage, each corner and each mode in a session of its own,
 and fails naming any view that is missing or empty. The views below are those
-of run r35's layout, release 1.4. ``build/pnr/reports/view_figures.txt``
+of run r43's layout, release 1.5. ``build/pnr/reports/view_figures.txt``
 gives their boundary figures, as the table above quotes them.
 
 .. list-table::
@@ -467,16 +469,16 @@ gives their boundary figures, as the table above quotes them.
        arrival at SS and FF
 
 The FF view carries the fast corner's own clock to output: ``launch_valid``
-rises 232.0 to 259.6 ps after ``core_clk`` at FF against 420.8 to 457.1 ps at
-SS, over its two arcs at the smallest transition and load (run r35).
+rises 237.5 to 326.8 ps after ``core_clk`` at FF against 432.6 to 586.8 ps at
+SS, over its two arcs at the smallest transition and load (run r43).
 
 The kit gives the SRAMs one typical timing view (0.7 V, 25 C), which serves
 every corner with a 10% derate, and no layout. These rest on those models:
 
 - The block's own setup and hold on paths into and out of the SRAMs, such as
   the allocators' record writes and the record reads of the free path, are
-  estimates. The block's sign-off covers them (+79.5 ps of setup at SS and
-  +7.24 ps of hold at FF over all paths in run r35).
+  estimates. The block's sign-off covers them (+87.7 ps of setup at SS and
+  +7.19 ps of hold at FF over all paths in run r43).
 - The SRAMs' share of the IR drop is an estimate, taken from the
   specification's powers.
 - The GDS holds the SRAMs as empty cells, so DRC and LVS of the chip see them

@@ -544,7 +544,7 @@ in them. The packet SRAMs' west channel holds the packet port's registers and
 buffers and has no blockage, so its positions count and tiles stand in it.
 
 ==================================  ==========================
-Figure (plan and run r35)           Value
+Figure (plan and run r43)           Value
 ==================================  ==========================
 Tiles                               144, 112 on the lattice
 Cells                               2,736
@@ -722,8 +722,8 @@ floorplan and 54.4% after the ECO.
 
 Release 1.3 adds the spare tiles, 331.7 um2, in the placement stage. Its
 final layout (run r32) fills 56.4% of the core against 1.2's 55.6%. The final
-layout of release 1.4 (run r35) fills 56.9%, which leaves 1.1 points, some
-490 um2, up to the bound.
+layout of release 1.5 (run r43) fills 56.5%, which leaves 1.5 points, some
+640 um2, up to the bound.
 
 Timing budgets
 --------------
@@ -845,14 +845,14 @@ generated from the extraction of a routed block by taking, for each layer, the
 smallest spacing at which the pattern gives the unit capacitance fitted to that
 extraction. Where no spacing of that pattern gives the fitted value, the layer
 takes the pattern under the next signal layer above that does, and the table
-names that layer as its upper plane. In the table calibrated on runs r34 and
-r36 this holds for M5 (under M7), whose fitted capacitance lay below every
-spacing of the pattern under the next layer up. The release layout of 1.4
-(run r35) agrees with that table within 0.1% in R and within 3.5% in C on M2 to
-M7 but for M5, at -5.7%, which stands in ``signoff/pending``, because a layer's
-fit moves by up to 8% between layouts as the router shifts wire between M5, M6
-and M7. The table is the default for the next blocks on this kit. The clock's wire figures are the mean of M4 to M7, the
-layers that the clock routes on.
+names that layer as its upper plane. In the table calibrated on runs r38 and
+r40 this holds for M5 (under M7), whose fitted capacitance lay below every
+spacing of the pattern under the next layer up. The release layout of 1.5
+(run r43) agrees with that table within 0.1% in R and within 5% in C on every
+layer from M2 to M7, worst M7 at +4.4% and M3 at +3.5%, although a layer's fit
+moves by up to 8% between layouts as the router shifts wire between M5, M6 and
+M7. The table is the default for the next blocks on this kit. The clock's wire
+figures are the mean of M4 to M7, the layers that the clock routes on.
 
 The route stage prices the global routes with the table's wire capacitance
 times one factor, generated from an earlier routed block, because the nets of
@@ -861,10 +861,10 @@ mean, and their global routes run longer than their detailed routes. On the
 nets of the 200 worst paths of run r19 the estimate read 18.8% over the
 extraction that sign-off's timing matches, and the global route slack of those
 paths read 36.6 ps low on the mean. The factor of 0.841 calibrated there
-brought the gap to 38.4 ps at most on run r22 and 38.2 ps on the release
-layout of 1.4 (run r35), inside the 4% of the period that the slack
-correlation allows. The stage's unit C therefore lies 12.9% to 20.7% under
-extraction (run r35), outside the 5% of the layer RC target. The layer RC check
+brought the gap to 38.4 ps at most on run r22 and 37.5 ps on the release
+layout of 1.5 (run r43), inside the 4% of the period that the slack
+correlation allows. The stage's unit C therefore lies 12.2% to 17.5% under
+extraction (run r43), outside the 5% of the layer RC target. The layer RC check
 reports that stage apart and fails on it, and the miss stands in
 ``signoff/pending``. Every other stage uses the table itself.
 
@@ -914,12 +914,23 @@ synthesis margin, 14.0% against 15%, the layer RC of the crowding table on M5,
 -5.7% against 5%, and the layer RC of the global route stage, 12.9% to 20.7%
 under extraction; these stand in ``signoff/pending`` with their causes. The
 last two were not checked before 1.4: 1.3's layout met the table's bound and
-read 13.1% to 18.2% under on the route stage. The launch rate of dispatches of
-two and three workgroups while packets wait is 0.50 and 0.74 per cycle, which
-the integration guide states as a limit of the packet buffer's one port. The
-release run r37 on a rebuild of the same layout ended in ``SIGNOFF PASS wgd``
-with 29 checks passed, its figures equal to r35's record, and the block is
-released as 1.4 at commit 2cf93f9.
+read 13.1% to 18.2% under on the route stage. On release 1.5's tests its RTL
+also misses the launch rate of dispatches of two and three workgroups while
+packets wait (0.467 and 0.708 per cycle) and the packet latency (up to 15
+cycles when a buffer read meets a packet's beats, 18 after a configuration
+write). The release run r37 on a rebuild of the same layout ended in
+``SIGNOFF PASS wgd`` with 29 checks passed, its figures equal to r35's record,
+and the block is released as 1.4 at commit 2cf93f9, not signed off.
+
+Release 1.5 mends the front end's use of the packet buffer and the walker's
+re-checks after a configuration write (Front end and Walker above), holds back
+15% of M2 in global routing, and recalibrates the crowding table. Its whole run
+r43, at commit 520c72f, ended in ``SIGNOFF PASS wgd`` with 28 checks passed.
+It meets the launch rate of the packet buffer's bound, the packet latency and
+the crowding table's layer RC, and misses the synthesis margin, 12.1% against
+15%, and the layer RC of the global route stage, 12.2% to 17.5% under
+extraction, which stand in ``signoff/pending``. Release 1.5 is therefore not
+signed off.
 
 Record slot generation
 ----------------------

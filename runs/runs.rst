@@ -6,12 +6,14 @@ mode ``func``, and hold WNS at FF, in ps. Figures from placement onward come
 from the flow's own timing, with extracted parasitics after detailed routing.
 The record of each run says what failed, why, and what changed.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run of level
-``wgd``, r35, as ``signoff run --record`` wrote them. Runs r13 to r15 are
+``wgd``, r43, as ``signoff run --record`` wrote them. Runs r13 to r15 are
 release 1.1, the functional ECO on r11's routed database, and their WNS is the
 flow's own after the timing ECO. The ECO flow and its sign-off rows stand at
 commit 3ea16e7. Runs r16 to r24 are release 1.2, built by the full flow, and
-runs r25 to r33 release 1.3, which adds spare cells, and runs r34 to r37
-release 1.4, which mends the walker and the front end. Run r29 was not used.
+runs r25 to r33 release 1.3, which adds spare cells, runs r34 to r37
+release 1.4, which mends the walker and the front end, and runs r38 to r44
+release 1.5, which mends the front end's use of the packet buffer and the
+re-checks after a configuration write. Run r29 was not used.
 
 Areas are in um2. The core area is the product of the core outline that the
 run's record gives. The cell area counts the standard cells alone, without
@@ -467,3 +469,75 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 19,192 (sign-off)
      - `Release 1.4 <r34_release_1_4.rst>`_
+   * - r38
+     - 14273c6
+     - make layout, stage margins and layer RC, release 1.4 again
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 115,809
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r39
+     - bbf2777
+     - global route, 1.4's flow
+     - +74.9 (GR)
+     - 0
+     - n/a
+     - 1 edge
+     - n/a
+     - 116,824
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r40
+     - bbf2777 with 15% of M2 held back
+     - make layout and checks
+     - +57.0
+     - 0
+     - +6.3
+     - 0
+     - 0 (router)
+     - 116,824
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r41
+     - bbf2777 with bf5811e's flow
+     - make layout and checks
+     - +78.5
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r42
+     - bbf2777, table of r40 alone
+     - make layout and checks
+     - +50.1
+     - 0
+     - +8.1
+     - 0
+     - 0 (router)
+     - 116,658
+     - 44,116 (265.68 x 166.05 um)
+     - n/a
+     - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r43
+     - 9d6aad7, sign-off at 520c72f
+     - whole sign-off run with --record
+     - +73.1
+     - 0
+     - +7.6
+     - 0
+     - 0 (router)
+     - 115,810
+     - 44,116 (265.68 x 166.05 um)
+     - 19,052 (sign-off)
+     - `Release 1.5 <r38_release_1_5.rst>`_
