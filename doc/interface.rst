@@ -367,10 +367,11 @@ a completion and a pick of one core in one cycle       a completion sampled at e
                                                        sees the freed segments that are not held
                                                        apart, and picks from edge c+4 are tested on
                                                        both
-a packet buffer read and a beat write in one cycle     the read goes first and the beat waits in
-                                                       the write queue; ``pkt_ready`` is low for
-                                                       one cycle, never two in a row, when a
-                                                       requested read cannot start
+a packet buffer read and a beat write in one cycle     the beat goes first and the read waits; a
+                                                       beat that arrives in a read's second cycle
+                                                       is written one cycle late; ``pkt_ready`` is
+                                                       low for one cycle after each cycle with a
+                                                       read request, never two in a row
 two dispatches of one queue completing together        credits one per cycle in ring order
 a duplicate completion before its slot is reused       stray, as in 1.0, because the slot is free
 a duplicate completion after one reuse of its slot     stray, and the new occupant keeps its

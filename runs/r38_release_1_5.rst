@@ -5,8 +5,8 @@ Release 1.5 mends the front end's use of the packet buffer, which stood idle
 while reads waited and pushed a packet's beats behind reads, and the walker's
 re-checks after a configuration write, which kept a packet at an empty queue
 from its staged load. Its layout meets the crowding table's layer RC target
-again. Runs r38 to r43 laid it out, and the whole run r43 ran the sign-off with
-``--record``. Setup and hold below are the flow's own timing at SS and FF,
+again. Runs r38 to r43 laid it out, the whole run r43 ran the sign-off with
+``--record``, and the release run r44 ran it with ``--release``. Setup and hold below are the flow's own timing at SS and FF,
 unless a line names sign-off.
 
 Faults and their mends
@@ -204,3 +204,34 @@ What was not checked, and weaknesses:
 - The tests of release 1.4's weaknesses list stand as listed there (scoreboard
   limits, ``random_config``'s GRID-only compare, ``reg_ack`` after a reset pin
   rises, the meeting rows marked reasoned).
+
+Run r44: the release run
+------------------------
+
+Run r44 laid out commit 520c72f again from an empty build in a clean clone,
+with the same thread counts. Its synthesis estimate (+134.0 ps), its ECO stage
+(+73.08 ps of setup, +7.59 ps of hold) and its ECO stage's DEF equal r43's, byte
+for byte in the DEF. The sign-off then ran on that build at commit 4a5f4be,
+which adds only run r43's record and documents, with ``--release``
+(``make signoff SIGNOFF_FLAGS=--release``). It ended in ``SIGNOFF PASS wgd:
+29 passed``, with frozen, antenna, rebuilt, levels and faults not applicable,
+in 3,135 s:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1394 s
+   PASS  gatesim      24 of 24 items passed, 2176 s
+   PASS  ir           2 of 2 items passed, 2215 s
+   PASS  drc          3 of 3 items passed, 2566 s
+   PASS  mutants      2 of 2 items passed, 2740 s
+   PASS  routing      6 of 6 items passed, 3135 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS wgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +87.7 ps at SS, hold +7.19 ps at FF, power 146.88 mW, IR drop 1.52% and
+cell area 19,052 um2 read as in r43. The project checks that followed in the
+same command gave r43's results: stage margins failed on synthesis (12.1%),
+the layer RC check on the global route stage (M2 -17.5%) while the crowding
+table met (M7 +4.4%), every other check passed, lint passed at every segment
+count and the unit proofs gave 9 passed. ``make signoff`` therefore ended in a
+failure of the project checks, as the two rows of ``signoff/pending`` state.

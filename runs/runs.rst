@@ -541,3 +541,15 @@ r02 gives only the utilization (52.9% at the floorplan).
      - 44,116 (265.68 x 166.05 um)
      - 19,052 (sign-off)
      - `Release 1.5 <r38_release_1_5.rst>`_
+   * - r44
+     - 520c72f, sign-off at 4a5f4be
+     - release run with --release on a rebuild of r43
+     - +73.1
+     - 0
+     - +7.6
+     - 0
+     - 0 (router)
+     - 115,810
+     - 44,116 (265.68 x 166.05 um)
+     - 19,052 (sign-off)
+     - `Release 1.5 <r38_release_1_5.rst>`_
